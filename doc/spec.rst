@@ -1,0 +1,391 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst
+.. Specification of the tier placement engine
+.. ---------------------------------------------------------------------------
+
+==============================
+Otsego-TPE specification
+==============================
+
+1. Design
+=========
+
+Otsego-TPE is the tier placement engine of a CXL memory-expansion controller.
+It watches the host accesses of one x16 port, keeps the frequency and recency
+of 4,096 tracked pages, measures the reuse distance of a sample of the
+accesses, and once per epoch works out how much fast capacity each of 64
+regions needs to reach its target hit share. Pages of regions that hold more
+than their budget are demoted, and each demotion is sent to the migration
+engine as a 64-bit command.
+
+The block is one flat ASAP7 level, ``tpe``, with about 50,000 standard cells
+with scan and 24 SRAM macros, clocked at 850 MHz. Its ports, protocols and
+registers are given in the Otsego-TPE interface specification, which this
+document does not repeat.
+
+.. table:: Units
+
+   ==================== ====== ==========================================================
+   Unit                 Copies Function
+   ==================== ====== ==========================================================
+   ``tpe_lane_rx``      2      capture flops at the pins, eight-entry lane queue, credits
+   ``tpe_access_arb``   1      lane merge, hashes, sample decision, sample queues
+   ``tpe_tracker_bank`` 2      fold buffer, tag and meta update, queues, walker, demotion pops
+   ``tpe_shadow_bank``  2      16-way tag lookup, LRU stack update, bucket
+   ``tpe_hist_bank``    8      counter increment with forwarding, read and clear
+   ``tpe_resident``     1      resident deltas folded into the count macro, budget macro
+   ``tpe_selector``     1      epoch timer, targets, capacity search, budgets, excess
+   ``tpe_demote``       1      excess per region, command build, migration queue
+   ``tpe_regs``         1      register port, crossing, configuration and status
+   ==================== ====== ==========================================================
+
+Every SRAM is reached through a wrapper (``tpe_sram_2048x39``,
+``tpe_sram_256x128``, ``tpe_sram_256x64``, ``tpe_rf_128x64``,
+``tpe_sram_64x28``), as are clock gates (``tpe_clock_gate``), synchronizers
+(``tpe_sync``) and reset synchronizers (``tpe_reset_sync``).
+
+2. Clocks, resets and modes
+===========================
+
+``clk_core`` (1.176 ns) clocks every unit except the front end of
+``tpe_regs``, which runs on ``clk_reg`` (5.0 ns). The clocks are
+asynchronous. Each reset enters a two-stage reset synchronizer of its own
+domain, which asserts at once and releases on the second clock edge. These
+are the only flip-flops with an asynchronous reset. All others have a
+synchronous reset or none, because no ASAP7 scan flip-flop has an
+asynchronous reset.
+
+After the core reset is released, an initialization sweep runs for 2,048
+cycles. In sweep cycle i it writes tracker row i of both banks (tag word
+zero, meta word with next link i + 1), and for i below each macro's depth it
+writes shadow-tag set i with every way invalid, LRU set i with way w at stack
+position w, and histogram row i and budget and resident row i with zero. At the
+end of the sweep, queue 0 of each bank holds all 2,048 rows in order (head
+0, tail 2047), queues 1 to 7 are empty, and the block is ready (interface
+specification, section 2.1).
+
+The crossing from ``clk_reg`` to ``clk_core`` carries a request level, and
+the one back an acknowledge level and the core-ready bit, each through a
+two-stage synchronizer. The request's address and data are held by the
+register side and sampled by the core only after the synchronized request
+is seen, so they are stable for at least two ``clk_core`` cycles. Read data
+is held by the core until the acknowledge level has been seen by the register
+side. Both crossings are timed with ``set_max_delay`` of one core period.
+
+The minimum reset length of 20 ns (interface specification, section 2)
+follows from the slowest synchronizer: a level crossing into ``clk_reg`` is
+seen after at most three ``clk_reg`` edges (15 ns), and one more edge is
+kept as margin.
+
+There are two sign-off modes. ``func`` is the mission mode with ``scan_en``
+at 0. ``shift`` holds ``scan_en`` at 1 and runs both clocks at 100 MHz.
+Capture and at-speed test are not planned.
+
+3. Pipeline
+===========
+
+Both paths are timed from the capture edge E0 at the west pins. The table
+gives the edge at which each step's result is registered, or at which a
+macro samples its address or write.
+
+.. table:: Cycle table without waits
+
+   ===== ======================================== ================================================
+   Edge  Tracker path                             Shadow-tag and histogram path
+   ===== ======================================== ================================================
+   E0    capture at the pins                      capture at the pins
+   E1    lane merge, tracker hash, arbiter        lane merge, shadow hash, sample decision,
+         register                                 shadow request register
+   E2    fold buffer entry in the bank            shadow macros read, request registered in
+                                                  the bank
+   E3    tag and meta macros read                 16-way compare, LRU and tag write, bucket
+                                                  register
+   E4    tag and meta write                       histogram read
+   E5                                             counter write
+   ===== ======================================== ================================================
+
+Two waits can add to this. A lane-merge wait of one cycle comes when both
+lanes capture in one cycle, for the lane 1 access. A phase wait of one cycle
+comes when an access reaches its bank on the other bank's read edge. Tracker
+bank b and shadow-tag bank b read on edges whose cycle number has parity b,
+counted from the end of the sweep. With both waits the tracker write is at
+E6 and the histogram write at E7, which are the bounds. The shadow-tag path
+has no register stage between the arbiter and the shadow macros, so there is
+no room for another one.
+
+4. Lanes and arbiter
+====================
+
+Each lane captures ``valid``, address, region and write in flip-flops at the
+pins, with no logic in front of them. The captured access enters an
+eight-entry queue, which the arbiter reads from its head, or from the
+capture register directly when the queue is empty. A credit pulse is
+registered at the pins on the cycle after an access leaves the queue.
+
+The arbiter grants one access per cycle. It takes the lane whose head was
+captured earlier, and lane 0 when both were captured in the same cycle. It
+grants only when the target tracker bank's fold buffer has room for the
+access and the one already in the arbiter register. The grant registers the
+access at E1 with its page, region, write flag, capture tick, tracker bank,
+row and tag, and the sample decision.
+
+A sampled access also goes to the shadow-tag path. There is one sample queue
+of four entries for each shadow bank. At each edge the arbiter registers a
+shadow request for the bank that reads on the next edge, taking the head of
+that bank's sample queue, or else the newly granted access if it is sampled
+for that bank. A sampled access for the other bank enters its queue. A
+sample that finds its queue full is dropped and counted in ``DROPS``.
+
+Each sampled access adds one to an in-flight count for its histogram macro
+(region bits [5:3]), which drops by one when its counter is written or the
+sample is dropped. The selector uses these counts (section 8).
+
+5. Hashes and sampling
+======================
+
+A page number p is 34 bits (``addr[45:12]``). Bits are numbered from 0.
+
+.. table:: Hashes
+
+   ============== ============================================================ ============================
+   Hash           Value                                                        Use
+   ============== ============================================================ ============================
+   tracker, 12 b  p[11:0] xor p[23:12] xor {00, p[33:24]}                      bit 0 bank, bits [11:1] row
+   shadow, 9 b    p[8:0] xor p[17:9] xor p[26:18] xor {00, p[33:27]}           bit 0 bank, bits [8:1] set
+   sample, 7 b    p[6:0] xor p[29:23]                                          sampling
+   ============== ============================================================ ============================
+
+The tracker tag is p[33:12] and the shadow tag p[33:9]. Both determine the
+page together with the bank and row or set. An access is sampled when the
+low s bits of the sample hash are zero, where s is ``SAMPLE[2:0]``, so one
+page in 2^s is sampled, and always the same pages. A sample for a region
+whose histogram macro is inside the selector's window (section 8) is not
+sampled but counted in ``SKIPS``.
+
+6. Page tracker
+===============
+
+6.1 Rows
+--------
+
+Each tracker bank has 2,048 rows, direct mapped, in two 2048x39 macros.
+
+.. table:: Tag word
+
+   ======= ==============================================
+   Bits    Field
+   ======= ==============================================
+   [0]     valid
+   [22:1]  tag, p[33:12]
+   [28:23] region
+   [29]    write seen since the page was tracked
+   [38:30] zero
+   ======= ==============================================
+
+.. table:: Meta word
+
+   ======= ==============================================
+   Bits    Field
+   ======= ==============================================
+   [7:0]   frequency, saturating at 255
+   [15:8]  expiry tick
+   [18:16] level
+   [29:19] next row on the same queue
+   [38:30] zero
+   ======= ==============================================
+
+The level of a frequency f is 0 for f of 0 or 1, and otherwise the position
+of its highest set bit, at most 7. The time tick is an 8-bit count that
+advances every 2^``TICK[3:0]`` cycles. A row is expired when the tick minus
+its expiry tick, modulo 256, is below 128. Every access carries the tick of
+its capture.
+
+6.2 Fold buffer and slots
+-------------------------
+
+A bank serves one operation per slot pair: it reads both macros on its read
+edge and writes on the next edge. The fold buffer holds up to eight
+waiting accesses in capture order. An arriving access is merged into a
+waiting entry for the same page if no younger entry uses the same row. The
+merged entry then counts one more access, and its write flag is the OR of
+both. Otherwise the access takes a new entry. Entries are served strictly
+in order, so entries for one row are served in capture order. An entry being
+read is no longer in the buffer and takes no merge.
+
+A slot pair in which the fold buffer is empty at the read edge is free. The
+walker and the demotion pops use free pairs only.
+
+6.3 Access update
+-----------------
+
+An entry with n folded accesses, tick t and write flag w reads row r.
+
+* Hit (valid and tag equal): if expired, the frequency is first halved. The
+  frequency then grows by n, saturating. The level is recomputed, the expiry
+  becomes t plus the lifetime ``TICK[15:8]``, and write seen is ORed with w.
+* Miss: the row takes the new page with frequency n, its level, expiry t
+  plus the lifetime, and write seen w. The row keeps its queue place and next
+  link. If the old page was valid, its region loses one resident page, and
+  the new region gains one.
+
+The row's meta fields are taken from the tail register of the queue whose
+tail it is, when it is one, instead of from the macro read, and the result
+is written to the macro and to that tail register. The next link always
+comes from the macro.
+
+6.4 Queues
+----------
+
+Each bank has eight recency queues, singly linked through the next field. A
+queue has a head row, a count, and a tail register that holds the tail row
+number and its frequency, expiry and level. Every row is always on exactly
+one queue.
+
+The walker, in a free pair, pops the head of the next non-empty queue in
+round-robin order. It reads the head's meta word (taking the fields from the
+tail register when the head is also the tail). If the row is expired it
+halves the frequency, recomputes the level and renews the expiry. The row is
+then appended to the queue of its level: the old tail's word is written with
+the tail register's fields and next link set to the row, and the tail
+register takes the row. A queue whose last row is popped is empty and its
+tail register writes nothing. A row popped and appended to the same
+single-entry queue stays as it was.
+
+6.5 Demotion pops
+-----------------
+
+While the demotion unit holds any excess, each bank scans its queues in free
+pairs, from queue 0 upward. It pops at most the number of rows that the
+queue held when its scan began, then moves on, and ends after queue 7. A
+new excess from the selector starts the scan again at queue 0. A popped
+row is demoted when it is valid, its region holds excess, its level after the
+expiry rule is at most the queue number, and the migration queue has room.
+A demoted row has its tag word cleared, its frequency, level and expiry set
+to zero, and is appended to queue 0. Its region loses one resident page and
+one unit of excess, and the command goes to the migration queue. A popped row
+that is not demoted is appended as the walker would do it. This way a hot
+page that still sits on a low queue is moved to its own queue and not
+demoted.
+
+7. Shadow tags and buckets
+==========================
+
+Each shadow-tag bank holds 256 sets of 16 ways. Four 256x128 macros hold four
+32-bit way slots each (way 4m + j in macro m, bits [32j+31:32j]), and one
+256x64 macro holds the LRU word with the 4-bit stack position of way w at
+bits [4w+3:4w]. A way slot holds the valid bit at bit 25 and the tag at bits
+[24:0]. Position 0 is the most recent.
+
+On its read edge a bank reads all five macros of the set. On the next edge it
+writes the LRU word and, for a miss, the tag macro of the replaced way. A hit
+at position p moves that way to position 0, and every way at a position below
+p moves one position up. A miss replaces the lowest-numbered invalid way, or
+the way at position 15 when all are valid, in the same way. Invalid ways
+always hold the highest positions. The bucket is min(30, ((p + 1) << s) - 1) for a hit and 31 for
+a miss. Bucket b stands for a capacity of (b + 1) x 512 pages whatever the
+sampling shift. Because each bank takes one access per two cycles, the
+next read of a set sees the last write.
+
+8. Histograms
+=============
+
+Histogram macro k (``fakeregfile_128x64``) holds regions 8k to 8k + 7. Row
+16 x (region mod 8) + (bucket / 2) holds bucket 2i in bits [31:0] and bucket
+2i + 1 in bits [63:32]. At most one bucket update arrives per cycle, from the
+shadow bank that wrote on that edge.
+
+An update reads its row at E4 and writes the incremented word at E5. When the
+previous edge wrote the same row, the word is taken from a forward register
+that holds the last written row and word, instead of from the stale macro
+read. The increment and the forward close in one cycle. Counters saturate at
+2^32 - 1.
+
+A read-and-clear from the selector uses the same pipeline: it reads the row
+with forwarding, writes zero and loads zero into the forward register, and
+returns the word to the selector.
+
+9. Selector and epoch
+=====================
+
+When ``CTRL[0]`` is set, the selector counts ``EPOCH`` cycles and then walks
+the 64 regions in order. At the start of the walk it copies the 64 target
+shares. For each histogram macro k it raises the window flag k, waits until
+the in-flight count of macro k is zero, reads and clears the 128 rows of its
+eight regions, and lowers the flag after the last read. Samples captured
+while flag k is up are skipped (section 5). Then for each region r:
+
+1. The 32 counters are summed to a total T.
+2. The threshold is (share x T) >> 8, with the share taken from the copy.
+3. The bucket b is the first at which the running sum from bucket 0 reaches
+   the threshold. If T is zero the budget is the largest value, 2^28 - 1,
+   and no excess follows.
+4. The budget is ((b + 1) x 512) >> r tracker rows, with r from ``RATIO``,
+   and is written to the budget macro.
+5. The resident count of the region (macro value plus pending delta, read
+   in one cycle) gives the excess, the count minus the budget or zero.
+6. The excess goes to the demotion unit and replaces what the region still
+   owed, including with zero.
+
+A walk takes under 8,192 cycles. ``EPOCHS`` counts completed walks. The
+capacity is measured in pages of the tracked sample and compared with the
+count of tracked pages, so the ratio shift converts fast-tier pages into
+tracker rows.
+
+10. Resident counts and demotion
+================================
+
+The resident count of a region is the number of valid tracker rows of that
+region. Tracker writes report a gain or a loss for a region at most once per
+bank write. Each region keeps a pending signed delta in flip-flops, which a
+fold engine adds into the count macro one region at a time (read, then write
+one cycle later, the delta reduced by what was written at the same edge).
+The selector's read and the ``RESIDENT`` read take precedence over the fold.
+
+The demotion unit holds the excess of each region. A bank's demotion pop
+asks for a region on its write edge, and the unit grants when the region's
+excess is not zero and the migration queue has two free entries, and then
+takes one from the excess. Banks write on edges of different parity, so
+grants never meet. The migration queue holds eight commands and drives the
+east ports from registers. ``DEMOTIONS`` counts commands built.
+
+11. Memories
+============
+
+All macros are the platform's abstract SRAMs with a single typical Liberty
+view, so their timing carries a 10% derate. Each has its pins on its west
+edge on M4 and obstructs M1 to M4.
+
+.. table:: Macros
+
+   ================== =================== ============== ===== ============================
+   Use                Macro               Size (um)      Count Contents
+   ================== =================== ============== ===== ============================
+   tracker tag        fakeram7_2048x39    20.33 x 166.60 2     tag word
+   tracker meta       fakeram7_2048x39    20.33 x 166.60 2     meta word
+   shadow tags        fakeram_256x128     16.72 x 84.00  8     four way slots
+   shadow LRU         fakeram_256x64      16.72 x 42.00  2     sixteen stack positions
+   histograms         fakeregfile_128x64  8.36 x 33.60   8     two counters
+   budgets            fakeram7_64x28      14.63 x 6.00   1     budget in tracker rows
+   resident counts    fakeram7_64x28      14.63 x 6.00   1     resident count in [12:0]
+   ================== =================== ============== ===== ============================
+
+The single-port macros write without a mask, so every write carries the
+whole word. The register file's read and write ports are both clocked by
+``clk_core``. Its write mask is driven all ones.
+
+The testbench identifies each macro by its instance path, which is fixed.
+
+.. table:: Macro instances
+
+   ================================================ ==================
+   Instance                                         Macro
+   ================================================ ==================
+   ``u_trkB.u_tag_ram.u_macro``                     tracker tag, bank B
+   ``u_trkB.u_meta_ram.u_macro``                    tracker meta, bank B
+   ``u_shdB.gen_tag[m].u_tag_ram.u_macro``          shadow tags, ways 4m to 4m + 3
+   ``u_shdB.u_lru_ram.u_macro``                     shadow LRU, bank B
+   ``gen_hist[k].u_hist.u_ram.u_macro``             histogram macro k
+   ``u_res.u_budget_ram.u_macro``                   budgets
+   ``u_res.u_count_ram.u_macro``                    resident counts
+   ================================================ ==================
+

@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x64.sv
+// Behavioral model of the fakeram_256x64 macro
+// ----------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:255];
+
+  // read data is unknown after a write or an idle cycle
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out          <= 'x;
+      tpe_mem_trace_pkg::record($sformatf("%m"), 1'b1, 32'(addr_in), 128'(wd_in));
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+      tpe_mem_trace_pkg::record($sformatf("%m"), 1'b0, 32'(addr_in), 128'(memory[addr_in]));
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
