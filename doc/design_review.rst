@@ -1,0 +1,180 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the architecture review and their cover
+.. ---------------------------------------------------------------------------
+
+===============================
+Otsego-TPE design review
+===============================
+
+1. Scope
+========
+
+The architecture plan was reviewed before design work against the
+requirements, by working concrete cases through it. A second set of cases
+(R2-1 to R2-5) was found later by reading the plan against the requirements.
+Every finding below was resolved in the Otsego-TPE specification before the
+RTL was written, and each serious finding has its own testbench run or layout
+run. Bench runs are named by their ``+test`` argument.
+
+2. Findings
+===========
+
+The table gives each finding with its failing case, the fix and its cover.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - At one new page per cycle each tracker bank is full, so a forced walker
+       yield of one pair in 256 delays every later access of that bank. The
+       page write reaches E7 after one yield, and the fold buffer fills after
+       about eight.
+     - serious
+     - No forced yield. Walker and demotion use only free pairs, expiry is
+       also applied in an access's own update, and demotions owed carry over
+       (specification, sections 6.2 and 6.4).
+     - ``newpages``: over 10,000 cycles of new pages, bounds and rate
+       asserted throughout.
+   * - DR-02
+     - A miss on the tail row of queue 4 writes frequency 1 to the macro, and
+       a later append to queue 4 rewrites the row from the stale tail
+       register with frequency 20.
+     - serious
+     - Every meta write compares its row with the eight tail rows, takes the
+       fields from the register on a match and writes both. An emptied queue
+       writes nothing from its register (section 6.3).
+     - ``tails``: hit and miss on a tail, hit on a row appended one pair
+       earlier.
+   * - DR-03
+     - Both lanes capture in one cycle, the second access waits for the merge
+       and then for its shadow bank's phase behind a station, and its counter
+       is written at E8.
+     - serious
+     - The shadow macros are addressed from the arbiter register, with no
+       station in between (section 3).
+     - ``pairs``: same-cycle pairs in every bank combination, bounds
+       asserted.
+   * - DR-04
+     - An update and the selector's clear of the same row in adjacent cycles
+       lose or double an increment, a hot region at s = 0 starves the walk,
+       and clearing on the summing pass leaves the search reading zeros.
+     - serious
+     - Read-and-clear runs through the counter pipeline and forward register
+       into a 32-counter region buffer, behind a window flag with skips
+       counted (sections 8 and 9).
+     - ``epoch``: updates one cycle before, at and after a clear, hot region
+       at s = 0 across an epoch end.
+   * - DR-05
+     - A target write acknowledged during the walk is overwritten by the
+       selector's write of the shared budget row.
+     - serious
+     - Targets are registers beside the selector, and a write during the
+       walk applies from the next epoch (interface, section 5.4).
+     - ``epoch``: a target written during the walk, read back and used in
+       the next epoch.
+   * - DR-06
+     - The register side saw the core ready after 13 cycles, so a target
+       write at cycle 15 was acknowledged and then cleared by the sweep.
+     - serious
+     - "Core ready" rises only at the end of the sweep and ``reg_ack`` waits
+       for it (interface, section 5.2).
+     - ``resets``: register access in the first cycle after each reset and
+       during the sweep.
+   * - DR-07
+     - A transaction-level model cannot predict level, expiry and links, and
+       the rule "lowest occupied queue" rejects a correct demotion from
+       queue 1.
+     - serious
+     - The model predicts valid, tag, region and write-seen exactly and
+       follows the queues from the meta-macro writes. Demotions come from the
+       lowest queue holding a demotable page of an over-budget region.
+     - ``workload`` and ``epoch``: model checks and an over-budget region
+       whose pages sit above queue 0.
+   * - DR-08
+     - At 12 ways the columns are 9 um too wide for the core, and four ways
+       move only about 1,000 cells.
+     - serious
+     - Channels are sized from the placed logic, the column table is derived
+       again from the first synthesis, and the way count is set from the
+       counted cells (specification, floorplan section).
+     - First floorplan and placement run, with the floorplan check script.
+   * - DR-09
+     - With s = 2 and p = 3 the bucket already stands for 8,192 pages, and
+       scaling again by the sampling rate gave a budget four times too small.
+     - moderate
+     - Capacity is (b + 1) x 512 pages and the selector ignores s
+       (section 7).
+     - ``epoch``: s = 0 against s = 2 with the same reuse pattern.
+   * - DR-10
+     - The home agent keeps eight credits through a core-only reset and the
+       engine sends eight more, which overruns the lane queues.
+     - moderate
+     - The home agent clears its credit counters with the core reset, and
+       accesses during reset or the sweep are dropped (interface, section
+       2.1).
+     - ``resets``: core-only reset in mid-traffic, no access credited twice.
+   * - DR-11
+     - At one miss per cycle the resident deltas fold more slowly than they
+       arrive, so the count read at epoch end is about 100 pages stale.
+     - moderate
+     - The selector reads the macro value plus the pending delta in one cycle
+       (section 9, step 5).
+     - ``epoch``: epoch end during a burst of misses on one region.
+   * - DR-12
+     - With 300 ps of clock insertion the credit output looked short of its
+       budget.
+     - moderate
+     - Port budgets count from the mean clock arrival, ``clk_core`` enters
+       near the south-west corner, and the port flip-flops' skew is reported
+       after the clock tree.
+     - First clock tree run, with port slack and skew recorded.
+   * - DR-13
+     - The bucket bus runs 160 to 210 um, not 40 to 100.
+     - moderate
+     - The bus plan states its real length and repeater pitch.
+     - Bus plan as built, with the bus's layers, stations and worst slack.
+   * - R2-1
+     - A page hit 200 times still sits on queue 0 because the walker had no
+       slot, and the demotion scan takes it ahead of colder pages of the same
+       region.
+     - serious
+     - A demotion pop works out the row's level first and requeues a row
+       whose level is above the queue (section 6.5).
+     - ``epoch``: a hot page on queue 0 is not demoted while colder pages of
+       its region stand behind it.
+   * - R2-2
+     - Samples held in the sample queues when the window rises reach the
+       histogram macro during the selector's reads.
+     - serious
+     - The selector waits until the macro's in-flight sample count is zero
+       after raising its window (sections 4 and 9).
+     - ``epoch``: samples delayed in the sample queues at the window's rise.
+   * - R2-3
+     - Pages A and B share a row. The bank receives X, Y, A, B, A, merges the
+       second A into the first, writes A and then B, and ends with B although
+       A came last.
+     - serious
+     - An access merges only if no younger waiting entry uses the same row,
+       and entries are served in order (section 6.2).
+     - ``tails``: the X, Y, A, B, A sequence.
+   * - R2-4
+     - At s of 3 or more even a hit at position 0 gives a budget of 4,096
+       pages, so no region ever exceeds it.
+     - serious
+     - The count is of tracked pages, and the capacity is converted into
+       tracker rows by the configured ratio shift (section 9, step 4).
+     - ``epoch``: budgets checked against the model at two ratio shifts.
+   * - R2-5
+     - Demotions owed from one epoch are added to the next epoch's excess, or
+       run on after the region has come within budget.
+     - serious
+     - The selector sends every region's excess at each epoch, zero
+       included, and it replaces what was owed (section 9, step 6).
+     - ``epoch``: excess replaced across two epochs.
