@@ -13,6 +13,7 @@
     "rtl/tpe_sequencer.sv",
     "rtl/tpe_lane_rx.sv",
     "rtl/tpe_access_arb.sv",
+    "rtl/tpe_tracker_fold.sv",
     "rtl/tpe_tracker_bank.sv",
     "rtl/tpe_shadow_bank.sv",
     "rtl/tpe_hist_bank.sv",

@@ -240,6 +240,8 @@ Reset values apply after a core reset. Fields not listed read as zero.
    ======== ============== ==== ========== ==================================================
 
 The counters wrap at 2^32. ``EPOCH`` values below 8,192 are taken as 8,192.
+The lifetime must lie between 1 and 127 ticks, because expiry is judged
+modulo 256 ticks.
 ``BUDGET`` reads the budget macro and ``RESIDENT`` the resident count with
 its pending delta, for the region in ``REGION`` at the time of the read.
 

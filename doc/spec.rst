@@ -198,7 +198,8 @@ The level of a frequency f is 0 for f of 0 or 1, and otherwise the position
 of its highest set bit, at most 7. The time tick is an 8-bit count that
 advances every 2^``TICK[3:0]`` cycles. A row is expired when the tick minus
 its expiry tick, modulo 256, is below 128. Every access carries the tick of
-its capture.
+its capture. A row that is left alone for more than 128 ticks past its
+expiry reads as not expired again until the walker or an access renews it.
 
 6.2 Fold buffer and slots
 -------------------------
