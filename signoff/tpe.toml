@@ -25,6 +25,52 @@ name = "shift"
 sdc  = ["constraints/tpe_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets the locked limits leave open
+# ----------------------------------------------------------------------------
+
+# Scan ports are quiet in mission mode and get half a core period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Functional ports keep their mission budgets in shift mode.
+[[timing.port]]
+name      = "ha*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.765]
+output_ns = [0.0, 0.765]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "mig_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

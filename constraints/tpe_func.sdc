@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# tpe_func.sdc
+# Mission-mode constraints of the tier placement engine
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set core_period 1176
+set reg_period  5000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have only a typical Liberty view, so they carry a wider
+# derate than the standard cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fake*]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Mission mode holds the scan enable low, so only the functional data pins
+# of the scan flops are timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock  [at_mean_arrival clk_reg]
+
+# ============================================================================
+# West edge, home-agent lanes
+# ============================================================================
+
+set lane_inputs  [get_ports {ha?_valid ha?_write ha?_addr[*] ha?_region[*]}]
+set lane_outputs [get_ports {ha?_credit}]
+
+set_input_delay  {*}$core_clock -max 765 $lane_inputs
+set_input_delay  {*}$core_clock -min 0   $lane_inputs
+set_output_delay {*}$core_clock -max 765 $lane_outputs
+set_output_delay {*}$core_clock -min 0   $lane_outputs
+
+# ============================================================================
+# East edge, migration commands
+# ============================================================================
+
+set mig_inputs  [get_ports mig_ready]
+set mig_outputs [get_ports {mig_valid mig_cmd[*]}]
+
+set_input_delay  {*}$core_clock -max 470 $mig_inputs
+set_input_delay  {*}$core_clock -min 0   $mig_inputs
+set_output_delay {*}$core_clock -max 470 $mig_outputs
+set_output_delay {*}$core_clock -min 0   $mig_outputs
+
+# ============================================================================
+# South edge, register port
+# ============================================================================
+
+set reg_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+set_input_delay  {*}$reg_clock -max 2000 $reg_inputs
+set_input_delay  {*}$reg_clock -min 0    $reg_inputs
+set_output_delay {*}$reg_clock -max 2000 $reg_outputs
+set_output_delay {*}$reg_clock -min 0    $reg_outputs
+
+# ============================================================================
+# South edge, scan ports
+# ============================================================================
+
+# In mission mode the scan ports are quiet and the chains only pass through
+# the scan data pins. They get half a core period each way, which any short
+# connection at the south edge meets.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$core_clock -max [expr {$core_period / 2}] $scan_inputs
+set_input_delay  {*}$core_clock -min 0                         $scan_inputs
+set_output_delay {*}$core_clock -max [expr {$core_period / 2}] $scan_outputs
+set_output_delay {*}$core_clock -min 0                         $scan_outputs
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+# clk_core and clk_reg are asynchronous. Every crossing enters a two-flop
+# synchronizer, or is held data that a synchronized flag qualifies, so its
+# wire is bounded to one core period rather than timed against a clock.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# The same bound holds for crossings from the register port into the core.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# Hold has no meaning between the two asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Hold has no meaning between the two asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+set reset_inputs [get_ports {rst_core_n rst_reg_n}]
+
+# The resets are asserted at any time and enter only the two-flop reset
+# synchronizers, so their wires are bounded to one core period.
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
+
+# An asynchronous reset has no hold relation to either clock.
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Layout flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and platform
+# ============================================================================
+
+set top          tpe
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set vt_list      $::env(VT_LIST)
+set hier_sep     "."
+
+set macro_masters {
+    fakeram7_2048x39
+    fakeram_256x128
+    fakeram_256x64
+    fakeregfile_128x64
+    fakeram7_64x28
+}
+
+set func_sdc  $::env(FUNC_SDC)
+set stage_dir $::env(STAGE_DIR)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization 0.50
+set core_aspect      1.3
+set core_margin      2.16
+set site_width       0.054
+set row_height       0.270
+
+# Macro origins snap to a grid on which rows, M4 tracks and M5 tracks meet.
+set macro_grid_x     0.432
+set macro_grid_y     2.160
+
+# Columns, west to east, in um
+set west_strip       20.0
+set tracker_channel  14.0
+set shadow_channel   16.0
+set hist_channel     10.0
+set back_gap         3.6
+set north_band       16.0
+set stack_gap        2.16
+set east_strip_min   35.0
+
+set macro_halo       1.08
+set mouth_depth      6.0
+
+set tap_distance     25
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set pin_hor_layer    M4
+set pin_ver_layer    M5
+set clock_pin_offset 8.0
+set pin_spacing      0.8
+set row_min_width    5.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width       0.018
+set rail_pitch       0.54
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.60
+set scan_chains      8
+set scan_band        5.0
+set lockup_master    DLLx1_ASAP7_75t_L
+set setup_margin     0
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+proc read_libraries {} {
+    global lib_dir lef_dir vt_list macro_masters
+
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $vt_list {
+        set tag [string map {VT ""} $vt]
+        read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $lef_dir/$macro.lef
+    }
+
+    foreach vt $vt_list {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        }
+        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    }
+    foreach macro $macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+proc set_cell_rules {} {
+    global platform_dir vt_list
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* ICGx*DC*}
+
+    # Flops stay on the first flavour through every repair.
+    foreach vt [lrange $vt_list 1 end] {
+        set tag [string map {VT ""} $vt]
+        set_dont_use [list DFF*_ASAP7_75t_$tag SDF*_ASAP7_75t_$tag]
+    }
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+proc write_stage {name} {
+    global stage_dir top
+    file mkdir $stage_dir
+    write_db  $stage_dir/$top.odb
+    write_def $stage_dir/$top.def
+    puts "stage $name written to $stage_dir"
+}
