@@ -25,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tpe_tb",
-    "files": [],
+    "files": [
+      "tb/models/tpe_mem_trace_pkg.sv",
+      "model/tpe_model.sv",
+      "tb/tpe_tb_pkg.sv",
+      "tb/tpe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=newpages",
+      "+test=pairs",
+      "+test=tails",
+      "+test=stress",
+      "+test=resets",
+      "+test=epoch_window",
+      "+test=epoch_demote"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tpe_model.sv",
-  "macros": ["fakeram7_2048x39", "fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/tpe_func.sdc"]},
-  "goal": {"figure": "bench_access_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/tpe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_access_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
