@@ -13,8 +13,19 @@ PNR   = laypnr -threads $(THREADS) -no_splash -exit
 # Simulation: Poppy compiles and runs a file list in four states.
 SIM   = poppy sim
 
-# Equivalence: eqcheck runs a job file.
+# Equivalence: eqcheck runs a job file from the real folder of the job, with
+# its inputs one folder below, because it refuses paths through a link.
 EQUIV = eqcheck --config
+
+# The reference is the RTL as one flat module of word cells, without the
+# scan outputs; the netlist copy keeps them as inner wires.
+EQUIV_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF SIMPLE AO OA,\
+               $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
+               $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQUIV_REF  = gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out -o
+EQUIV_NETLIST = sed -e 's/, scan_out);/);/' -e 's/^  output \[7:0\] scan_out;/  wire [7:0] scan_out;/'
+EQUIV_JOB  = sed -e "s/TOP/$(TOP)/g" -e "s|LIBRARIES|$(shell echo $(EQUIV_LIBS) | sed 's/ /, /g')|" tools/equiv_job.yaml
 
 # Tools that the build needs on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck verilator openroad klayout
@@ -25,3 +36,9 @@ check-tools:
 		command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools present"
+
+# Pictures: OpenROAD draws a stage DEF without a display.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# GDS merge and layout picture: the Python that carries the klayout module.
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
