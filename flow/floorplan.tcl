@@ -136,8 +136,8 @@ foreach bank $shadow_banks {
     set x [expr {$x + $tag_w + $back_gap}]
 }
 
-# East strip: histogram macros in two stacks of four facing a channel, with
-# the budget and count macros under them.
+# East strip: histogram macros in two stacks of four with a channel between
+# them, and the budget and count macros under them.
 set east_strip [expr {$core_w - $x}]
 if {$east_strip < $east_strip_min} {
     error [format "east strip is %.1f um, under its %.1f um" $east_strip $east_strip_min]
@@ -157,9 +157,12 @@ set hist_top $y
 set x [expr {$x + $hist_w}]
 lappend channels [list $x [expr {$x + $hist_channel}] $hist_y $hist_top]
 set x [expr {$x + $hist_channel}]
+# The east stack is mirrored too, with its pins facing the east strip. In
+# R0 its pins met the M4 tracks off step, and the router left some 1,400
+# spacing faults and shorts along that edge.
 set y $hist_y
 foreach hist [lrange $hists $half end] {
-    lassign [put_macro [lindex $hist 1] $x $y R0] x y
+    lassign [put_macro [lindex $hist 1] $x $y MY] x y
     set y [expr {$y + $hist_h + $stack_gap}]
 }
 
@@ -255,5 +258,11 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $
 # ============================================================================
 
 source [file dirname [info script]]/scan_swap.tcl
+
+# ============================================================================
+# Port flops
+# ============================================================================
+
+source [file dirname [info script]]/regions.tcl
 
 write_stage floorplan

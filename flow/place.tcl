@@ -10,10 +10,7 @@ read_db $::env(PREVIOUS_DB)
 read_sdc $func_sdc
 set_cell_rules
 
-# The flow leaves scan_en free, so that it gets a buffer tree and the shift
-# paths get repaired. The sign-off modes hold it by case analysis.
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk_core 0 [get_ports scan_en]
+free_scan_enable
 
 # ============================================================================
 # First placement and scan chains
@@ -24,6 +21,14 @@ global_placement -timing_driven -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
 
 global_placement -incremental -timing_driven -density $place_density
+
+# The floorplan's regions steer global placement only. Legalization keeps
+# every other cell out of a region, and would push repair buffers far from
+# the port and bank flops that they serve.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
 
 # ============================================================================
 # Repair

@@ -43,7 +43,7 @@ set macro_grid_y     2.160
 set west_strip       20.0
 set tracker_channel  14.0
 set shadow_channel   16.0
-set hist_channel     10.0
+set hist_channel     16.0
 set back_gap         3.6
 set north_band       16.0
 set stack_gap        2.16
@@ -51,6 +51,7 @@ set east_strip_min   35.0
 
 set macro_halo       1.08
 set mouth_depth      6.0
+set port_band        4.0
 
 set tap_distance     25
 set signal_layers    M2-M7
@@ -79,10 +80,38 @@ set lockup_master    DLLx1_ASAP7_75t_L
 set setup_margin     0
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew    40
+set hold_margin       10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_layers     M2-M7
+set route_adjustment 0.20
+set bus_adjustment   0.10
+set antenna_margin   10
+set filler_masters   {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# ============================================================================
 # Libraries
 # ============================================================================
 
-proc read_libraries {} {
+# The first release of each library, as synthesis reads it; the FF corner
+# also holds a later one with other cell names.
+proc library_file {pattern} {
+    global lib_dir
+    lindex [lsort [glob $lib_dir/$pattern]] 0
+}
+
+# Each stage times the SS and FF corners together, so that hold repair sees
+# the fast one. The hand-off views name a single corner.
+proc read_libraries {{corners {SS FF}}} {
     global lib_dir lef_dir vt_list macro_masters
 
     read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -94,14 +123,21 @@ proc read_libraries {} {
         read_lef $lef_dir/$macro.lef
     }
 
-    foreach vt $vt_list {
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-        }
-        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    set corner_option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach macro $macro_masters {
-        read_liberty $lib_dir/$macro.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set corner_option [list -corner $corner] }
+        foreach vt $vt_list {
+            foreach group {INVBUF SIMPLE AO OA} {
+                read_liberty {*}$corner_option [library_file asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+            }
+            read_liberty {*}$corner_option [library_file asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+        }
+        foreach macro $macro_masters {
+            read_liberty {*}$corner_option $lib_dir/$macro.lib
+        }
     }
 }
 
@@ -116,6 +152,13 @@ proc set_cell_rules {} {
     }
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
+}
+
+# The flow leaves scan_en free, so that it gets a buffer tree and the shift
+# paths get repaired. The sign-off modes hold it by case analysis.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk_core 0 [get_ports scan_en]
 }
 
 proc write_stage {name} {

@@ -121,11 +121,17 @@ def read_def(path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not section:
         raise CheckError(f"{path} has no NETS section")
+    design["wire_layers"] = {}
     for entry in section.group(1).split(";\n"):
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
-        design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+        routing = re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s", entry)
+        connections = entry[:routing.start()] if routing else entry
+        design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
+        if routing:
+            layers = re.findall(r"(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\s+(M\d+)", entry[routing.start():])
+            design["wire_layers"][match.group(1)] = set(layers)
 
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
@@ -224,6 +230,23 @@ def check_pins(design, failures):
         failures.append(f"clk_core lies {(clock['place'][0] - dx0) / units:.1f} um from the south-west corner")
 
 
+def check_wires(design, failures):
+    # Signal and clock wires as routed; supply nets are SPECIALNETS.
+    routed = design["wire_layers"]
+    if not routed:
+        failures.append("the routed DEF has no signal wires")
+        return 0
+    above = sorted(net for net, layers in routed.items()
+                   if any(int(layer[1:]) > TOP_SIGNAL_LAYER for layer in layers))
+    if above:
+        failures.append(f"{len(above)} nets have wire above M{TOP_SIGNAL_LAYER}, such as {above[0]}")
+    unrouted = sorted(net for net, connections in design["nets"].items()
+                      if len(connections) > 1 and net not in routed)
+    if unrouted:
+        failures.append(f"{len(unrouted)} nets with two or more pins have no wire, such as {unrouted[0]}")
+    return len(routed)
+
+
 def check_layers(settings, failures):
     for key in ("signal_layers", "clock_layers"):
         match = re.match(r"^M(\d+)-M(\d+)$", settings.get(key, ""))
@@ -316,6 +339,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--routed", help="DEF written after routing")
+    parser.add_argument("--no-chains", action="store_true", help="placed before the scan chains are stitched")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the ASAP7 platform's")
     args = parser.parse_args()
 
@@ -342,7 +367,17 @@ def main():
         placed = read_def(args.placed)
         check_macros(placed, sizes, classes, settings, failures)
         check_pins(placed, failures)
-        lengths = check_chains(placed, failures)
+        lengths = [] if args.no_chains else check_chains(placed, failures)
+
+        routed_nets = None
+        if args.routed:
+            routed = read_def(args.routed)
+            check_macros(routed, sizes, classes, settings, failures)
+            check_pins(routed, failures)
+            routed_lengths = check_chains(routed, failures)
+            if routed_lengths != lengths:
+                failures.append(f"routed chains {routed_lengths} differ from placed {lengths}")
+            routed_nets = check_wires(routed, failures)
     except (CheckError, OSError, KeyError, AttributeError, ValueError) as error:
         print(f"check_floorplan: cannot run: {error}")
         print("CHECK FAIL")
@@ -350,6 +385,8 @@ def main():
 
     print(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, utilization {utilization:.3f}")
     print(f"{macros} macros, {soft} soft blockages, chains {lengths}")
+    if routed_nets is not None:
+        print(f"routed: {routed_nets} nets with wire")
     for failure in failures:
         print(f"fail: {failure}")
     print("CHECK FAIL" if failures else "CHECK PASS")

@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock trees, port budgets, setup and hold repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+read_libraries
+read_db $::env(PREVIOUS_DB)
+read_sdc $func_sdc
+set_cell_rules
+free_scan_enable
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+
+# The tree builder would put every SRAM on a macro tree of its own, clocked
+# well before the flops. The SRAM clock pins are taken off their nets here
+# and hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set lib_pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+        if {![llength $lib_pin] || ![get_property [lindex $lib_pin 0] is_clock]} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
+
+# ============================================================================
+# SRAM clock pins onto the register tree
+# ============================================================================
+
+# Leaf nets below a net: nets of the tree that drive a register.
+proc leaf_nets {net_name} {
+    set leaves {}
+    set queue [list [[ord::get_db_block] findNet $net_name]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set is_leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } else {
+                set is_leaf 1
+            }
+        }
+        if {$is_leaf} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getAvgXY] }
+    }
+    return ""
+}
+
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [leaf_nets $net_name] {
+        lassign [driver_location $leaf] found x y
+        if {!$found} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        set best [$block findNet $net_name]
+    }
+    $iterm connect $best
+}
+
+# ============================================================================
+# Port budgets and repair
+# ============================================================================
+
+# The SDC is read again with the tree built, so that the port delays count
+# from the registers' mean clock arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_scan_enable
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+write_stage cts
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_clock_skew -digits 1 > $stage_dir/skew.rpt
+write_clock_report $stage_dir/clock.rpt
+report_design_area

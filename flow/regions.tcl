@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# regions.tcl
+# Regions for port flops and tracker bank logic
+# ----------------------------------------------------------------------------
+
+# The lane capture and credit flops must sit at the west pins and the
+# migration output flops at the east pins, because the port budgets leave
+# them only 376 ps (west) and 470 ps (east) of the period. Each group of
+# port flops gets an inclusive region, a band along its edge over the span of
+# its pins.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Port flops by connectivity
+# ============================================================================
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] && ![$master isBlock]}
+}
+
+# Flops whose data pin the port reaches through buffers and inverters.
+proc capture_flops {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+                }
+            } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+# The flop that drives the port through buffers and inverters, if any.
+proc launch_flop {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[is_flop $driver]} { return [list $driver] }
+        if {![is_repeater $driver]} { return "" }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return ""
+}
+
+# ============================================================================
+# Regions
+# ============================================================================
+
+# Each entry: name, port pattern, edge.
+set port_groups {
+    lane0_ports  ha0_*  west
+    lane1_ports  ha1_*  west
+    mig_ports    mig_*  east
+}
+
+set core [$block getCoreArea]
+set band [expr {int(round($port_band * $dbu))}]
+set margin [expr {int(round($port_band * $dbu))}]
+
+foreach {name pattern edge} $port_groups {
+    set flops {}
+    set y_low  [$core yMax]
+    set y_high [$core yMin]
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            set found [capture_flops $bterm]
+        } else {
+            set found [launch_flop $bterm]
+        }
+        if {![llength $found]} continue
+        lappend flops {*}$found
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            set y_low  [expr {min($y_low, [$box yMin])}]
+            set y_high [expr {max($y_high, [$box yMax])}]
+        }
+    }
+    set flops [lsort -unique $flops]
+    if {![llength $flops]} {
+        error "no port flops behind $pattern"
+    }
+
+    if {$edge eq "west"} {
+        set x0 [$core xMin]
+        set x1 [expr {[$core xMin] + $band}]
+    } else {
+        set x0 [expr {[$core xMax] - $band}]
+        set x1 [$core xMax]
+    }
+    set y0 [expr {max([$core yMin], $y_low - $margin)}]
+    set y1 [expr {min([$core yMax], $y_high + $margin)}]
+
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $flops { $group addInst $inst }
+    puts [format "port region %s: %d flops, %.1f to %.1f um in y" \
+        $name [llength $flops] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# ============================================================================
+# Tracker banks
+# ============================================================================
+
+# Left alone, the placer pulls the bank 0 logic out of its channel into the
+# south band, far from the macro pins it serves. Each bank's registers get an
+# inclusive region over its channel between the mouth blockages, and the
+# logic between them follows.
+foreach tag $tracker_tags channel [lrange $channels 0 [llength $tracker_tags]-1] {
+    set bank [lindex $tag 0]
+    lassign $channel x0 x1 y0 y1
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_trk${bank}${hier_sep}*" [$inst getName]] && [is_flop $inst]} {
+            lappend flops $inst
+        }
+    }
+    set name tracker${bank}_bank
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region \
+        [expr {int(round(($core_x + $x0) * $dbu))}] [expr {int(round(($core_y + $y0 + $mouth_depth) * $dbu))}] \
+        [expr {int(round(($core_x + $x1) * $dbu))}] [expr {int(round(($core_y + $y1 - $mouth_depth) * $dbu))}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $flops { $group addInst $inst }
+    puts "tracker region $name: [llength $flops] flops"
+}

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_clock.py
+# Clock skew, insertion delay and port flop arrival
+# ----------------------------------------------------------------------------
+
+import argparse
+import sys
+
+# ============================================================================
+# Targets, in ps
+# ============================================================================
+
+PERIOD = {"clk_core": 1176.0, "clk_reg": 5000.0}
+SKEW_LIMIT = 60.0
+INSERTION_LIMIT = 450.0
+
+# A port flop's clock must arrive within 5% of the period (at least 30 ps)
+# of the mean, since the port budgets count from the mean arrival.
+PORT_SHARE = 0.05
+PORT_FLOOR = 30.0
+
+
+def read_report(path):
+    clocks, ports = [], []
+    with open(path) as handle:
+        lines = [line.split() for line in handle if line.strip()]
+    section = None
+    for words in lines:
+        if words[0] == "clock":
+            section = "clocks"
+        elif words[0] == "port_flop_pin":
+            section = "ports"
+        elif section == "clocks" and len(words) == 7:
+            clocks.append((words[0], words[1], int(words[2]), *map(float, words[3:])))
+        elif section == "ports" and len(words) == 5:
+            ports.append((words[0], words[1], words[2], float(words[3]), float(words[4])))
+        else:
+            raise ValueError(f"unexpected line in {path}: {' '.join(words)}")
+    if not clocks:
+        raise ValueError(f"{path} has no clock table")
+    if not ports:
+        raise ValueError(f"{path} has no port flops")
+    return clocks, ports
+
+
+def check(path):
+    clocks, ports = read_report(path)
+    failures = []
+    print(f"{path}:")
+    for clock, corner, sinks, mean, low, high, skew in clocks:
+        print(f"  {clock:9s} {corner:3s} {sinks:6d} sinks  insertion {mean:6.1f} (max {high:6.1f})  skew {skew:6.1f} ps")
+        if clock not in PERIOD:
+            failures.append(f"clock {clock} has no period in this check")
+        if sinks == 0:
+            failures.append(f"{clock} at {corner} reaches no register")
+        if skew > SKEW_LIMIT:
+            failures.append(f"{clock} at {corner}: skew {skew:.1f} ps over {SKEW_LIMIT}")
+        if high > INSERTION_LIMIT:
+            failures.append(f"{clock} at {corner}: insertion {high:.1f} ps over {INSERTION_LIMIT}")
+    worst = {}
+    for pin, clock, corner, arrival, offset in ports:
+        limit = max(PORT_SHARE * PERIOD.get(clock, 0.0), PORT_FLOOR)
+        key = (clock, corner)
+        if key not in worst or abs(offset) > abs(worst[key][1]):
+            worst[key] = (pin, offset, limit)
+        if abs(offset) > limit:
+            failures.append(f"port flop {pin} at {corner}: {offset:+.1f} ps from the mean, limit {limit:.1f}")
+    for (clock, corner), (pin, offset, limit) in sorted(worst.items()):
+        print(f"  port flops {clock} {corner}: worst {offset:+.1f} ps ({pin}), limit {limit:.1f}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check clock skew, insertion and port flop arrival.")
+    parser.add_argument("reports", nargs="+", help="clock reports of the flow stages")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        for path in args.reports:
+            failures += check(path)
+    except (OSError, ValueError) as error:
+        print(f"check_clock: cannot run: {error}")
+        print("CHECK FAIL")
+        return 2
+    for failure in failures[:20]:
+        print(f"fail: {failure}")
+    if len(failures) > 20:
+        print(f"fail: {len(failures) - 20} more")
+    print("CHECK FAIL" if failures else "CHECK PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
