@@ -1,0 +1,206 @@
+// ----------------------------------------------------------------------------
+// tpe_demote.sv
+// Excess per region, demotion grants, migration queue
+// ----------------------------------------------------------------------------
+
+module tpe_demote
+  import tpe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        demote_enable,
+
+  // excess from the selector
+  input  logic        excess_valid,
+  input  logic [5:0]  excess_region,
+  input  logic [12:0] excess_value,
+
+  // demotion pops of tracker bank 0
+  input  logic        dem0_req,
+  input  logic [5:0]  dem0_region,
+  input  logic [33:0] dem0_page,
+  input  logic        dem0_write_seen,
+  output logic        dem0_grant,
+
+  // demotion pops of tracker bank 1
+  input  logic        dem1_req,
+  input  logic [5:0]  dem1_region,
+  input  logic [33:0] dem1_page,
+  input  logic        dem1_write_seen,
+  output logic        dem1_grant,
+
+  // scan control to the tracker banks
+  output logic        demote_active,
+  output logic        demote_restart,
+
+  // migration commands
+  output logic        mig_valid,
+  output logic [63:0] mig_cmd,
+  input  logic        mig_ready,
+
+  output logic        demote_pulse
+);
+
+  // region, page and write seen
+  localparam int ENTRY_W = REGION_W + PAGE_W + 1;
+
+  logic               queue_clk;
+  logic [2:0]         store_count;
+  logic               room;
+  logic               build_valid;
+  logic [ENTRY_W-1:0] build_entry;
+
+  // excess, build and command store stop while no demotion is under way
+  tpe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (rst | excess_valid | dem0_req | dem1_req | build_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  // ==========================================================================
+  // Excess and grants
+  // ==========================================================================
+
+  logic [EXCESS_W-1:0] excess [REGIONS];
+  logic [REGIONS-1:0]  available;
+  logic [REGION_W-1:0] build_region;
+  logic [EXCESS_W-1:0] build_excess;
+  logic [EXCESS_W-1:0] excess_less;
+  logic                grant_ok;
+
+  // Two free entries cover the command still in the build register and the
+  // one granted now. The store only holds entries while the pin register is
+  // full, so six or more in the store leave fewer than two free.
+  assign room     = store_count < 3'd6;
+  assign grant_ok = demote_enable & room;
+
+  // A grant takes its unit of excess one edge later, through the build
+  // register, so a region whose last unit is being taken is not available.
+  assign build_region = build_entry[ENTRY_W-1 -: REGION_W];
+  assign build_excess = excess[build_region];
+  assign excess_less  = (build_excess == '0) ? '0 : build_excess - 1'b1;
+
+  for (genvar r = 0; r < REGIONS; r++) begin : gen_excess
+    assign available[r] = (excess[r] != '0)
+                        & ~(build_valid & (build_region == 6'(r)) & (excess[r] == 13'd1));
+  end
+
+  assign dem0_grant = dem0_req & grant_ok & available[dem0_region];
+  assign dem1_grant = dem1_req & grant_ok & available[dem1_region];
+
+  // a new excess replaces the old one and drops a grant still to be taken
+  always_ff @(posedge queue_clk) begin
+    for (int r = 0; r < REGIONS; r++) begin
+      if (rst)
+        excess[r] <= '0;
+      else if (excess_valid && excess_region == 6'(r))
+        excess[r] <= excess_value;
+      else if (build_valid && build_region == 6'(r))
+        excess[r] <= excess_less;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      demote_active  <= 1'b0;
+      demote_restart <= 1'b0;
+    end else begin
+      demote_active  <= demote_enable & (|available);
+      demote_restart <= excess_valid & (excess_value != '0);
+    end
+  end
+
+  // ==========================================================================
+  // Command build
+  // ==========================================================================
+
+  always_ff @(posedge queue_clk) begin
+    if (rst)
+      build_valid <= 1'b0;
+    else
+      build_valid <= dem0_grant | dem1_grant;
+
+    // requests never meet, so the select needs no grant
+    if (dem0_req)
+      build_entry <= {dem0_region, dem0_page, dem0_write_seen};
+    else if (dem1_req)
+      build_entry <= {dem1_region, dem1_page, dem1_write_seen};
+  end
+
+  assign demote_pulse = build_valid;
+
+  // ==========================================================================
+  // Migration queue
+  // ==========================================================================
+
+  // Seven entries stand behind the pin register, which holds the eighth.
+  // mig_ready arrives late, so it only selects between next states that are
+  // prepared without it, and every register that it steers is on the free
+  // clock.
+  logic [ENTRY_W-1:0] store [7];
+  logic [2:0]         read_pointer;
+  logic [2:0]         write_pointer;
+  logic [ENTRY_W-1:0] pin_entry;
+  logic               store_empty;
+  logic               store_push;
+  logic               store_pop;
+  logic [ENTRY_W-1:0] refill_entry;
+  logic               refill_valid;
+  logic [2:0]         read_next;
+  logic [2:0]         write_next;
+  logic               pin_free;
+
+  assign store_empty  = store_count == 3'd0;
+  assign refill_entry = store_empty ? build_entry : store[read_pointer];
+  assign refill_valid = ~store_empty | build_valid;
+  assign read_next    = (read_pointer == 3'd6) ? 3'd0 : read_pointer + 3'd1;
+  assign write_next   = (write_pointer == 3'd6) ? 3'd0 : write_pointer + 3'd1;
+  assign pin_free     = ~mig_valid | mig_ready;
+
+  // a built command goes to the store unless it moves straight to the pins
+  assign store_push = build_valid & ~(pin_free & store_empty);
+  assign store_pop  = pin_free & ~store_empty;
+
+  always_ff @(posedge queue_clk) begin
+    if (build_valid)
+      store[write_pointer] <= build_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_free && refill_valid)
+      pin_entry <= refill_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mig_valid     <= 1'b0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      store_count   <= '0;
+    end else begin
+      if (pin_free)
+        mig_valid <= refill_valid;
+      if (store_pop)
+        read_pointer <= read_next;
+      if (store_push)
+        write_pointer <= write_next;
+      store_count <= store_count + 3'(store_push) - 3'(store_pop);
+    end
+  end
+
+  assign mig_cmd = {CMD_DEMOTE, pin_entry, 19'd0};
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(dem0_req && dem1_req));
+      assert (!(store_push && store_count == 3'd7));
+    end
+  end
+
+endmodule
