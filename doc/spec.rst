@@ -390,3 +390,101 @@ The testbench identifies each macro by its instance path, which is fixed.
    ``u_res.u_count_ram.u_macro``                    resident counts
    ================================================ ==================
 
+
+12. Floorplan
+=============
+
+The outline is a rectangle 1.3 times as wide as tall, sized so that standard
+cells and macros fill 50% of the core at the floorplan. The flow computes it
+from the synthesized netlist. With the netlist of the RTL freeze the
+figures are as follows.
+
+.. table:: Outline derivation
+
+   ============================== ============
+   Quantity                       Value
+   ============================== ============
+   standard-cell area, synthesis  6,365 um2
+   macro area                     28,611 um2
+   core area at 50%               69,952 um2
+   core height, area / 1.3        232.0 um
+   core width, 1.3 x height       301.6 um
+   core as built, rows x sites    859 x 5,584
+   core as built                  301.54 x 231.93 um
+   margin on each side            2.16 um
+   die                            305.86 x 236.25 um
+   die area                       72,260 um2
+   ============================== ============
+
+Data flows from west to east, and the macro columns follow it. Every macro's
+pins face the channel that holds its logic. Macros sit on a 0.432 um by
+2.16 um grid, on which rows, M4 tracks and M5 tracks meet, with a 1.08 um
+halo, and soft blockages 6 um deep keep the placer out of the channel mouths.
+
+.. table:: Columns, west to east
+
+   ================ ======= ===========================================================
+   Column           Width   Contents
+   ================ ======= ===========================================================
+   west strip       20 um   lane capture and credit flip-flops at the pins, lane queues,
+                            arbiter, sample queues
+   tracker field    116 um  per bank a tag macro mirrored with pins east, a 14 um channel
+                            with the bank logic, a meta macro with pins west, 3.6 um gap
+   shadow field     106 um  per bank two stacks of tag macros facing a 16 um channel, the
+                            LRU macro on the west stack, 3.6 um gap
+   east strip       58 um   histogram macros in two stacks of four beside a 10 um channel,
+                            budget and count macros, selector, demotion, migration outputs
+   ================ ======= ===========================================================
+
+The tracker macros stand upright and span 166.6 um of the 232 um core. A
+north band of 16 um above them carries the east-west buses, and the south
+band of about 49 um below them holds the register port and its crossing.
+The east strip keeps more than its 35 um minimum, so the columns fit with
+the 16 ways that the cell count chose (section 14).
+
+Pins are grouped by edge: the lanes on the west edge, the migration port on
+the east edge, and the register port, clocks, resets and scan on the south
+edge, with ``clk_core`` near the south-west corner. Signals are routed on M1
+to M7, and M8 and M9 carry power only. The lane capture and credit
+flip-flops and the migration output flip-flops are steered into bands along
+their edges during global placement.
+
+13. Clocking, power and test
+============================
+
+Each clock has one tree of LVT buffers, with clock wires estimated on M5.
+The SRAM clock pins are taken off the tree while it is built and then hung
+on the nearest leaf of the register tree, so that the macros are clocked
+with their flip-flops. Port budgets count from the mean clock arrival at the
+registers, so the port flip-flops must stay within 5% of the period (58.8 ps)
+of that mean.
+
+Clock gates stop the selector's region buffer and walk logic, the demotion
+unit's command build, and the core side of the register crossing when they
+are idle. Every gate's test enable is ``scan_en``, so all flip-flops are
+clocked during shift.
+
+The standard-cell rails run on M1 and M2, with straps on M5 and M6, M5 straps
+over each macro to its M4 supply pins, M7 straps, and M8 and M9 straps that
+form the block's supply pins. Static IR drop must stay within 3% of each
+rail, with the macro powers of the requirements (4 mW per 2048x39, 3 mW per
+256x128, 2 mW per 256x64 or 128x64, 0.5 mW per 64x28). LVT is the base
+flavor of flip-flops and clock buffers, and SLVT stays at most 28% of the
+cells.
+
+Every flip-flop except the four reset-synchronizer stages, which have an
+asynchronous reset and no scan twin, is replaced by a scan flip-flop after
+the floorplan. After the first global placement the flip-flops are stitched
+by location into eight chains. A chain crosses from one clock domain into
+the other only through a lockup latch, and never ends on a synchronizer's
+first stage. ``scan_en`` gets its own buffer tree.
+
+14. Size
+========
+
+The shadow-tag way count W is the sizing parameter (``SHD_WAYS``). Both
+settings were synthesized from the same RTL, and 16 ways, which come nearest
+the planned 50,000 cells, were kept. Four ways move about 900 cells, as the
+plan expected, so the count cannot be steered further by W. The block is
+smaller than planned, and it is neither padded nor cut. The figures and the
+runs that made them are in the run records.
