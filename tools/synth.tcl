@@ -72,7 +72,8 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 # ============================================================================
 # Results

@@ -13,6 +13,11 @@ PNR   = laypnr -threads $(THREADS) -no_splash -exit
 # Simulation: Poppy compiles and runs a file list in four states.
 SIM   = poppy sim
 
+# Four-state runs of a bench: $(1) is its top and $(2) its file list, and
+# plusargs may follow. A netlist runs with the cell models and no timing.
+SIM_XPROP = poppy sim --threads 1 --top $(1) -f $(2)
+SIM_GATES = poppy sim --threads 1 -nospecify --top $(1) -f $(2)
+
 # Equivalence: eqcheck runs a job file from the real folder of the job, with
 # its inputs one folder below, because it refuses paths through a link.
 EQUIV = eqcheck --config
@@ -26,6 +31,10 @@ EQUIV_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF SIMPLE AO OA,\
 EQUIV_REF  = gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out -o
 EQUIV_NETLIST = sed -e 's/, scan_out);/);/' -e 's/^  output \[7:0\] scan_out;/  wire [7:0] scan_out;/'
 EQUIV_JOB  = sed -e "s/TOP/$(TOP)/g" -e "s|LIBRARIES|$(shell echo $(EQUIV_LIBS) | sed 's/ /, /g')|" tools/equiv_job.yaml
+
+# Hints for the proof: the inner stages that synthesis writes beside the
+# netlist, copied into the job folder.
+EQUIV_HINTS = stages
 
 # Tools that the build needs on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck verilator openroad klayout
@@ -42,3 +51,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # GDS merge and layout picture: the Python that carries the klayout module.
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+# Bus plan: the layout tool reads the routed DEF and reports the slack
+# through each bus that scripts/bus_plan.py found.
+BUS_TIMING = laypnr -threads $(THREADS) -no_splash -exit
