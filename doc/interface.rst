@@ -195,7 +195,8 @@ All register ports are on ``clk_reg``.
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds them until ``reg_ack`` pulses. It then lowers
 ``reg_req`` for at least one cycle before the next request. ``reg_rdata``
-carries the read data in the ``reg_ack`` cycle and is zero otherwise. A write
+carries the read data in the ``reg_ack`` cycle of a read and is zero
+otherwise, also in the ``reg_ack`` cycle of a write. A write
 to a read-only or unused address is acknowledged and has no effect, and a
 read of an unused address returns zero. A write takes effect in the core
 before its acknowledge, so a read that follows returns the new value.
@@ -225,7 +226,7 @@ Reset values apply after a core reset. Fields not listed read as zero.
    0x000C   ``TICK``       RW   0x100A     [3:0] tick shift, [15:8] lifetime in ticks
    0x0010   ``EPOCH``      RW   0x100000   [31:0] epoch length in cycles, at least 8,192
    0x0014   ``RATIO``      RW   0x2        [2:0] ratio shift r
-   0x0018   ``STATUS``     RO   0x1        [0] core ready, [1] epoch walk, [2] demotions owed
+   0x0018   ``STATUS``     RO   0x1        [0] core ready, [1] epoch walk, [2] demotion active
    0x001C   ``EPOCHS``     RO   0x0        completed epochs
    0x0020   ``ACCESSES``   RO   0x0        accesses accepted
    0x0024   ``SAMPLES``    RO   0x0        samples counted into the histograms
@@ -239,7 +240,8 @@ Reset values apply after a core reset. Fields not listed read as zero.
    0x0100   ``TARGET[r]``  RW   0x0        [7:0] target hit share of region r, at 0x100 + 4r
    ======== ============== ==== ========== ==================================================
 
-The counters wrap at 2^32. ``EPOCH`` values below 8,192 are taken as 8,192.
+``STATUS[2]`` is set while demotion is enabled (``CTRL[1]``) and some region
+still owes demotions. The counters wrap at 2^32. ``EPOCH`` values below 8,192 are taken as 8,192.
 The lifetime must lie between 1 and 127 ticks, because expiry is judged
 modulo 256 ticks.
 ``BUDGET`` reads the budget macro and ``RESIDENT`` the resident count with

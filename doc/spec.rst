@@ -275,7 +275,7 @@ Each shadow-tag bank holds 256 sets of 16 ways. Four 256x128 macros hold four
 32-bit way slots each (way 4m + j in macro m, bits [32j+31:32j]), and one
 256x64 macro holds the LRU word with the 4-bit stack position of way w at
 bits [4w+3:4w]. A way slot holds the valid bit at bit 25 and the tag at bits
-[24:0]. Position 0 is the most recent.
+[24:0], and its bits [31:26] are zero. Position 0 is the most recent.
 
 On its read edge a bank reads all five macros of the set. On the next edge it
 writes the LRU word and, for a miss, the tag macro of the replaced way. A hit

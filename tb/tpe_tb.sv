@@ -157,6 +157,9 @@ module tpe_tb;
   bit     drive_bounded;
   int     stalls;
   int     dropped_presented;
+  longint lane_fifo[2][$];
+  int     lane_drops_wanted;
+  int     lane_drops_presented;
   longint last_pair_cycle;
   longint last_tracker_cycle[2];
   longint last_shadow_cycle[2];
@@ -210,7 +213,9 @@ module tpe_tb;
       credits[lane]         = 0;
       outstanding[lane]     = 0;
       initial_credits[lane] = 0;
+      lane_fifo[lane].delete();
     end
+    lane_drops_presented = 0;
     mig_previous_valid = 1'b0;
     epoch_enabled      = 1'b0;
   end
@@ -271,7 +276,8 @@ module tpe_tb;
 
   function automatic void check_core_outputs();
     if ($isunknown({ha0_credit, ha1_credit, mig_valid}))
-      fail("lane credit or mig_valid unknown after reset");
+      fail($sformatf("control output unknown after reset: ha0_credit %b, ha1_credit %b, mig_valid %b",
+                     ha0_credit, ha1_credit, mig_valid));
     if (mig_valid === 1'b1 && $isunknown(mig_cmd))
       fail("mig_cmd unknown while offered");
     if (!core_is_ready && mig_valid === 1'b1)
@@ -310,6 +316,7 @@ module tpe_tb;
       item = sb.capture(lane, drive_addr[lane], drive_region[lane], drive_write[lane],
                         drive_bounded && conflict_free && !walk_guard(now_cycle) &&
                         now_cycle - last_unbounded_cycle > 16);
+      lane_fifo[lane].push_back(now_cycle);
       last_tracker_cycle[tracker[0]] = now_cycle;
       if (item.sampled)
         last_shadow_cycle[shadow[0]] = now_cycle;
@@ -348,12 +355,23 @@ module tpe_tb;
         initial_credits[lane]++;
       end else if (outstanding[lane] == 0) begin
         fail($sformatf("lane %0d credit returned with no access outstanding", lane));
-      end else
+      end else begin
         outstanding[lane]--;
+        void'(lane_fifo[lane].pop_front());
+      end
       credits[lane]++;
       if (credits[lane] + outstanding[lane] > 8)
         fail($sformatf("lane %0d holds more than eight credits", lane));
     end
+  endfunction
+
+  // Lane 1 cannot be granted on the next edge while lane 0 holds an access
+  // captured no later than its head, so with all eight of its credits spent
+  // its queue is still full when an access presented now is captured.
+  function automatic bit lane1_surely_full();
+    return core_is_ready && initial_credits[0] == 8 && initial_credits[1] == 8 &&
+           credits[1] == 0 && lane_fifo[1].size() == 8 && lane_fifo[0].size() > 0 &&
+           lane_fifo[0][0] <= lane_fifo[1][0];
   endfunction
 
   task automatic drive_lanes();
@@ -361,6 +379,18 @@ module tpe_tb;
     bit    present;
     drive_idle();
     drive_bounded = 1'b0;
+    if (lane_drops_presented < lane_drops_wanted && lane1_surely_full()) begin
+      bit [33:0] page;
+      page           = make_page(-1, -1, -1, -1, 0);
+      drive_valid[1] = 1'b1;
+      drive_addr[1]  = address_of(page);
+      ha1_valid      = 1'b1;
+      ha1_addr       = drive_addr[1];
+      ha1_region     = 6'(page[5:0]);
+      ha1_write      = 1'b0;
+      lane_drops_presented++;
+      return;
+    end
     if (slots.size() == 0)
       return;
     slot = slots[0];
@@ -442,6 +472,8 @@ module tpe_tb;
     if (reg_outputs_defined) begin
       if ($isunknown(reg_ack))
         fail("reg_ack unknown after reset");
+      else if (reg_ack && $isunknown(reg_rdata))
+        fail($sformatf("reg_rdata %h unknown in an acknowledge", reg_rdata));
       else if (!rst_reg_n && reg_reset_edges >= 2) begin
         if (reg_ack || reg_rdata !== '0)
           fail("register port active during register reset");
@@ -476,6 +508,8 @@ module tpe_tb;
       if (reg_ack === 1'b1) begin
         read_data = reg_rdata;
         completed = 1'b1;
+        if (write && reg_rdata !== '0)
+          fail($sformatf("write to %h acknowledged with reg_rdata %h", address, reg_rdata));
         if (write)
           apply_register(address, data);
         break;
@@ -528,8 +562,9 @@ module tpe_tb;
     case (address)
       ADDR_SAMPLE: sb.sample_shift = data[2:0];
       ADDR_TICK:   begin
-        sb.tick_shift = data[3:0];
-        sb.lifetime   = data[15:8];
+        sb.tick_shift        = data[3:0];
+        sb.lifetime          = data[15:8];
+        sb.tick_change_cycle = now_cycle;
       end
       ADDR_RATIO:  sb.ratio_shift = data[2:0];
       ADDR_EPOCH:  epoch_length = (data < 8192) ? 8192 : data;
@@ -565,7 +600,7 @@ module tpe_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   task automatic wait_core(int count);
@@ -757,19 +792,25 @@ module tpe_tb;
   // End-of-run checks
   // ==========================================================================
 
-  task automatic check_counters(bit lane_drop_zero = 1'b1);
+  task automatic check_counters(bit lane_drop_known = 1'b1);
     bit [31:0] data;
     int        outside;
     int        in_windows;
     wait_quiet();
     wait_core(64);
     sb.report_pending();
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!sb.follower[bank].running)
+        fail($sformatf("queues of bank %0d never followed", bank));
+      sb.follower[bank].check_members();
+      sb.follower[bank].report();
+    end
     reg_expect_value(ADDR_ACCESSES, sb.accepted, "ACCESSES");
     reg_expect_value(ADDR_SAMPLES, sb.samples_counted, "SAMPLES");
     reg_expect_value(ADDR_DEMOTIONS, sb.commands_built, "DEMOTIONS");
     reg_expect_value(ADDR_EPOCHS, sb.walks_seen, "EPOCHS");
-    if (lane_drop_zero)
-      reg_expect_value(ADDR_LANE_DROP, 0, "LANE_DROP");
+    if (lane_drop_known)
+      reg_expect_value(ADDR_LANE_DROP, lane_drops_presented, "LANE_DROP");
     begin
       bit [31:0] skips;
       bit [31:0] drops;
@@ -1076,6 +1117,7 @@ module tpe_tb;
     reg_write_checked(ADDR_SAMPLE, 0);
     mig_mode          = 2;
     mig_ready_percent = 30;
+    lane_drops_wanted = 16;
 
     // one tracker and shadow bank on both lanes, with repeats to fold
     for (int burst = 0; burst < 60; burst++) begin
@@ -1098,10 +1140,12 @@ module tpe_tb;
     end
     wait_slots();
     wait_quiet();
-    note($sformatf("stress: %0d stalls on credits, %0d accesses folded", stalls,
-                   sb.folded_accesses));
+    note($sformatf("stress: %0d stalls on credits, %0d accesses folded, %0d accesses presented to a full lane queue",
+                   stalls, sb.folded_accesses, lane_drops_presented));
     if (stalls == 0)
       fail("credits were never exhausted");
+    if (lane_drops_presented != lane_drops_wanted)
+      fail("lane 1 queue never seen full for an access without a credit");
 
     // random traffic on both lanes at full rate
     reg_write_checked(ADDR_SAMPLE, 1);
@@ -1116,6 +1160,28 @@ module tpe_tb;
     wait_slots();
     wait_quiet();
     mig_mode = 0;
+
+    // one sample a cycle into one shadow bank, granted at E1, so that every
+    // drop on a full sample queue is known
+    reg_write_checked(ADDR_SAMPLE, 0);
+    sb.start_exact_samples();
+    for (int burst = 0; burst < 8; burst++) begin
+      int bank;
+      bank = burst % 2;
+      push_idle(20);
+      for (int index = 0; index < 16 + 4 * burst; index++) begin
+        bit [33:0] page;
+        page = make_page(index % 2, -1, ($urandom_range(4) == 0) ? !bank : bank, 1, 0);
+        push_single($urandom_range(1), page, region_of_page(page), 1'b0, 1'b0);
+      end
+    end
+    wait_slots();
+    wait_quiet();
+    sb.exact_samples = 1'b0;
+    note($sformatf("sample queues: %0d drops predicted, %0d samples kept on a full queue being popped",
+                   sb.exact_drops, sb.exact_full_pops));
+    if (sb.exact_drops == 0 || sb.exact_full_pops == 0)
+      fail("sample queue cases not reached");
     check_counters();
   endtask
 
@@ -1314,8 +1380,10 @@ module tpe_tb;
       bit [5:0]  region;
       int        bank;
       bank = index % 2;
+      // the lanes drain the backlog of the conflicting stretch before
+      // conflict-free traffic resumes
       if (index == conflict_to && conflict_to > conflict_from)
-        push_idle(2);
+        push_idle(16);
       if (index >= conflict_from && index < conflict_to) begin
         page   = make_page(-1, -1, 0, 1, sb.sample_shift);
         region = 6'($urandom_range(63));
@@ -1548,6 +1616,57 @@ module tpe_tb;
     if (sb.demotions_region_total(0) != earlier_value)
       fail($sformatf("region 0 demoted %0d pages after its excess was replaced with zero",
                      sb.demotions_region_total(0) - earlier_value));
+
+    // every region over its budget of four rows, and all of it demoted
+    for (int region = 0; region < REGIONS; region++)
+      reg_write_checked(ADDR_TARGET + 4*region, 0);
+    for (int index = 0; index < 8 * REGIONS; index++) begin
+      push_single(previous_tracker, free_page(previous_tracker, 1, 0), 6'(index % REGIONS),
+                  1'b0, 1'b1);
+      push_idle(1);
+      previous_tracker = !previous_tracker;
+    end
+    wait_slots();
+    wait_walks(4);
+    for (int cycles = 0; cycles < 12000 && sb.excess_owed() > 0; cycles++)
+      @(negedge clk_core);
+    wait_quiet();
+    begin
+      int short_regions;
+      short_regions = 0;
+      for (int region = 0; region < REGIONS; region++) begin
+        if (sb.excess_epoch[region] < 2)
+          short_regions++;
+        if (sb.demotions_epoch[region] != sb.excess_epoch[region])
+          fail($sformatf("walk 4, region %0d: %0d demotions for an excess of %0d", region,
+                         sb.demotions_epoch[region], sb.excess_epoch[region]));
+      end
+      note($sformatf("walk 4: %0d regions with an excess below two", short_regions));
+      if (short_regions > 0)
+        fail("walk 4 left regions without an excess of two or more");
+    end
+
+    // Region 61 alone over budget while the migration engine stalls. Pops
+    // that find no room take nothing from its excess, so it is still owed
+    // once the scan has passed every row.
+    for (int index = 0; index < 16; index++) begin
+      push_single(previous_tracker, free_page(previous_tracker, 1, 0), 6'd61, 1'b0, 1'b1);
+      push_idle(1);
+      previous_tracker = !previous_tracker;
+    end
+    wait_slots();
+    mig_mode = 1;
+    wait_walks(5);
+    wait_core(6000);
+    note($sformatf("walk 5: region 61 excess %0d, %0d still owed after the scan",
+                   sb.excess_epoch[61], sb.excess[61]));
+    if (sb.excess[61] == 0 || sb.excess_owed() != sb.excess[61])
+      fail("walk 5 did not leave region 61 alone with excess owed");
+    reg_expect_value(ADDR_STATUS, 32'h5, "STATUS with demotions owed to a stalled migration engine");
+
+    // the sixth walk finds no samples and replaces that excess with zero
+    mig_mode = 0;
+    wait_walks(6, 20000);
     reg_write_checked(ADDR_CTRL, 0);
     check_counters();
   endtask

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // tpe_tb_pkg.sv
-// Scoreboard and traffic helpers of the testbench
+// Scoreboard and traffic of the testbench
 // ----------------------------------------------------------------------------
 
 package tpe_tb_pkg;
@@ -49,6 +49,7 @@ package tpe_tb_pkg;
     int        shadow_set;
     bit [24:0] shadow_tag;
     bit        bounded;
+    bit        exact;
     bit        may_fold;
     longint    fold_cycle;
 
@@ -73,6 +74,7 @@ package tpe_tb_pkg;
       this.shadow_set   = shadow[8:1];
       this.shadow_tag   = page[33:9];
       this.bounded      = bounded;
+      this.exact        = 1'b0;
       this.may_fold     = 1'b0;
       this.fold_cycle   = 0;
     endfunction
@@ -218,10 +220,438 @@ package tpe_tb_pkg;
     bit [127:0] data;
   } write_slot_t;
 
+  // ==========================================================================
+  // Tracker queues followed from the meta-macro trace
+  // ==========================================================================
+
+  // A pop whose row goes to an empty queue, or back onto its own single-row
+  // queue, writes nothing, and a demotion pop that is not granted looks like
+  // a walker pop. The follower therefore keeps every queue state that the
+  // trace allows and drops each one that a later write contradicts. The link
+  // fields are read from the macro writes, while the tail registers are
+  // followed inside each state.
+  typedef class scoreboard;
+
+  class queue_state;
+    int     head[8];
+    int     tail[8];
+    int     count[8];
+    bit     filled[8];
+    int     tail_freq[8];
+    int     tail_level[8];
+    int     walk_last;
+    longint arrival[TRACKER_ROWS];
+
+    function queue_state copy();
+      queue_state twin;
+      twin = new();
+      twin.head       = head;
+      twin.tail       = tail;
+      twin.count      = count;
+      twin.filled     = filled;
+      twin.tail_freq  = tail_freq;
+      twin.tail_level = tail_level;
+      twin.walk_last  = walk_last;
+      twin.arrival    = arrival;
+      return twin;
+    endfunction
+
+    function bit same(queue_state other);
+      return head == other.head && tail == other.tail && count == other.count &&
+             filled == other.filled && tail_freq == other.tail_freq &&
+             tail_level == other.tail_level && walk_last == other.walk_last;
+    endfunction
+
+    function int walker_queue();
+      for (int step = 1; step <= 8; step++)
+        if (filled[(walk_last + step) % 8])
+          return (walk_last + step) % 8;
+      return -1;
+    endfunction
+
+    function int tail_of(int row);
+      for (int queue = 0; queue < 8; queue++)
+        if (filled[queue] && tail[queue] == row)
+          return queue;
+      return -1;
+    endfunction
+  endclass
+
+  class queue_follower;
+    int         bank;
+    scoreboard  sb;
+    bit         running;
+    bit         stopped;
+    int         write_parity;
+    int         next_row[TRACKER_ROWS];
+    int         row_freq[TRACKER_ROWS];
+    int         row_level[TRACKER_ROWS];
+    longint     touched[TRACKER_ROWS];
+    queue_state states[$];
+    longint     demote_seen;
+    int         queue_of[TRACKER_ROWS];
+    string      rule_problem;
+
+    // statistics
+    int         pops;
+    int         silent_pops;
+    int         demotions_checked;
+    int         most_states;
+
+    function new(int bank, scoreboard sb);
+      this.bank = bank;
+      this.sb   = sb;
+      reset();
+    endfunction
+
+    function void reset();
+      running      = 1'b0;
+      stopped      = 1'b0;
+      write_parity = -1;
+      demote_seen  = NEVER;
+      states.delete();
+    endfunction
+
+    function void lose(string message);
+      fail($sformatf("queue follower bank %0d: %s", bank, message));
+      stopped = 1'b1;
+      states.delete();
+    endfunction
+
+    // sweep end: queue 0 holds rows 0 to 2047 in order
+    function void start();
+      queue_state state;
+      state = new();
+      for (int queue = 0; queue < 8; queue++) begin
+        state.head[queue]       = 0;
+        state.tail[queue]       = 0;
+        state.count[queue]      = 0;
+        state.filled[queue]     = 1'b0;
+        state.tail_freq[queue]  = 0;
+        state.tail_level[queue] = 0;
+      end
+      state.tail[0]   = TRACKER_ROWS - 1;
+      state.count[0]  = TRACKER_ROWS;
+      state.filled[0] = 1'b1;
+      state.walk_last = 0;
+      foreach (state.arrival[row])
+        state.arrival[row] = now_cycle;
+      for (int row = 0; row < TRACKER_ROWS; row++) begin
+        next_row[row]  = (row + 1) % TRACKER_ROWS;
+        row_freq[row]  = 0;
+        row_level[row] = 0;
+        touched[row]   = NEVER;
+      end
+      states.push_back(state);
+      running = 1'b1;
+    endfunction
+
+    // one bank write edge, or one cycle of the sweep
+    function void edge_writes(write_slot_t tag_write, write_slot_t meta_write);
+      if (stopped)
+        return;
+      if (!running) begin
+        if (tag_write.valid && meta_write.valid && tag_write.data == 0 &&
+            meta_write.data[29:19] == 11'((meta_write.row + 1) % TRACKER_ROWS) &&
+            meta_write.row == TRACKER_ROWS - 1)
+          start();
+        return;
+      end
+      if (write_parity < 0) begin
+        if (!tag_write.valid && !meta_write.valid)
+          return;
+        write_parity = int'(now_cycle & 1);
+      end
+      if (int'(now_cycle & 1) != write_parity) begin
+        if (tag_write.valid || meta_write.valid)
+          lose("write on an edge of the read parity");
+        return;
+      end
+
+      if (tag_write.valid && tag_write.data[0])
+        access(tag_write.row, meta_write);
+      else
+        pop(tag_write, meta_write);
+      if (meta_write.valid) begin
+        next_row[meta_write.row]  = meta_write.data[29:19];
+        row_freq[meta_write.row]  = meta_write.data[7:0];
+        row_level[meta_write.row] = meta_write.data[18:16];
+      end
+      if (states.size() > most_states)
+        most_states = states.size();
+    endfunction
+
+    function void access(int row, write_slot_t meta_write);
+      touched[row] = now_cycle;
+      foreach (states[index]) begin
+        int queue;
+        queue = states[index].tail_of(row);
+        if (queue >= 0) begin
+          states[index].tail_freq[queue]  = meta_write.data[7:0];
+          states[index].tail_level[queue] = meta_write.data[18:16];
+        end
+      end
+    endfunction
+
+    // one queue after a write cycle, as the bank updates it
+    function void step_queue(queue_state state, int queue, bit popped, bit drained, bit append,
+                             int row, int next, int freq, int level);
+      if (append && (!state.filled[queue] || drained))
+        state.head[queue] = row;
+      else if (popped)
+        state.head[queue] = next;
+      if (append && !popped)
+        state.count[queue]++;
+      else if (!append && popped)
+        state.count[queue]--;
+      if (append) begin
+        state.filled[queue]     = 1'b1;
+        state.tail[queue]       = row;
+        state.tail_freq[queue]  = freq;
+        state.tail_level[queue] = level;
+      end else if (drained)
+        state.filled[queue] = 1'b0;
+    endfunction
+
+    function void pop(write_slot_t tag_write, write_slot_t meta_write);
+      queue_state grown[$];
+      bit         rule_met;
+      bit         demoted;
+      bit         linked;
+      bit         may_demote;
+      int         link_row;
+      int         link_next;
+      int         link_freq;
+      int         link_level;
+
+      pops++;
+      demoted    = tag_write.valid;
+      linked     = meta_write.valid;
+      link_row   = meta_write.row;
+      link_next  = meta_write.data[29:19];
+      link_freq  = meta_write.data[7:0];
+      link_level = meta_write.data[18:16];
+      if (!demoted && !linked)
+        silent_pops++;
+      if (sb.excess_owed() > 0)
+        demote_seen = now_cycle;
+      may_demote = demoted || now_cycle - demote_seen <= 64;
+      rule_met   = 1'b0;
+
+      foreach (states[index]) begin
+        queue_state state;
+        int         walker;
+        state  = states[index];
+        walker = state.walker_queue();
+        for (int source = 0; source < 8; source++) begin
+          int row;
+          bit single;
+          int stored_freq;
+          int stored_level;
+          if (!state.filled[source])
+            continue;
+          if (source != walker && !may_demote)
+            continue;
+          row = state.head[source];
+          if (demoted && row != tag_write.row)
+            continue;
+          if (linked && row != link_next)
+            continue;
+          single       = state.tail[source] == row;
+          stored_freq  = single ? state.tail_freq[source] : row_freq[row];
+          stored_level = single ? state.tail_level[source] : row_level[row];
+
+          if (demoted) begin
+            bit         link_expected;
+            queue_state after;
+            link_expected = state.filled[0] && !(source == 0 && single);
+            if (link_expected != linked)
+              continue;
+            if (linked && (state.tail[0] != link_row || state.tail_freq[0] != link_freq ||
+                           state.tail_level[0] != link_level))
+              continue;
+            if (demotion_allowed(state, source, row))
+              rule_met = 1'b1;
+            after = state.copy();
+            for (int queue = 0; queue < 8; queue++)
+              step_queue(after, queue, queue == source, queue == source && single, queue == 0,
+                         row, next_row[row], 0, 0);
+            after.arrival[row] = now_cycle;
+            grown.push_back(after);
+            continue;
+          end
+
+          // kept fields with and without the expiry halving
+          for (int halve = 0; halve <= 1; halve++) begin
+            int freq;
+            int level;
+            bit link_expected;
+            freq  = halve ? stored_freq >> 1 : stored_freq;
+            level = halve ? freq_level(freq) : stored_level;
+            if (halve && (freq == stored_freq || !sb.may_be_expired(bank, row, now_cycle)))
+              continue;
+            link_expected = state.filled[level] && !(source == level && single);
+            if (link_expected != linked)
+              continue;
+            if (linked && (state.tail[level] != link_row || state.tail_freq[level] != link_freq ||
+                           state.tail_level[level] != link_level))
+              continue;
+            // a walker pop moves the walker on, a scan pop that is not
+            // granted does not
+            for (int scan = 0; scan <= 1; scan++) begin
+              queue_state after;
+              if (scan == 0 && source != walker)
+                continue;
+              if (scan == 1 && !may_demote)
+                continue;
+              after = state.copy();
+              for (int queue = 0; queue < 8; queue++)
+                step_queue(after, queue, queue == source, queue == source && single,
+                           queue == level, row, next_row[row], freq, level);
+              if (scan == 0)
+                after.walk_last = source;
+              after.arrival[row] = now_cycle;
+              grown.push_back(after);
+            end
+          end
+        end
+      end
+
+      // merge equal states, keeping the later arrival of each row
+      states.delete();
+      foreach (grown[index]) begin
+        bit merged;
+        merged = 1'b0;
+        foreach (states[kept])
+          if (!merged && states[kept].same(grown[index])) begin
+            foreach (states[kept].arrival[row])
+              if (grown[index].arrival[row] > states[kept].arrival[row])
+                states[kept].arrival[row] = grown[index].arrival[row];
+            merged = 1'b1;
+          end
+        if (!merged)
+          states.push_back(grown[index]);
+      end
+      if (states.size() == 0)
+        lose($sformatf("no queue state explains the pop (tag write %0d row %0d, meta write %0d row %0d next %0d)",
+                       tag_write.valid, tag_write.row, meta_write.valid, meta_write.row, link_next));
+      else if (states.size() > 64)
+        lose($sformatf("%0d queue states remain open", states.size()));
+      else if (demoted && !rule_met)
+        fail($sformatf("bank %0d demoted row %0d although %s", bank, tag_write.row, rule_problem));
+    endfunction
+
+    // Rows on each queue from its head, which must reach exactly the tail
+    // and cover every row once.
+    function bit members(queue_state state, output string problem);
+      int total;
+      foreach (queue_of[row])
+        queue_of[row] = -1;
+      total = 0;
+      for (int queue = 0; queue < 8; queue++) begin
+        int row;
+        if (!state.filled[queue])
+          continue;
+        row = state.head[queue];
+        for (int index = 0; index < state.count[queue]; index++) begin
+          if (queue_of[row] >= 0) begin
+            problem = $sformatf("row %0d on queues %0d and %0d", row, queue_of[row], queue);
+            return 1'b0;
+          end
+          queue_of[row] = queue;
+          total++;
+          if (index < state.count[queue] - 1)
+            row = next_row[row];
+        end
+        if (row != state.tail[queue]) begin
+          problem = $sformatf("queue %0d ends at row %0d, its tail is row %0d", queue, row,
+                              state.tail[queue]);
+          return 1'b0;
+        end
+      end
+      if (total != TRACKER_ROWS) begin
+        problem = $sformatf("queues hold %0d rows", total);
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // A demotion comes from the lowest queue that holds a demotable page of
+    // an over-budget region. Pages that reached their queue, or changed,
+    // after the scan restarted may stand below the scan, so they are left out.
+    function bit demotion_allowed(queue_state state, int source, int popped);
+      string  problem;
+      longint scan_start;
+      int     popped_freq;
+      int     popped_level;
+
+      // the popped page itself, after the expiry rule
+      popped_freq  = row_freq[popped];
+      popped_level = row_level[popped];
+      if (state.filled[source] && state.tail[source] == popped) begin
+        popped_freq  = state.tail_freq[source];
+        popped_level = state.tail_level[source];
+      end
+      if (popped_level > source &&
+          !(sb.may_be_expired(bank, popped, now_cycle) && freq_level(popped_freq >> 1) <= source)) begin
+        rule_problem = $sformatf("its level %0d is above its queue %0d", popped_level, source);
+        return 1'b0;
+      end
+
+      scan_start = NEVER;
+      for (int region = 0; region < REGIONS; region++)
+        if (sb.excess_epoch[region] > 0 && sb.excess_cycle[region] > scan_start)
+          scan_start = sb.excess_cycle[region];
+      if (!members(state, problem)) begin
+        rule_problem = problem;
+        return 1'b0;
+      end
+      for (int row = 0; row < TRACKER_ROWS; row++) begin
+        int queue;
+        int level;
+        tracker_row_t entry;
+        queue = queue_of[row];
+        if (row == popped || queue >= source)
+          continue;
+        entry = sb.tracker.rows[bank][row];
+        if (!entry.valid || sb.excess[entry.region] <= 0)
+          continue;
+        level = (state.filled[queue] && state.tail[queue] == row) ? state.tail_level[queue]
+                                                                 : row_level[row];
+        if (level > queue)
+          continue;
+        if (state.arrival[row] >= scan_start || touched[row] >= scan_start)
+          continue;
+        rule_problem = $sformatf("row %0d (region %0d, level %0d) waits on queue %0d, below queue %0d",
+                                 row, entry.region, level, queue, source);
+        return 1'b0;
+      end
+      demotions_checked++;
+      return 1'b1;
+    endfunction
+
+    // every row on exactly one queue in some open state
+    function void check_members();
+      string problem;
+      if (!running || stopped)
+        return;
+      foreach (states[index])
+        if (members(states[index], problem))
+          return;
+      lose(problem);
+    endfunction
+
+    function void report();
+      note($sformatf("queue follower bank %0d: %0d pops, %0d without a write, %0d demotions checked, at most %0d open states",
+                     bank, pops, silent_pops, demotions_checked, most_states));
+    endfunction
+  endclass
+
   class scoreboard;
 
     // models
     tracker_model   tracker;
+    queue_follower  follower[2];
     shadow_model    shadow;
     histogram_model hist;
     selector_model  selector;
@@ -266,6 +696,14 @@ package tpe_tb_pkg;
 
     // macro cache
     macro_id_t macro_cache[string];
+
+    // sample queues followed edge by edge
+    bit     exact_samples;
+    int     shadow_write_parity[2];
+    int     sample_queue_count[2];
+    longint sample_queue_edge;
+    int     exact_drops;
+    int     exact_full_pops;
 
     // resident counts and demotion
     int     budget_rows[REGIONS];
@@ -315,21 +753,25 @@ package tpe_tb_pkg;
 
     function new();
       tracker  = new();
+      follower[0] = new(0, this);
+      follower[1] = new(1, this);
       shadow   = new();
       hist     = new();
       selector = new();
       phase    = PHASE_RESET;
       measure_latency = 1'b1;
+      exact_samples   = 1'b0;
       config_reset();
       clear_statistics();
     endfunction
 
     function void config_reset();
-      sample_shift   = 0;
-      tick_shift     = 10;
-      lifetime       = 16;
-      ratio_shift    = 2;
-      skips_possible = 1'b0;
+      sample_shift      = 0;
+      tick_shift        = 10;
+      lifetime          = 16;
+      tick_change_cycle = now_cycle;
+      ratio_shift       = 2;
+      skips_possible    = 1'b0;
       foreach (target_share[region]) begin
         target_share[region] = 0;
         target_copy[region]  = 0;
@@ -369,6 +811,10 @@ package tpe_tb_pkg;
       end
       hist_fifo.delete();
       command_fifo.delete();
+      shadow_write_parity = '{-1, -1};
+      exact_samples       = 1'b0;
+      follower[0].reset();
+      follower[1].reset();
       config_reset();
       clear_statistics();
       tracker.clear();
@@ -465,9 +911,72 @@ package tpe_tb_pkg;
       tracker_pending[item.tracker_bank].push_back(item);
       if (item.sampled) begin
         samples_expected++;
-        shadow_pending[item.shadow_bank].push_back(item);
+        if (exact_samples && !sample_queue_step(now_cycle + 1, item))
+          discarded.push_back(item);
+        else
+          shadow_pending[item.shadow_bank].push_back(item);
       end
       return item;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Sample queues
+    // ------------------------------------------------------------------------
+
+    // Sample queues followed for traffic that is granted at E1, which is
+    // conflict-free for the tracker banks. A shadow bank that writes on edge w
+    // is the one whose request is registered on edges of the parity of w.
+    function void start_exact_samples();
+      if (shadow_write_parity[0] < 0 || shadow_write_parity[1] < 0 ||
+          shadow_write_parity[0] == shadow_write_parity[1]) begin
+        fail("shadow bank phases not known for the sample queue model");
+        return;
+      end
+      exact_samples         = 1'b1;
+      sample_queue_count    = '{0, 0};
+      sample_queue_edge     = now_cycle;
+      exact_drops           = 0;
+      exact_full_pops       = 0;
+    endfunction
+
+    // one edge of both queues, with the sample granted at it if any;
+    // returns 0 when the sample finds its queue full
+    function bit sample_queue_edge_step(longint at_edge, access_item item);
+      int next_bank;
+      bit pop;
+      bit kept;
+      next_bank = (shadow_write_parity[0] == int'(at_edge & 1)) ? 0 : 1;
+      pop       = sample_queue_count[next_bank] > 0;
+      kept      = 1'b1;
+      if (item != null) begin
+        int bank;
+        bank = item.shadow_bank;
+        if (bank != next_bank || sample_queue_count[bank] != 0) begin
+          if (sample_queue_count[bank] >= 4 && !(pop && bank == next_bank))
+            kept = 1'b0;
+          else
+            sample_queue_count[bank]++;
+          if (sample_queue_count[bank] > 4)
+            exact_full_pops++;
+        end
+      end
+      if (pop)
+        sample_queue_count[next_bank]--;
+      return kept;
+    endfunction
+
+    function bit sample_queue_step(longint at_edge, access_item item);
+      while (sample_queue_edge < at_edge - 1) begin
+        sample_queue_edge++;
+        void'(sample_queue_edge_step(sample_queue_edge, null));
+      end
+      sample_queue_edge = at_edge;
+      item.exact = 1'b1;
+      if (sample_queue_edge_step(at_edge, item))
+        return 1'b1;
+      item.exact = 1'b0;
+      exact_drops++;
+      return 1'b0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -556,8 +1065,12 @@ package tpe_tb_pkg;
         endcase
       end
 
-      for (int bank = 0; bank < 2; bank++)
+      for (int bank = 0; bank < 2; bank++) begin
         tracker_cycle(bank, tag_write[bank], meta_write[bank]);
+        follower[bank].edge_writes(tag_write[bank], meta_write[bank]);
+        if (now_cycle % 4096 == 0)
+          follower[bank].check_members();
+      end
       for (int bank = 0; bank < 2; bank++)
         shadow_cycle(bank, lru_write[bank], shadow_tag_write[bank]);
       for (int macro = 0; macro < 8; macro++)
@@ -577,11 +1090,16 @@ package tpe_tb_pkg;
     // the tick as last seen in an access write, for the expiry of other rows
     int     seen_tick;
     longint seen_tick_cycle;
+    longint tick_change_cycle = NEVER;
 
     function bit may_be_expired(int bank, int row, longint cycle);
       longint lifetime_cycles;
       int     distance;
       if (row_last_access[bank][row] == NEVER)
+        return 1'b1;
+
+      // ticks counted under an older TICK setting cannot be followed
+      if (row_last_access[bank][row] <= tick_change_cycle || seen_tick_cycle <= tick_change_cycle)
         return 1'b1;
       lifetime_cycles = longint'(lifetime - 1) << tick_shift;
       if ((cycle - row_last_access[bank][row]) >= lifetime_cycles)
@@ -871,7 +1389,7 @@ package tpe_tb_pkg;
     // ------------------------------------------------------------------------
 
     function bit may_discard(access_item item);
-      return !item.bounded || skips_possible;
+      return !item.exact && (!item.bounded || skips_possible);
     endfunction
 
     function bit shadow_tags_match(shadow_result_t result, int bank, int set,
@@ -907,6 +1425,15 @@ package tpe_tb_pkg;
       if (!lru_write.valid && !any_tag)
         return;
 
+      // bits [31:26] of a way slot carry nothing and are written as zero
+      for (int macro = 0; macro < 4; macro++)
+        if (tag_writes[macro].valid)
+          for (int slot = 0; slot < 4; slot++)
+            if (tag_writes[macro].data[32*slot + 26 +: 6] != 0)
+              fail($sformatf("shadow bank %0d macro %0d set %0d slot %0d written with %h",
+                             bank, macro, tag_writes[macro].row, slot,
+                             tag_writes[macro].data[32*slot +: 32]));
+
       if (phase == PHASE_SWEEP) begin
         sweep_last_write = now_cycle;
         if (lru_write.valid) begin
@@ -933,6 +1460,9 @@ package tpe_tb_pkg;
         fail($sformatf("shadow bank %0d tag write without an LRU write", bank));
         return;
       end
+      if (shadow_write_parity[bank] >= 0 && shadow_write_parity[bank] != int'(now_cycle & 1))
+        fail($sformatf("shadow bank %0d wrote on edges of both parities", bank));
+      shadow_write_parity[bank] = int'(now_cycle & 1);
 
       while (shadow_pending[bank].size() > 0) begin
         access_item     head;
