@@ -8,6 +8,8 @@ source [file dirname [info script]]/settings.tcl
 read_libraries
 read_db $::env(PREVIOUS_DB)
 
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
 set failures {}
 
 # ============================================================================
@@ -48,17 +50,24 @@ free_scan_enable
 # Supplies
 # ============================================================================
 
-set block [ord::get_db_block]
-set loose 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr loose
+proc loose_supply_pins {block} {
+    set loose {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
         }
     }
+    return $loose
 }
-if {$loose} {
-    lappend failures "$loose supply pins are on no net"
+
+set loose [loose_supply_pins $block]
+foreach pin [lrange $loose 0 9] {
+    puts "ci_place: supply pin on no net: $pin"
+}
+if {[llength $loose]} {
+    lappend failures "[llength $loose] supply pins are on no net"
 }
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
@@ -70,19 +79,31 @@ foreach net {VDD VSS} {
 # Macros
 # ============================================================================
 
-set core [$block getCoreArea]
-set macros {}
+# Origins must stay on the floorplan's macro grid, where rows and the M4 and
+# M5 tracks meet, and only orientations that keep pins on those tracks pass.
+set core     [$block getCoreArea]
+set grid_x   [expr {round($macro_grid_x * $dbu)}]
+set grid_y   [expr {round($macro_grid_y * $dbu)}]
+set macros   {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 foreach inst $macros {
-    set box [$inst getBBox]
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    lassign [$inst getLocation] x y
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
-        lappend failures "macro [$inst getName] is not fixed"
+        lappend failures "macro $name is not fixed"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend failures "macro [$inst getName] leaves the core"
+        lappend failures "macro $name leaves the core"
+    }
+    if {$x % $grid_x || $y % $grid_y} {
+        lappend failures "macro $name at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) is off the macro grid"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        lappend failures "macro $name is turned [$inst getOrient]"
     }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
@@ -102,22 +123,62 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 
 global_placement -timing_driven -density $place_density
 
+# Buffers that placement adds join the supply nets by the grid's rules.
+global_connect
+set loose_after [loose_supply_pins $block]
+if {[llength $loose_after]} {
+    lappend failures "[llength $loose_after] supply pins are on no net after placement"
+}
+
 # ============================================================================
 # Unconstrained endpoints
 # ============================================================================
 
+# The scan chains are stitched only after this placement, so a scan input
+# that is on no net yet is not counted. Every other endpoint must be timed.
 estimate_parasitics -placement
-with_output_to_variable setup_gaps { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
-puts $setup_gaps
-if {[string trim $setup_gaps] ne ""} {
-    lappend failures "check_setup finds gaps in the constraints"
+with_output_to_variable endpoint_report { check_setup -verbose -unconstrained_endpoints }
+set unstitched 0
+set unconstrained {}
+foreach line [split $endpoint_report "\n"] {
+    if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && $pin_name eq "SI" && [[$inst findITerm SI] getNet] eq "NULL"} {
+        incr unstitched
+        continue
+    }
+    lappend unconstrained "$inst_name/$pin_name"
+}
+foreach line [split $endpoint_report "\n"] {
+    if {[regexp {^\s+([^/\s]+)$} $line -> port_name]} {
+        lappend unconstrained $port_name
+    }
+}
+foreach endpoint [lrange $unconstrained 0 19] {
+    puts "ci_place: unconstrained endpoint: $endpoint"
+}
+if {[llength $unconstrained]} {
+    lappend failures "[llength $unconstrained] unconstrained endpoints"
 }
 
+with_output_to_variable clock_report { check_setup -verbose -no_clock -loops -generated_clocks }
+if {[string trim $clock_report] ne ""} {
+    puts $clock_report
+    lappend failures "check_setup finds unclocked registers, loops or stray generated clocks"
+}
+
+# ============================================================================
+# Placed DEF
+# ============================================================================
+
 report_worst_slack -max -digits 1
+file mkdir $stage_dir
 write_def $stage_dir/$top.def
 
 foreach failure $failures { puts "ci_place: fail: $failure" }
-puts "ci_place: [llength $macros] macros, [llength $unmatched] unmatched patterns, $loose loose supply pins"
+puts "ci_place: [llength $macros] macros, [llength $unmatched] unmatched patterns,\
+    [llength $loose] loose supply pins, [llength $unconstrained] unconstrained endpoints,\
+    $unstitched scan inputs not yet stitched"
 if {[llength $failures]} {
     error "ci_place: [llength $failures] failures"
 }
