@@ -25,7 +25,7 @@ LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: all synth synth-ways floorplan pdn place cts route gds handoff lef liberty netlist spef sdc \
+.PHONY: all synth synth-ways floorplan pdn place cts route eco gds handoff lef liberty netlist spef sdc \
 	checks check_floorplan check_utilization check_vt check_clock ci-flow FORCE
 all: gds handoff
 
@@ -120,6 +120,34 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/cts/$(TOP).odb \
 		$(PNR) flow/route.tcl > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# One round a mode on the routed database, each with its own constraints:
+# mission mode first, then shift, whose clocks are timed together. A round
+# with nothing to repair writes the database unchanged. ECO_SPEF_DIR may
+# name the parasitics of a sign-off run on this same layout.
+ECO_SPEF_DIR ?=
+
+$(BUILD)/eco/func/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/route/$(TOP).def $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl,$(VT_LIST) $(ECO_SPEF_DIR))
+
+$(BUILD)/eco/func/$(TOP).odb: $(BUILD)/eco/func/inputs.sha
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/route/$(TOP).odb ECO_SDC=$(FUNC_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		$(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -E '^eco' $(@D)/eco.log
+
+$(BUILD)/eco/shift/inputs.sha: $(BUILD)/eco/func/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco/func/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl,$(VT_LIST))
+
+$(BUILD)/eco/shift/$(TOP).odb: $(BUILD)/eco/shift/inputs.sha
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/func/$(TOP).odb ECO_SDC=$(SHIFT_SDC) \
+		$(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -E '^eco' $(@D)/eco.log
 	mkdir -p $(BUILD)/final
 	cp $(@D)/$(TOP).def $(@D)/$(TOP).odb $(BUILD)/final/
 
@@ -128,20 +156,21 @@ pdn:       $(BUILD)/pdn/$(TOP).odb
 place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
 route:     $(BUILD)/route/$(TOP).odb
+eco:       $(BUILD)/eco/shift/$(TOP).odb
 
 # ============================================================================
 # GDS and picture
 # ============================================================================
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/route/$(TOP).odb flow/merge_gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/eco/shift/$(TOP).odb flow/merge_gds.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --gds $(CELL_GDS) \
 		--allow-empty $(MACROS) --out $@ > $(BUILD)/final/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
-doc/layout.png: $(BUILD)/final/$(TOP).gds flow/layout_picture.py
-	$(KLAYOUT_PYTHON) flow/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-		--width 800 --hide 80/0 90/0 --out $@
+doc/layout.png: $(BUILD)/eco/shift/$(TOP).odb flow/layout_picture.py
+	$(KLAYOUT_PYTHON) flow/layout_picture.py --def $(BUILD)/final/$(TOP).def --lef $(LEF_FILES) \
+		--macros $(MACROS) --width 800 --out $@
 
 gds: $(BUILD)/final/$(TOP).gds doc/layout.png
 
@@ -163,7 +192,7 @@ $(BUILD)/handoff/$(TOP)_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/handoff/$(TOP).%.lib: $(BUILD)/route/$(TOP).odb $(BUILD)/handoff/$(TOP)_model.sdc flow/handoff.tcl
+$(BUILD)/handoff/$(TOP).%.lib: $(BUILD)/eco/shift/$(TOP).odb $(BUILD)/handoff/$(TOP)_model.sdc flow/handoff.tcl
 	HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(@D) STAGE_DIR=$(@D) \
 		FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(BUILD)/handoff/$(TOP)_model.sdc \
 		$(PNR) flow/handoff.tcl > $(@D)/handoff.$*.log 2>&1 \
@@ -192,7 +221,8 @@ check_vt: $(HANDOFF_FIRST)
 
 check_clock: $(BUILD)/cts/$(TOP).odb
 	python3 scripts/check_clock.py $(BUILD)/cts/clock.rpt \
-		$(if $(wildcard $(BUILD)/route/clock.rpt),$(BUILD)/route/clock.rpt)
+		$(if $(wildcard $(BUILD)/route/clock.rpt),$(BUILD)/route/clock.rpt) \
+		$(if $(wildcard $(BUILD)/eco/func/clock.rpt),$(BUILD)/eco/func/clock.rpt)
 
 checks: check_utilization check_floorplan check_clock check_vt
 
@@ -201,30 +231,38 @@ checks: check_utilization check_floorplan check_clock check_vt
 # ============================================================================
 
 # Synthesis to the first global placement, failing on constraint, macro or
-# supply faults, then the equivalence of the synthesized netlist to the RTL.
-# The placed DEF is the one for the early sign-off run.
+# supply faults, then the equivalence of the synthesized netlist to the RTL
+# and the floorplan checks. The placed DEF is the one for the early sign-off
+# run.
 CI_DIR := $(BUILD)/ci
 
-$(CI_DIR)/$(TOP).def: $(BUILD)/pdn/$(TOP).odb flow/ci_place.tcl
+.PHONY: ci-place ci-equiv
+
+$(CI_DIR)/$(TOP).def: $(BUILD)/pdn/$(TOP).odb flow/ci_place.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/pdn/$(TOP).odb \
 		$(PNR) flow/ci_place.tcl > $(@D)/ci_place.log 2>&1 \
-		|| { grep -E 'ci_place|Error' $(@D)/ci_place.log; rm -f $@; exit 1; }
+		|| { grep -E '^ci_place|Error' $(@D)/ci_place.log; rm -f $@; exit 1; }
 	@grep -E '^ci_place' $(@D)/ci_place.log
 
-$(CI_DIR)/equiv.pass: $(BUILD)/synth/$(TOP).v tools/equiv_job.yaml
+# The job runs in the real folder behind $(CI_DIR), with its inputs in eq/.
+$(CI_DIR)/equiv.pass: $(BUILD)/synth/$(TOP).v $(RTL_FILES) tools/equiv_job.yaml tools/tools.mk
 	rm -rf $(CI_DIR)/eq $@
 	mkdir -p $(CI_DIR)/eq
 	$(EQUIV_REF) $(CI_DIR)/eq/ref.v $(RTL_FILES) > $(CI_DIR)/eq/ref.log 2>&1 \
 		|| { tail -20 $(CI_DIR)/eq/ref.log; exit 1; }
 	$(EQUIV_NETLIST) $< > $(CI_DIR)/eq/net.v
+	cp -r $(BUILD)/synth/$(EQUIV_HINTS) $(CI_DIR)/eq/hints
 	$(EQUIV_JOB) > $(CI_DIR)/equiv.yaml
-	cd $$(realpath $(CI_DIR)) && $(EQUIV) equiv.yaml > eq/run.log 2>&1 \
+	cd "$$(realpath $(CI_DIR))" && $(EQUIV) equiv.yaml > eq/run.log 2>&1 \
 		|| { tail -20 eq/run.log; exit 1; }
-	tail -3 $(CI_DIR)/eq/run.log
+	@tail -1 $(CI_DIR)/eq/run.log
 	touch $@
 
-ci-flow: $(CI_DIR)/$(TOP).def $(CI_DIR)/equiv.pass check_utilization
+ci-place: $(CI_DIR)/$(TOP).def
+ci-equiv: $(CI_DIR)/equiv.pass
+
+ci-flow: ci-place ci-equiv check_utilization
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan $(BUILD)/floorplan/$(TOP).def --placed $(CI_DIR)/$(TOP).def --no-chains
 
@@ -232,3 +270,77 @@ ci-flow: $(CI_DIR)/$(TOP).def $(CI_DIR)/equiv.pass check_utilization
 # Later stages
 # ============================================================================
 
+# ============================================================================
+# Bus plan
+# ============================================================================
+
+# The as-built table of the bus plan, from the routed DEF. The hand-off SPEF
+# of the slow corner is read only when it is newer than the DEF, because an
+# older one belongs to another layout; otherwise the routed wires are
+# extracted again.
+BUS_DEF  ?= $(BUILD)/final/$(TOP).def
+BUS_SPEF ?= $(BUILD)/handoff/$(TOP).SS.spef
+BUS_DIR  ?= $(BUILD)/bus_plan
+BUS_RUN  ?=
+BUS_LIBS := $(foreach vt,$(VT_LIST),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+              $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: bus-plan
+bus-plan:
+	@mkdir -p $(BUS_DIR)
+	python3 scripts/bus_plan.py --plan doc/bus_plan.rst --def $(BUS_DEF) \
+		--lef $(LEF_FILES) --liberty $(BUS_LIBS) \
+		$(shell test -f $(BUS_SPEF) -a $(BUS_SPEF) -nt $(BUS_DEF) && echo --spef $(BUS_SPEF)) \
+		--timing-command "$(BUS_TIMING)" --run-name "$(BUS_RUN)" --out $(BUS_DIR)/as_built.rst
+
+# ============================================================================
+# Scan shift and four-state checks
+# ============================================================================
+
+MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Shift through the eight chains of the routed netlist. The chains are traced
+# from the netlist, and their lengths must match the placement log. Neither
+# input is rebuilt here, and a missing one fails the check.
+SCAN_NETLIST ?= $(BUILD)/handoff/$(TOP).v
+SCAN_REPORT  ?= $(BUILD)/place/place.log
+SCAN_DIR     ?= $(BUILD)/scan_shift
+
+.PHONY: scan-shift xprop
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+		--cells $(PLATFORM_DIR)/verilog/stdcell --vt $(VT_TAGS) \
+		$(addprefix --macro-model ,tb/models/tpe_mem_trace_pkg.sv $(MACRO_MODELS)) \
+		--bench tests/scan_shift_tb.sv --out $(SCAN_DIR) \
+		--simulator "$(call SIM_GATES,scan_shift_tb,$(SCAN_DIR)/files.f)"
+
+# One bench run on the RTL in four states. The bench fails on a control
+# output that is unknown once reset has acted.
+XPROP_TEST ?= workload
+XPROP_RTL  ?= $(RTL_FILES)
+XPROP_DIR  ?= $(BUILD)/xprop
+
+xprop:
+	@mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+		$(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES)) > $(XPROP_DIR)/files.f
+	$(call SIM_XPROP,tpe_tb,$(XPROP_DIR)/files.f) +test=$(XPROP_TEST) > $(XPROP_DIR)/run.log 2>&1 \
+		|| { tail -20 $(XPROP_DIR)/run.log; exit 1; }
+	@grep -E '^BENCH ERROR' $(XPROP_DIR)/run.log | head -5
+	@grep -q '^BENCH PASS' $(XPROP_DIR)/run.log && ! grep -qE '^BENCH (ERROR|FAIL)' $(XPROP_DIR)/run.log \
+		|| { echo "xprop: $(XPROP_TEST) failed in four states, see $(XPROP_DIR)/run.log"; exit 1; }
+	@echo "xprop: $(XPROP_TEST) passed in four states"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every stage from the committed files, the project's own checks, then the
+# sign-off command on the final layout.
+.PHONY: signoff
+signoff: all
+	$(MAKE) checks scan-shift xprop bus-plan
+	signoff run signoff/tpe.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)

@@ -453,9 +453,10 @@ their edges during global placement.
 ============================
 
 Each clock has one tree of LVT buffers, with clock wires estimated on M5.
-The SRAM clock pins are taken off the tree while it is built and then hung
-on the nearest leaf of the register tree, so that the macros are clocked
-with their flip-flops. Port budgets count from the mean clock arrival at the
+The SRAM clock pins are taken off the tree while it is built. Each then gets
+a buffer of its own beside the nearest leaf net that drives only registers,
+driven from that leaf's parent, so that the macros are clocked with their
+flip-flops and their pin load does not slow the leaf. Port budgets count from the mean clock arrival at the
 registers, so the port flip-flops must stay within 5% of the period (58.8 ps)
 of that mean.
 

@@ -37,7 +37,7 @@ proc port_flops {patterns} {
 }
 
 proc write_clock_report {file_name} {
-    set port_cells [port_flops {ha* mig_*}]
+    set port_cells [port_flops {ha* mig_* reg_*}]
     set out [open $file_name w]
     puts $out [format "%-10s %-6s %7s %9s %9s %9s %9s" clock corner sinks mean_ps min_ps max_ps skew_ps]
 

@@ -50,56 +50,87 @@ clock_tree_synthesis \
 # SRAM clock pins onto the register tree
 # ============================================================================
 
-# Leaf nets below a net: nets of the tree that drive a register.
-proc leaf_nets {net_name} {
+# Register leaves below a net: nets of the tree that drive registers alone.
+# A net that also feeds a clock gate or another buffer sits higher in the
+# tree, and an SRAM hung there is clocked long before its flip-flops.
+proc register_leaves {net_name} {
     set leaves {}
     set queue [list [[ord::get_db_block] findNet $net_name]]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        set is_leaf 0
+        set registers 0
+        set inner 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+                incr inner
+                foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
+            } elseif {[regexp {^ICG} [$master getName]] || [$master isBlock]} {
+                incr inner
             } else {
-                set is_leaf 1
+                incr registers
             }
         }
-        if {$is_leaf} { lappend leaves $net }
+        if {$registers && !$inner} { lappend leaves $net }
     }
     return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getAvgXY] }
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
     return ""
 }
 
+# Each SRAM clock pin gets a buffer of its own beside the nearest register
+# leaf, driven from that leaf's parent net. The pin loads the tree like a
+# flip-flop then, and arrives with the registers of that leaf. Hung on a
+# leaf directly, its 25 fF slowed the leaf buffer and every branch below it.
+set macro_clock_index 0
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e30
-    foreach leaf [leaf_nets $net_name] {
-        lassign [driver_location $leaf] found x y
-        if {!$found} continue
+    foreach leaf [register_leaves $net_name] {
+        set driver [driver_of $leaf]
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        set best [$block findNet $net_name]
+        error "cts: no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm connect $best
+
+    set leaf_buffer [$best getInst]
+    set parent_net ""
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent_net [$input getNet] }
+    }
+    set name "clkbuf_sram_$macro_clock_index"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    lassign [$leaf_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block "clknet_sram_$macro_clock_index"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    puts [format "cts: %s/%s on %s beside %s, %.1f um" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+    incr macro_clock_index
 }
+global_connect
 
 # ============================================================================
 # Port budgets and repair

@@ -28,7 +28,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+set m6_pitch 5.40
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000
@@ -52,12 +53,30 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # the row keep-out, so the core straps still reach the last rail beside it.
 set grid_halo [expr {$macro_halo / 2}]
 set halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $halo
 
+# A macro less than two M6 pitches tall meets a single M6 strap of each
+# supply, and all its current passes the vias of that crossing. Such macros
+# get M5 straps at half the pitch. With one grid for all, the 64x28 SRAMs
+# saw 18.9 mV of drop against 5 mV in the grid around them.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set short_macros {}
+set tall_macros {}
+foreach name $macro_masters {
+    set height [expr {double([[[ord::get_db] findMaster $name] getHeight]) / $dbu}]
+    if {$height < 2 * $m6_pitch} { lappend short_macros $name } else { lappend tall_macros $name }
+}
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $tall_macros -halo $halo
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.600
-
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+if {[llength $short_macros]} {
+    define_pdn_grid -name short_macros -voltage_domains CORE -macro -cells $short_macros -halo $halo
+    add_pdn_stripe -grid short_macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.35 -offset 0.600
+    add_pdn_connect -grid short_macros -layers {M4 M5}
+    add_pdn_connect -grid short_macros -layers {M5 M6}
+}
 
 pdngen
 

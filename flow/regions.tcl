@@ -130,15 +130,72 @@ foreach {name pattern edge} $port_groups {
 
 # Left alone, the placer pulls the bank 0 logic out of its channel into the
 # south band, far from the macro pins it serves. Each bank's registers get an
-# inclusive region over its channel between the mouth blockages, and the
-# logic between them follows.
+# inclusive region over its channel between the mouth blockages. The placer
+# keeps every other cell out of a region, so the logic that feeds only one
+# bank joins that bank's group too. Held outside, it packed the south band
+# under the mouths, and every bank net crossed the mouth on M3.
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] || [$master isBlock]}
+}
+
+proc unit_of {inst} {
+    global hier_sep
+    set name [string map {\\ ""} [$inst getName]]
+    set at [string first $hier_sep $name]
+    if {$at < 0} { return "" }
+    string range $name 0 [expr {$at - 1}]
+}
+
+proc data_inputs {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk}} continue
+        lappend nets [$iterm getNet]
+    }
+    return $nets
+}
+
+# Each combinational cell is marked with the unit whose registers or macros
+# it feeds, or with * where it feeds more than one.
+array set feeds {}
+foreach inst [$block getInsts] {
+    if {![is_sequential $inst]} continue
+    set unit [unit_of $inst]
+    if {$unit eq ""} continue
+    set queue {}
+    foreach net [data_inputs $inst] { lappend queue $net $unit }
+    while {[llength $queue]} {
+        set queue [lassign $queue net label]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[is_sequential $driver]} continue
+            set key [$driver getName]
+            if {[info exists feeds($key)]} {
+                if {$feeds($key) eq "*" || $feeds($key) eq $label} continue
+                set label "*"
+            }
+            set feeds($key) $label
+            foreach input [data_inputs $driver] { lappend queue $input $label }
+        }
+    }
+}
+
 foreach tag $tracker_tags channel [lrange $channels 0 [llength $tracker_tags]-1] {
     set bank [lindex $tag 0]
+    set unit "u_trk${bank}"
     lassign $channel x0 x1 y0 y1
     set flops {}
+    set logic {}
     foreach inst [$block getInsts] {
-        if {[string match "u_trk${bank}${hier_sep}*" [$inst getName]] && [is_flop $inst]} {
-            lappend flops $inst
+        if {[[$inst getMaster] isBlock]} continue
+        if {[is_flop $inst]} {
+            if {[unit_of $inst] eq $unit} { lappend flops $inst }
+        } elseif {[info exists feeds([$inst getName])] && $feeds([$inst getName]) eq $unit} {
+            lappend logic $inst
         }
     }
     set name tracker${bank}_bank
@@ -148,6 +205,6 @@ foreach tag $tracker_tags channel [lrange $channels 0 [llength $tracker_tags]-1]
         [expr {int(round(($core_x + $x0) * $dbu))}] [expr {int(round(($core_y + $y0 + $mouth_depth) * $dbu))}] \
         [expr {int(round(($core_x + $x1) * $dbu))}] [expr {int(round(($core_y + $y1 - $mouth_depth) * $dbu))}]
     set group [odb::dbGroup_create $region $name]
-    foreach inst $flops { $group addInst $inst }
-    puts "tracker region $name: [llength $flops] flops"
+    foreach inst [concat $flops $logic] { $group addInst $inst }
+    puts "tracker region $name: [llength $flops] flops, [llength $logic] logic cells"
 }

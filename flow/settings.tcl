@@ -99,6 +99,12 @@ set antenna_margin   10
 set filler_masters   {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # ============================================================================
+# ECO
+# ============================================================================
+
+set eco_hold_margin  5
+
+# ============================================================================
 # Libraries
 # ============================================================================
 
@@ -155,10 +161,13 @@ proc set_cell_rules {} {
 }
 
 # The flow leaves scan_en free, so that it gets a buffer tree and the shift
-# paths get repaired. The sign-off modes hold it by case analysis.
+# paths get repaired. The sign-off modes hold it by case analysis. Its delay
+# counts from the registers' mean clock arrival, as for every other port.
+# Counted from the clock port it asked for the whole insertion delay as hold
+# on each scan enable pin, and hold repair buffered every branch of its tree.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock clk_core 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
 }
 
 proc write_stage {name} {

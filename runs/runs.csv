@@ -12,3 +12,18 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 03_route,2026-12-22,b4c110b + working tree (RTL of 23:08),handoff SS,50.7,0,15.0,,,37102,extracted; one corner per session
 03_route,2026-12-22,b4c110b + working tree (RTL of 23:08),handoff FF,226.8,0,2.3,,,37102,extracted; one corner per session
 05_equivalence,2026-12-22,b4c110b + working tree,ci-flow,,,,,,,run 3 unset registers chosen after reset: INCONCLUSIVE at 467 s; 4738 registers unknown
+06_signoff_first,2026-12-22,e9ba9d1 + working tree (rebuild of 23:19),signoff,51.9,0,-161.0,42,0,37166,SIGNOFF FAIL: gatesim (bench build) structure crossings ir 3.002% slack (hold func FF -10.4; shift -161) clocks (slew 188.7 ps TT) record
+07_sram_clocks,2026-12-22,e9ba9d1 + working tree,route,33.7,0,3.7,18,0,37046,buffer per SRAM clock pin; scan_en from mean arrival; spread SS 136.8 to 34.3 ps; 2803 hold buffers at CTS (4056)
+08_bank_logic,2026-12-22,e9ba9d1 + working tree,cts (GR only),,,,10,,,tracker channel 18 um
+08_bank_logic,2026-12-22,e9ba9d1 + working tree,cts (GR only),,,,16,,,tracker channel 22 um; CTS setup -0.0
+08_bank_logic,2026-12-22,e9ba9d1 + working tree,cts (GR only),,,,38,,,tracker channel 18 um; no mouth blockages
+08_bank_logic,2026-12-22,e9ba9d1 + working tree,cts (GR only),,,,9,,,tracker channel 18 um; M5 M7 adjustment 0.10
+08_bank_logic,2026-12-22,e9ba9d1 + working tree,route,56.4,0,9.0,0,0,36778,bank logic joins its region; channel 14 um; GR demand 838823 (1365664); spread SS 25.0 ps
+10_eco_signoff,2026-12-22,e9ba9d1 + working tree,eco func,56.4,0,8.8,0,0,36778,mission round: nothing to repair
+10_eco_signoff,2026-12-22,e9ba9d1 + working tree,eco shift,979.4,0,10.1,0,0,36833,shift round: 611 hold buffers on 49 u_regs.core_* endpoints (-137.5 ps); 850 nets rerouted
+10_eco_signoff,2026-12-22,e9ba9d1 + working tree,signoff --only,61.3,0,10.1,0,0,36833,structure crossings electrical slack power ir (2.997%) clocks (skew 23.9 ps; slew 27.2 ps TT) all PASS
+11_short_macro_grid,2026-12-22,e9ba9d1 + working tree,route,66.1,0,3.9,0,0,36802,M5 straps at 1.35 um over the 64x28 SRAMs
+11_short_macro_grid,2026-12-22,e9ba9d1 + working tree,eco,66.1,0,9.9,0,0,36879,mission round 245 hold buffers (3.9 ps); shift round 633 hold buffers (-182.2 ps)
+11_short_macro_grid,2026-12-22,e9ba9d1 + working tree,signoff --only power ir,,,,,,,IR VDD 2.614% (2.997%); 16.47 mV at u_res.u_budget_ram
+12_signoff_final,2026-12-22,e9ba9d1 + working tree,signoff,20.7,0,9.4,0,0,36879,SIGNOFF FAIL only on the stale gatesim pending row (removed); record open; IR 2.614%; skew 29.2 ps
+12_signoff_final,2026-12-22,e9ba9d1 + working tree,signoff --only gatesim record,,,,,,,gatesim PASS 16 of 16 after the stale row was removed; record open

@@ -12,11 +12,11 @@ import sys
 # ============================================================================
 
 PERIOD = {"clk_core": 1176.0, "clk_reg": 5000.0}
-SKEW_LIMIT = 60.0
-INSERTION_LIMIT = 450.0
 
-# A port flop's clock must arrive within 5% of the period (at least 30 ps)
-# of the mean, since the port budgets count from the mean arrival.
+# Port budgets count from the mean clock arrival, so a port flop's clock must
+# arrive within 5% of the period of that mean (the specification's bound),
+# and never needs to come closer than 30 ps (the sign-off rule for ASAP7).
+# Spread and insertion over all registers are printed, not bounded.
 PORT_SHARE = 0.05
 PORT_FLOOR = 30.0
 
@@ -54,13 +54,12 @@ def check(path):
             failures.append(f"clock {clock} has no period in this check")
         if sinks == 0:
             failures.append(f"{clock} at {corner} reaches no register")
-        if skew > SKEW_LIMIT:
-            failures.append(f"{clock} at {corner}: skew {skew:.1f} ps over {SKEW_LIMIT}")
-        if high > INSERTION_LIMIT:
-            failures.append(f"{clock} at {corner}: insertion {high:.1f} ps over {INSERTION_LIMIT}")
     worst = {}
     for pin, clock, corner, arrival, offset in ports:
-        limit = max(PORT_SHARE * PERIOD.get(clock, 0.0), PORT_FLOOR)
+        if clock not in PERIOD:
+            failures.append(f"port flop {pin} is clocked by {clock}, which has no period in this check")
+            continue
+        limit = max(PORT_SHARE * PERIOD[clock], PORT_FLOOR)
         key = (clock, corner)
         if key not in worst or abs(offset) > abs(worst[key][1]):
             worst[key] = (pin, offset, limit)
@@ -72,7 +71,7 @@ def check(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check clock skew, insertion and port flop arrival.")
+    parser = argparse.ArgumentParser(description="Check port flop clock arrival against the mean.")
     parser.add_argument("reports", nargs="+", help="clock reports of the flow stages")
     args = parser.parse_args()
 

@@ -106,8 +106,33 @@ reason = "scan flip-flops and chains are inserted in the layout flow"
 
 [[allow]]
 what   = "unread_input"
-names  = ["ha0_addr[11:0]", "ha1_addr[11:0]"]
+names  = ["ha0_addr[0]", "ha0_addr[1]", "ha0_addr[2]", "ha0_addr[3]", "ha0_addr[4]", "ha0_addr[5]",
+          "ha0_addr[6]", "ha0_addr[7]", "ha0_addr[8]", "ha0_addr[9]", "ha0_addr[10]", "ha0_addr[11]",
+          "ha1_addr[0]", "ha1_addr[1]", "ha1_addr[2]", "ha1_addr[3]", "ha1_addr[4]", "ha1_addr[5]",
+          "ha1_addr[6]", "ha1_addr[7]", "ha1_addr[8]", "ha1_addr[9]", "ha1_addr[10]", "ha1_addr[11]"]
 reason = "byte offset within a 4 KiB page; the tracker works on page numbers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte offset within a 32-bit register; the register port decodes word addresses"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mig_cmd[60]", "mig_cmd[61]", "mig_cmd[62]", "mig_cmd[63]"]
+reason = "opcode field of the migration command, 1 for a demotion, the only command the block sends"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mig_cmd[0]", "mig_cmd[1]", "mig_cmd[2]", "mig_cmd[3]", "mig_cmd[4]", "mig_cmd[5]", "mig_cmd[6]",
+          "mig_cmd[7]", "mig_cmd[8]", "mig_cmd[9]", "mig_cmd[10]", "mig_cmd[11]", "mig_cmd[12]",
+          "mig_cmd[13]", "mig_cmd[14]", "mig_cmd[15]", "mig_cmd[16]", "mig_cmd[17]", "mig_cmd[18]"]
+reason = "bits 18 to 0 of the migration command are zero by the command format"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain enters the clk_reg domain, inserted by the scan stitch"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -118,3 +143,27 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous resets enter a two-stage reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_level", "u_regs.req_level", "u_seq.core_ready"]
+reason = "request and acknowledge levels of the register port handshake and the core ready bit, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata"]
+to     = ["u_regs.core_write", "u_regs.core_addr", "u_regs.core_wdata"]
+reason = "request fields held in clk_reg while req_level is high, taken into the core only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+to     = ["u_regs.rdata_out"]
+reason = "read data held in clk_core while ack_level is high, taken into clk_reg only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "a scan chain that ends on a register port flip-flop, clocked by clk_reg; scan_out is read only in shift mode, where both clocks are one tester clock"
