@@ -105,6 +105,7 @@ driving register's own unit.
    demotion command    84   ``u_trk0.*`` ``u_trk1.*``              ``u_dem.*``
    demotion grant      4    ``u_dem.*``                            ``u_trk0.*`` ``u_trk1.*``
    excess              20   ``u_sel.*``                            ``u_dem.*``
+   budget and count    56   ``u_sel.*`` ``u_res.*``                ``u_res.*`` ``u_sel.*``
    resident deltas     28   ``u_trk0.*`` ``u_trk1.*``              ``u_res.*``
    register access     81   ``u_regs.*``                           ``*``
    register status     48   ``*``                                  ``u_regs.*``
@@ -134,6 +135,7 @@ core cycle.
    demotion command    355 to 430  M6 east-west, M7 channel 199 on M6             none     not bound
    demotion grant      355 to 430  M6 east-west, M7 channel 199 on M6             none     not bound
    excess              100         M5, M7 in the east strip none, under 158 on M5 none     not bound
+   budget and count    170         M5, M7 in the east strip none, under 158 on M5 none     not bound
    resident deltas     345 to 405  M6 east-west, M7 channel 199 on M6             none     not bound
    register access     310         M6 east-west, M7 channel 199 on M6             none     not bound
    register status     310         M6 east-west, M7 channel 199 on M6             none     not bound
@@ -188,49 +190,54 @@ for example on a missing or unparsed DEF, LEF or Liberty file, or when the
 timing run fails or reports no slack for a bus.
 
 The table below is copied from the run on ``build/final/tpe.def`` of
-2026-12-22 23:21, with parasitics extracted from its routed wires because
-the hand-off SPEF was older than that DEF.
+2026-12-23 00:30 (the layout of commit a47fe2a), with parasitics from the
+hand-off SPEF at SS.
 
 .. table:: Buses as built
 
-   =================== ============ ========= ===================================================== ========= ======== =============
-   Bus                 Driving pins Span (um) Wire per layer (um)                                   Repeaters Stations Slack SS (ps)
-   =================== ============ ========= ===================================================== ========= ======== =============
-   lane heads          1042         318       M2 2688 M3 4854 M4 5381 M5 3151 M6 4193 M7 1264       354       none     82.0
-   tracker access      50           224       M2 4243 M3 19817 M4 8005 M5 27367 M6 14494 M7 11991   775       none     118.8
-   tracker room        2            278       M2 393 M3 672 M4 586 M5 270 M6 914 M7 306             96        none     295.4
-   sampled access      41           321       M2 267 M3 1112 M4 1462 M5 1751 M6 2355 M7 1579        200       none     424.2
-   bucket update       24           180       M2 215 M3 372 M4 901 M5 903 M6 837 M7 317             138       none     319.6
-   histogram done      16           217       M2 100 M3 445 M4 167 M5 994 M6 547 M7 176             54        none     449.2
-   selector window     16           111       M2 384 M3 682 M4 515 M5 284 M6 1060 M7 224            74        none     374.2
-   histogram clear     535          294       M2 1110 M3 4017 M4 2525 M5 5272 M6 2404 M7 774        273       none     213.2
-   demotion command    160          306       M2 1227 M3 4060 M4 3250 M5 6160 M6 5214 M7 2671       259       none     102.9
-   demotion grant      843          361       M2 4043 M3 11099 M4 6566 M5 20706 M6 23132 M7 28964   671       none     110.1
-   excess              20           278       M2 1398 M3 4073 M4 2013 M5 2324 M6 1322 M7 1443       239       none     204.4
-   resident deltas     28           382       M2 167 M3 827 M4 925 M5 2138 M6 3386 M7 1146          115       none     613.1
-   register access     75           283       M2 3408 M3 8066 M4 8657 M5 15367 M6 22461 M7 25620    705       none     89.6
-   register status     569          234       M2 1652 M3 2716 M4 4256 M5 1691 M6 2323 M7 299        124       none     398.7
-   sequencer broadcast 30           337       M2 11865 M3 44295 M4 24426 M5 61657 M6 47910 M7 47800 2582      none     150.7
-   core reset          1            317       M2 4067 M3 10726 M4 8418 M5 16253 M6 18780 M7 19350   790       none     198.6
-   =================== ============ ========= ===================================================== ========= ======== =============
+   =================== ============ ========= ================================================== ========= ======== =============
+   Bus                 Driving pins Span (um) Wire per layer (um)                                Repeaters Stations Slack SS (ps)
+   =================== ============ ========= ================================================== ========= ======== =============
+   lane heads          1042         352       M2 2906 M3 6031 M4 6542 M5 3290 M6 4236 M7 1533    401       none     87.7
+   tracker access      50           189       M2 2106 M3 7904 M4 2687 M5 5836 M6 2350 M7 980     566       none     208.8
+   tracker room        2            288       M2 384 M3 869 M4 546 M5 328 M6 876 M7 388          110       none     286.2
+   sampled access      41           293       M2 287 M3 768 M4 902 M5 1455 M6 1899 M7 2456       123       none     515.9
+   bucket update       24           191       M2 190 M3 450 M4 831 M5 680 M6 1102 M7 389         43        none     458.3
+   histogram done      16           218       M2 110 M3 312 M4 162 M5 895 M6 212 M7 556          59        none     488.4
+   selector window     16           213       M2 410 M3 922 M4 817 M5 354 M6 1825 M7 347         101       none     191.1
+   histogram clear     535          244       M2 1043 M3 4959 M4 2680 M5 5449 M6 1719 M7 811     200       none     220.7
+   demotion command    160          238       M2 672 M3 2577 M4 2232 M5 6549 M6 2550 M7 3018     211       none     136.7
+   demotion grant      843          283       M2 3155 M3 8097 M4 2604 M5 3697 M6 1034 M7 2783    466       none     104.0
+   excess              20           220       M2 1505 M3 3175 M4 2265 M5 617 M6 1259 M7 98       234       none     351.8
+   budget and count    56           170       M2 1490 M3 3560 M4 851 M5 2845 M6 847 M7 2413      272       none     163.8
+   resident deltas     28           212       M2 157 M3 399 M4 378 M5 733 M6 1730 M7 265         51        none     755.5
+   register access     75           327       M2 2635 M3 7134 M4 4522 M5 5347 M6 5864 M7 2973    701       none     122.4
+   register status     569          185       M2 2266 M3 3571 M4 3382 M5 2590 M6 3541 M7 751     158       none     225.3
+   sequencer broadcast 30           344       M2 8328 M3 23233 M4 12887 M5 18349 M6 9646 M7 9352 1810      none     128.4
+   core reset          1            342       M2 3566 M3 9145 M4 4983 M5 5436 M6 3100 M7 1944    627       none     225.3
+   =================== ============ ========= ================================================== ========= ======== =============
 
 Every planned bus was found, no bus has a station, no signal net has wire
 above M7, and no connection between registers of two units longer than
-100 um lies outside the plan. The two buses charged to E1 to E2 have 118.8
-ps (tracker access) and 424.2 ps (sampled access) of setup slack at SS, and
-the bucket update bus charged to E3 to E4 has 319.6 ps, so none of them
-needs a station. The least slack of any bus is 82.0 ps, on the lane heads.
+100 um lies outside the plan. The two buses charged to E1 to E2 have 208.8
+ps (tracker access) and 515.9 ps (sampled access) of setup slack at SS, and
+the bucket update bus charged to E3 to E4 has 458.3 ps, so none of them
+needs a station. The least slack of any bus is 87.7 ps, on the lane heads.
+The budget and count bus between the selector and the resident counts was
+added to the plan after the first check on this layout, which found it at
+170 um without a plan row.
 
 The placed design differs from the plan in three ways.
 
-* Units are not held to their planned places. The arbiter's E1 registers
+* Units are not held to their planned places. In the layout of 2026-12-22
+  23:21, which was read for this, the arbiter's E1 registers
   sit in the south band under the tracker field instead of the west strip,
   its in-flight counts sit at the south end of shadow channel 1, the
   selector's target, share and window registers sit in the south band, and
   the demotion unit's excess registers are spread over the shadow field. The
-  lane heads (318 um against 210 um), histogram clear (294 um against
-  140 um) and excess (278 um against 100 um) buses are therefore longer
-  than planned. They still close, with 82.0 ps, 213.2 ps and 204.4 ps.
+  lane heads (352 um against 210 um), histogram clear (244 um against
+  140 um) and excess (220 um against 100 um) buses are therefore longer
+  than planned. They still close, with 87.7 ps, 220.7 ps and 351.8 ps.
 * Between a third and two thirds of each bus's wire is on M2 to M4. Most
   of it is the receiving unit's input logic and the runs inside the bands,
   where every layer is open. Only M5 to M7 can cross a macro, so the runs
