@@ -15,7 +15,8 @@ requirements, by working concrete cases through it. A second set of cases
 (R2-1 to R2-5) was found later by reading the plan against the requirements.
 Every finding below was resolved in the Otsego-TPE specification before the
 RTL was written, and each serious finding has its own testbench run or layout
-run. Bench runs are named by their ``+test`` argument.
+run. Bench runs are named by their ``+test`` argument. Layout runs are
+recorded in ``runs/``.
 
 2. Findings
 ===========
@@ -69,16 +70,17 @@ The table gives each finding with its failing case, the fix and its cover.
      - Read-and-clear runs through the counter pipeline and forward register
        into a 32-counter region buffer, behind a window flag with skips
        counted (sections 8 and 9).
-     - ``epoch``: updates one cycle before, at and after a clear, hot region
-       at s = 0 across an epoch end.
+     - ``epoch_window``: hot region at s = 0 across an epoch end and samples
+       held in the sample queues when the window rises, with every histogram
+       word checked against the model.
    * - DR-05
      - A target write acknowledged during the walk is overwritten by the
        selector's write of the shared budget row.
      - serious
      - Targets are registers beside the selector, and a write during the
        walk applies from the next epoch (interface, section 5.4).
-     - ``epoch``: a target written during the walk, read back and used in
-       the next epoch.
+     - ``epoch_window``: a target written during the walk, read back and
+       used in the next epoch.
    * - DR-06
      - The register side saw the core ready after 13 cycles, so a target
        write at cycle 15 was acknowledged and then cleared by the sweep.
@@ -95,8 +97,8 @@ The table gives each finding with its failing case, the fix and its cover.
      - The model predicts valid, tag, region and write-seen exactly and
        follows the queues from the meta-macro writes. Demotions come from the
        lowest queue holding a demotable page of an over-budget region.
-     - ``workload`` and ``epoch``: model checks and an over-budget region
-       whose pages sit above queue 0.
+     - Every run follows the queues from the trace. ``epoch_demote``: an
+       over-budget region whose pages sit above queue 0.
    * - DR-08
      - At 12 ways the columns are 9 um too wide for the core, and four ways
        move only about 1,000 cells.
@@ -104,14 +106,15 @@ The table gives each finding with its failing case, the fix and its cover.
      - Channels are sized from the placed logic, the column table is derived
        again from the first synthesis, and the way count is set from the
        counted cells (specification, floorplan section).
-     - First floorplan and placement run, with the floorplan check script.
+     - Runs 01 and 04 (floorplan, placement and both way counts), with the
+       floorplan check script.
    * - DR-09
      - With s = 2 and p = 3 the bucket already stands for 8,192 pages, and
        scaling again by the sampling rate gave a budget four times too small.
      - moderate
      - Capacity is (b + 1) x 512 pages and the selector ignores s
        (section 7).
-     - ``epoch``: s = 0 against s = 2 with the same reuse pattern.
+     - ``epoch_window``: s = 0 against s = 2 with the same reuse pattern.
    * - DR-10
      - The home agent keeps eight credits through a core-only reset and the
        engine sends eight more, which overruns the lane queues.
@@ -126,7 +129,7 @@ The table gives each finding with its failing case, the fix and its cover.
      - moderate
      - The selector reads the macro value plus the pending delta in one cycle
        (section 9, step 5).
-     - ``epoch``: epoch end during a burst of misses on one region.
+     - ``epoch_demote``: epoch end during a burst of misses on one region.
    * - DR-12
      - With 300 ps of clock insertion the credit output looked short of its
        budget.
@@ -134,12 +137,13 @@ The table gives each finding with its failing case, the fix and its cover.
      - Port budgets count from the mean clock arrival, ``clk_core`` enters
        near the south-west corner, and the port flip-flops' skew is reported
        after the clock tree.
-     - First clock tree run, with port slack and skew recorded.
+     - Runs 02, 07 and 12: port flip-flops within 11.5 ps of the mean
+       arrival on the final layout.
    * - DR-13
      - The bucket bus runs 160 to 210 um, not 40 to 100.
      - moderate
      - The bus plan states its real length and repeater pitch.
-     - Bus plan as built, with the bus's layers, stations and worst slack.
+     - Bus plan as built: 191 um, no station, +458.3 ps at SS.
    * - R2-1
      - A page hit 200 times still sits on queue 0 because the walker had no
        slot, and the demotion scan takes it ahead of colder pages of the same
@@ -147,15 +151,16 @@ The table gives each finding with its failing case, the fix and its cover.
      - serious
      - A demotion pop works out the row's level first and requeues a row
        whose level is above the queue (section 6.5).
-     - ``epoch``: a hot page on queue 0 is not demoted while colder pages of
-       its region stand behind it.
+     - ``epoch_demote``: a hot page on queue 0 is not demoted while colder
+       pages of its region stand behind it.
    * - R2-2
      - Samples held in the sample queues when the window rises reach the
        histogram macro during the selector's reads.
      - serious
      - The selector waits until the macro's in-flight sample count is zero
        after raising its window (sections 4 and 9).
-     - ``epoch``: samples delayed in the sample queues at the window's rise.
+     - ``epoch_window``: samples delayed in the sample queues at the
+       window's rise, none lost or counted twice.
    * - R2-3
      - Pages A and B share a row. The bank receives X, Y, A, B, A, merges the
        second A into the first, writes A and then B, and ends with B although
@@ -170,11 +175,14 @@ The table gives each finding with its failing case, the fix and its cover.
      - serious
      - The count is of tracked pages, and the capacity is converted into
        tracker rows by the configured ratio shift (section 9, step 4).
-     - ``epoch``: budgets checked against the model at two ratio shifts.
+     - ``epoch_window`` and ``epoch_demote``: budgets checked against the
+       model at ratio shifts 0 and 7, at s of 0 to 2. A directed run at s = 3
+       is not in the bench yet.
    * - R2-5
      - Demotions owed from one epoch are added to the next epoch's excess, or
        run on after the region has come within budget.
      - serious
      - The selector sends every region's excess at each epoch, zero
        included, and it replaces what was owed (section 9, step 6).
-     - ``epoch``: excess replaced across two epochs.
+     - ``epoch_demote``: excess replaced by zero at the next walk, with no
+       demotion of that region after it.
