@@ -175,9 +175,9 @@ The table gives each finding with its failing case, the fix and its cover.
      - serious
      - The count is of tracked pages, and the capacity is converted into
        tracker rows by the configured ratio shift (section 9, step 4).
-     - ``epoch_window`` and ``epoch_demote``: budgets checked against the
-       model at ratio shifts 0 and 7, at s of 0 to 2. A directed run at s = 3
-       is not in the bench yet.
+     - ``epoch_demote``: at s = 3 a region whose hits fall in bucket 7 gets
+       a budget of 32 rows, and its excess over that is demoted in full.
+       Budgets are checked against the model at ratio shifts 0 and 7.
    * - R2-5
      - Demotions owed from one epoch are added to the next epoch's excess, or
        run on after the region has come within budget.

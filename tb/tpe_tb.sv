@@ -1667,6 +1667,34 @@ module tpe_tb;
     // the sixth walk finds no samples and replaces that excess with zero
     mig_mode = 0;
     wait_walks(6, 20000);
+
+    // Region 62 at a sampling shift of 3. A hit at position 0 falls in
+    // bucket 7, so a target share of a quarter gives a budget of 32 rows,
+    // which its 48 new tracked pages exceed.
+    reg_write_checked(ADDR_SAMPLE, 3);
+    reg_write_checked(ADDR_TARGET + 4*62, 64);
+    for (int index = 0; index < 48; index++) begin
+      bit [33:0] page;
+      page = free_page(previous_tracker, 1, 3);
+      push_single(previous_tracker, page, 6'd62, 1'b0, 1'b1);
+      push_idle(1);
+      push_single(previous_tracker, page, 6'd62, 1'b0, 1'b1);
+      push_idle(1);
+      previous_tracker = !previous_tracker;
+    end
+    wait_slots();
+    wait_walks(7, 20000);
+    for (int cycles = 0; cycles < 12000 && sb.excess_owed() > 0; cycles++)
+      @(negedge clk_core);
+    wait_quiet();
+    note($sformatf("walk 7: region 62 at s = 3, excess %0d, %0d demotions",
+                   sb.excess_epoch[62], sb.demotions_epoch[62]));
+    if (sb.excess_epoch[62] < 16)
+      fail($sformatf("walk 7: region 62 at s = 3 has an excess of %0d, not 16 or more",
+                     sb.excess_epoch[62]));
+    if (sb.demotions_epoch[62] != sb.excess_epoch[62])
+      fail($sformatf("walk 7, region 62: %0d demotions for an excess of %0d",
+                     sb.demotions_epoch[62], sb.excess_epoch[62]));
     reg_write_checked(ADDR_CTRL, 0);
     check_counters();
   endtask
