@@ -28,3 +28,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 12_signoff_final,2026-12-22,e9ba9d1 + working tree,signoff,20.7,0,9.4,0,0,36879,SIGNOFF FAIL only on the stale gatesim pending row (removed); record open; IR 2.614%; skew 29.2 ps
 12_signoff_final,2026-12-22,e9ba9d1 + working tree,signoff --only gatesim record,,,,,,,gatesim PASS 16 of 16 after the stale row was removed; record open
 13_signoff_pass,2026-12-23,a47fe2a,signoff,20.7,0,9.4,0,0,36778,SIGNOFF PASS; figures recorded in runs/signoff.csv
+14_signoff_head,2026-12-23,a3f329c,signoff,20.7,0,9.4,0,0,36778,SIGNOFF PASS; record compared, 29 checks
