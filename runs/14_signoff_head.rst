@@ -26,3 +26,10 @@ timed endpoints, 43,418 synthesized cells). The bench, gate-level
 simulation, coverage and mutants passed with the new epoch. The same
 commit passed ``.ci/run`` in a fresh clone with an empty HOME, seven steps
 in about nine minutes.
+
+A single ``make signoff`` in a clean clone of commit 7ecb4c0 then rebuilt
+every stage from the committed files, ran the utilization, floorplan, clock
+and Vt checks, the scan shift through all eight chains, the four-state run
+and the bus plan check (all passed), and ended with the same verdict::
+
+    SIGNOFF PASS tpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
