@@ -96,13 +96,43 @@ set_output_delay {*}$reg_clock -min 0    $reg_outputs
 # In mission mode the scan ports are quiet and the chains only pass through
 # the scan data pins. They get half a core period each way, which any short
 # connection at the south edge meets.
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$core_clock -max [expr {$core_period / 2}] $scan_inputs
-set_input_delay  {*}$core_clock -min 0                         $scan_inputs
-set_output_delay {*}$core_clock -max [expr {$core_period / 2}] $scan_outputs
-set_output_delay {*}$core_clock -min 0                         $scan_outputs
+# A chain that starts or ends on a clk_reg flop has its scan port timed from
+# the clk_reg tree, which reaches its flops about 200 ps before the clk_core
+# tree. Counted from clk_core, the port asked for that much hold.
+set reg_flops {}
+foreach cell [all_registers -clock clk_reg -cells] {
+    dict set reg_flops [get_full_name $cell] 1
+}
+set scan_ports [dict create core_in {} reg_in {} core_out {} reg_out {}]
+foreach port [get_ports {scan_in[*]}] {
+    set domain core
+    foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells] {
+        if {[dict exists $reg_flops [get_full_name $cell]]} { set domain reg }
+    }
+    dict lappend scan_ports ${domain}_in $port
+}
+foreach port [get_ports {scan_out[*]}] {
+    set domain core
+    foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
+        if {[dict exists $reg_flops [get_full_name $cell]]} { set domain reg }
+    }
+    dict lappend scan_ports ${domain}_out $port
+}
+
+foreach domain {core reg} {
+    set clock [set ${domain}_clock]
+    set inputs  [dict get $scan_ports ${domain}_in]
+    set outputs [dict get $scan_ports ${domain}_out]
+    if {[llength $inputs]} {
+        set_input_delay  {*}$clock -max [expr {$core_period / 2}] $inputs
+        set_input_delay  {*}$clock -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$clock -max [expr {$core_period / 2}] $outputs
+        set_output_delay {*}$clock -min 0 $outputs
+    }
+}
 
 # ============================================================================
 # Clock crossings

@@ -43,6 +43,41 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fake*]
 set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
+# Functional data pins of the scan flops
+# ============================================================================
+
+# The scan flops' Liberty keeps one setup and hold check on D without a
+# condition on SE, next to the checks that hold only while SE is low. With
+# scan_en high the flops load SI, so D is never sampled in shift. Across the
+# two clocks, whose trees differ by about 200 ps, that check asked for hold
+# buffers on mission paths. Hold is therefore not checked from one clock to
+# the D pins of the other clock's scan flops. Setup stays bounded by the
+# shift period, and every SI pin and lockup latch stays timed. The scan shift
+# simulation of the routed netlist shows that each chain shifts with D left
+# free.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+    set core_data_pins {}
+    set reg_data_pins {}
+    foreach flop [all_registers -clock clk_core -cells] {
+        if {[string match SDFH* [get_property $flop ref_name]]} {
+            lappend core_data_pins {*}[get_pins -of_objects $flop -filter "lib_pin_name == D"]
+        }
+    }
+    foreach flop [all_registers -clock clk_reg -cells] {
+        if {[string match SDFH* [get_property $flop ref_name]]} {
+            lappend reg_data_pins {*}[get_pins -of_objects $flop -filter "lib_pin_name == D"]
+        }
+    }
+
+    # D is not sampled while scan_en is high.
+    set_false_path -hold -from [get_clocks clk_reg] -to $core_data_pins
+
+    # D is not sampled while scan_en is high.
+    set_false_path -hold -from [get_clocks clk_core] -to $reg_data_pins
+}
+
+# ============================================================================
 # Drivers and loads
 # ============================================================================
 
@@ -57,13 +92,42 @@ set reg_clock  [at_mean_arrival clk_reg]
 # Scan ports
 # ============================================================================
 
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# A chain that starts or ends on a clk_reg flop has its scan port timed from
+# the clk_reg tree, which reaches its flops about 200 ps before the clk_core
+# tree. Counted from clk_core, the port asked for that much hold.
+set reg_flops {}
+foreach cell [all_registers -clock clk_reg -cells] {
+    dict set reg_flops [get_full_name $cell] 1
+}
+set scan_ports [dict create core_in {} reg_in {} core_out {} reg_out {}]
+foreach port [get_ports {scan_in[*]}] {
+    set domain core
+    foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells] {
+        if {[dict exists $reg_flops [get_full_name $cell]]} { set domain reg }
+    }
+    dict lappend scan_ports ${domain}_in $port
+}
+foreach port [get_ports {scan_out[*]}] {
+    set domain core
+    foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
+        if {[dict exists $reg_flops [get_full_name $cell]]} { set domain reg }
+    }
+    dict lappend scan_ports ${domain}_out $port
+}
 
-set_input_delay  {*}$core_clock -max 2000 $scan_inputs
-set_input_delay  {*}$core_clock -min 0    $scan_inputs
-set_output_delay {*}$core_clock -max 2000 $scan_outputs
-set_output_delay {*}$core_clock -min 0    $scan_outputs
+foreach domain {core reg} {
+    set clock [set ${domain}_clock]
+    set inputs  [dict get $scan_ports ${domain}_in]
+    set outputs [dict get $scan_ports ${domain}_out]
+    if {[llength $inputs]} {
+        set_input_delay  {*}$clock -max 2000 $inputs
+        set_input_delay  {*}$clock -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$clock -max 2000 $outputs
+        set_output_delay {*}$clock -min 0 $outputs
+    }
+}
 
 # ============================================================================
 # Functional ports
