@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # regions.tcl
-# Regions for port flops and tracker bank logic
+# Regions for port flops and unit logic
 # ----------------------------------------------------------------------------
 
 # The lane capture and credit flops must sit at the west pins and the
@@ -125,15 +125,17 @@ foreach {name pattern edge} $port_groups {
 }
 
 # ============================================================================
-# Tracker banks
+# Unit regions
 # ============================================================================
 
-# Left alone, the placer pulls the bank 0 logic out of its channel into the
-# south band, far from the macro pins it serves. Each bank's registers get an
-# inclusive region over its channel between the mouth blockages. The placer
-# keeps every other cell out of a region, so the logic that feeds only one
-# bank joins that bank's group too. Held outside, it packed the south band
-# under the mouths, and every bank net crossed the mouth on M3.
+# Left alone, the placer pulls the bank logic out of its channels and the
+# lane, arbiter and selector logic into the south band, far from the macro
+# pins and buses that they serve. Each tracker bank gets an inclusive region
+# over its channel between the mouth blockages, and the lanes and the
+# arbiter one over the west strip. The east strip holds the selector and the
+# histogram banks in its north part, and the demotion unit and resident
+# counts in its south part. The placer keeps every other cell out of a
+# region, so the logic that feeds only one group joins that group.
 proc is_sequential {inst} {
     set master [$inst getMaster]
     expr {[$master isSequential] || [$master isBlock]}
@@ -158,15 +160,47 @@ proc data_inputs {inst} {
     return $nets
 }
 
-# Each combinational cell is marked with the unit whose registers or macros
-# it feeds, or with * where it feeds more than one.
+# Each entry: group, unit patterns, box in core um (x0 x1 y0 y1).
+set unit_groups {}
+foreach tag $tracker_tags channel [lrange $channels 0 [llength $tracker_tags]-1] {
+    set bank [lindex $tag 0]
+    lassign $channel x0 x1 y0 y1
+    lappend unit_groups tracker${bank}_bank [list u_trk${bank}] \
+        [list $x0 $x1 [expr {$y0 + $mouth_depth}] [expr {$y1 - $mouth_depth}]]
+}
+lappend unit_groups west_units {u_lane0 u_lane1 u_arb} \
+    [list $port_band [expr {$west_strip - $macro_halo}] 0.0 $core_h]
+
+# The east strip splits a little below the histogram column. Held in the
+# whole strip, the selector spread from end to end and its clear bus ran
+# 190 um, and left free, the demotion unit moved to the south band.
+set east_x0 [expr {$east_x - $back_gap + $macro_halo}]
+set east_x1 [expr {$core_w - $port_band}]
+set east_y  [expr {$hist_y - $east_split}]
+lappend unit_groups east_units {u_sel gen_hist*} [list $east_x0 $east_x1 $east_y $core_h]
+lappend unit_groups south_east_units {u_dem u_res} [list $east_x0 $east_x1 0.0 $east_y]
+
+proc group_of {inst} {
+    global unit_groups
+    set unit [unit_of $inst]
+    if {$unit eq ""} { return "" }
+    foreach {name patterns box} $unit_groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $unit]} { return $name }
+        }
+    }
+    return "unit:$unit"
+}
+
+# Each combinational cell is marked with the group whose registers or
+# macros it feeds, or with * where it feeds more than one.
 array set feeds {}
 foreach inst [$block getInsts] {
     if {![is_sequential $inst]} continue
-    set unit [unit_of $inst]
-    if {$unit eq ""} continue
+    set label [group_of $inst]
+    if {$label eq ""} continue
     set queue {}
-    foreach net [data_inputs $inst] { lappend queue $net $unit }
+    foreach net [data_inputs $inst] { lappend queue $net $label }
     while {[llength $queue]} {
         set queue [lassign $queue net label]
         foreach iterm [$net getITerms] {
@@ -184,27 +218,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach tag $tracker_tags channel [lrange $channels 0 [llength $tracker_tags]-1] {
-    set bank [lindex $tag 0]
-    set unit "u_trk${bank}"
-    lassign $channel x0 x1 y0 y1
+foreach {name patterns box} $unit_groups {
+    lassign $box x0 x1 y0 y1
     set flops {}
     set logic {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
         if {[is_flop $inst]} {
-            if {[unit_of $inst] eq $unit} { lappend flops $inst }
-        } elseif {[info exists feeds([$inst getName])] && $feeds([$inst getName]) eq $unit} {
+            if {[group_of $inst] eq $name} { lappend flops $inst }
+        } elseif {[info exists feeds([$inst getName])] && $feeds([$inst getName]) eq $name} {
             lappend logic $inst
         }
     }
-    set name tracker${bank}_bank
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region \
-        [expr {int(round(($core_x + $x0) * $dbu))}] [expr {int(round(($core_y + $y0 + $mouth_depth) * $dbu))}] \
-        [expr {int(round(($core_x + $x1) * $dbu))}] [expr {int(round(($core_y + $y1 - $mouth_depth) * $dbu))}]
+        [expr {int(round(($core_x + $x0) * $dbu))}] [expr {int(round(($core_y + $y0) * $dbu))}] \
+        [expr {int(round(($core_x + $x1) * $dbu))}] [expr {int(round(($core_y + $y1) * $dbu))}]
     set group [odb::dbGroup_create $region $name]
     foreach inst [concat $flops $logic] { $group addInst $inst }
-    puts "tracker region $name: [llength $flops] flops, [llength $logic] logic cells"
+    puts [format "unit region %s: %d flops, %d logic cells, x %.1f to %.1f um, y %.1f to %.1f um" \
+        $name [llength $flops] [llength $logic] [expr {$core_x + $x0}] [expr {$core_x + $x1}] \
+        [expr {$core_y + $y0}] [expr {$core_y + $y1}]]
 }

@@ -52,6 +52,7 @@ set east_strip_min   35.0
 set macro_halo       1.08
 set mouth_depth      6.0
 set port_band        4.0
+set east_split       20.0
 
 set tap_distance     25
 set signal_layers    M2-M7
@@ -102,7 +103,7 @@ set filler_masters   {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # ECO
 # ============================================================================
 
-set eco_hold_margin  5
+set eco_hold_margin  10
 
 # ============================================================================
 # Libraries
