@@ -20,7 +20,10 @@ tracing.
 
 The floorplan places the units in columns from west to east, around the
 macros of the Otsego-TPE specification, section 11. The planned places that
-set the bus lengths are listed below, in die coordinates.
+set the bus lengths are listed below, in die coordinates. The placement
+holds every unit of the table at its place by a region during global
+placement, except the register port and the sequencer, which follow their
+pins in the south band.
 
 .. table:: Planned places
 
@@ -28,20 +31,31 @@ set the bus lengths are listed below, in die coordinates.
    Units                                  x (um)         y (um)
    ====================================== ============== ==============
    lane capture flops, at the west pins   2 to 6         2 to 234
-   lane queues, arbiter, in-flight counts 2 to 22        2 to 52
+   lane queues, arbiter, in-flight counts 6 to 21        2 to 234
    register port, sequencer               22 to 136      2 to 52
-   tracker bank 0 and 1 channels          43 to 57,      52 to 218
+   tracker bank 0 and 1 channels          43 to 57,      58 to 212
                                           102 to 116
    shadow bank 0 and 1 channels           157 to 173,    2 to 217
                                           210 to 226
    histogram column and its pins          255 to 280     78 to 222
-   selector, resident counts, demotion    247 to 304     2 to 234
+   selector, histogram banks              244 to 300     57 to 234
+   resident counts, demotion              244 to 300     2 to 57
    ====================================== ============== ==============
+
+The east strip is split about 20 um below the histogram column. Held in the
+whole strip, the selector spread from end to end, and its clear bus ran
+193 um. Left free, the demotion unit and the resident counts moved out of
+the strip, so the excess bus ran 162 um (run 16).
 
 A bus length is the Manhattan distance from its driving registers to the
 farthest receiving pin, along the columns. It includes the run along a
 channel, because the bank logic fills its channel from end to end and no
 region holds the receiving registers at the channel mouth.
+
+The span of a bus as built may exceed its planned length by at most 20%.
+Beyond that, a leg can pass its layer's repeater pitch where the plan has
+no repeater, and the slack of section 3 no longer holds. A shorter span
+only adds slack.
 
 2. Layers and repeaters
 =======================
@@ -137,11 +151,16 @@ core cycle.
    excess              100         M5, M7 in the east strip none, under 158 on M5 none     not bound
    budget and count    170         M5, M7 in the east strip none, under 158 on M5 none     not bound
    resident deltas     345 to 405  M6 east-west, M7 channel 199 on M6             none     not bound
-   register access     310         M6 east-west, M7 channel 199 on M6             none     not bound
-   register status     310         M6 east-west, M7 channel 199 on M6             none     not bound
+   register access     370         M6 east-west, M7 channel 199 on M6             none     not bound
+   register status     370         M6 east-west, M7 channel 199 on M6             none     not bound
    sequencer broadcast 400         M6 east-west, M7 channel 199 on M6             none     not bound
    core reset          520         M6 east-west, M7 channel 199 on M6             none     not bound
    =================== =========== ======================== ===================== ======== =========
+
+The register access and register status buses reach every unit. Their
+farthest ends are the selector's registers at the north end of the east
+strip (x 300, y 234), 164 um east and 207 um north of the register port's
+east end at mid-band (x 136, y 27), so they are planned at 370 um.
 
 The two buses charged to E1 to E2 carry the arbiter register straight to
 the bank. The sampled access bus addresses the shadow macros from the E1
@@ -182,70 +201,59 @@ layer counts every net on the bus paths, so it includes the receiving
 unit's input logic. Repeaters are the buffers and inverters that drive only
 bus nets.
 
-The check fails when a planned bus is not found, when a bus has more
-stations than planned or no timed path, when any net has wire above M7, or
-when a connection between registers of two units spans more than 100 um
-without a bus of the plan that covers it. It also fails when it cannot run,
-for example on a missing or unparsed DEF, LEF or Liberty file, or when the
-timing run fails or reports no slack for a bus.
+The check fails when a planned bus is not found, when a bus spans more
+than its planned length allows (section 1), when a bus has more stations
+than planned or no timed path, when any net has wire above M7, or when a
+connection between registers of two units spans more than 100 um without a
+bus of the plan that covers it. It also fails when it cannot run, for
+example on a missing or unparsed DEF, LEF or Liberty file, a plan without
+its span tolerance, or when the timing run fails or reports no slack for a
+bus. On the layout of commit a47fe2a it failed on the lane heads (352 um,
+over 252), histogram clear (244 um, over 168) and excess (220 um, over 120)
+buses.
 
-The table below is copied from the run on ``build/final/tpe.def`` of
-2026-12-23 00:30 (the layout of commit a47fe2a), with parasitics from the
-hand-off SPEF at SS.
+The table below is copied from run 16 on ``build/final/tpe.def``, the
+layout of commit b6ec5aa, with parasitics from the hand-off SPEF at SS.
 
 .. table:: Buses as built
 
-   =================== ============ ========= ================================================== ========= ======== =============
-   Bus                 Driving pins Span (um) Wire per layer (um)                                Repeaters Stations Slack SS (ps)
-   =================== ============ ========= ================================================== ========= ======== =============
-   lane heads          1042         352       M2 2906 M3 6031 M4 6542 M5 3290 M6 4236 M7 1533    401       none     87.7
-   tracker access      50           189       M2 2106 M3 7904 M4 2687 M5 5836 M6 2350 M7 980     566       none     208.8
-   tracker room        2            288       M2 384 M3 869 M4 546 M5 328 M6 876 M7 388          110       none     286.2
-   sampled access      41           293       M2 287 M3 768 M4 902 M5 1455 M6 1899 M7 2456       123       none     515.9
-   bucket update       24           191       M2 190 M3 450 M4 831 M5 680 M6 1102 M7 389         43        none     458.3
-   histogram done      16           218       M2 110 M3 312 M4 162 M5 895 M6 212 M7 556          59        none     488.4
-   selector window     16           213       M2 410 M3 922 M4 817 M5 354 M6 1825 M7 347         101       none     191.1
-   histogram clear     535          244       M2 1043 M3 4959 M4 2680 M5 5449 M6 1719 M7 811     200       none     220.7
-   demotion command    160          238       M2 672 M3 2577 M4 2232 M5 6549 M6 2550 M7 3018     211       none     136.7
-   demotion grant      843          283       M2 3155 M3 8097 M4 2604 M5 3697 M6 1034 M7 2783    466       none     104.0
-   excess              20           220       M2 1505 M3 3175 M4 2265 M5 617 M6 1259 M7 98       234       none     351.8
-   budget and count    56           170       M2 1490 M3 3560 M4 851 M5 2845 M6 847 M7 2413      272       none     163.8
-   resident deltas     28           212       M2 157 M3 399 M4 378 M5 733 M6 1730 M7 265         51        none     755.5
-   register access     75           327       M2 2635 M3 7134 M4 4522 M5 5347 M6 5864 M7 2973    701       none     122.4
-   register status     569          185       M2 2266 M3 3571 M4 3382 M5 2590 M6 3541 M7 751     158       none     225.3
-   sequencer broadcast 30           344       M2 8328 M3 23233 M4 12887 M5 18349 M6 9646 M7 9352 1810      none     128.4
-   core reset          1            342       M2 3566 M3 9145 M4 4983 M5 5436 M6 3100 M7 1944    627       none     225.3
-   =================== ============ ========= ================================================== ========= ======== =============
+   =================== ============ ========= ============ ================================================== ========= ======== =============
+   Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                                Repeaters Stations Slack SS (ps)
+   =================== ============ ========= ============ ================================================== ========= ======== =============
+   lane heads          1042         139       210          M2 2225 M3 5593 M4 2082 M5 5148 M6 510 M7 1342     259       none     66.3
+   tracker access      50           195       225 to 285   M2 1898 M3 6766 M4 2559 M5 7390 M6 3631 M7 1950    529       none     132.9
+   tracker room        2            152       225 to 285   M2 332 M3 792 M4 236 M5 347 M6 154 M7 33           87        none     307.6
+   sampled access      41           357       340 to 395   M2 927 M3 1002 M4 3268 M5 1762 M6 3372 M7 2270     169       none     368.8
+   bucket update       24           133       180 to 230   M2 153 M3 450 M4 617 M5 1033 M6 516 M7 156         56        none     501.2
+   histogram done      16           411       450          M2 314 M3 575 M4 1000 M5 1261 M6 1692 M7 280       89        none     264.2
+   selector window     16           312       360          M2 384 M3 856 M4 1327 M5 499 M6 2607 M7 268        125       none     121.6
+   histogram clear     535          135       140          M2 1029 M3 4881 M4 2375 M5 6632 M6 1644 M7 845     211       none     189.1
+   demotion command    160          317       355 to 430   M2 809 M3 2301 M4 3569 M5 6942 M6 13749 M7 3015    284       none     95.2
+   demotion grant      843          433       355 to 430   M2 3467 M3 9478 M4 6360 M5 10003 M6 16659 M7 7924  575       none     53.6
+   excess              20           95        100          M2 1731 M3 3680 M4 2343 M5 1650 M6 929 M7 227      230       none     241.7
+   budget and count    56           87        170          M2 1567 M3 2955 M4 1465 M5 2313 M6 144 M7 326      145       none     117.2
+   resident deltas     28           273       345 to 405   M2 154 M3 445 M4 1097 M5 1062 M6 3823 M7 262       92        none     644.7
+   register access     75           375       370          M2 2782 M3 7167 M4 4706 M5 7204 M6 7542 M7 5409    736       none     94.8
+   register status     569          305       370          M2 1916 M3 3170 M4 7118 M5 2784 M6 7200 M7 623     186       none     421.7
+   sequencer broadcast 30           344       400          M2 8054 M3 23839 M4 11469 M5 19971 M6 8559 M7 9408 1694      none     152.0
+   core reset          1            320       520          M2 3896 M3 8327 M4 5444 M5 4438 M6 2813 M7 2085    558       none     198.7
+   =================== ============ ========= ============ ================================================== ========= ======== =============
 
-Every planned bus was found, no bus has a station, no signal net has wire
-above M7, and no connection between registers of two units longer than
-100 um lies outside the plan. The two buses charged to E1 to E2 have 208.8
-ps (tracker access) and 515.9 ps (sampled access) of setup slack at SS, and
-the bucket update bus charged to E3 to E4 has 458.3 ps, so none of them
-needs a station. The least slack of any bus is 87.7 ps, on the lane heads.
-The budget and count bus between the selector and the resident counts was
-added to the plan after the first check on this layout, which found it at
-170 um without a plan row.
+Every planned bus was found within its span tolerance, no bus has a
+station, no signal net has wire above M7, and no connection between
+registers of two units longer than 100 um lies outside the plan. The two
+buses charged to E1 to E2 have 132.9 ps (tracker access) and 368.8 ps
+(sampled access) of setup slack at SS, and the bucket update bus charged to
+E3 to E4 has 501.2 ps, so none of them needs a station. The least slack of
+any bus is 53.6 ps, on the demotion grant, which runs 433 um from the
+south end of the east strip to the north end of tracker channel 0.
 
-The placed design differs from the plan in three ways.
+Between a third and two thirds of each bus's wire is on M2 to M4. Most of
+it is the receiving unit's input logic and the runs inside the bands, where
+every layer is open. Only M5 to M7 can cross a macro, so the runs across
+the macro columns keep to the planned layers. The plan needs no repeater for
+delay on most buses, but the repair steps put tens to hundreds of buffers on
+each bus for fan-out, slew and hold, which the plan allows.
 
-* Units are not held to their planned places. In the layout of 2026-12-22
-  23:21, which was read for this, the arbiter's E1 registers
-  sit in the south band under the tracker field instead of the west strip,
-  its in-flight counts sit at the south end of shadow channel 1, the
-  selector's target, share and window registers sit in the south band, and
-  the demotion unit's excess registers are spread over the shadow field. The
-  lane heads (352 um against 210 um), histogram clear (244 um against
-  140 um) and excess (220 um against 100 um) buses are therefore longer
-  than planned. They still close, with 87.7 ps, 220.7 ps and 351.8 ps.
-* Between a third and two thirds of each bus's wire is on M2 to M4. Most
-  of it is the receiving unit's input logic and the runs inside the bands,
-  where every layer is open. Only M5 to M7 can cross a macro, so the runs
-  across the macro columns keep to the planned layers.
-* The plan needs no repeater for delay on most buses, but the repair steps
-  put tens to hundreds of buffers on each bus for fan-out, slew and hold.
-  The plan allows them.
-
-The check does not compare the spans with the planned lengths, and it
-reports setup at SS only. Hold on the buses, the routed length of each bit
-and the bit order inside the channels are not checked.
+The check reports setup at SS only. Hold on the buses, the routed length of
+each bit and the bit order inside the channels are not checked.

@@ -13,9 +13,10 @@ Otsego-TPE design review
 The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. A second set of cases
 (R2-1 to R2-5) was found later by reading the plan against the requirements.
-Every finding below was resolved in the Otsego-TPE specification before the
-RTL was written, and each serious finding has its own testbench run or layout
-run. Bench runs are named by their ``+test`` argument. Layout runs are
+Every finding up to R2-5 was resolved in the Otsego-TPE specification before
+the RTL was written, and each serious finding has its own testbench run or
+layout run. R3-1 was found by checking the bus plan against the layout, and
+was resolved in the bus plan and the layout flow. Bench runs are named by their ``+test`` argument. Layout runs are
 recorded in ``runs/``.
 
 2. Findings
@@ -186,3 +187,18 @@ The table gives each finding with its failing case, the fix and its cover.
        included, and it replaces what was owed (section 9, step 6).
      - ``epoch_demote``: excess replaced by zero at the next walk, with no
        demotion of that region after it.
+   * - R3-1
+     - Placed with regions for the port flip-flops and tracker banks only,
+       the arbiter's E1 registers, the selector and the demotion unit left
+       their planned places. The lane heads, histogram clear and excess
+       buses ran 352, 244 and 220 um against 210, 140 and 100 um. The
+       register access bus was planned at 310 um, shorter than its own
+       places give.
+     - moderate
+     - Regions hold the lanes and the arbiter in the west strip, and split
+       the east strip between the selector with the histogram banks and the
+       demotion unit with the resident counts. The register buses are
+       planned at 370 um. The bus plan check fails a span more than 20%
+       over its planned length (bus plan, sections 1 and 3).
+     - Run 16: the check failed on the earlier layout and passes on the
+       new one.

@@ -122,7 +122,16 @@ def read_plan(path):
     for bus in buses.values():
         if "stations" not in bus:
             raise InputError(f"bus '{bus['name']}' has ends but no plan row")
-    return list(buses.values())
+        lengths = [int(value) for value in re.findall(r"\d+", bus["length"])]
+        if not lengths:
+            raise InputError(f"bus '{bus['name']}': length '{bus['length']}' has no figure")
+        bus["longest"] = max(lengths)
+
+    text = " ".join(lines)
+    found = re.search(r"may\s+exceed\s+its\s+planned\s+length\s+by\s+at\s+most\s+(\d+)\s*%", text)
+    if not found:
+        raise InputError("plan states no span tolerance")
+    return list(buses.values()), int(found.group(1)) / 100.0
 
 
 # ============================================================================
@@ -681,8 +690,8 @@ def layer_text(layers, order):
 
 
 def write_table(path, run_name, rows, source_note):
-    headers = ["Bus", "Driving pins", "Span (um)", "Wire per layer (um)", "Repeaters",
-               "Stations", "Slack SS (ps)"]
+    headers = ["Bus", "Driving pins", "Span (um)", "Planned (um)", "Wire per layer (um)",
+               "Repeaters", "Stations", "Slack SS (ps)"]
     widths = [max(len(headers[i]), *(len(row[i]) for row in rows)) for i in range(len(headers))]
     border = " ".join("=" * width for width in widths)
 
@@ -726,7 +735,7 @@ def main():
         run_name = f"{os.path.relpath(args.def_file)} of {written}"
 
     try:
-        buses = read_plan(args.plan)
+        buses, tolerance = read_plan(args.plan)
         layers, vias, masters = read_lef(args.lef)
         if args.top_layer not in layers:
             raise InputError(f"layer {args.top_layer} not in the LEF")
@@ -813,7 +822,7 @@ def main():
     for bus in buses:
         name = bus["name"]
         if name not in traced:
-            rows.append([name, "0", "", "missing", "", "", ""])
+            rows.append([name, "0", "", bus["length"], "missing", "", "", ""])
             continue
         result = traced[name]
         slack = slacks[name]
@@ -821,15 +830,17 @@ def main():
             name,
             str(len(result["driving_pins"])),
             f"{result['span'][0]:.0f}",
+            bus["length"],
             layer_text(result["layers"], layers),
             str(len(result["repeaters"])),
             str(len(result["stations"])) if result["stations"] else "none",
             slack[0],
         ])
-        planned = re.findall(r"\d+", bus["length"])
-        if planned and result["span"][0] > 1.25 * int(planned[-1]):
-            print(f"bus_plan: note: bus '{name}' spans {result['span'][0]:.0f} um, "
-                  f"planned {bus['length']} um")
+        bound = bus["longest"] * (1.0 + tolerance)
+        if result["span"][0] > bound:
+            mismatches.append(f"bus '{name}' spans {result['span'][0]:.0f} um, over its planned "
+                              f"{bus['length']} um by more than {tolerance:.0%} ({bound:.0f} um)")
+            print(f"bus_plan: mismatch: {mismatches[-1]}")
         print(f"bus {name}: {len(result['driving_pins'])} driving pins, "
               f"{len(result['receiving_pins'])} receiving pins, {len(result['nets'])} nets, "
               f"span {result['span'][0]:.0f} um "
