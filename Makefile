@@ -200,9 +200,25 @@ $(BUILD)/handoff/$(TOP).%.lib: $(BUILD)/eco/shift/$(TOP).odb $(BUILD)/handoff/$(
 
 HANDOFF_FIRST := $(BUILD)/handoff/$(TOP).$(firstword $(CORNERS)).lib
 HANDOFF_ALL   := $(foreach corner,$(CORNERS),$(BUILD)/handoff/$(TOP).$(corner).lib)
+MODES         := func shift
+HANDOFF_SDC   := $(foreach mode,$(MODES),$(BUILD)/handoff/$(TOP).$(mode).sdc)
 
-lef netlist sdc: $(HANDOFF_FIRST)
-liberty spef handoff: $(HANDOFF_ALL)
+# One SDC for each mode that reads no other file, with the port budgets
+# resolved against the routed tree at the first corner.
+$(BUILD)/handoff/$(TOP).%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_FIRST) flow/handoff_sdc.tcl
+	HANDOFF_CORNERS="$(CORNERS)" STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(TOP).odb \
+		HANDOFF_SPEF=$(BUILD)/handoff/$(TOP).$(firstword $(CORNERS)).spef MODE_SDC=$< OUT_SDC=$@ \
+		$(PNR) flow/handoff_sdc.tcl > $(@D)/handoff_sdc.$*.log 2>&1 \
+		|| { tail -20 $(@D)/handoff_sdc.$*.log; exit 1; }
+	@! grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $@ || { echo "handoff: $@ reads another file"; exit 1; }
+
+$(BUILD)/handoff/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	cp $< $@
+
+lef netlist: $(HANDOFF_FIRST)
+sdc: $(HANDOFF_SDC)
+liberty spef: $(HANDOFF_ALL)
+handoff: $(HANDOFF_ALL) $(HANDOFF_SDC) $(BUILD)/handoff/$(TOP).gds
 
 # ============================================================================
 # Checks

@@ -48,7 +48,6 @@ report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -digits 1 >
 
 if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
     write_abstract_lef $out_dir/$top.lef
-    write_sdc $out_dir/$top.sdc
 
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
