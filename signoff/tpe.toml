@@ -160,10 +160,3 @@ scheme = "qualified"
 from   = ["u_regs.core_rdata"]
 to     = ["u_regs.rdata_out"]
 reason = "read data held in clk_core while ack_level is high, taken into clk_reg only once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "a scan chain that ends on a register port flip-flop, clocked by clk_reg; scan_out is read only in shift mode, where both clocks are one tester clock"
