@@ -56,8 +56,9 @@ set halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 
 # A macro less than two M6 pitches tall meets a single M6 strap of each
 # supply, and all its current passes the vias of that crossing. Such macros
-# get M5 straps at half the pitch. With one grid for all, the 64x28 SRAMs
-# saw 18.9 mV of drop against 5 mV in the grid around them.
+# get M5 straps at a quarter of the pitch. With one grid for all, the 64x28
+# SRAMs saw 18.9 mV of drop against 5 mV in the grid around them, and at
+# half the pitch still 16.5 mV.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set short_macros {}
 set tall_macros {}
@@ -73,7 +74,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 if {[llength $short_macros]} {
     define_pdn_grid -name short_macros -voltage_domains CORE -macro -cells $short_macros -halo $halo
-    add_pdn_stripe -grid short_macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.35 -offset 0.600
+    add_pdn_stripe -grid short_macros -layer M5 -width 0.120 -spacing 0.072 -pitch 0.675 -offset 0.600
     add_pdn_connect -grid short_macros -layers {M4 M5}
     add_pdn_connect -grid short_macros -layers {M5 M6}
 }
