@@ -29,3 +29,16 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 12_signoff_final,2026-12-22,e9ba9d1 + working tree,signoff --only gatesim record,,,,,,,gatesim PASS 16 of 16 after the stale row was removed; record open
 13_signoff_pass,2026-12-23,a47fe2a,signoff,20.7,0,9.4,0,0,36778,SIGNOFF PASS; figures recorded in runs/signoff.csv
 14_signoff_head,2026-12-23,a3f329c,signoff,20.7,0,9.4,0,0,36778,SIGNOFF PASS; record compared, 29 checks
+16_closure_at_cause,2026-12-23,a47fe2a layout,bus-plan,,,,,,,FAIL: lane heads 352 um histogram clear 244 um excess 220 um; over plan + 20%
+16_closure_at_cause,2026-12-23,old layout + shift SDC exception,eco shift,1050.6,0,9.9,,,,shift round: one miss (scan_out[3] -61.7 ps) instead of 49 core_* pins; 36 buffers
+16_closure_at_cause,2026-12-23,trial 1 (west + whole east strip),route,69.3,0,7.8,30,0,,histogram clear 193 um; register access 377 um
+16_closure_at_cause,2026-12-23,trial 2 (west + south band + east split),route,6.7,0,0.7,16917,0,,repair global route overflowed; bus slack -1.9 ps
+16_closure_at_cause,2026-12-23,trial 3 (west + south band + east strip),route,-11.5,,7.6,22847,0,,repair global route overflowed
+16_closure_at_cause,2026-12-23,trial 4 (west + south band + selector),route,35.5,0,1.2,6239,0,,repair global route overflowed
+16_closure_at_cause,2026-12-23,trial 5 (west + selector north),route,59.1,0,8.9,8,0,,excess 162 um; register access 397 um; u_res to top unplanned
+16_closure_at_cause,2026-12-23,trial 6 (trial 5 + demotion south),route,54.8,0,1.8,733,0,,budget and count 204 um
+16_closure_at_cause,2026-12-23,trial 7 (west + east strip without resident),route,60.3,0,9.4,133,0,,histogram clear 175 um; budget and count 228 um
+16_closure_at_cause,2026-12-23,trial 8 (trial 5 + demotion and resident south),route,43.0,0,8.3,526,0,,kept; register access 375 um against the re-derived 370 um
+16_closure_at_cause,2026-12-23,b6ec5aa,eco,38.5,0,11.4,0,0,36627,mission round 1461 hold buffers (8.9 ps at FF before); shift round nothing to repair
+16_closure_at_cause,2026-12-23,b6ec5aa,signoff --only logic timing layout decks,53.6,0,11.4,0,0,36627,FAIL crossings only: scan_out entry matched nothing (removed); IR 2.622%
+16_closure_at_cause,2026-12-23,91c26e8,signoff --only power ir,,,,,,,IR VDD 2.46% VSS 2.49% with M5 at 0.675 um over the 64x28 SRAMs
