@@ -104,3 +104,10 @@ max    = 6
 [[goal]]
 figure = "bench_histogram_write_latency"
 max    = 7
+
+# Outline at RTL freeze: 1.3 times as wide as tall, 50% starting utilization
+# (305.86 x 236.25 um die)
+[[goal]]
+figure = "die_area_um2"
+min    = 71900
+max    = 72600
