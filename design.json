@@ -68,7 +68,9 @@
       "+test=stress",
       "+test=resets",
       "+test=epoch_window",
-      "+test=epoch_demote"
+      "+test=epoch_demote",
+      "+test=reset_cycles",
+      "+test=reset_random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,6 +16,7 @@ module tpe_tb;
 
   real core_period = 1.176;
   real reg_period  = 5.0;
+  real reg_start   = 1.37;
 
   logic        clk_core   = 1'b0;
   logic        clk_reg    = 1'b0;
@@ -84,7 +85,7 @@ module tpe_tb;
 
   // the register clock starts off phase to keep the domains apart
   initial begin
-    #(1.37);
+    #(reg_start);
     forever #(reg_period / 2.0) clk_reg = ~clk_reg;
   end
 
@@ -112,6 +113,12 @@ module tpe_tb;
   localparam bit [15:0] ADDR_TARGET    = 16'h0100;
 
   localparam bit [31:0] ID_VALUE = 32'h7E50_0001;
+
+  // Each reset is held for exactly the minimum length. The core synchronizer
+  // releases on the second edge and the sweep then writes one row a cycle,
+  // so the last sweep write is on this edge after the release.
+  localparam real RESET_NS       = 20.0;
+  localparam int  SWEEP_END_EDGE = 2 + TRACKER_ROWS;
 
   // ==========================================================================
   // State
@@ -182,6 +189,17 @@ module tpe_tb;
   bit     reg_ack_previous;
   int     reg_expect[int];
 
+  // resets
+  longint  release_edges;
+  bit      reset_probe;
+  bit      probe_sweep_end;
+  bit      reg_request_open;
+  realtime last_request_time;
+  realtime last_accept_edge;
+  realtime last_ack_time;
+  bit      last_ack_undone;
+  bit      last_ack_core_ready;
+
   // epoch timing
   bit     epoch_enabled;
   longint epoch_length;
@@ -198,10 +216,13 @@ module tpe_tb;
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_reset_edges = core_reset_edges + 1;
+      release_edges    = 0;
       if (core_reset_edges >= 3)
         core_outputs_defined = 1'b1;
-    end else
+    end else begin
       core_reset_edges = 0;
+      release_edges    = release_edges + 1;
+    end
   end
 
   always @(negedge rst_core_n) begin
@@ -238,8 +259,11 @@ module tpe_tb;
 
     if (!rst_core_n) begin
       sb.drain(1'b0);
-      drive_idle();
-      if (core_outputs_defined && core_reset_edges >= 2) begin
+      if (reset_probe)
+        drive_uncredited();
+      else
+        drive_idle();
+      if (core_outputs_defined && core_reset_edges >= 1) begin
         if (ha0_credit !== 1'b0 || ha1_credit !== 1'b0)
           fail("credit returned during core reset");
         if (mig_valid !== 1'b0)
@@ -274,6 +298,35 @@ module tpe_tb;
     end
   endtask
 
+  // an access on both lanes without a credit, which the core must drop
+  task automatic drive_uncredited();
+    drive_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      bit [33:0] page;
+      page               = make_page(-1, -1, -1, -1, 0);
+      drive_valid[lane]  = 1'b1;
+      drive_addr[lane]   = address_of(page);
+      drive_region[lane] = 6'(page[5:0]);
+      drive_write[lane]  = lane[0];
+    end
+    ha0_valid  = 1'b1;
+    ha0_addr   = drive_addr[0];
+    ha0_region = drive_region[0];
+    ha0_write  = drive_write[0];
+    ha1_valid  = 1'b1;
+    ha1_addr   = drive_addr[1];
+    ha1_region = drive_region[1];
+    ha1_write  = drive_write[1];
+  endtask
+
+  // capture edges of the first two cycles after the release and of the last
+  // sweep cycles
+  function automatic bit probe_edge(longint edge_number);
+    return edge_number <= 2 ||
+           (edge_number >= SWEEP_END_EDGE - 3 && edge_number < SWEEP_END_EDGE) ||
+           (probe_sweep_end && edge_number == SWEEP_END_EDGE);
+  endfunction
+
   function automatic void check_core_outputs();
     if ($isunknown({ha0_credit, ha1_credit, mig_valid}))
       fail($sformatf("control output unknown after reset: ha0_credit %b, ha1_credit %b, mig_valid %b",
@@ -281,7 +334,7 @@ module tpe_tb;
     if (mig_valid === 1'b1 && $isunknown(mig_cmd))
       fail("mig_cmd unknown while offered");
     if (!core_is_ready && mig_valid === 1'b1)
-      fail("mig_valid high earlier_value the core is ready");
+      fail("mig_valid high before the core is ready");
   endfunction
 
   // accesses captured at the edge just passed
@@ -338,6 +391,9 @@ module tpe_tb;
     if ((pulse[0] || pulse[1]) && !core_is_ready) begin
       if (!(pulse[0] && pulse[1]))
         fail("initial credits of the two lanes do not start together");
+      if (release_edges != SWEEP_END_EDGE + 1)
+        fail($sformatf("first credit on edge %0d after the core reset release, expected %0d",
+                       release_edges, SWEEP_END_EDGE + 1));
       core_is_ready      = 1'b1;
       first_credit_cycle = now_cycle;
       sb.core_ready();
@@ -379,6 +435,10 @@ module tpe_tb;
     bit    present;
     drive_idle();
     drive_bounded = 1'b0;
+    if (reset_probe && !core_is_ready && probe_edge(release_edges + 1)) begin
+      drive_uncredited();
+      return;
+    end
     if (lane_drops_presented < lane_drops_wanted && lane1_surely_full()) begin
       bit [33:0] page;
       page           = make_page(-1, -1, -1, -1, 0);
@@ -437,7 +497,7 @@ module tpe_tb;
     bit ready;
     if (mig_previous_valid && !mig_previous_ready && core_is_ready) begin
       if (mig_valid !== 1'b1)
-        fail("mig_valid dropped earlier_value the command was taken");
+        fail("mig_valid dropped before the command was taken");
       else if (mig_cmd !== mig_previous_cmd)
         fail($sformatf("mig_cmd changed from %h to %h while not taken", mig_previous_cmd,
                        mig_cmd));
@@ -474,7 +534,7 @@ module tpe_tb;
         fail("reg_ack unknown after reset");
       else if (reg_ack && $isunknown(reg_rdata))
         fail($sformatf("reg_rdata %h unknown in an acknowledge", reg_rdata));
-      else if (!rst_reg_n && reg_reset_edges >= 2) begin
+      else if (!rst_reg_n) begin
         if (reg_ack || reg_rdata !== '0)
           fail("register port active during register reset");
       end else begin
@@ -482,9 +542,11 @@ module tpe_tb;
           fail($sformatf("reg_rdata %h outside an acknowledge", reg_rdata));
         if (reg_ack && reg_ack_previous)
           fail("reg_ack high for two cycles");
+        if (reg_ack && !reg_request_open)
+          fail("reg_ack with no request held");
         if (reg_ack && !core_is_ready && core_down_time > 0 &&
             $realtime > core_down_time + 4 * reg_period)
-          fail("register acknowledged earlier_value the core is ready");
+          fail("register acknowledged before the core is ready");
         if (reg_ack)
           reg_acks_seen++;
       end
@@ -497,20 +559,31 @@ module tpe_tb;
     completed = 1'b0;
     read_data = '0;
     @(negedge clk_reg);
-    reg_req   = 1'b1;
-    reg_write = write;
-    reg_addr  = address;
-    reg_wdata = data;
+    reg_req           = 1'b1;
+    reg_write         = write;
+    reg_addr          = address;
+    reg_wdata         = data;
+    reg_request_open  = 1'b1;
+    last_request_time = $realtime;
+    last_accept_edge  = $realtime + reg_period / 2.0;
+    last_ack_undone   = 1'b0;
     for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
       @(negedge clk_reg);
       if (!rst_reg_n)
         break;
       if (reg_ack === 1'b1) begin
-        read_data = reg_rdata;
-        completed = 1'b1;
+        read_data           = reg_rdata;
+        completed           = 1'b1;
+        last_ack_time       = $realtime;
+        last_ack_core_ready = core_is_ready;
         if (write && reg_rdata !== '0)
           fail($sformatf("write to %h acknowledged with reg_rdata %h", address, reg_rdata));
-        if (write)
+
+        // An acknowledge that crosses after a core reset fell but before the
+        // core is ready again belongs to a write made before that reset,
+        // which the reset has undone.
+        last_ack_undone = core_down_time > last_request_time && !core_is_ready;
+        if (write && !last_ack_undone)
           apply_register(address, data);
         break;
       end
@@ -522,6 +595,7 @@ module tpe_tb;
     else if (rst_reg_n)
       fail($sformatf("register access to %h not acknowledged", address));
     @(negedge clk_reg);
+    reg_request_open = 1'b0;
   endtask
 
   function automatic void reset_register_model();
@@ -795,7 +869,7 @@ module tpe_tb;
   task automatic check_counters(bit lane_drop_known = 1'b1);
     bit [31:0] data;
     int        outside;
-    int        in_windows;
+    int        inside_count;
     wait_quiet();
     wait_core(64);
     sb.report_pending();
@@ -816,7 +890,7 @@ module tpe_tb;
       bit [31:0] drops;
       reg_read(ADDR_SKIPS, skips);
       reg_read(ADDR_DROPS, drops);
-      in_windows = sb.skips_in_windows(outside);
+      inside_count = sb.skips_in_windows(outside);
       if (skips + drops != sb.discarded.size())
         fail($sformatf("SKIPS %0d + DROPS %0d, but %0d samples were not counted", skips, drops,
                        sb.discarded.size()));
@@ -825,9 +899,9 @@ module tpe_tb;
                        sb.samples_expected, sb.samples_counted, sb.discarded.size()));
       if (sb.walks_seen == 0 && skips != 0)
         fail($sformatf("SKIPS is %0d with no epoch walk", skips));
-      if (skips > in_windows)
-        fail($sformatf("SKIPS %0d exceeds the %0d lost samples in_windows walk windows", skips,
-                       in_windows));
+      if (skips > inside_count)
+        fail($sformatf("SKIPS %0d exceeds the %0d lost samples inside walk windows", skips,
+                       inside_count));
       note($sformatf("samples %0d counted %0d skips %0d drops %0d", sb.samples_expected,
                      sb.samples_counted, skips, drops));
     end
@@ -885,6 +959,7 @@ module tpe_tb;
 
   task automatic run_test(string name);
     start_run();
+    reset_probe = name inside {"resets", "reset_cycles", "reset_random"};
     check_configuration("after the first reset");
     case (name)
       "workload":     test_workload();
@@ -895,6 +970,8 @@ module tpe_tb;
       "resets":       test_resets();
       "epoch_window": test_epoch_window();
       "epoch_demote": test_epoch_demote();
+      "reset_cycles": test_reset_cycles();
+      "reset_random": test_reset_random();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1209,7 +1286,7 @@ module tpe_tb;
       slots.push_back(slot);
   endfunction
 
-  // core reset of minimum length, released just earlier_value a falling edge so that
+  // core reset of minimum length, released just before a falling edge so that
   // the forced access is captured in the first cycle after the release
   task automatic pulse_core_reset(bit probe_access);
     @(posedge clk_core);
@@ -1237,8 +1314,7 @@ module tpe_tb;
   task automatic test_resets();
     bit [31:0] data;
     bit        completed;
-    bit [31:0] earlier_value;
-    int        accepted_before;
+    bit [31:0] old_target;
 
     // core reset alone in mid-traffic, with a register write in flight
     reg_write_checked(ADDR_SAMPLE, 2);
@@ -1297,7 +1373,7 @@ module tpe_tb;
     clear_pools();
     conflict_free_singles(3000, 30, 0, 63, 50);
     wait_core(300);
-    earlier_value = reg_expect[ADDR_TARGET + 4*11];
+    old_target = reg_expect[ADDR_TARGET + 4*11];
     fork
       begin
         bit [31:0] unused;
@@ -1315,7 +1391,7 @@ module tpe_tb;
       if ($realtime - started > 20 * reg_period)
         fail("register port slow to accept a request after its reset");
     end
-    if (data != earlier_value && data != 33)
+    if (data != old_target && data != 33)
       fail($sformatf("TARGET[11] reads %h after a register reset during its write", data));
     reg_expect[ADDR_TARGET + 4*11] = data;
     sb.target_share[11] = data;
@@ -1324,7 +1400,9 @@ module tpe_tb;
     check_configuration("after a register reset alone");
     check_counters(1'b0);
 
-    // both resets at minimum length in each cycle of a register transfer
+    // Both resets at minimum length in each cycle of a register transfer,
+    // then a write in the first register cycle after the release, which the
+    // sweep must not undo.
     for (int offset = 0; offset < 10; offset++) begin
       fork
         begin
@@ -1335,17 +1413,22 @@ module tpe_tb;
           @(negedge clk_reg);
           repeat (offset) @(posedge clk_reg);
           #(reg_period * 0.3);
-          rst_core_n = 1'b0;
-          rst_reg_n  = 1'b0;
-          slots.delete();
-          #(20.0);
-          rst_core_n = 1'b1;
-          rst_reg_n  = 1'b1;
+          pulse_resets(1'b1, 1'b1);
+          push_first_credit_traffic();
+          reg_write_checked(ADDR_TARGET + 4*(32 + offset), 32'h80 + offset);
         end
       join
       wait_ready();
       check_configuration($sformatf("after both resets at offset %0d", offset));
     end
+    wait_quiet();
+    check_counters();
+
+    reset_with_command_waiting();
+    reset_in_epoch_walk();
+    probe_last_sweep_cycle(1'b0);
+    probe_last_sweep_cycle(1'b1);
+
     clear_pools();
     conflict_free_singles(1000, 30, 0, 63, 50);
     wait_quiet();
@@ -1505,7 +1588,7 @@ module tpe_tb;
     bit [33:0] hot_page;
     int        hot_row;
     longint    walk_estimate;
-    int        earlier_value;
+    int        demoted_before;
 
     reg_write_checked(ADDR_SAMPLE, 0);
     reg_write_checked(ADDR_RATIO, 7);
@@ -1608,14 +1691,14 @@ module tpe_tb;
     // the third walk replaces what region 0 still owes with zero
     for (int cycles = 0; cycles < 20000 && !(sb.walk_active && sb.excess_cycle[0] > sb.walk_start_seen); cycles++)
       @(negedge clk_core);
-    earlier_value = sb.demotions_region_total(0);
+    demoted_before = sb.demotions_region_total(0);
     wait_core(40);
     mig_mode = 0;
     wait_walks(3);
     wait_core(3000);
-    if (sb.demotions_region_total(0) != earlier_value)
+    if (sb.demotions_region_total(0) != demoted_before)
       fail($sformatf("region 0 demoted %0d pages after its excess was replaced with zero",
-                     sb.demotions_region_total(0) - earlier_value));
+                     sb.demotions_region_total(0) - demoted_before));
 
     // every region over its budget of four rows, and all of it demoted
     for (int region = 0; region < REGIONS; region++)
@@ -1699,6 +1782,440 @@ module tpe_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets in each cycle of a transfer, in the epoch walk and at random
+  // --------------------------------------------------------------------------
+
+  bit        activity_stop;
+  bit        activity_withdrawn;
+  bit        activity_write;
+  bit [15:0] activity_address;
+  bit [31:0] activity_value;
+  realtime   read_latency;
+  realtime   write_latency;
+  int        transfer_outcomes[string];
+  realtime   latest_ack_in_reset;
+
+  function automatic real edge_distance(realtime at, real first_edge, real half_period);
+    real cycles;
+    cycles = (at - first_edge) / half_period;
+    return half_period * ((cycles - $floor(cycles) < 0.5) ? cycles - $floor(cycles) :
+                                                            1.0 - (cycles - $floor(cycles)));
+  endfunction
+
+  // A reset edge that meets a clock edge in the same time step is resolved
+  // in a different order by each simulator, so both reset edges are kept
+  // 20 ps away from every clock edge.
+  function automatic bit near_clock_edge(realtime at);
+    return edge_distance(at, 0.0, core_period / 2.0) < 0.02 ||
+           edge_distance(at, reg_start, reg_period / 2.0) < 0.02;
+  endfunction
+
+  // one or both resets for exactly the minimum length, from now
+  task automatic pulse_resets(bit core, bit register);
+    while (near_clock_edge($realtime) || near_clock_edge($realtime + RESET_NS))
+      #(0.05);
+    if (core) begin
+      rst_core_n = 1'b0;
+      slots.delete();
+    end
+    if (register)
+      rst_reg_n = 1'b0;
+    repeat (40) begin
+      #(RESET_NS / 40.0);
+      if (register && (reg_ack !== 1'b0 || reg_rdata !== '0))
+        fail($sformatf("reg_ack %b reg_rdata %h during register reset", reg_ack, reg_rdata));
+    end
+    if (core)
+      rst_core_n = 1'b1;
+    if (register)
+      rst_reg_n = 1'b1;
+  endtask
+
+  task automatic pulse_staggered(realtime core_delay, realtime reg_delay);
+    fork
+      begin
+        #(core_delay);
+        pulse_resets(1'b1, 1'b0);
+      end
+      begin
+        #(reg_delay);
+        pulse_resets(1'b0, 1'b1);
+      end
+    join
+  endtask
+
+  // bounded accesses that wait for the first credits after a core reset
+  function automatic void push_first_credit_traffic();
+    clear_pools();
+    conflict_free_singles(4, 0, 0, 63, 50);
+  endfunction
+
+  function automatic bit [31:0] reset_value(bit [15:0] address);
+    case (address)
+      ADDR_TICK:  return 32'h100A;
+      ADDR_EPOCH: return 32'h10_0000;
+      ADDR_RATIO: return 2;
+      default:    return 0;
+    endcase
+  endfunction
+
+  task automatic measure_latency();
+    bit [31:0] data;
+    bit        completed;
+    repeat (4) @(negedge clk_reg);
+    reg_transfer(1'b1, ADDR_TARGET + 4*40, 1, data, completed);
+    write_latency = last_ack_time - last_request_time;
+    repeat (4) @(negedge clk_reg);
+    reg_transfer(1'b0, ADDR_TARGET + 4*40, 0, data, completed);
+    read_latency = last_ack_time - last_request_time;
+    note($sformatf("quiet register transfer: write %0.1f ns, read %0.1f ns", write_latency,
+                   read_latency));
+  endtask
+
+  // One reset of one domain at a given number of core cycles after a
+  // register request is raised. A write goes to a target share and a read
+  // reads RATIO, which holds 5 until a core reset.
+  task automatic reset_in_transfer(bit core, bit write, int offset);
+    bit [15:0] address;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit        completed;
+    realtime   fall_time;
+    realtime   rise_time;
+    string     where;
+
+    where   = $sformatf("%s reset %0d core cycles into a %s", core ? "core" : "register", offset,
+                        write ? "write" : "read");
+    address = write ? 16'(ADDR_TARGET + 4*((offset * 5 + core) % REGIONS)) : ADDR_RATIO;
+    value   = write ? 32'(8'(reg_expect[address] + 17 + offset)) : 0;
+    reg_write_checked(ADDR_RATIO, 5);
+    old_value = reg_expect[address];
+
+    // traffic in flight and an idle crossing
+    clear_pools();
+    conflict_free_singles(300, 30, 0, 63, 50);
+    repeat (4) @(negedge clk_reg);
+
+    fork
+      reg_transfer(write, address, value, data, completed);
+      begin
+        @(posedge reg_req);
+        #((offset + 0.4) * core_period);
+        fall_time = $realtime;
+        pulse_resets(core, !core);
+        rise_time = $realtime;
+        if (core)
+          push_first_credit_traffic();
+      end
+    join
+
+    transfer_outcomes[{core ? "core " : "register ", write ? "write " : "read ",
+                       !completed ? ((fall_time > last_accept_edge) ? "withdrawn after acceptance" :
+                                                                      "withdrawn before acceptance") :
+                       (last_ack_time < fall_time) ? "acknowledged before the reset" :
+                       last_ack_core_ready ? "acknowledged after the sweep" :
+                                             "acknowledged in the reset"}]++;
+    if (completed && last_ack_time > fall_time && !last_ack_core_ready &&
+        last_ack_time - fall_time > latest_ack_in_reset)
+      latest_ack_in_reset = last_ack_time - fall_time;
+    if (core) begin
+      if (!completed)
+        fail($sformatf("%s: transfer lost", where));
+      else if (!write) begin
+        expected = (last_ack_time > fall_time && last_ack_core_ready) ? reset_value(address) : old_value;
+        if (data !== expected)
+          fail($sformatf("%s: read %h, expected %h", where, data, expected));
+      end
+      wait_ready();
+      reg_expect_value(address, reg_expect[address], where);
+    end else begin
+      if (completed && !write && data !== old_value)
+        fail($sformatf("%s: read %h, expected %h", where, data, old_value));
+
+      // a withdrawn write still takes effect once it was accepted
+      if (write && !completed && fall_time > last_accept_edge)
+        apply_register(address, value);
+
+      // the first request after the release, accepted within eight cycles
+      reg_expect_value(address, reg_expect[address], $sformatf("%s, first read after it", where));
+      if (last_ack_time - rise_time > 9 * reg_period + read_latency)
+        fail($sformatf("%s: first request after the release acknowledged after %0.1f ns", where,
+                       last_ack_time - rise_time));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_reset_cycles();
+    int span;
+    reg_write_checked(ADDR_SAMPLE, 1);
+    measure_latency();
+    span = int'(write_latency / core_period) + 3;
+    if (read_latency > write_latency)
+      span = int'(read_latency / core_period) + 3;
+    for (int core = 1; core >= 0; core--) begin
+      for (int write = 1; write >= 0; write--)
+        for (int offset = 0; offset < span; offset++)
+          reset_in_transfer(core, write, offset);
+      check_configuration(core ? "after core resets in transfers" :
+                                 "after register resets in transfers");
+      foreach (transfer_outcomes[outcome])
+        note($sformatf("%s: %0d", outcome, transfer_outcomes[outcome]));
+      if (core)
+        note($sformatf("latest acknowledge after a core reset fell: %0.1f ns", latest_ack_in_reset));
+      transfer_outcomes.delete();
+      clear_pools();
+      reg_write_checked(ADDR_SAMPLE, 1);
+      conflict_free_singles(800, 30, 0, 63, 50);
+      wait_slots();
+      wait_quiet();
+      check_counters();
+    end
+  endtask
+
+  // every region over a budget of four rows, so that the first walk owes
+  // demotions in all of them
+  task automatic overfill_regions();
+    reg_write_checked(ADDR_SAMPLE, 0);
+    reg_write_checked(ADDR_RATIO, 7);
+    reg_write_checked(ADDR_EPOCH, 8192);
+    reg_write_checked(ADDR_CTRL, 3);
+    foreach (protected_row[bank, row])
+      protected_row[bank][row] = 1'b0;
+    for (int index = 0; index < 8 * REGIONS; index++) begin
+      push_single(previous_tracker, free_page(previous_tracker, 1, 0), 6'(index % REGIONS),
+                  1'b0, 1'b1);
+      push_idle(1);
+      previous_tracker = !previous_tracker;
+    end
+    wait_slots();
+  endtask
+
+  task automatic check_after_core_reset(string where);
+    reg_expect_value(ADDR_STATUS, 1, $sformatf("STATUS %s", where));
+    reg_expect_value(ADDR_EPOCHS, 0, $sformatf("EPOCHS %s", where));
+    reg_expect_value(ADDR_DEMOTIONS, 0, $sformatf("DEMOTIONS %s", where));
+    check_configuration(where);
+    check_regions();
+  endtask
+
+  task automatic reset_with_command_waiting();
+    mig_mode = 1;
+    overfill_regions();
+    wait_walks(1);
+    for (int cycles = 0; cycles < 4000 && !(mig_valid === 1'b1 && sb.command_fifo.size() > 1);
+         cycles++)
+      @(negedge clk_core);
+    wait_core(20);
+    if (mig_valid !== 1'b1 || mig_ready !== 1'b0)
+      fail("no demotion command waiting for the core reset");
+    note($sformatf("core reset with %0d demotion commands waiting", sb.command_fifo.size()));
+    #(core_period * 0.37);
+    pulse_resets(1'b1, 1'b0);
+    push_first_credit_traffic();
+    wait_ready();
+    mig_mode = 0;
+    wait_core(400);
+    if (sb.commands_sent != 0)
+      fail("migration command offered after the core reset");
+    check_after_core_reset("after a core reset with a command waiting");
+  endtask
+
+  task automatic reset_in_epoch_walk();
+    overfill_regions();
+    for (int cycles = 0; cycles < 12000 && !sb.walk_active; cycles++)
+      @(negedge clk_core);
+    if (!sb.walk_active)
+      fail("epoch walk not seen before the core reset");
+    wait_core(300);
+    if (!sb.walk_active)
+      fail("epoch walk ended before the core reset");
+    note($sformatf("core reset %0d cycles into the epoch walk", now_cycle - sb.walk_start_seen));
+    #(core_period * 0.61);
+    pulse_resets(1'b1, 1'b0);
+    push_first_credit_traffic();
+    wait_ready();
+    check_after_core_reset("after a core reset in the epoch walk");
+
+    // a whole epoch after it, with a register reset in its walk
+    overfill_regions();
+    for (int cycles = 0; cycles < 12000 && !sb.walk_active; cycles++)
+      @(negedge clk_core);
+    wait_core(50);
+    pulse_resets(1'b0, 1'b1);
+    reg_expect_value(ADDR_CTRL, 3, "CTRL read first after a register reset in the walk");
+    wait_walks(1);
+    for (int cycles = 0; cycles < 12000 && sb.excess_owed() > 0; cycles++)
+      @(negedge clk_core);
+    wait_quiet();
+    for (int region = 0; region < REGIONS; region++)
+      if (sb.demotions_epoch[region] != sb.excess_epoch[region])
+        fail($sformatf("walk after a core reset, region %0d: %0d demotions for an excess of %0d",
+                       region, sb.demotions_epoch[region], sb.excess_epoch[region]));
+    reg_write_checked(ADDR_CTRL, 0);
+    check_counters();
+  endtask
+
+  // An access presented in the last sweep cycle is captured on the edge of
+  // the last sweep write, where the core also turns ready. Any such access
+  // that is taken leaves the bench out of step until the next core reset, so
+  // this case runs last and ends with one.
+  task automatic probe_last_sweep_cycle(bit both);
+    string where;
+    where = both ? "both resets" : "a core reset";
+    #(core_period * 0.23);
+    probe_sweep_end = 1'b1;
+    pulse_resets(1'b1, both);
+    wait_ready();
+    probe_sweep_end = 1'b0;
+    wait_core(40);
+    reg_expect_value(ADDR_ACCESSES, 0, $sformatf("ACCESSES after an access in the last sweep cycle of %s",
+                                                 where));
+    pulse_resets(1'b1, 1'b0);
+    wait_ready();
+  endtask
+
+  // Register traffic beside the lanes until the reset: target and region
+  // writes and checked reads. A transfer that a core reset overtakes is not
+  // checked here, because its outcome depends on the crossing.
+  task automatic register_activity();
+    activity_withdrawn = 1'b0;
+    while (!activity_stop) begin
+      bit [31:0] data;
+      bit        completed;
+      int        choice;
+      choice           = $urandom_range(9);
+      activity_write   = choice < 4;
+      activity_address = ADDR_ID;
+      activity_value   = 0;
+      case (choice)
+        0, 1, 2: begin
+          activity_address = 16'(ADDR_TARGET + 4*$urandom_range(REGIONS - 1));
+          activity_value   = $urandom();
+        end
+        3:       begin
+          activity_address = ADDR_REGION;
+          activity_value   = $urandom();
+        end
+        4, 5, 6: activity_address = (choice == 4) ? ADDR_RATIO :
+                                    (choice == 5) ? ADDR_SAMPLE :
+                                    16'(ADDR_TARGET + 4*$urandom_range(REGIONS - 1));
+        7:       activity_address = 16'(ADDR_EPOCHS + 4*$urandom_range(9));
+        default: activity_address = ADDR_ID;
+      endcase
+
+      // a share written just before a walk may or may not be in its copy
+      if (activity_write && activity_address >= ADDR_TARGET && !sb.walk_active &&
+          walk_guard(now_cycle))
+        activity_address = ADDR_REGION;
+      reg_transfer(activity_write, activity_address, activity_value, data, completed);
+      if (!completed) begin
+        activity_withdrawn = 1'b1;
+        break;
+      end
+      if (!activity_write && core_down_time < last_request_time) begin
+        if (activity_address == ADDR_ID && data !== ID_VALUE)
+          fail($sformatf("ID read %h in register traffic", data));
+        else if (reg_expect.exists(activity_address) && data !== reg_expect[activity_address])
+          fail($sformatf("register %h read %h in register traffic, expected %h",
+                         activity_address, data, reg_expect[activity_address]));
+      end
+      repeat ($urandom_range(6)) @(negedge clk_reg);
+    end
+  endtask
+
+  task automatic random_reset_round(int round);
+    int        kind;
+    int        span;
+    int        ctrl;
+    bit        core;
+    bit        register;
+    bit [31:0] data;
+    string     names[4] = '{"core", "register", "both", "staggered"};
+
+    // start state
+    ctrl = ($urandom_range(2) == 0) ? 0 : 3;
+    reg_write_checked(ADDR_SAMPLE, $urandom_range(3));
+    reg_write_checked(ADDR_RATIO, $urandom_range(7));
+    reg_write_checked(ADDR_EPOCH, 8192 + $urandom_range(4096));
+    repeat (6)
+      reg_write_checked(16'(ADDR_TARGET + 4*$urandom_range(REGIONS - 1)), $urandom_range(255));
+    reg_write_checked(ADDR_CTRL, ctrl);
+    mig_mode          = $urandom_range(2);
+    mig_ready_percent = $urandom_range(90, 10);
+    clear_pools();
+    conflict_free_pairs($urandom_range(600), $urandom_range(80), 0, 63, 60);
+    conflict_free_singles($urandom_range(9000, 500), $urandom_range(80), 0, 63, 60);
+
+    // the reset, at a random point of the traffic and the epoch
+    kind          = $urandom_range(3);
+    core          = kind != 1;
+    register      = kind != 0;
+    span          = $urandom_range(12000, 200);
+    if (ctrl != 0 && $urandom_range(1) == 0)
+      span = int'(next_walk_estimate - now_cycle) - 500 + $urandom_range(6000);
+    activity_stop = 1'b0;
+    fork
+      register_activity();
+      begin
+        wait_core(span);
+        #($urandom_range(999) * core_period / 1000.0);
+        activity_stop = 1'b1;
+        note($sformatf("round %0d: %s reset, epochs %0d, walk %0d, %0d accesses and %0d commands waiting",
+                       round, names[kind], sb.walks_seen, sb.walk_active, slots.size(),
+                       sb.command_fifo.size()));
+        if (kind == 3)
+          pulse_staggered($urandom_range(40000) / 1000.0, $urandom_range(40000) / 1000.0);
+        else
+          pulse_resets(core, register);
+        if (core)
+          push_first_credit_traffic();
+        if (!reg_request_open)
+          reg_write_checked(16'(ADDR_TARGET + 4*$urandom_range(REGIONS - 1)), $urandom_range(255));
+      end
+    join
+
+    // A write withdrawn by the register reset is undone by a core reset that
+    // comes with it, and otherwise lands if the core took it in time.
+    if (activity_withdrawn && activity_write) begin
+      reg_read(activity_address, data);
+      if (core) begin
+        if (data !== reg_expect[activity_address])
+          fail($sformatf("register %h reads %h after a withdrawn write and a core reset, expected %h",
+                         activity_address, data, reg_expect[activity_address]));
+      end else if (data !== reg_expect[activity_address] &&
+                   data !== (activity_value & field_mask(activity_address)))
+        fail($sformatf("register %h reads %h after a withdrawn write of %h", activity_address,
+                       data, activity_value));
+      else if (data !== reg_expect[activity_address])
+        apply_register(activity_address, activity_value);
+    end
+    if (core)
+      wait_ready();
+
+    // settle without a walk, then check
+    reg_write_checked(ADDR_EPOCH, 32'hFFFF_FFFF);
+    mig_mode = 0;
+    for (int cycles = 0; cycles < 12000 && (sb.walk_active || sb.excess_owed() > 0); cycles++)
+      @(negedge clk_core);
+    wait_slots();
+    wait_quiet();
+    check_configuration($sformatf("after random round %0d", round));
+    check_counters();
+    reg_write_checked(ADDR_CTRL, 0);
+  endtask
+
+  task automatic test_reset_random();
+    int rounds;
+    rounds = 10;
+    void'($value$plusargs("rounds=%d", rounds));
+    note($sformatf("random resets: seed %0d, %0d rounds", seed, rounds));
+    for (int round = 0; round < rounds; round++)
+      random_reset_round(round);
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -1727,7 +2244,7 @@ module tpe_tb;
     void'($urandom(seed));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
-    watchdog_us = 200.0;
+    watchdog_us = (test_name inside {"reset_cycles", "reset_random"}) ? 600.0 : 200.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       begin

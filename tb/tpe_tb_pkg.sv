@@ -1704,8 +1704,8 @@ package tpe_tb_pkg;
 
     // skipped samples lie in a window of their histogram macro
     function int skips_in_windows(output int outside);
-      int in_windows;
-      in_windows  = 0;
+      int inside_count;
+      inside_count = 0;
       outside = 0;
       foreach (discarded[index]) begin
         bit in_window;
@@ -1716,7 +1716,7 @@ package tpe_tb_pkg;
               discarded[index].cycle <= window_last[window] + 4)
             in_window = 1'b1;
         if (in_window)
-          in_windows++;
+          inside_count++;
         else begin
           outside++;
           if (discarded[index].bounded)
@@ -1724,7 +1724,7 @@ package tpe_tb_pkg;
                            discarded[index].id, discarded[index].cycle, discarded[index].region));
         end
       end
-      return in_windows;
+      return inside_count;
     endfunction
 
     function void report_pending();
