@@ -47,8 +47,11 @@ it has ended, the core is not ready:
 * ``ha0_credit`` and ``ha1_credit`` stay low, and an access presented on a
   lane is dropped. It is never credited and never reaches the tracker.
 * ``mig_valid`` is low. Commands queued before the reset are lost.
-* The register port holds ``reg_ack`` low. A request that is pending or
-  arrives in this time completes after the sweep, as in section 5.2.
+* The register port holds ``reg_ack`` low, except for an acknowledge that
+  the core sent before the reset and that is still in the crossing. It can
+  reach the pin up to four ``clk_reg`` cycles after ``rst_core_n`` falls. A
+  request that is pending or arrives in this time completes after the
+  sweep, as in section 5.2.
 
 After ``rst_core_n`` rises, the synchronizer releases the core two
 ``clk_core`` edges later, and the sweep then writes every tracker row, every

@@ -53,7 +53,11 @@ module tpe_lane_rx
   lane_entry_t capture;
 
   // No reset, so that nothing stands between pin and flop. The valid bit is
-  // masked with core_ready below, which is low from reset to the sweep end.
+  // masked below with core_ready as it was at the capture edge, which is low
+  // from reset to the sweep end. core_ready itself rises on the edge that
+  // captures the last sweep cycle's access, which must still be dropped.
+  logic ready_at_capture;
+
   always_ff @(posedge clk) begin
     capture_valid  <= ha_valid;
     capture.page   <= ha_addr[45:12];
@@ -61,6 +65,13 @@ module tpe_lane_rx
     capture.write  <= ha_write;
     capture.tick   <= now_tick;
     capture.stamp  <= now_stamp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_at_capture <= 1'b0;
+    else
+      ready_at_capture <= core_ready;
   end
 
   // ==========================================================================
@@ -82,7 +93,7 @@ module tpe_lane_rx
 
   assign queue_empty  = (count == '0);
   assign queue_full   = count[INDEX_W];
-  assign capture_live = capture_valid & core_ready;
+  assign capture_live = capture_valid & ready_at_capture;
   assign capture_kept = capture_live & ~queue_full;
 
   // a capture granted at once skips the queue

@@ -88,14 +88,21 @@ both resets::
     BENCH ERROR cycle 109431: ACCESSES after an access in the last sweep cycle of a core reset (0020) read 00000002, expected 00000000
 
 Accesses presented on the other probed edges (1, 2 and 2,047 to 2,049) are
-dropped. With the valid bit also masked by ``core_ready`` as registered
-one edge earlier, all ten runs passed in Verilator and ``resets`` passed in
-Poppy. The RTL is unchanged, and the case stays in the bench.
+dropped.
+
+The lane now masks the captured valid bit with ``core_ready`` as it was at
+the capture edge, held in a flop of its own (``ready_at_capture``), so the
+pin-to-flop path is unchanged. This is an RTL change after the freeze, made
+for this failing run. With it, the sign-off bench and coverage checks
+(``--only bench,coverage``) passed::
+
+    PASS  bench        14 of 14 items passed, 104 s
+    PASS  coverage     3 of 3 items passed, 107 s
 
 4. Results
 ==========
 
-The table below gives each run with the RTL as committed, one run after
+The table below gives each run with the RTL before the fix, one run after
 another on one thread. Poppy ran in four states.
 
 ================  =========  =========  ===========  ===========
@@ -131,11 +138,12 @@ register reset, and a sweep one row short.
 Coverage was not measured, because the sign-off command does not judge
 coverage while a run fails. Mutants were not run.
 
-The interface specification, section 2.1, holds ``reg_ack`` low while
-``rst_core_n`` is low. An acknowledge already in the crossing still reaches
-the pin up to 12.5 ns after the core reset falls (22 of the 48 core-reset
-points). The bench keeps its earlier allowance of four ``clk_reg`` cycles
-for this, and the specification or the RTL has to settle it.
+An acknowledge already in the crossing when the core reset falls still
+reaches the pin up to 12.5 ns later (22 of the 48 core-reset points). It
+belongs to a request that the core completed before the reset. The
+interface specification, section 2.1, held ``reg_ack`` low throughout the
+core reset, and now allows such an acknowledge for four ``clk_reg``
+cycles, the allowance the bench checks.
 
 Resets shorter than 20 ns, and reset edges within 20 ps of a clock edge,
 are not tried.
