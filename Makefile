@@ -311,6 +311,22 @@ bus-plan:
 		--timing-command "$(BUS_TIMING)" --run-name "$(BUS_RUN)" --out $(BUS_DIR)/as_built.rst
 
 # ============================================================================
+# Integration tables
+# ============================================================================
+
+# Pin groups and power straps of the hand-off LEF, as printed in the
+# integration notes. The LEF is not rebuilt here, and a missing one fails.
+INTEGRATION_LEF ?= $(BUILD)/handoff/$(TOP).lef
+INTEGRATION_DIR ?= $(BUILD)/integration
+
+.PHONY: integration-tables
+integration-tables:
+	@mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/abstract_table.py --lef $(INTEGRATION_LEF) > $(INTEGRATION_DIR)/abstract_tables.new
+	@mv $(INTEGRATION_DIR)/abstract_tables.new $(INTEGRATION_DIR)/abstract_tables.rst
+	@cat $(INTEGRATION_DIR)/abstract_tables.rst
+
+# ============================================================================
 # Scan shift and four-state checks
 # ============================================================================
 
@@ -355,8 +371,8 @@ xprop:
 # ============================================================================
 
 # Every stage from the committed files, the project's own checks, then the
-# sign-off command on the final layout.
+# sign-off command on the final layout at the release bars.
 .PHONY: signoff
 signoff: all
-	$(MAKE) checks scan-shift xprop bus-plan
-	signoff run signoff/tpe.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) checks scan-shift xprop bus-plan integration-tables
+	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
