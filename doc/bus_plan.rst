@@ -212,41 +212,43 @@ bus. On the layout of commit a47fe2a it failed on the lane heads (352 um,
 over 252), histogram clear (244 um, over 168) and excess (220 um, over 120)
 buses.
 
-The table below is copied from run 16 on ``build/final/tpe.def``, the
-layout of commit b6ec5aa, with parasitics from the hand-off SPEF at SS.
+The table below is copied from run 17 on ``build/final/tpe.def``, the
+release layout, built from commit 26489ef, with parasitics from the
+hand-off SPEF at SS.
 
 .. table:: Buses as built
 
-   =================== ============ ========= ============ ================================================== ========= ======== =============
-   Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                                Repeaters Stations Slack SS (ps)
-   =================== ============ ========= ============ ================================================== ========= ======== =============
-   lane heads          1042         139       210          M2 2225 M3 5593 M4 2082 M5 5148 M6 510 M7 1342     259       none     66.3
-   tracker access      50           195       225 to 285   M2 1898 M3 6766 M4 2559 M5 7390 M6 3631 M7 1950    529       none     132.9
-   tracker room        2            152       225 to 285   M2 332 M3 792 M4 236 M5 347 M6 154 M7 33           87        none     307.6
-   sampled access      41           357       340 to 395   M2 927 M3 1002 M4 3268 M5 1762 M6 3372 M7 2270     169       none     368.8
-   bucket update       24           133       180 to 230   M2 153 M3 450 M4 617 M5 1033 M6 516 M7 156         56        none     501.2
-   histogram done      16           411       450          M2 314 M3 575 M4 1000 M5 1261 M6 1692 M7 280       89        none     264.2
-   selector window     16           312       360          M2 384 M3 856 M4 1327 M5 499 M6 2607 M7 268        125       none     121.6
-   histogram clear     535          135       140          M2 1029 M3 4881 M4 2375 M5 6632 M6 1644 M7 845     211       none     189.1
-   demotion command    160          317       355 to 430   M2 809 M3 2301 M4 3569 M5 6942 M6 13749 M7 3015    284       none     95.2
-   demotion grant      843          433       355 to 430   M2 3467 M3 9478 M4 6360 M5 10003 M6 16659 M7 7924  575       none     53.6
-   excess              20           95        100          M2 1731 M3 3680 M4 2343 M5 1650 M6 929 M7 227      230       none     241.7
-   budget and count    56           87        170          M2 1567 M3 2955 M4 1465 M5 2313 M6 144 M7 326      145       none     117.2
-   resident deltas     28           273       345 to 405   M2 154 M3 445 M4 1097 M5 1062 M6 3823 M7 262       92        none     644.7
-   register access     75           375       370          M2 2782 M3 7167 M4 4706 M5 7204 M6 7542 M7 5409    736       none     94.8
-   register status     569          305       370          M2 1916 M3 3170 M4 7118 M5 2784 M6 7200 M7 623     186       none     421.7
-   sequencer broadcast 30           344       400          M2 8054 M3 23839 M4 11469 M5 19971 M6 8559 M7 9408 1694      none     152.0
-   core reset          1            320       520          M2 3896 M3 8327 M4 5444 M5 4438 M6 2813 M7 2085    558       none     198.7
-   =================== ============ ========= ============ ================================================== ========= ======== =============
+   =================== ============ ========= ============ ================================================= ========= ======== =============
+   Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                               Repeaters Stations Slack SS (ps)
+   =================== ============ ========= ============ ================================================= ========= ======== =============
+   lane heads          1044         199       210          M2 2232 M3 5974 M4 2127 M5 5653 M6 503 M7 1260    304       none     112.9
+   tracker access      50           158       225 to 285   M2 2052 M3 6949 M4 2496 M5 5841 M6 3195 M7 575    452       none     158.2
+   tracker room        2            153       225 to 285   M2 311 M3 771 M4 204 M5 300 M6 127 M7 83          98        none     363.9
+   sampled access      41           358       340 to 395   M2 927 M3 593 M4 3632 M5 1785 M6 3042 M7 2385     181       none     500.6
+   bucket update       24           189       180 to 230   M2 172 M3 604 M4 763 M5 1013 M6 895 M7 198        44        none     487.9
+   histogram done      16           402       450          M2 424 M3 509 M4 678 M5 833 M6 2001 M7 509        111       none     287.4
+   selector window     16           319       360          M2 746 M3 850 M4 1557 M5 395 M6 2078 M7 455       136       none     210.8
+   histogram clear     535          139       140          M2 1049 M3 4685 M4 2331 M5 5540 M6 1439 M7 1087   197       none     237.6
+   demotion command    160          377       355 to 430   M2 821 M3 2932 M4 4824 M5 7784 M6 12644 M7 2985   350       none     141.1
+   demotion grant      843          434       355 to 430   M2 3435 M3 8554 M4 5484 M5 8052 M6 13986 M7 6706  493       none     63.9
+   excess              20           79        100          M2 1860 M3 3657 M4 2880 M5 1109 M6 1074 M7 81     266       none     218.3
+   budget and count    56           84        170          M2 1607 M3 2649 M4 1450 M5 1907 M6 344 M7 504     177       none     158.6
+   resident deltas     28           267       345 to 405   M2 252 M3 611 M4 1058 M5 1093 M6 3710 M7 340      99        none     652.0
+   register access     75           379       370          M2 2606 M3 6784 M4 4110 M5 5792 M6 7761 M7 4106   683       none     123.8
+   register status     569          174       370          M2 2065 M3 3421 M4 7221 M5 2369 M6 5421 M7 529    135       none     390.8
+   sequencer broadcast 30           313       400          M2 7151 M3 20544 M4 9422 M5 18114 M6 8148 M7 7856 1559      none     187.1
+   core reset          1            306       520          M2 3844 M3 8631 M4 5618 M5 4178 M6 2735 M7 1417   575       none     213.7
+   =================== ============ ========= ============ ================================================= ========= ======== =============
 
 Every planned bus was found within its span tolerance, no bus has a
 station, no signal net has wire above M7, and no connection between
 registers of two units longer than 100 um lies outside the plan. The two
-buses charged to E1 to E2 have 132.9 ps (tracker access) and 368.8 ps
+buses charged to E1 to E2 have 158.2 ps (tracker access) and 500.6 ps
 (sampled access) of setup slack at SS, and the bucket update bus charged to
-E3 to E4 has 501.2 ps, so none of them needs a station. The least slack of
-any bus is 53.6 ps, on the demotion grant, which runs 433 um from the
-south end of the east strip to the north end of tracker channel 0.
+E3 to E4 has 487.9 ps, so none of them needs a station. The least slack of
+any bus is 63.9 ps, on the demotion grant, which runs 434 um from the
+south end of the east strip to the north end of tracker channel 0. The
+register access bus spans 379 um against its planned 370 um.
 
 Between a third and two thirds of each bus's wire is on M2 to M4. Most of
 it is the receiving unit's input logic and the runs inside the bands, where

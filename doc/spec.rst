@@ -483,9 +483,12 @@ first stage. ``scan_en`` gets its own buffer tree.
 14. Size
 ========
 
-The shadow-tag way count W is the sizing parameter (``SHD_WAYS``). Both
-settings were synthesized from the same RTL, and 16 ways, which come nearest
-the planned 50,000 cells, were kept. Four ways move about 900 cells, as the
-plan expected, so the count cannot be steered further by W. The block is
-smaller than planned, and it is neither padded nor cut. The figures and the
-runs that made them are in the run records.
+The requirements estimate the block at about 50,000 cells with scan. At 16
+shadow-tag ways it synthesizes to 43,379 standard cells and 24 macros, 13%
+under the estimate, and the placed block holds 54,591 cells with the scan
+flops, the clock tree and the repair buffers (run 17).
+
+The shadow-tag way count W is the sizing parameter (``SHD_WAYS``). Both 12
+and 16 ways were synthesized from the same RTL, and 16 ways, which come
+nearest the estimate, were kept. Four ways move about 900 cells, so the count
+cannot be steered further by W. The block is neither padded nor cut.

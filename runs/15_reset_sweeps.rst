@@ -17,7 +17,7 @@ command waiting or in the epoch walk. Each new case holds its resets low
 for exactly 20 ns, the minimum of the Otsego-TPE interface specification,
 section 2. Both reset edges are kept at least 20 ps away from
 every clock edge, because a reset edge and a clock edge in one time step are
-ordered differently by Verilator and Poppy.
+ordered differently by Verilator and by the four-state simulator.
 
 A rename had also replaced the words "before" and "inside" in failure
 messages and comments of the testbench with ``earlier_value`` and
@@ -103,10 +103,10 @@ for this failing run. With it, the sign-off bench and coverage checks
 ==========
 
 The table below gives each run with the RTL before the fix, one run after
-another on one thread. Poppy ran in four states.
+another on one thread. The simulator ran in four states.
 
 ================  =========  =========  ===========  ===========
-Run               Simulated  Result     Verilator    Poppy
+Run               Simulated  Result     Verilator    Four-state
 ================  =========  =========  ===========  ===========
 workload          29 us      pass       0.36 s       0.89 s
 newpages          20 us      pass       0.16 s       0.52 s

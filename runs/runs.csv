@@ -42,3 +42,7 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 16_closure_at_cause,2026-12-23,b6ec5aa,eco,38.5,0,11.4,0,0,36627,mission round 1461 hold buffers (8.9 ps at FF before); shift round nothing to repair
 16_closure_at_cause,2026-12-23,b6ec5aa,signoff --only logic timing layout decks,53.6,0,11.4,0,0,36627,FAIL crossings only: scan_out entry matched nothing (removed); IR 2.622%
 16_closure_at_cause,2026-12-23,91c26e8,signoff --only power ir,,,,,,,IR VDD 2.46% VSS 2.49% with M5 at 0.675 um over the 64x28 SRAMs
+15_reset_sweeps,2026-12-23,a28c762,signoff --only bench coverage,,,,,,,FAIL resets: access in the last sweep cycle taken and credited
+15_reset_sweeps,2026-12-23,26489ef,signoff --only bench coverage,,,,,,,bench 14 of 14 and coverage pass after the lane fix
+17_release,2026-12-23,26489ef,eco,47.2,0,13.1,0,0,36634,mission round 1657 hold buffers (8.0 ps before); shift round nothing to repair
+17_release,2026-12-23,26489ef,signoff --record,59.3,0,13.0,0,0,36634,SIGNOFF PASS 28 checks; IR 2.50%; written to runs/signoff.csv
