@@ -46,3 +46,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 15_reset_sweeps,2026-12-23,26489ef,signoff --only bench coverage,,,,,,,bench 14 of 14 and coverage pass after the lane fix
 17_release,2026-12-23,26489ef,eco,47.2,0,13.1,0,0,36634,mission round 1657 hold buffers (8.0 ps before); shift round nothing to repair
 17_release,2026-12-23,26489ef,signoff --record,59.3,0,13.0,0,0,36634,SIGNOFF PASS 28 checks; IR 2.50%; written to runs/signoff.csv
+18_clean_release,2026-12-23,4c47141 (clean clone),make signoff (--release),59.3,0,13.0,0,0,36634,SIGNOFF PASS 29 checks; record 18 of 18 equal to run 17; own checks pass
+18_clean_release,2026-12-23,4c47141 (clean clone),.ci/run,,,,,,,7 steps passed with an empty environment and HOME
