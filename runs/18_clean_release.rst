@@ -13,9 +13,9 @@
 A fresh clone of commit 4c47141, with an empty build folder, ran
 ``make signoff``. That target builds every stage from the committed files
 (synthesis, floorplan, power grid, placement, clock tree, routing, the ECO
-rounds by mode, the GDS and the hand-off views) on four threads, and then
-runs the sign-off command at the release bars
-(``signoff run signoff/tpe.toml --release -j 4``). The build took 8 minutes
+rounds by mode, the GDS and the hand-off views) on four threads, runs the
+project's own checks, and then runs the sign-off command at the release
+bars (``signoff run signoff/tpe.toml --release -j 4``). The build took 8 minutes
 and the sign-off 71, on a machine that also ran continuous integration for
 its first 20 minutes. The sign-off report ended as follows::
 
@@ -53,8 +53,8 @@ its first 20 minutes. The sign-off report ended as follows::
 The ``record`` check compared the run's figures with ``runs/signoff.csv``,
 which run 17 wrote, and all 18 agreed. Nothing is pending.
 
-The project's own checks then ran in the same clone on the same build, and
-each passed: ``make checks`` (utilization 0.510 at the floorplan, SLVT
+The project's own checks passed within ``make signoff``, and again when
+run once more by hand in the same clone on the same build: ``make checks`` (utilization 0.510 at the floorplan, SLVT
 share 0, clock skew 29.7 ps for ``clk_core`` at SS and port flip-flops
 within 6.6 ps of the mean arrival in the flow's report, floorplan and eight
 chains of 1,195 or 1,196 flip-flops), ``make scan-shift`` (eight chains,
