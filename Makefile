@@ -188,24 +188,38 @@ picture-%: $(BUILD)/%/$(TOP).odb
 
 # The timing models are written from constraints without the input drivers,
 # which would otherwise count into every arc of the model.
-$(BUILD)/handoff/$(TOP)_model.sdc: $(FUNC_SDC)
+MODEL_SDC := $(BUILD)/handoff/$(TOP)_model.sdc
+
+$(MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/handoff/$(TOP).%.lib: $(BUILD)/eco/shift/$(TOP).odb $(BUILD)/handoff/$(TOP)_model.sdc flow/handoff.tcl
-	HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(@D) STAGE_DIR=$(@D) \
-		FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(BUILD)/handoff/$(TOP)_model.sdc \
-		$(PNR) flow/handoff.tcl > $(@D)/handoff.$*.log 2>&1 \
-		|| { tail -20 $(@D)/handoff.$*.log; exit 1; }
+# One session a corner writes the raw model, the SPEF and the flat port
+# timing, and the first corner's session the raw abstract and the netlist.
+$(BUILD)/handoff/raw/$(TOP).%.lib: $(BUILD)/eco/shift/$(TOP).odb $(MODEL_SDC) flow/handoff.tcl
+	@mkdir -p $(BUILD)/handoff
+	HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(BUILD)/handoff STAGE_DIR=$(BUILD)/handoff \
+		FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
+		$(PNR) flow/handoff.tcl > $(BUILD)/handoff/handoff.$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/handoff/handoff.$*.log; exit 1; }
 
-HANDOFF_FIRST := $(BUILD)/handoff/$(TOP).$(firstword $(CORNERS)).lib
+# The model writer leaves the derates off the delay arcs.
+$(BUILD)/handoff/$(TOP).%.lib: $(BUILD)/handoff/raw/$(TOP).%.lib $(MODEL_SDC) scripts/model_derate.py scripts/liberty.py
+	python3 scripts/model_derate.py --lib $< --sdc $(MODEL_SDC) --out $@
+
+HANDOFF_RAW   := $(BUILD)/handoff/raw/$(TOP).$(firstword $(CORNERS)).lib
 HANDOFF_ALL   := $(foreach corner,$(CORNERS),$(BUILD)/handoff/$(TOP).$(corner).lib)
 MODES         := func shift
 HANDOFF_SDC   := $(foreach mode,$(MODES),$(BUILD)/handoff/$(TOP).$(mode).sdc)
+TECH_LEF      := $(firstword $(LEF_FILES))
+
+# The abstract covers M1 to M7 whole, but for the pins' access.
+$(BUILD)/handoff/$(TOP).lef: $(HANDOFF_RAW) scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py --lef $(BUILD)/handoff/raw/$(TOP).lef --tech $(TECH_LEF) --out $@
 
 # One SDC for each mode that reads no other file, with the port budgets
 # resolved against the routed tree at the first corner.
-$(BUILD)/handoff/$(TOP).%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_FIRST) flow/handoff_sdc.tcl
+$(BUILD)/handoff/$(TOP).%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_RAW) flow/handoff_sdc.tcl
 	HANDOFF_CORNERS="$(CORNERS)" STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(TOP).odb \
 		HANDOFF_SPEF=$(BUILD)/handoff/$(TOP).$(firstword $(CORNERS)).spef MODE_SDC=$< OUT_SDC=$@ \
 		$(PNR) flow/handoff_sdc.tcl > $(@D)/handoff_sdc.$*.log 2>&1 \
@@ -215,10 +229,12 @@ $(BUILD)/handoff/$(TOP).%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_FIRST) flow/ha
 $(BUILD)/handoff/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	cp $< $@
 
-lef netlist: $(HANDOFF_FIRST)
+lef: $(BUILD)/handoff/$(TOP).lef
+netlist: $(HANDOFF_RAW)
 sdc: $(HANDOFF_SDC)
-liberty spef: $(HANDOFF_ALL)
-handoff: $(HANDOFF_ALL) $(HANDOFF_SDC) $(BUILD)/handoff/$(TOP).gds
+liberty: $(HANDOFF_ALL)
+spef: $(foreach corner,$(CORNERS),$(BUILD)/handoff/raw/$(TOP).$(corner).lib)
+handoff: $(HANDOFF_ALL) $(BUILD)/handoff/$(TOP).lef $(HANDOFF_SDC) $(BUILD)/handoff/$(TOP).gds
 
 # ============================================================================
 # Checks
@@ -232,7 +248,7 @@ check_floorplan: $(BUILD)/place/$(TOP).odb
 check_utilization: $(BUILD)/floorplan/$(TOP).odb
 	python3 scripts/check_utilization.py --def $(BUILD)/floorplan/$(TOP).def --lef $(LEF_FILES)
 
-check_vt: $(HANDOFF_FIRST)
+check_vt: $(HANDOFF_RAW)
 	python3 scripts/check_vt.py --netlist $(BUILD)/handoff/$(TOP).v
 
 check_clock: $(BUILD)/cts/$(TOP).odb
@@ -314,17 +330,42 @@ bus-plan:
 # Integration tables
 # ============================================================================
 
-# Pin groups and power straps of the hand-off LEF, as printed in the
-# integration notes. The LEF is not rebuilt here, and a missing one fails.
-INTEGRATION_LEF ?= $(BUILD)/handoff/$(TOP).lef
-INTEGRATION_DIR ?= $(BUILD)/integration
+# Pin groups, power straps and obstructions of the hand-off LEF, and the
+# timing models against the flat port timing of the same views, as printed in
+# the integration notes. Neither view is rebuilt here, and a missing one
+# fails. The model may be no more than MODEL_TOLERANCE ps more optimistic
+# than flat timing on any port.
+INTEGRATION_LEF   ?= $(BUILD)/handoff/$(TOP).lef
+INTEGRATION_MODEL ?= $(BUILD)/handoff
+INTEGRATION_PORTS ?= $(BUILD)/handoff
+INTEGRATION_DIR   ?= $(BUILD)/integration
+MODEL_TOLERANCE   := 3
 
 .PHONY: integration-tables
 integration-tables:
 	@mkdir -p $(INTEGRATION_DIR)
-	python3 scripts/abstract_table.py --lef $(INTEGRATION_LEF) > $(INTEGRATION_DIR)/abstract_tables.new
-	@mv $(INTEGRATION_DIR)/abstract_tables.new $(INTEGRATION_DIR)/abstract_tables.rst
-	@cat $(INTEGRATION_DIR)/abstract_tables.rst
+	@status=0; \
+	python3 scripts/abstract_table.py --lef $(INTEGRATION_LEF) > $(INTEGRATION_DIR)/abstract_tables.rst || status=1; \
+	cat $(INTEGRATION_DIR)/abstract_tables.rst; \
+	python3 scripts/model_budget.py --sdc $(FUNC_SDC) --tolerance $(MODEL_TOLERANCE) \
+		--liberty $(foreach corner,$(CORNERS),$(corner)=$(INTEGRATION_MODEL)/$(TOP).$(corner).lib) \
+		--ports $(foreach corner,$(CORNERS),$(corner)=$(INTEGRATION_PORTS)/ports.$(corner).tsv) \
+		> $(INTEGRATION_DIR)/model_tables.rst || status=1; \
+	cat $(INTEGRATION_DIR)/model_tables.rst; \
+	if [ $$status -ne 0 ]; then rm -f $(INTEGRATION_DIR)/*.rst; echo "integration-tables: FAIL"; exit 1; fi
+
+# The hand-off LEF placed alone in an empty die, with every routing track of
+# M1 to M7 over the block checked for a free stretch away from the pins.
+PROBE_LEF ?= $(BUILD)/handoff/$(TOP).lef
+PROBE_DIR ?= $(BUILD)/abstract_probe
+
+.PHONY: abstract-probe
+abstract-probe:
+	@mkdir -p $(PROBE_DIR)
+	PROBE_TECH_LEF=$(TECH_LEF) PROBE_LEF=$(PROBE_LEF) PROBE_OUT=$(PROBE_DIR)/probe.rpt \
+		$(PNR) flow/abstract_probe.tcl > $(PROBE_DIR)/probe.log 2>&1 \
+		|| { tail -20 $(PROBE_DIR)/probe.log; exit 1; }
+	@cat $(PROBE_DIR)/probe.rpt
 
 # ============================================================================
 # Scan shift and four-state checks
@@ -374,5 +415,5 @@ xprop:
 # sign-off command on the final layout at the release bars.
 .PHONY: signoff
 signoff: all
-	$(MAKE) checks scan-shift xprop bus-plan integration-tables
+	$(MAKE) checks scan-shift xprop bus-plan integration-tables abstract-probe
 	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
