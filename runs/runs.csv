@@ -48,3 +48,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 17_release,2026-12-23,26489ef,signoff --record,59.3,0,13.0,0,0,36634,SIGNOFF PASS 28 checks; IR 2.50%; written to runs/signoff.csv
 18_clean_release,2026-12-23,4c47141 (clean clone),make signoff (--release),59.3,0,13.0,0,0,36634,SIGNOFF PASS 29 checks; record 18 of 18 equal to run 17; own checks pass
 18_clean_release,2026-12-23,4c47141 (clean clone),.ci/run,,,,,,,7 steps passed with an empty environment and HOME
+19_views_101,2026-12-23,baa16fd (clean clone),handoff,,,,,,,LEF 315 obstructions and no free track; model at most +0.8 ps optimistic; release 1.0 views fail both checks
