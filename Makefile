@@ -367,6 +367,20 @@ abstract-probe:
 		|| { tail -20 $(PROBE_DIR)/probe.log; exit 1; }
 	@cat $(PROBE_DIR)/probe.rpt
 
+# The hand-off LEF placed alone in an empty die, with a net from the die edge
+# to each of its signal pins, routed globally and in detail.
+ROUTE_LEF ?= $(BUILD)/handoff/$(TOP).lef
+ROUTE_DIR ?= $(BUILD)/abstract_route
+
+.PHONY: abstract-route
+abstract-route:
+	@mkdir -p $(ROUTE_DIR)
+	ROUTE_TECH_LEF=$(TECH_LEF) ROUTE_LEF=$(ROUTE_LEF) ROUTE_OUT=$(ROUTE_DIR)/route.rpt \
+		ROUTE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+		$(PNR) flow/abstract_route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+		|| { tail -5 $(ROUTE_DIR)/route.log; cat $(ROUTE_DIR)/route.rpt; exit 1; }
+	@cat $(ROUTE_DIR)/route.rpt
+
 # ============================================================================
 # Scan shift and four-state checks
 # ============================================================================
@@ -415,5 +429,5 @@ xprop:
 # sign-off command on the final layout at the release bars.
 .PHONY: signoff
 signoff: all
-	$(MAKE) checks scan-shift xprop bus-plan integration-tables abstract-probe
+	$(MAKE) checks scan-shift xprop bus-plan integration-tables abstract-probe abstract-route
 	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP)

@@ -6,6 +6,7 @@
 set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
 set pin_layers     {M4 M5}
 set margin         20
+set pin_reach      2
 
 read_lef $::env(PROBE_TECH_LEF)
 read_lef $::env(PROBE_LEF)
@@ -94,7 +95,7 @@ foreach mterm [$master getMTerms] {
 report_line "Block [$master getName] at ($margin, $margin) um in a die [expr {[$master getWidth] / double($dbu) + 2 * $margin}]\
               by [expr {[$master getHeight] / double($dbu) + 2 * $margin}] um, [llength [$master getObstructions]] obstructions"
 report_line "Free parts are track lengths inside the outline that no obstruction covers. At pins: within\
-              one pitch of a signal pin of the layer; on pins: those whose track crosses the pin shape;\
+              $pin_reach pitches of a signal pin of the layer; on pins: those whose track crosses the pin shape;\
               free away: length in um of the free parts that are not at pins."
 report_line [format "%-5s %-10s %7s %7s %7s %10s %8s %8s %6s %10s %11s" \
   Layer Direction Pitch Offset Tracks "Free parts" "At pins" "On pins" Pins Unreached "Free away"]
@@ -103,9 +104,9 @@ report_line [format "%-5s %-10s %7s %7s %7s %10s %8s %8s %6s %10s %11s" \
 # Track walk per layer
 # ============================================================================
 
-# The top's tracks do not line up with the block's, so a notch one pitch
-# wider than its pin is crossed by tracks that miss the pin itself. A free
-# part counts as pin access when it touches the pin grown by one pitch.
+# A notch reaches two pitches beyond its pin, so it is crossed by tracks
+# that miss the pin itself. A free part counts as pin access when it touches
+# the pin grown by those two pitches.
 set faults {}
 foreach name $blocked_layers {
   set layer [$tech findLayer $name]
@@ -152,8 +153,8 @@ foreach name $blocked_layers {
   foreach pin $pins($name) {
     incr pin_count
     set box  [lrange $pin 1 4]
-    set from [expr {max($first, [first_track [expr {[lindex $box [lindex $across 0]] - $pitch}] $start $pitch])}]
-    set to   [expr {min($last, [last_track [expr {[lindex $box [lindex $across 1]] + $pitch}] $start $pitch])}]
+    set from [expr {max($first, [first_track [expr {[lindex $box [lindex $across 0]] - $pin_reach * $pitch}] $start $pitch])}]
+    set to   [expr {min($last, [last_track [expr {[lindex $box [lindex $across 1]] + $pin_reach * $pitch}] $start $pitch])}]
     for {set track $from} {$track <= $to} {incr track} {
       lappend reach($track) [list [lindex $pin 0] [lindex $box [lindex $along 0]] [lindex $box [lindex $along 1]] \
                                   [lindex $box [lindex $across 0]] [lindex $box [lindex $across 1]]]
@@ -197,7 +198,7 @@ foreach name $blocked_layers {
       }
       foreach pin $nearby {
         lassign $pin pin_name pin_low pin_high pin_bottom pin_top
-        if {$part_low <= $pin_high + $pitch && $pin_low - $pitch <= $part_high} {
+        if {$part_low <= $pin_high + $pin_reach * $pitch && $pin_low - $pin_reach * $pitch <= $part_high} {
           set at_pin 1
           set reached($pin_name) 1
           if {$part_low <= $pin_high && $pin_low <= $part_high && $pin_bottom <= $position && $position <= $pin_top} {

@@ -14,6 +14,11 @@ STRAP_LAYERS   = ["M8", "M9"]
 PIN_LAYERS     = ["M4", "M5"]
 SUPPLY_USES    = {"POWER", "GROUND"}
 DATABASE_UNITS = 1000
+
+# A whole-block obstruction is wide metal, which must stand 0.072 um from a
+# wire on M4 and M5 (SPACINGTABLE), so each pin's notch reaches two pitches
+# beyond it. One pitch left the router with spacing faults at every pin.
+NOTCH_PITCHES  = 2
 NUMBER         = re.compile(r"([-+]?)(\d*)(?:\.(\d*))?")
 
 MACRO_STATEMENTS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY", "EEQ",
@@ -319,6 +324,7 @@ def notches_of(macro, layers):
             pitch = layers[layer]["pitch"]
             if not pitch:
                 raise AbstractError(f"layer {layer} has no PITCH in the technology LEF")
+            reach = NOTCH_PITCHES * pitch
             x0, y0, x1, y1 = box_of(shape)
             if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
                 raise AbstractError(f"pin {name} on {layer} reaches outside the block")
@@ -329,13 +335,13 @@ def notches_of(macro, layers):
                                     f"touches {len(sides) or 'no'} die edges, one is handled")
             side = sides[0]
             if side == "west":
-                notch = (0, y0 - pitch, x1 + pitch, y1 + pitch)
+                notch = (0, y0 - reach, x1 + reach, y1 + reach)
             elif side == "east":
-                notch = (x0 - pitch, y0 - pitch, width, y1 + pitch)
+                notch = (x0 - reach, y0 - reach, width, y1 + reach)
             elif side == "south":
-                notch = (x0 - pitch, 0, x1 + pitch, y1 + pitch)
+                notch = (x0 - reach, 0, x1 + reach, y1 + reach)
             else:
-                notch = (x0 - pitch, y0 - pitch, x1 + pitch, height)
+                notch = (x0 - reach, y0 - reach, x1 + reach, height)
             if notch[0] < 0 or notch[1] < 0 or notch[2] > width or notch[3] > height:
                 raise AbstractError(f"the notch of pin {name} on {layer} leaves the block")
             notches.setdefault(layer, []).append({"pin": name, "side": side, "box": notch})

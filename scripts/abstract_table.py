@@ -22,7 +22,7 @@ ROUTING_LAYERS = BLOCKED_LAYERS + list(STRAP_LAYERS)
 DATABASE_UNITS = 1000
 
 # An opening counts as pin access only within this distance of a signal pin
-# of its layer. The abstract cuts one track pitch around a pin; a wider reach
+# of its layer. The abstract cuts two track pitches around a pin; a wider reach
 # would let a gap in the cover pass as a notch.
 NOTCH_REACH = 0.25
 
