@@ -118,6 +118,7 @@ and on the views of run 19::
 
 The reset ports' recovery arcs are not compared, because flat timing bounds
 the resets by a maximum delay without clock latency. No top-level router
-was run on the abstract, so pin access is shown by free tracks only. The
-sign-off command was not run here. It runs on the same layout in the
-``make signoff`` run of release 1.0.1.
+was run on the abstract, so pin access was shown by free tracks only. Run
+20 then routed a net to every pin of this abstract, and the router left 566
+spacing faults at its one-pitch notches, so these views did not become the
+release. The sign-off command was not run here.
