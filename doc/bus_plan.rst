@@ -214,7 +214,8 @@ buses.
 
 The table below is copied from run 17 on ``build/final/tpe.def``, the
 release layout, built from commit 26489ef, with parasitics from the
-hand-off SPEF at SS.
+hand-off SPEF at SS. Run 21, ``make signoff`` in a clean checkout of commit
+2308539 for release 1.0.1, wrote the same table on the same layout.
 
 .. table:: Buses as built
 

@@ -50,3 +50,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 18_clean_release,2026-12-23,4c47141 (clean clone),.ci/run,,,,,,,7 steps passed with an empty environment and HOME
 19_views_101,2026-12-23,baa16fd (clean clone),handoff,,,,,,,LEF 315 obstructions and no free track; model at most +0.8 ps optimistic; release 1.0 views fail both checks
 20_views_101,2026-12-23,fbfd944 (clean clone),handoff,,,,,0,,LEF notches of two pitches; 280 of 280 pins routed from the die edge with 0 violations (566 with run 19 LEF); model as run 19
+21_release_101,2026-12-23,2308539 (clean clone),make signoff (--release),59.3,0,13.0,0,0,36634,SIGNOFF PASS 28 checks; record 18 of 18 equal to run 17; lock n/a in the clone and passed alone; own checks pass
+21_release_101,2026-12-23,2308539 (clean clone),.ci/run,,,,,,,7 steps passed with an empty environment and HOME
