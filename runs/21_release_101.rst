@@ -24,11 +24,11 @@ The report ended as follows::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS tpe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The lock check had nothing to compare in the clone's folder ("there is no
-../shared/lock"), where run 18 passed it. It was run alone on the same
-committed configuration in the working checkout, which has the lock folder
-beside it, and passed (2 of 2 items). The clone had no changed file after
-the run.
+The lock check had nothing to compare, because no copy of the locked
+limits stands beside the clone's folder. It passed in run 18. Run alone on
+the same committed configuration in the working checkout, which has the
+locked limits beside it, it passed (2 of 2 items). The clone had no
+changed file after the run.
 
 The project's own checks passed: utilization 0.510 at the floorplan, SLVT
 share 0, clock skew 29.7 ps for ``clk_core`` at SS, the floorplan and scan
