@@ -16,7 +16,10 @@ requirements, by working concrete cases through it. A second set of cases
 Every finding up to R2-5 was resolved in the Otsego-TPE specification before
 the RTL was written, and each serious finding has its own testbench run or
 layout run. R3-1 was found by checking the bus plan against the layout, and
-was resolved in the bus plan and the layout flow. Bench runs are named by their ``+test`` argument. Layout runs are
+was resolved in the bus plan and the layout flow. DR-14 to DR-18 come from
+the review of the release 1.1 change, the demotion limit made as an ECO
+(Otsego-TPE specification, section 15), and were resolved in its plan before
+the patch was written. Bench runs are named by their ``+test`` argument. Layout runs are
 recorded in ``runs/``.
 
 2. Findings
@@ -202,3 +205,60 @@ The table gives each finding with its failing case, the fix and its cover.
        over its planned length (bus plan, sections 1 and 3).
      - Run 16: the check failed on the earlier layout and passes on the
        new one.
+   * - DR-14
+     - Limit 1, region 5 owes 3. Bank 0's pop is granted, bank 1's next
+       pop is refused, and with the scan enable still high the scans keep
+       popping and being refused until they run out about 4,100 cycles
+       later. A raise of the limit at 10,000 cycles, or the next epoch,
+       then finds no scan running, and queue-0 pages wait for the next walk.
+     - serious
+     - The banks' scan enable falls while the limit is reached, so the
+       scans stop in place and continue after the count clears or the limit
+       rises. ``STATUS[2]`` has its own flip-flop with the 1.0.1 term. One
+       pop per bank that is under way may be refused (interface
+       specification, section 5.5).
+     - ``demote_limit``: a limit raised more than 5,000 cycles after it was
+       reached, and an epoch end with queue-0 pages owed, each checked for
+       the queue of the next grants.
+   * - DR-15
+     - Limit 3 with a count of 2: a write of 2 lands at edge 12 while the
+       reached flag was computed from the old limit, so bank 0's grant in
+       cycle 12 makes the count 3 against a limit of 2.
+     - serious
+     - The reached flag for the next cycle uses the value being written in
+       the cycle of the write, and the strobe only selects it.
+     - ``limit_writes``: limit writes aimed at grant cycles, at and below the
+       count.
+   * - DR-16
+     - The grant selects the next state of 864 queue flip-flops and drives
+       the tracker macros' inputs directly. Copying the resynthesized cones
+       of those registers would replace the routed grant path and its 493
+       repeaters, and the macro inputs, which are not registers, would keep
+       the old gates, so a refused pop would still be written.
+     - serious
+     - The limit acts through a new grant enable flip-flop in the demotion
+       unit that replaces the demotion enable at the grant gate. The ECO
+       moves that one load, and the grant path stays locked.
+     - The ECO's ``[frozen]`` report and the equivalence of the ECO netlist
+       with the patched RTL, macro inputs included (``signoff/tpe_eco.toml``).
+   * - DR-17
+     - Synthesis maps to plain flip-flops and the scan swap and stitch run
+       at the floorplan, so the ECO's new flip-flops would have no scan
+       input, and once stitched the shift check would compare the chains
+       with the 1.0.1 lengths.
+     - moderate
+     - The ECO swaps and stitches its flip-flops and prints its own chain
+       lengths, and ``make`` runs the shift simulation and the bus plan
+       check on the ECO's outputs.
+     - ``make scan-shift-1.1``: the shift simulation of all eight chains of
+       the ECO netlist against the ECO's chain lengths.
+   * - DR-18
+     - The epoch pulse comes one cycle after the last region's new excess,
+       at the end of a walk of 2,000 to 4,000 cycles, while region 0's new
+       excess arrives at its start. A model that opens the epoch at the new
+       excess counts grants made during the walk in the new epoch.
+     - moderate
+     - The count clears at the epoch pulse, and grants during the walk count
+       in the epoch that is ending.
+     - ``demote_limit``: a limit of 2 with grants during the walk and after
+       the clearing cycle.

@@ -220,31 +220,34 @@ Reset values apply after a core reset. Fields not listed read as zero.
 
 .. table:: Registers
 
-   ======== ============== ==== ========== ==================================================
-   Address  Name           Type Reset      Fields
-   ======== ============== ==== ========== ==================================================
-   0x0000   ``ID``         RO   0x7E500001 block identifier
-   0x0004   ``CTRL``       RW   0x0        [0] epoch enable, [1] demotion enable
-   0x0008   ``SAMPLE``     RW   0x0        [2:0] sampling shift s
-   0x000C   ``TICK``       RW   0x100A     [3:0] tick shift, [15:8] lifetime in ticks
-   0x0010   ``EPOCH``      RW   0x100000   [31:0] epoch length in cycles, at least 8,192
-   0x0014   ``RATIO``      RW   0x2        [2:0] ratio shift r
-   0x0018   ``STATUS``     RO   0x1        [0] core ready, [1] epoch walk, [2] demotion active
-   0x001C   ``EPOCHS``     RO   0x0        completed epochs
-   0x0020   ``ACCESSES``   RO   0x0        accesses accepted
-   0x0024   ``SAMPLES``    RO   0x0        samples counted into the histograms
-   0x0028   ``SKIPS``      RO   0x0        samples skipped during the epoch walk
-   0x002C   ``DROPS``      RO   0x0        samples dropped on a full sample queue
-   0x0030   ``DEMOTIONS``  RO   0x0        demotion commands built
-   0x0034   ``LANE_DROP``  RO   0x0        accesses dropped on a full lane queue
-   0x0038   ``REGION``     RW   0x0        [5:0] region for the two reads below
-   0x003C   ``BUDGET``     RO   0x0        budget of ``REGION`` in tracker rows
-   0x0040   ``RESIDENT``   RO   0x0        tracked pages of ``REGION``
-   0x0100   ``TARGET[r]``  RW   0x0        [7:0] target hit share of region r, at 0x100 + 4r
-   ======== ============== ==== ========== ==================================================
+   ======== ================ ==== ========== ================================================================================
+   Address  Name             Type Reset      Fields
+   ======== ================ ==== ========== ================================================================================
+   0x0000   ``ID``           RO   0x7E500001 block identifier
+   0x0004   ``CTRL``         RW   0x0        [0] epoch enable, [1] demotion enable
+   0x0008   ``SAMPLE``       RW   0x0        [2:0] sampling shift s
+   0x000C   ``TICK``         RW   0x100A     [3:0] tick shift, [15:8] lifetime in ticks
+   0x0010   ``EPOCH``        RW   0x100000   [31:0] epoch length in cycles, at least 8,192
+   0x0014   ``RATIO``        RW   0x2        [2:0] ratio shift r
+   0x0018   ``STATUS``       RO   0x1        [0] core ready, [1] epoch walk, [2] demotions owed, [3] limit reached (from 1.1)
+   0x001C   ``EPOCHS``       RO   0x0        completed epochs
+   0x0020   ``ACCESSES``     RO   0x0        accesses accepted
+   0x0024   ``SAMPLES``      RO   0x0        samples counted into the histograms
+   0x0028   ``SKIPS``        RO   0x0        samples skipped during the epoch walk
+   0x002C   ``DROPS``        RO   0x0        samples dropped on a full sample queue
+   0x0030   ``DEMOTIONS``    RO   0x0        demotion commands built
+   0x0034   ``LANE_DROP``    RO   0x0        accesses dropped on a full lane queue
+   0x0038   ``REGION``       RW   0x0        [5:0] region for the two reads below
+   0x003C   ``BUDGET``       RO   0x0        budget of ``REGION`` in tracker rows
+   0x0040   ``RESIDENT``     RO   0x0        tracked pages of ``REGION``
+   0x0044   ``DEMOTE_LIMIT`` RW   0x0        [15:0] demotion commands allowed in one epoch, 0 for no limit (from 1.1)
+   0x0100   ``TARGET[r]``    RW   0x0        [7:0] target hit share of region r, at 0x100 + 4r
+   ======== ================ ==== ========== ================================================================================
 
 ``STATUS[2]`` is set while demotion is enabled (``CTRL[1]``) and some region
-still owes demotions. The counters wrap at 2^32. ``EPOCH`` values below 8,192 are taken as 8,192.
+still owes demotions, also while the demotion limit holds them back.
+``STATUS[3]`` and ``DEMOTE_LIMIT`` are present from release 1.1 (section 5.5)
+and read as zero in release 1.0.1. The counters wrap at 2^32. ``EPOCH`` values below 8,192 are taken as 8,192.
 The lifetime must lie between 1 and 127 ticks, because expiry is judged
 modulo 256 ticks.
 ``BUDGET`` reads the budget macro and ``RESIDENT`` the resident count with
@@ -257,6 +260,56 @@ The selector copies all 64 target shares at the start of each epoch walk.
 A ``TARGET`` write during the walk is acknowledged at once, reads back at
 once, and applies from the next epoch. Targets and budgets never share
 storage, so the walk never overwrites a target.
+
+5.5 Demotion limit
+------------------
+
+From release 1.1, ``DEMOTE_LIMIT`` bounds the number of demotion commands
+that the block builds in one epoch, because the migration engine can move
+only a bounded number of pages per epoch. A value of 0 means no limit, and
+with the limit at 0 the block behaves as release 1.0.1 after a core reset.
+
+The demotion unit grants a bank's demotion pop in some cycle *c* and builds
+one command from it. Grants never meet, so at most one is made in a cycle.
+Two registers decide each grant, the count *N* and the limit *L*, whose
+values in cycle *c* are *N(c)* and *L(c)*. The rules are as follows.
+
+* A grant in cycle *c* is refused when *L(c)* is not 0 and *N(c)* >= *L(c)*.
+  The limit is then reached in cycle *c*.
+* *N* is 0 after a core reset and steps by one in the cycle after each grant.
+* The epoch ends with the epoch walk. The count clears at the end of the
+  first cycle after the walk, which is the first in which ``STATUS[1]`` reads
+  0 and the cycle after the excess of region 63 is set. This is the clearing
+  cycle. Grants made during the walk count in the epoch that is ending. A
+  grant in the clearing cycle counts in the new epoch, so that *N* is 1 in
+  the next cycle, but it is judged against the count of the ending epoch.
+* A ``DEMOTE_LIMIT`` write lands in one core cycle, which is the cycle that
+  ends at the fifth rising edge of ``clk_core`` after the ``clk_reg`` edge at
+  which the register side takes the request (section 5.1), when the core is
+  idle. *L* holds the new value from the next cycle. A grant in the cycle in
+  which the write lands is judged with the old limit and counts, and the next
+  cycle is judged with the new one.
+* A ``CTRL[1]`` write acts on the grants one cycle after it lands, as it
+  always did on the scans.
+
+The number of grants in one epoch therefore never exceeds the limit in force
+at each of its grants, also for grants in consecutive cycles from both banks,
+a grant in the clearing cycle and a write in the cycle of a grant. A limit
+written below the count allows no further grant until the count clears.
+
+While the limit is reached, the tracker banks' demotion scans stop where they
+are, and the excess stays owed and carries over to the next epoch as any owed
+excess does. A bank's pop that is already under way when the limit is
+reached is refused and passes as a walker pop, at most one in each bank. The
+scans continue from where they stopped in the cycle after the limit is no
+longer reached, because the count cleared, the limit was raised above the
+count or 0 was written. A new excess during the walk restarts them at queue
+0, as in release 1.0.1.
+
+``STATUS[3]`` reads 1 while the limit is reached. ``STATUS[2]`` keeps its
+meaning and stays 1 while the limit holds owed demotions back. ``DEMOTIONS``
+counts every command built, whatever the limit. A core reset clears the
+limit, the count and ``STATUS[3]``.
 
 6. Scan
 =======
@@ -284,17 +337,22 @@ resource is given in the table below.
 
 .. table:: Outcomes
 
-   ==================================================== =======================================================================
-   Case                                                 Outcome
-   ==================================================== =======================================================================
-   one page on both lanes in one cycle                  two accesses, lane 0 first; frequency counts both
-   two pages that share a tracker row, close together   the later-captured page is tracked; entries for one row are served in order
-   a hit on the tail row of a queue                     frequency, level and expiry include the hit; the queue order is kept
-   a miss on the tail row of a queue                    the new page has frequency 1, level 0, in the old page's queue place
-   a hit on a row appended to a queue one pair earlier  the hit sees the appended fields
-   one counter updated on consecutive cycles            both increments count
-   a counter update beside its epoch clear              an update captured before the region's window is counted in the old epoch; one captured during it is skipped and counted in ``SKIPS``
-   a target write during the epoch walk                 applies from the next epoch (section 5.4)
-   a register access during the sweep                   acknowledged after the sweep (section 5.2)
-   a demotion of a page that is hit in the same pair    cannot happen; a bank serves one operation per slot pair
-   ==================================================== =======================================================================
+   ====================================================== ====================================================================================================
+   Case                                                   Outcome
+   ====================================================== ====================================================================================================
+   one page on both lanes in one cycle                    two accesses, lane 0 first; frequency counts both
+   two pages that share a tracker row, close together     the later-captured page is tracked; entries for one row are served in order
+   a hit on the tail row of a queue                       frequency, level and expiry include the hit; the queue order is kept
+   a miss on the tail row of a queue                      the new page has frequency 1, level 0, in the old page's queue place
+   a hit on a row appended to a queue one pair earlier    the hit sees the appended fields
+   one counter updated on consecutive cycles              both increments count
+   a counter update beside its epoch clear                an update captured before the region's window is counted in the old epoch; one captured during it is skipped and counted in ``SKIPS``
+   a target write during the epoch walk                   applies from the next epoch (section 5.4)
+   a register access during the sweep                     acknowledged after the sweep (section 5.2)
+   a demotion of a page that is hit in the same pair      cannot happen; a bank serves one operation per slot pair
+   a grant in the clearing cycle of the count (from 1.1)  judged against the ending epoch's count and counted in the new epoch (section 5.5)
+   a ``DEMOTE_LIMIT`` write in the cycle of a grant       the grant is judged with the old limit and counts, and the next cycle with the new limit
+   a ``DEMOTE_LIMIT`` write below the count               no further grant in that epoch, and ``STATUS[3]`` reads 1 until the count clears
+   a ``DEMOTE_LIMIT`` write above the count, or of 0      grants and the stopped scans resume in the next cycle, within the same epoch
+   a core reset in mid-epoch with a limit set             limit, count and ``STATUS[3]`` clear, and there is no limit until one is written
+   ====================================================== ====================================================================================================
