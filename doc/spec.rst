@@ -492,3 +492,91 @@ The shadow-tag way count W is the sizing parameter (``SHD_WAYS``). Both 12
 and 16 ways were synthesized from the same RTL, and 16 ways, which come
 nearest the estimate, were kept. Four ways move about 900 cells, so the count
 cannot be steered further by W. The block is neither padded nor cut.
+
+15. Release 1.1: demotion limit
+===============================
+
+Release 1.1 adds the per-epoch demotion limit of the interface
+specification (section 5.5). It is made as a functional ECO on the routed
+database of release 1.0.1, whose RTL and layout scripts stay as they are.
+The RTL, reference model and testbench change is one patch in ``eco/``,
+which ``make`` applies to a copy of the sources.
+
+15.1 RTL
+--------
+
+The limit, the count and the compare sit in the demotion unit. The register
+unit decodes a write of ``DEMOTE_LIMIT`` in its decode cycle and sends the
+strobe and the 16 low write-data bits over the register access bus. The
+demotion unit registers both, so the strobe is high in the cycle after the
+decode and the data register then holds the written value. The limit, its
+reached flag and ``STATUS[2]`` go back over the register status bus.
+
+The count register holds the grants of the epoch up to the cycle before
+last, and the command build register adds the last one, so that the count's
+flip-flops never wait for a grant. From these registers, the held limit and
+the written one, the unit prepares whether the limit is reached next cycle
+for both outcomes of the current grant, and the grant then selects one. The
+limit acts on the block through two flip-flops only:
+
+* the grant enable, which is ``CTRL[1]`` and not "reached next", and which
+  replaces ``CTRL[1]`` at the grant gate, and
+* the banks' scan enable, whose 1.0.1 term is also ANDed with not "reached
+  next".
+
+``STATUS[2]`` has its own flip-flop with the 1.0.1 term of the scan enable.
+The table lists the flip-flops that the change adds.
+
+.. table:: Flip-flops added in release 1.1
+
+   ================================== ==== ==========================================
+   Register                           Bits Content
+   ================================== ==== ==========================================
+   ``u_dem.demote_limit``             16   the limit *L*
+   ``u_dem.limit_data``               16   write data, one cycle behind the register unit
+   ``u_dem.limit_wr_valid``           1    write strobe of ``DEMOTE_LIMIT``
+   ``u_dem.grant_count``              16   grants of the epoch, less the last one
+   ``u_dem.limit_reached``            1    ``STATUS[3]``
+   ``u_dem.grant_enable``             1    enable of the grant gate
+   ``u_dem.demote_owed``              1    ``STATUS[2]``
+   ================================== ==== ==========================================
+
+The plan of the change expected about 40 flip-flops. The 16 flip-flops of the
+write-data copy are added so that every compare starts from registers of the
+demotion unit. With the write data taken straight from the register unit,
+as first built, the compares ran over the register access bus and the ECO's
+first placement missed setup by 248 ps.
+
+15.2 ECO
+--------
+
+The ECO starts from the routed, signed-off release 1.0.1 database. The added
+logic is written as RTL of its own (``eco/tpe_limit_eco.sv``), with the
+routed block's nets as its ports, and is synthesized with the frozen
+synthesis script. Its flip-flops take the names of the resynthesized
+release 1.1 netlist, so equivalence pairs them. The stage
+(``flow/eco_limit.tcl``) then:
+
+1. connects the added logic to the block's nets, found by the flip-flops
+   that drive or read them, and moves the grant gate's enable input from
+   ``CTRL[1]`` onto the grant enable. The grant gate is the one load of
+   ``CTRL[1]`` in the fan-in of the command build register.
+2. moves the data pins of the scan enable flip-flop and of the 16 read-data
+   flip-flops onto the added logic. Where an inverter drives such a pin, the
+   added logic takes its input and the inverter goes, so the added gate
+   replaces it on the path.
+3. places the added cells at the mean place of their neighbours, with every
+   old cell locked, and legalizes them into free sites.
+4. clocks each added flip-flop from the nearest leaf of the clock tree, four
+   at most on a leaf, swaps it to a scan flip-flop on ``scan_en`` and
+   stitches it in front of the nearest old flip-flop on its leaf. It prints
+   the new chain lengths.
+5. removes the gates that drive nothing afterwards, reroutes only the nets
+   whose pins changed, and fills the rows again.
+
+Two further stages (``flow/eco_touched.tcl``), one a mode, repair timing with
+every cell and net that the ECO did not add or reroute held, so only the
+touched paths change. The grant path from the banks' requests through the
+``available`` select to the queue registers and the macro inputs keeps its
+cells and wires, and only its last gate, the command build register's data
+gate, gains the added logic as a load.

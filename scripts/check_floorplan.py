@@ -287,7 +287,7 @@ def scan_loads(design, net_of_pin, net):
     return found, ports
 
 
-def check_chains(design, failures):
+def check_chains(design, failures, spread=CHAIN_SPREAD):
     net_of_pin = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -325,7 +325,7 @@ def check_chains(design, failures):
     missing = flops - visited
     if missing:
         failures.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
-    if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD:
+    if lengths and max(lengths) - min(lengths) > spread:
         failures.append(f"chains are not balanced: {lengths}")
     return lengths
 
@@ -342,6 +342,8 @@ def main():
     parser.add_argument("--routed", help="DEF written after routing")
     parser.add_argument("--no-chains", action="store_true", help="placed before the scan chains are stitched")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the ASAP7 platform's")
+    parser.add_argument("--chain-spread", type=int, default=CHAIN_SPREAD,
+                        help="largest difference of chain lengths, wider after an ECO")
     args = parser.parse_args()
 
     try:
@@ -367,14 +369,14 @@ def main():
         placed = read_def(args.placed)
         check_macros(placed, sizes, classes, settings, failures)
         check_pins(placed, failures)
-        lengths = [] if args.no_chains else check_chains(placed, failures)
+        lengths = [] if args.no_chains else check_chains(placed, failures, args.chain_spread)
 
         routed_nets = None
         if args.routed:
             routed = read_def(args.routed)
             check_macros(routed, sizes, classes, settings, failures)
             check_pins(routed, failures)
-            routed_lengths = check_chains(routed, failures)
+            routed_lengths = check_chains(routed, failures, args.chain_spread)
             if routed_lengths != lengths:
                 failures.append(f"routed chains {routed_lengths} differ from placed {lengths}")
             routed_nets = check_wires(routed, failures)
