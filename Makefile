@@ -435,8 +435,8 @@ ECO_PATCH   := eco/demote_limit.patch
 ECO_LOGIC   := eco/tpe_limit_eco.sv
 ECO_SDC     := eco/tpe_limit_eco.sdc
 
-# The ECO's flops join the nearest chain, which may take all 52 of them.
-ECO_CHAIN_SPREAD := 53
+# The ECO's flops join the nearest chain, which may take all 53 of them.
+ECO_CHAIN_SPREAD := 54
 R11_COPIED  := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)) design.json
 R11_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R11_SRC)/design.json"))["files"]))')
 R11_BENCH    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R11_SRC)/design.json"))["bench"]["files"]))')

@@ -127,13 +127,14 @@ driving register's own unit.
    core reset          1    ``u_rst_core_sync.*``                  ``*``
    =================== ==== ====================================== ==========================================
 
-Release 1.1 widens three buses and adds none (Otsego-TPE specification,
+Release 1.1 widens two buses and adds none (Otsego-TPE specification,
 section 15). The register access bus carries the ``DEMOTE_LIMIT`` write
 strobe and 16 write-data bits to the demotion unit, where the target writes
-used 8, the register status bus carries the limit and its reached flag back,
-and the excess bus carries the epoch pulse to the demotion unit. Their ends,
-plan and check are those of release 1.0.1, and the widths are given in the
-next table.
+used 8, and the register status bus carries the limit and its reached flag
+back. Their ends, plan and check are those of release 1.0.1, and the widths
+are given in the next table. The demotion unit rebuilds the epoch pulse from
+the excess bus, because the selector's pulse register lies 205 um from it,
+twice the excess bus's planned length, in the layout of release 1.0.1.
 
 .. table:: Bus widths from release 1.1
 
@@ -142,7 +143,6 @@ next table.
    =================== ==== =================================================
    register access     98   ``limit_write``, ``limit_wr_data[15:0]``
    register status     65   ``demote_limit[15:0]``, ``limit_reached``
-   excess              21   ``epoch_pulse``
    =================== ==== =================================================
 
 The plan of each bus is given in the next table. The cycle is the edge pair

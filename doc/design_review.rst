@@ -217,7 +217,7 @@ The table gives each finding with its failing case, the fix and its cover.
        rises. ``STATUS[2]`` has its own flip-flop with the 1.0.1 term. One
        pop per bank that is under way may be refused (interface
        specification, section 5.5).
-     - ``demote_limit``: a limit raised more than 5,000 cycles after it was
+     - ``limit_epoch``: a limit raised more than 5,000 cycles after it was
        reached, and an epoch end with queue-0 pages owed, each checked for
        the queue of the next grants.
    * - DR-15
@@ -260,5 +260,5 @@ The table gives each finding with its failing case, the fix and its cover.
      - moderate
      - The count clears at the epoch pulse, and grants during the walk count
        in the epoch that is ending.
-     - ``demote_limit``: a limit of 2 with grants during the walk and after
+     - ``limit_epoch``: a limit of 2 with grants during the walk and after
        the clearing cycle.

@@ -510,7 +510,11 @@ unit decodes a write of ``DEMOTE_LIMIT`` in its decode cycle and sends the
 strobe and the 16 low write-data bits over the register access bus. The
 demotion unit registers both, so the strobe is high in the cycle after the
 decode and the data register then holds the written value. The limit, its
-reached flag and ``STATUS[2]`` go back over the register status bus.
+reached flag and ``STATUS[2]`` go back over the register status bus. The
+unit rebuilds the selector's epoch pulse from the excess bus, as a register
+set by the excess of region 63, which the selector sends in the cycle before
+its pulse and only at the end of a walk. The selector's own pulse register
+lies 205 um away in the 1.0.1 layout, twice the excess bus's planned length.
 
 The count register holds the grants of the epoch up to the cycle before
 last, and the command build register adds the last one, so that the count's
@@ -535,17 +539,19 @@ The table lists the flip-flops that the change adds.
    ``u_dem.demote_limit``             16   the limit *L*
    ``u_dem.limit_data``               16   write data, one cycle behind the register unit
    ``u_dem.limit_wr_valid``           1    write strobe of ``DEMOTE_LIMIT``
+   ``u_dem.epoch_pulse``              1    the epoch pulse, from the excess of region 63
    ``u_dem.grant_count``              16   grants of the epoch, less the last one
    ``u_dem.limit_reached``            1    ``STATUS[3]``
    ``u_dem.grant_enable``             1    enable of the grant gate
    ``u_dem.demote_owed``              1    ``STATUS[2]``
    ================================== ==== ==========================================
 
-The plan of the change expected about 40 flip-flops. The 16 flip-flops of the
-write-data copy are added so that every compare starts from registers of the
-demotion unit. With the write data taken straight from the register unit,
-as first built, the compares ran over the register access bus and the ECO's
-first placement missed setup by 248 ps.
+The plan of the change expected about 40 flip-flops, and 53 are added. The
+16 flip-flops of the write-data copy and the write strobe's register in the
+demotion unit let every compare start from registers of that unit. With the
+strobe and data taken straight from the register unit, as first built, the
+compares ran over the register access bus, and the ECO missed setup by up to
+248 ps before repair (runs/22_eco_limit.rst).
 
 15.2 ECO
 --------
@@ -567,16 +573,19 @@ release 1.1 netlist, so equivalence pairs them. The stage
    replaces it on the path.
 3. places the added cells at the mean place of their neighbours, with every
    old cell locked, and legalizes them into free sites.
-4. clocks each added flip-flop from the nearest leaf of the clock tree, four
-   at most on a leaf, swaps it to a scan flip-flop on ``scan_en`` and
-   stitches it in front of the nearest old flip-flop on its leaf. It prints
-   the new chain lengths.
+4. clocks the added flip-flops from a leaf buffer of their own on the
+   parent of the scan enable flip-flop's leaf, so that no old leaf carries
+   more load, swaps them to scan flip-flops on ``scan_en`` and stitches them
+   in front of the nearest old flip-flop on a sibling leaf. It prints the new
+   chain lengths.
 5. removes the gates that drive nothing afterwards, reroutes only the nets
    whose pins changed, and fills the rows again.
 
 Two further stages (``flow/eco_touched.tcl``), one a mode, repair timing with
 every cell and net that the ECO did not add or reroute held, so only the
-touched paths change. The grant path from the banks' requests through the
+touched paths change. The one exception is the data pins of the flip-flops
+and macros under the clock net that the ECO loads, whose clock comes a few
+ps later, and which may take hold buffers. The grant path from the banks' requests through the
 ``available`` select to the queue registers and the macro inputs keeps its
 cells and wires, and only its last gate, the command build register's data
 gate, gains the added logic as a load.

@@ -21,14 +21,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ============================================================================
 
 # The grant, the old scan enable term and the old read data arrive late,
-# through the routed grant path and read multiplexer, and the epoch pulse
-# comes from the far side of the block. Every other input comes from a
-# nearby flip-flop.
+# through the routed grant path and read multiplexer. Every other input
+# comes from a nearby flip-flop.
 set grant_input [get_ports {granted}]
 set late_inputs [get_ports {active_next_n rdata_next_n*}]
-set far_inputs  [get_ports {epoch_pulse_n}]
 set_input_delay 590 -clock clk_core $grant_input
 set_input_delay 520 -clock clk_core $late_inputs
-set_input_delay 250 -clock clk_core $far_inputs
-set_input_delay 150 -clock clk_core [remove_from_collection [all_inputs] [concat [get_ports {clk_core}] $grant_input $late_inputs $far_inputs]]
+set_input_delay 150 -clock clk_core [remove_from_collection [all_inputs] [concat [get_ports {clk_core}] $grant_input $late_inputs]]
 set_output_delay 60 -clock clk_core [all_outputs]

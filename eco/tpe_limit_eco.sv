@@ -20,7 +20,8 @@ module tpe_limit_eco (
 
   // demotion unit, u_dem
   input  logic        demote_enable_n,
-  input  logic        epoch_pulse_n,
+  input  logic        excess_valid_n,
+  input  logic [5:0]  excess_region_n,
   input  logic        build_valid_n,
   input  logic        granted,
   input  logic        active_next_n,
@@ -66,7 +67,9 @@ module tpe_limit_eco (
   logic        u_dem_demote_owed;
   logic [15:0] u_dem_limit_data;
 
+  logic        u_dem_epoch_pulse;
   logic        epoch_pulse;
+  logic        build_valid;
   logic [15:0] write_limit;
   logic [15:0] count_now;
   logic [15:0] count_plus;
@@ -78,13 +81,21 @@ module tpe_limit_eco (
   logic        reached_idle;
   logic        reached_next;
 
-  assign epoch_pulse = ~epoch_pulse_n;
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      u_dem_epoch_pulse <= 1'b0;
+    else
+      u_dem_epoch_pulse <= ~excess_valid_n & (excess_region_n == 6'd0);
+  end
+
+  assign epoch_pulse = u_dem_epoch_pulse;
   assign write_limit = u_dem_limit_data;
 
   always_ff @(posedge clk_core) begin
     u_dem_limit_data <= ~core_wdata_n;
   end
-  assign count_now   = u_dem_grant_count + 16'(~build_valid_n);
+  assign build_valid = ~build_valid_n;
+  assign count_now   = u_dem_grant_count + 16'(build_valid);
   assign count_plus  = count_now + 16'd1;
 
   // The compares use registers alone, with the written limit beside the held

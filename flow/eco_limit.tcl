@@ -190,7 +190,8 @@ puts "$tag: [llength $new_cells] cells in the added logic"
 # the pin of the flip-flop that drives it or that it feeds. Bit k of a bus
 # port names register bit k. An inverted data pin is the input of the
 # inverter that drives it, which the added logic then replaces, or else a
-# new inverter.
+# new inverter. A buffered pin gets a buffer beside its driver, so that the
+# added loads do not slow the old path to that pin.
 set inputs {
     clk_core        {u_dem.demote_active$* CLK}
     rst_core        {u_rst_core_sync.stage2_n$* QN}
@@ -200,9 +201,10 @@ set inputs {
     core_wdata_n    {u_regs.core_wdata[%d]$* QN}
     rdata_next_n    {u_regs.core_rdata[%d]$* D invert}
     demote_enable_n {u_regs.demote_enable$* QN}
-    epoch_pulse_n   {u_sel.epoch_pulse$* QN}
+    excess_valid_n  {u_sel.excess_valid$* QN}
+    excess_region_n {u_sel.excess_region[%d]$* QN}
     build_valid_n   {u_dem.build_valid$* QN}
-    granted         {u_dem.build_valid$* D}
+    granted         {u_dem.build_valid$* D buffer}
     active_next_n   {u_dem.demote_active$* D invert}
 }
 
@@ -248,11 +250,21 @@ proc port_net_name {port bit} {
 set net_map [dict create]
 set centre_hint [dict create]
 set inverters {}
+set shield_places [dict create]
 foreach {port spec} $inputs {
     lassign $spec pattern pin mode
     foreach bit [port_bits $new_cells $port] {
         set inst [find_one [bit_pattern $pattern $bit]]
         set net [pin_net $inst $pin]
+        if {$mode eq "buffer"} {
+            set shield [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] \
+                "${tag}_[string map {[ _ ] {}} [port_net_name $port $bit]]_buffer"]
+            set shielded [odb::dbNet_create $block "${tag}_[string map {[ _ ] {}} [port_net_name $port $bit]]"]
+            [$shield findITerm A] connect $net
+            [$shield findITerm Y] connect $shielded
+            dict set shield_places [$shield getName] [[[net_driver $net] getInst] getLocation]
+            set net $shielded
+        }
         if {$mode eq "invert"} {
             set driver [net_driver $net]
             if {$driver ne "" && [is_inverter [$driver getInst]] && [llength [$net getITerms]] == 2} {
@@ -273,7 +285,7 @@ foreach {port spec} $inputs {
 }
 
 set moved_pins {}
-set output_nets [dict create]
+set anchors [dict create]
 foreach {port spec} $outputs {
     foreach bit [port_bits $new_cells $port] {
         set net [odb::dbNet_create $block "${tag}_[string map {[ _ ] {}} [port_net_name $port $bit]]"]
@@ -283,6 +295,7 @@ foreach {port spec} $outputs {
             lassign [lindex $spec 1] pattern pin
             set iterm [[find_one [bit_pattern $pattern $bit]] findITerm $pin]
             lappend moved_pins [list $iterm $net]
+            dict set anchors [$net getName] [[$iterm getInst] getLocation]
         } else {
             lassign [lindex $spec 1] source_pattern source_pin
             lassign [lindex $spec 2] end_pattern end_pin
@@ -388,18 +401,33 @@ puts "$tag: [llength $scan_added] added flops swapped to scan flops"
 # Placement
 # ============================================================================
 
-# Each added cell goes to the mean place of its neighbours on the nets it
-# drives or reads, old cells fixed, in passes until the places settle. Clock,
-# reset, scan enable and other wide nets do not pull.
+# A cell that drives a moved data pin goes beside that pin's flip-flop, so
+# that the old path gains no wire. Every other added cell goes to the mean
+# place of its neighbours on the nets it drives or reads, old cells fixed,
+# in passes until the places settle. Clock, reset, scan enable and other
+# wide nets do not pull.
 proc net_is_wide {net} {
     expr {[llength [$net getITerms]] > 64 || [$net getSigType] in {CLOCK POWER GROUND}}
 }
 
 set added_names [dict create]
 foreach inst $added { dict set added_names [$inst getName] 1 }
-set places [dict create]
+set places $shield_places
+set anchored [dict create]
+foreach name [dict keys $shield_places] { dict set anchored $name 1 }
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getNet] getName]
+        if {[dict exists $anchors $name]} {
+            dict set places [$inst getName] [dict get $anchors $name]
+            dict set anchored [$inst getName] 1
+        }
+    }
+}
 for {set pass 0} {$pass < 60} {incr pass} {
     foreach inst $added {
+        if {[dict exists $anchored [$inst getName]]} continue
         set sum_x 0.0
         set sum_y 0.0
         set count 0
@@ -472,7 +500,9 @@ proc reconnect_nearest {net_name} {
     puts "$tag: [llength $loads] loads of $net_name taken from [$best getName]"
 }
 
-foreach port {rst_core demote_enable_n epoch_pulse_n} {
+foreach port {rst_core demote_enable_n excess_valid_n
+              excess_region_n[0] excess_region_n[1] excess_region_n[2]
+              excess_region_n[3] excess_region_n[4] excess_region_n[5]} {
     reconnect_nearest [[dict get $net_map $port] getName]
 }
 
@@ -481,10 +511,11 @@ foreach port {rst_core demote_enable_n epoch_pulse_n} {
 # ============================================================================
 
 # Added loads on the old leaves would move the clock of their flops and the
-# hold of untouched paths. The added flops get leaf buffers of their own
-# instead, a dozen flops a buffer, driven by the parent of the leaf that
-# clocks the scan enable flip-flop and of the same master as its buffer.
-set leaf_size 12
+# hold of untouched paths. The added flops get a leaf buffer of their own
+# instead, one size up from that leaf's, driven by the parent of the leaf
+# that clocks the scan enable flip-flop. One buffer loads that parent least.
+set leaf_size 64
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set leaf_groups [dict create]
 foreach inst $scan_added {
     set leaf [[$inst findITerm CLK] getNet]
@@ -509,7 +540,7 @@ dict for {leaf_name members} $leaf_groups {
             set sum_y [expr {$sum_y + $y}]
         }
         set name "${tag}_clkbuf_$leaf_count"
-        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+        set buffer [odb::dbInst_create $block $leaf_master $name]
         set net [odb::dbNet_create $block "${tag}_clknet_$leaf_count"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $parent

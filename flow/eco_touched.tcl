@@ -34,8 +34,8 @@ foreach line [split [read [open $::env(ECO_RECORD)]] "\n"] {
 }
 
 # The flops under a clock net that the ECO loaded see their clock a little
-# later, which takes hold slack from paths into them. Their data nets may
-# therefore take hold buffers too.
+# later, which takes hold slack from paths into them. Their data nets, and
+# the input nets of macros clocked there, may therefore take hold buffers too.
 set clocked 0
 foreach name [dict keys $free_nets] {
     set net [$block findNet $name]
@@ -46,6 +46,15 @@ foreach name [dict keys $free_nets] {
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         foreach sink [[$output getNet] getITerms] {
             set flop [$sink getInst]
+            if {[[$flop getMaster] isBlock]} {
+                foreach pin [$flop getITerms] {
+                    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+                        dict set free_nets [[$pin getNet] getName] 1
+                    }
+                }
+                incr clocked
+                continue
+            }
             if {![[$flop getMaster] isSequential]} continue
             foreach pin {D SI} {
                 set data [$flop findITerm $pin]

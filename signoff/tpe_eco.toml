@@ -26,14 +26,14 @@ except = ["_058702_", "_058718_", "_058724_", "_058736_", "_058742_", "_058748_"
           "eco_limit_clkbuf_*",
           "u_dem.demote_limit*", "u_dem.limit_data*", "u_dem.limit_wr_valid*", "u_dem.grant_count*",
           "u_dem.limit_reached*", "u_dem.grant_enable*", "u_dem.demote_owed*"]
-reason = "the ECO removes the eight inverters that drove the read-data and scan-enable flip-flops, whose places its own gates take, and the repeater of the old STATUS[2] read, which drives nothing afterwards; its 52 flip-flops are new sinks of the clock tree, on five leaf buffers of their own"
+reason = "the ECO removes the eight inverters that drove the read-data and scan-enable flip-flops, whose places its own gates take, and the repeater of the old STATUS[2] read, which drives nothing afterwards; its 53 flip-flops are new sinks of the clock tree, on a leaf buffer of their own"
 
 # Bounds from the ECO's plan: about 300 cells of added logic with its scan
-# and clock buffers, and up to 150 repair buffers on the touched paths. No
-# old cell moves.
+# and clock buffers, and up to 300 repair buffers on the touched paths and on
+# the data pins under the clock net that the ECO loads. No old cell moves.
 [[goal]]
 figure = "cells_added"
-max    = 450
+max    = 600
 
 [[goal]]
 figure = "cells_moved"
