@@ -569,11 +569,21 @@ checks-1.1: scan-shift-1.1 xprop-1.1 floorplan-1.1 bus-plan-1.1 integration-1.1 
 # Sign-off
 # ============================================================================
 
-# Every stage from the committed files, the project's own checks, then the
-# sign-off command on the final layout at the release bars.
+# Every stage of both releases from the committed files, the project's own
+# checks, then the sign-off command at the release bars on both layouts, side
+# by side. ECO_RECORD = --record writes release 1.1's figures under its own
+# name in runs/signoff.csv.
+ECO_RECORD ?=
+
 .PHONY: signoff
 signoff: all release11
 	$(MAKE) checks scan-shift xprop bus-plan integration-tables abstract-probe abstract-route
 	$(MAKE) checks-1.1
-	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	signoff run signoff/tpe_eco.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP) \
+		> $(BUILD)/signoff/$(TOP).log 2>&1 & release_101=$$!; \
+	signoff run signoff/tpe_eco.toml --release $(ECO_RECORD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco \
+		> $(BUILD)/signoff/$(TOP)_eco.log 2>&1; release_11=$$?; \
+	wait $$release_101; release_101=$$?; \
+	tail -3 $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log; \
+	[ $$release_101 -eq 0 ] && [ $$release_11 -eq 0 ]

@@ -415,6 +415,23 @@ foreach inst $added { dict set added_names [$inst getName] 1 }
 set places $shield_places
 set anchored [dict create]
 foreach name [dict keys $shield_places] { dict set anchored $name 1 }
+
+# The rebuilt epoch pulse register goes beside the selector's excess
+# register, so that the excess bus keeps its planned length. It pulls no
+# other cell there, because its long output wire has a whole cycle.
+set beside {u_dem.epoch_pulse$* u_sel.excess_valid$*}
+set no_pull [dict create]
+foreach {added_pattern old_pattern} $beside {
+    set found {}
+    foreach inst $added {
+        if {[string match $added_pattern [string map {\\ ""} [$inst getName]]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "eco: $added_pattern matches [llength $found] added cells" }
+    set inst [lindex $found 0]
+    dict set places [$inst getName] [[find_one $old_pattern] getLocation]
+    dict set anchored [$inst getName] 1
+    dict set no_pull [$inst getName] 1
+}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -438,6 +455,7 @@ for {set pass 0} {$pass < 60} {incr pass} {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
                 set name [$neighbour getName]
+                if {[dict exists $no_pull $name]} continue
                 if {[dict exists $added_names $name]} {
                     if {![dict exists $places $name]} continue
                     lassign [dict get $places $name] x y

@@ -119,6 +119,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment M6 $bus_adjustment
 global_route -start_incremental
+
+# Held cells are locked before the repair, which may otherwise shift them
+# while it places its buffers.
+set restore {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend restore $inst
+    }
+}
 repair_design
 if {$setup_before < $touched_setup_margin} {
     repair_timing -setup -setup_margin $touched_setup_margin
@@ -127,13 +137,6 @@ if {$hold_before < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 
-set restore {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before inst:[$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend restore $inst
-    }
-}
 detailed_placement
 foreach inst $restore { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -24,7 +24,8 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_058702_", "_058718_", "_058724_", "_058736_", "_058742_", "_058748_", "_058761_", "_079544_",
           "rebuffer4076",
           "eco_limit_clkbuf_*",
-          "u_dem.demote_limit*", "u_dem.limit_data*", "u_dem.limit_wr_valid*", "u_dem.grant_count*",
+          "u_dem.demote_limit*", "u_dem.limit_data*", "u_dem.limit_wr_valid*", "u_dem.epoch_pulse*",
+          "u_dem.grant_count*",
           "u_dem.limit_reached*", "u_dem.grant_enable*", "u_dem.demote_owed*"]
 reason = "the ECO removes the eight inverters that drove the read-data and scan-enable flip-flops, whose places its own gates take, and the repeater of the old STATUS[2] read, which drives nothing afterwards; its 53 flip-flops are new sinks of the clock tree, on a leaf buffer of their own"
 
