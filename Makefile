@@ -571,19 +571,25 @@ checks-1.1: scan-shift-1.1 xprop-1.1 floorplan-1.1 bus-plan-1.1 integration-1.1 
 
 # Every stage of both releases from the committed files, the project's own
 # checks, then the sign-off command at the release bars on both layouts, side
-# by side. ECO_RECORD = --record writes release 1.1's figures under its own
-# name in runs/signoff.csv.
-ECO_RECORD ?=
-
-.PHONY: signoff
+# by side.
+.PHONY: signoff signoff-record-1.1
 signoff: all release11
 	$(MAKE) checks scan-shift xprop bus-plan integration-tables abstract-probe abstract-route
 	$(MAKE) checks-1.1
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP) \
 		> $(BUILD)/signoff/$(TOP).log 2>&1 & release_101=$$!; \
-	signoff run signoff/tpe_eco.toml --release $(ECO_RECORD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco \
+	signoff run signoff/tpe_eco.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco \
 		> $(BUILD)/signoff/$(TOP)_eco.log 2>&1; release_11=$$?; \
 	wait $$release_101; release_101=$$?; \
 	tail -3 $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log; \
 	[ $$release_101 -eq 0 ] && [ $$release_11 -eq 0 ]
+
+# Release 1.1's figures under its own name in runs/signoff.csv, from the
+# checks that give them. The sign-off command records only in a run that is
+# neither a release nor CI, so this runs before the release run.
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
+
+signoff-record-1.1: release11
+	signoff run signoff/tpe_eco.toml --record --only $(RECORD_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco_record
+

@@ -56,26 +56,6 @@ min    = 0.010
 # Mutants are drawn from the modules that the ECO changes. The others are
 # those of release 1.0.1, whose own configuration draws from every module.
 [[mutants.keep]]
-module = "tpe_sram_2048x39"
-reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
-
-[[mutants.keep]]
-module = "tpe_sram_256x128"
-reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
-
-[[mutants.keep]]
-module = "tpe_sram_256x64"
-reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
-
-[[mutants.keep]]
-module = "tpe_sram_64x28"
-reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
-
-[[mutants.keep]]
-module = "tpe_rf_128x64"
-reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
-
-[[mutants.keep]]
 module = "tpe_clock_gate"
 reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
 
@@ -97,10 +77,6 @@ reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
 
 [[mutants.keep]]
 module = "tpe_access_arb"
-reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
-
-[[mutants.keep]]
-module = "tpe_tracker_fold"
 reason = "unchanged since release 1.0.1, whose sign-off draws mutants from it"
 
 [[mutants.keep]]
