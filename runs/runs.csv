@@ -52,3 +52,8 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 20_views_101,2026-12-23,fbfd944 (clean clone),handoff,,,,,0,,LEF notches of two pitches; 280 of 280 pins routed from the die edge with 0 violations (566 with run 19 LEF); model as run 19
 21_release_101,2026-12-23,2308539 (clean clone),make signoff (--release),59.3,0,13.0,0,0,36634,SIGNOFF PASS 28 checks; record 18 of 18 equal to run 17; lock n/a in the clone and passed alone; own checks pass
 21_release_101,2026-12-23,2308539 (clean clone),.ci/run,,,,,,,7 steps passed with an empty environment and HOME
+22_eco_limit,2026-12-23,working tree (attempt 1),eco_limit,-447.2,,-4.4,,,,first added logic; ripple compares behind far strobe and pulse
+22_eco_limit,2026-12-23,working tree (attempt 5),eco_touched func,9.8,,11.5,,,,added gates replace the read data inverters
+22_eco_limit,2026-12-23,working tree (attempt 9),eco_touched func,47.2,,7.0,,,,places settled; hold of old paths under loaded leaves
+22_eco_limit,2026-12-23,af50c06 (attempt 14),signoff --only,43.0,0,12.2,,,,equiv rtl bench slack pass; frozen failed (10 cells shifted); bus plan excess 211 um
+22_eco_limit,2026-12-23,a7ba183 (attempt 17),eco_touched shift,36.9,,13.1,,,,kept; bus plan passes (excess 79 um)
