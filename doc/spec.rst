@@ -589,3 +589,41 @@ ps later, and which may take hold buffers. The grant path from the banks' reques
 ``available`` select to the queue registers and the macro inputs keeps its
 cells and wires, and only its last gate, the command build register's data
 gate, gains the added logic as a load.
+
+15.3 ECO figures
+----------------
+
+The ECO is judged first on its own figures, which the table gives for the
+release 1.1 build in run 23 (build inputs of commit a7ba183), against
+release 1.0.1 in run 21. Slack is the sign-off command's, with extracted
+parasitics, and the cell figures are the ECO stages' own counts.
+
+.. table:: Release 1.1 ECO against release 1.0.1
+
+   ================================ ============= ==============================================
+   Figure                           Release 1.0.1 Release 1.1
+   ================================ ============= ==============================================
+   cells added                      ---           576: 298 of added logic, 53 of them flip-flops;
+                                                  9 inverters, 1 clock leaf buffer, 1 grant tap
+                                                  buffer; 267 repair buffers
+   cells removed                    ---           9 (8 inverters, 1 repeater)
+   old cells moved or resized       ---           0
+   nets rerouted                    ---           821 by the sign-off count (375 in the ECO stage,
+                                                  383 in the mission repair, 0 in the shift repair)
+   setup at SS, func                +59.3 ps      +30.7 ps
+   hold at FF, func                 +13.0 ps      +12.2 ps
+   hold at SS, func                 +35.1 ps      +35.1 ps
+   setup at SS, shift               +1,080.0 ps   +1,079.3 ps
+   scan chains                      1,195-1,196   1,195-1,248 (chain 4 takes the 53 flops)
+   synthesized cells of the RTL     43,379        44,327
+   ================================ ============= ==============================================
+
+The 53 added flip-flops hang on one leaf buffer, whose slew at their clock
+pins (153.5 ps at TT) breaks the 60 ps limit, so the sign-off clocks check
+fails, and which clocks them up to 128 ps late. The worst setup paths of
+release 1.1 are the grant's: from the tracker's
+meta macro through the grant into the grant enable, the reached flag and the
+scan enable. The goal of +50 ps at SS is missed by 19.3 ps, and the item
+stands in ``signoff/pending``. The resynthesized netlist has 948 more cells
+than release 1.0.1's because synthesis maps the whole patched RTL afresh;
+the ECO does not use it except as the reference of names and equivalence.
