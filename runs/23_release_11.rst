@@ -105,7 +105,8 @@ attempt.
 ==============
 
 ``.ci/run`` ran on a7ba183 and failed the release 1.1 function step on the
-six mutant keeps of modules with no instance and on the mutant bar; the
-fixed configuration ran in this release run. A later change of the bench,
+six mutant keeps of modules with no instance and on the mutant bar. In a
+fresh clone of 0a61b7f with an empty HOME it passed all 9 steps in about 24
+minutes, with release 1.1's mutants check open on its pending row. A later change of the bench,
 which reads ``DEMOTE_LIMIT`` back in the limit runs and aims more writes at
 the count, was made on a development copy and is not in the patch. The items that stay open are listed in the README.

@@ -59,3 +59,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 22_eco_limit,2026-12-23,a7ba183 (attempt 17),eco_touched shift,36.9,,13.1,,,,kept; bus plan passes (excess 79 um)
 23_release_11,2026-12-23,a7ba183 (clean clone with the lock),make signoff (--release; tpe),59.3,0,13.0,0,0,36634,release 1.0.1: SIGNOFF PASS 29 checks; lock inside the clone; record 18 of 18 equal; own checks pass on both releases
 23_release_11,2026-12-23,a7ba183 build + 28414aa configuration,signoff tpe_eco --record then --release,30.7,0,12.2,0,0,36698,release 1.1: SIGNOFF FAIL 27 passed; failed mutants (24/30) goals (setup) clocks (slew 153.5 ps); 576 cells added 9 removed 0 moved 821 nets rerouted
+23_release_11,2026-12-23,0a61b7f (clean clone),.ci/run,,,,,,,9 steps passed with an empty HOME in about 24 min; release 1.1 mutants open on its pending row
