@@ -204,6 +204,14 @@ to a read-only or unused address is acknowledged and has no effect, and a
 read of an unused address returns zero. A write takes effect in the core
 before its acknowledge, so a read that follows returns the new value.
 
+When the core is idle, a request is served in core cycles counted from the
+``clk_reg`` edge at which the register side takes it. A write lands in the
+cycle that ends at the fifth rising edge of ``clk_core`` after that edge,
+and the register holds the new value from the next cycle. A read of any
+register other than ``BUDGET``, ``RESIDENT`` and ``TARGET`` returns the
+value that the core holds in the cycle after that one, which ends at the
+sixth rising edge.
+
 5.2 Requests while the core is not ready
 ----------------------------------------
 
@@ -278,19 +286,28 @@ values in cycle *c* are *N(c)* and *L(c)*. The rules are as follows.
   The limit is then reached in cycle *c*.
 * *N* is 0 after a core reset and steps by one in the cycle after each grant.
 * The epoch ends with the epoch walk. The count clears at the end of the
-  first cycle after the walk, which is the first in which ``STATUS[1]`` reads
-  0 and the cycle after the excess of region 63 is set. This is the clearing
-  cycle. Grants made during the walk count in the epoch that is ending. A
-  grant in the clearing cycle counts in the new epoch, so that *N* is 1 in
-  the next cycle, but it is judged against the count of the ending epoch.
-* A ``DEMOTE_LIMIT`` write lands in one core cycle, which is the cycle that
-  ends at the fifth rising edge of ``clk_core`` after the ``clk_reg`` edge at
-  which the register side takes the request (section 5.1), when the core is
-  idle. *L* holds the new value from the next cycle. A grant in the cycle in
-  which the write lands is judged with the old limit and counts, and the next
-  cycle is judged with the new one.
+  clearing cycle, which is the first core cycle after the walk. Grants made
+  during the walk count in the epoch that is ending. A grant in the clearing
+  cycle counts in the new epoch, so that *N* is 1 in the next cycle, but it
+  is judged against the count of the ending epoch.
+* A ``DEMOTE_LIMIT`` write lands in one core cycle (section 5.1), and *L*
+  holds the new value from the next cycle. A grant in the cycle in which the
+  write lands is judged with the old limit and counts, and the next cycle is
+  judged with the new one.
 * A ``CTRL[1]`` write acts on the grants one cycle after it lands, as it
   always did on the scans.
+
+The clearing cycle is seen at the registers as follows, with *E* the
+larger of ``EPOCH`` and 8,192.
+
+* ``STATUS[1]`` is 1 in every core cycle of the walk and 0 in the clearing
+  cycle. A ``STATUS`` read that returns the clearing cycle's value is the
+  first after the walk to read ``STATUS[1]`` as 0.
+* ``EPOCHS`` holds the new count from the second cycle after the clearing
+  cycle.
+* While ``CTRL[0]`` stays set and ``EPOCH`` is not written, ``STATUS[1]``
+  stays 0 for exactly *E* cycles from the clearing cycle, and the next walk
+  begins in the cycle after them.
 
 The number of grants in one epoch therefore never exceeds the limit in force
 at each of its grants, also for grants in consecutive cycles from both banks,
