@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_clock.py
-# Clock skew, insertion delay and port flop arrival
+# Clock arrival of every sink and port flop
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -16,7 +16,9 @@ PERIOD = {"clk_core": 1176.0, "clk_reg": 5000.0}
 # Port budgets count from the mean clock arrival, so a port flop's clock must
 # arrive within 5% of the period of that mean (the specification's bound),
 # and never needs to come closer than 30 ps (the sign-off rule for ASAP7).
-# Spread and insertion over all registers are printed, not bounded.
+# Every other sink is held to the same bound by the earliest and latest
+# arrival of its clock, because a late leaf moves the hold and setup of
+# every path into and out of its flops.
 PORT_SHARE = 0.05
 PORT_FLOOR = 30.0
 
@@ -52,8 +54,14 @@ def check(path):
         print(f"  {clock:9s} {corner:3s} {sinks:6d} sinks  insertion {mean:6.1f} (max {high:6.1f})  skew {skew:6.1f} ps")
         if clock not in PERIOD:
             failures.append(f"clock {clock} has no period in this check")
+            continue
         if sinks == 0:
             failures.append(f"{clock} at {corner} reaches no register")
+            continue
+        limit = max(PORT_SHARE * PERIOD[clock], PORT_FLOOR)
+        for name, offset in (("earliest", low - mean), ("latest", high - mean)):
+            if abs(offset) > limit:
+                failures.append(f"{clock} at {corner}: {name} sink {offset:+.1f} ps from the mean, limit {limit:.1f}")
     worst = {}
     for pin, clock, corner, arrival, offset in ports:
         if clock not in PERIOD:
@@ -71,7 +79,7 @@ def check(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check port flop clock arrival against the mean.")
+    parser = argparse.ArgumentParser(description="Check every sink's and each port flop's clock arrival against the mean.")
     parser.add_argument("reports", nargs="+", help="clock reports of the flow stages")
     args = parser.parse_args()
 
