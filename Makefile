@@ -435,6 +435,9 @@ ECO_PATCH   := eco/demote_limit.patch
 ECO_LOGIC   := eco/tpe_limit_eco.sv
 ECO_SDC     := eco/tpe_limit_eco.sdc
 
+# Settings of the layout tool for the ECO's repair rounds
+ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # The ECO's flops join the nearest chain, which may take all 53 of them.
 ECO_CHAIN_SPREAD := 54
 R11_COPIED  := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)) design.json
@@ -487,20 +490,22 @@ $(R11)/eco/limit/$(TOP).odb: $(R11)/eco/limit/inputs.sha
 	@grep -E '^(eco_limit|scan chains)' $(@D)/eco.log
 
 $(R11)/eco/func/inputs.sha: $(R11)/eco/limit/$(TOP).odb FORCE
-	$(call stamp,$(R11)/eco/limit/$(TOP).def $(R11)/eco/limit/eco_limit.rpt $(FLOW_COMMON) flow/eco_touched.tcl flow/clock_report.tcl,$(VT_LIST))
+	$(call stamp,$(R11)/eco/limit/$(TOP).def $(R11)/eco/limit/eco_limit.rpt $(FLOW_COMMON) flow/eco_touched.tcl flow/clock_report.tcl $(ECO_REPAIR_HOOK),$(VT_LIST))
 
 $(R11)/eco/func/$(TOP).odb: $(R11)/eco/func/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(R11)/eco/limit/$(TOP).odb ECO_RECORD=$(R11)/eco/limit/eco_limit.rpt ECO_SDC=$(FUNC_SDC) \
+		ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
 		$(PNR) flow/eco_touched.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E '^eco_touched' $(@D)/eco.log
 
 $(R11)/eco/shift/inputs.sha: $(R11)/eco/func/$(TOP).odb FORCE
-	$(call stamp,$(R11)/eco/func/$(TOP).def $(R11)/eco/func/eco_limit.rpt $(FLOW_COMMON) $(SHIFT_SDC) flow/eco_touched.tcl flow/clock_report.tcl,$(VT_LIST))
+	$(call stamp,$(R11)/eco/func/$(TOP).def $(R11)/eco/func/eco_limit.rpt $(FLOW_COMMON) $(SHIFT_SDC) flow/eco_touched.tcl flow/clock_report.tcl $(ECO_REPAIR_HOOK),$(VT_LIST))
 
 # A new ECO database makes the release's views and GDS stale, so they go.
 $(R11)/eco/shift/$(TOP).odb: $(R11)/eco/shift/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(R11)/eco/func/$(TOP).odb ECO_RECORD=$(R11)/eco/func/eco_limit.rpt ECO_SDC=$(SHIFT_SDC) \
+		ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
 		$(PNR) flow/eco_touched.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E '^eco_touched' $(@D)/eco.log
@@ -508,7 +513,21 @@ $(R11)/eco/shift/$(TOP).odb: $(R11)/eco/shift/inputs.sha
 	mkdir -p $(R11)/final
 	cp $(@D)/$(TOP).def $(@D)/$(TOP).odb $(R11)/final/
 
-eco-limit: $(R11)/eco/shift/$(TOP).odb
+# Slew at TT and arrival at SS of the added flops, against the sign-off
+# clock slew limit and the skew of the release 1.0.1 tree.
+$(R11)/eco/clock/inputs.sha: $(R11)/eco/shift/$(TOP).odb FORCE
+	$(call stamp,$(R11)/eco/shift/$(TOP).def $(R11)/eco/shift/eco_limit.rpt $(BUILD)/eco/func/clock.rpt $(FLOW_COMMON) flow/eco_clock.tcl flow/clock_report.tcl,$(VT_LIST))
+
+$(R11)/eco/clock/clock.pass: $(R11)/eco/clock/inputs.sha
+	rm -f $@
+	STAGE_DIR=$(@D) FINAL_DB=$(R11)/eco/shift/$(TOP).odb ECO_RECORD=$(R11)/eco/shift/eco_limit.rpt \
+		TREE_REPORT=$(BUILD)/eco/func/clock.rpt \
+		$(PNR) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 \
+		|| { grep -E '^(eco_clock|Error)' $(@D)/eco_clock.log; exit 1; }
+	@grep -E '^eco_clock' $(@D)/eco_clock.log
+	touch $@
+
+eco-limit: $(R11)/eco/shift/$(TOP).odb $(R11)/eco/clock/clock.pass
 
 # GDS, picture and hand-off views of release 1.1, by the rules above on the
 # release's own folder, with its ECO database taken as built.
@@ -524,7 +543,7 @@ doc/layout_1_1.png: $(R11)/eco/shift/$(TOP).odb flow/layout_picture.py
 handoff-1.1: $(R11)/final/$(TOP).gds
 	$(R11_MAKE) -o $(R11)/final/$(TOP).gds handoff
 
-release11: $(R11)/final/$(TOP).gds doc/layout_1_1.png handoff-1.1
+release11: $(R11)/final/$(TOP).gds doc/layout_1_1.png handoff-1.1 $(R11)/eco/clock/clock.pass
 
 # ----------------------------------------------------------------------------
 # Project checks of release 1.1

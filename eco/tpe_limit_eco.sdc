@@ -23,7 +23,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # The grant, the old scan enable term and the old read data arrive late,
 # through the routed grant path and read multiplexer. Every other input
 # comes from a nearby flip-flop.
-set grant_input [get_ports {granted}]
+set grant_input [get_ports {granted granted_n}]
 set late_inputs [get_ports {active_next_n rdata_next_n*}]
 set_input_delay 590 -clock clk_core $grant_input
 set_input_delay 520 -clock clk_core $late_inputs

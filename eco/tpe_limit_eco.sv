@@ -24,6 +24,7 @@ module tpe_limit_eco (
   input  logic [5:0]  excess_region_n,
   input  logic        build_valid_n,
   input  logic        granted,
+  input  logic        granted_n,
   input  logic        active_next_n,
   output logic        active_limited,
   output logic        grant_enable,
@@ -80,6 +81,7 @@ module tpe_limit_eco (
   logic        reached_granted;
   logic        reached_idle;
   logic        reached_next;
+  logic        enable_next;
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
@@ -118,9 +120,15 @@ module tpe_limit_eco (
   assign reached_idle    = ~limit_zero & ~epoch_pulse & count_at_limit;
   assign reached_granted = ~limit_zero & (epoch_pulse ? limit_one : plus_at_limit);
 
+  // The grant comes in both polarities, from two gates beside its driver,
+  // and each register's data is one AND-OR of the grant and prepared terms.
   // granted and the old scan enable term are already low while rst_core is
-  // high
-  assign reached_next = granted ? reached_granted : reached_idle;
+  // high.
+  assign reached_next   = (granted & reached_granted) | (granted_n & reached_idle);
+  assign enable_next    = (granted & ~demote_enable_n & ~reached_granted) |
+                          (granted_n & ~demote_enable_n & ~reached_idle);
+  assign active_limited = (granted & ~active_next_n & ~reached_granted) |
+                          (granted_n & ~active_next_n & ~reached_idle);
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -132,7 +140,7 @@ module tpe_limit_eco (
       u_dem_demote_limit  <= u_dem_limit_wr_valid ? write_limit : u_dem_demote_limit;
       u_dem_grant_count   <= epoch_pulse ? 16'd0 : count_now;
       u_dem_limit_reached <= reached_next;
-      u_dem_grant_enable  <= ~demote_enable_n & ~reached_next;
+      u_dem_grant_enable  <= enable_next;
     end
   end
 
@@ -141,7 +149,6 @@ module tpe_limit_eco (
   end
 
   assign grant_enable   = u_dem_grant_enable;
-  assign active_limited = ~active_next_n & ~reached_next;
   assign owed_n         = ~u_dem_demote_owed;
 
   // ==========================================================================

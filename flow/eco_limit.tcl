@@ -190,8 +190,9 @@ puts "$tag: [llength $new_cells] cells in the added logic"
 # the pin of the flip-flop that drives it or that it feeds. Bit k of a bus
 # port names register bit k. An inverted data pin is the input of the
 # inverter that drives it, which the added logic then replaces, or else a
-# new inverter. A buffered pin gets a buffer beside its driver, so that the
-# added loads do not slow the old path to that pin.
+# new inverter. The grant comes from two new gates beside its driver with
+# the same inputs, a copy and its complement, so that the old grant net keeps
+# its load and the added logic gets the grant in both polarities at once.
 set inputs {
     clk_core        {u_dem.demote_active$* CLK}
     rst_core        {u_rst_core_sync.stage2_n$* QN}
@@ -204,7 +205,8 @@ set inputs {
     excess_valid_n  {u_sel.excess_valid$* QN}
     excess_region_n {u_sel.excess_region[%d]$* QN}
     build_valid_n   {u_dem.build_valid$* QN}
-    granted         {u_dem.build_valid$* D buffer}
+    granted         {u_dem.build_valid$* D copy}
+    granted_n       {u_dem.build_valid$* D complement}
     active_next_n   {u_dem.demote_active$* D invert}
 }
 
@@ -250,20 +252,30 @@ proc port_net_name {port bit} {
 set net_map [dict create]
 set centre_hint [dict create]
 set inverters {}
-set shield_places [dict create]
+set gate_places [dict create]
+set complement_masters {AO21x2_ASAP7_75t_L AOI21x1_ASAP7_75t_L}
 foreach {port spec} $inputs {
     lassign $spec pattern pin mode
     foreach bit [port_bits $new_cells $port] {
         set inst [find_one [bit_pattern $pattern $bit]]
         set net [pin_net $inst $pin]
-        if {$mode eq "buffer"} {
-            set shield [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] \
-                "${tag}_[string map {[ _ ] {}} [port_net_name $port $bit]]_buffer"]
-            set shielded [odb::dbNet_create $block "${tag}_[string map {[ _ ] {}} [port_net_name $port $bit]]"]
-            [$shield findITerm A] connect $net
-            [$shield findITerm Y] connect $shielded
-            dict set shield_places [$shield getName] [[[net_driver $net] getInst] getLocation]
-            set net $shielded
+        if {$mode in {copy complement}} {
+            set driver [[net_driver $net] getInst]
+            set master [[$driver getMaster] getName]
+            if {$mode eq "complement"} {
+                if {![dict exists $complement_masters $master]} { error "eco: no complement of $master for $port" }
+                set master [dict get $complement_masters $master]
+            }
+            set gate [odb::dbInst_create $block [$db findMaster $master] \
+                "${tag}_[string map {[ _ ] {}} [port_net_name $port $bit]]_$mode"]
+            set gate_net [odb::dbNet_create $block "${tag}_[string map {[ _ ] {}} [port_net_name $port $bit]]"]
+            foreach iterm [$driver getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+            [$gate findITerm Y] connect $gate_net
+            dict set gate_places [$gate getName] [$driver getLocation]
+            set net $gate_net
         }
         if {$mode eq "invert"} {
             set driver [net_driver $net]
@@ -412,9 +424,9 @@ proc net_is_wide {net} {
 
 set added_names [dict create]
 foreach inst $added { dict set added_names [$inst getName] 1 }
-set places $shield_places
+set places $gate_places
 set anchored [dict create]
-foreach name [dict keys $shield_places] { dict set anchored $name 1 }
+foreach name [dict keys $gate_places] { dict set anchored $name 1 }
 
 # The rebuilt epoch pulse register goes beside the selector's excess
 # register, so that the excess bus keeps its planned length. It pulls no
@@ -432,6 +444,37 @@ foreach {added_pattern old_pattern} $beside {
     dict set anchored [$inst getName] 1
     dict set no_pull [$inst getName] 1
 }
+# The limit's other registers go beside the gate that drives the grant, so
+# that the few gates from the grant to the grant enable, the reached flag and
+# the scan enable stay short, and the count's compares with them. Their
+# register-side inputs and the read data have whole cycles for the distance.
+set grant_driver [[net_driver [pin_net [find_one {u_dem.build_valid$*}] D]] getInst]
+set grant_place [$grant_driver getLocation]
+set grant_registers 0
+foreach inst $added {
+    if {[dict exists $anchored [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![string match {u_dem.*} [$inst getName]]} continue
+    dict set places [$inst getName] $grant_place
+    dict set anchored [$inst getName] 1
+    incr grant_registers
+}
+puts "$tag: $grant_registers registers beside the grant's driver [$grant_driver getName]"
+
+# The gate that drives an added register's data pin goes beside it, as the
+# last gate of a path does in the block.
+foreach inst $added {
+    if {![[$inst getMaster] isSequential] || ![dict exists $places [$inst getName]]} continue
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    set driver [net_driver [$data getNet]]
+    if {$driver eq ""} continue
+    set gate [$driver getInst]
+    if {![dict exists $added_names [$gate getName]] || [dict exists $anchored [$gate getName]]} continue
+    if {[[$gate getMaster] isSequential]} continue
+    dict set places [$gate getName] [dict get $places [$inst getName]]
+    dict set anchored [$gate getName] 1
+}
+
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -528,28 +571,116 @@ foreach port {rst_core demote_enable_n excess_valid_n
 # Clock leaves
 # ============================================================================
 
-# Added loads on the old leaves would move the clock of their flops and the
-# hold of untouched paths. The added flops get a leaf buffer of their own
-# instead, one size up from that leaf's, driven by the parent of the leaf
-# that clocks the scan enable flip-flop. One buffer loads that parent least.
-set leaf_size 64
-set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
-set leaf_groups [dict create]
-foreach inst $scan_added {
-    set leaf [[$inst findITerm CLK] getNet]
-    dict lappend leaf_groups [$leaf getName] $inst
+# Each added flop joins the tree where its neighbours do. Old leaves carry
+# the tree's own load, so a flop goes onto the nearest old leaf only where
+# that leaf drives at most half the usual number of sinks for its buffer.
+# Leaves that clock an SRAM keep their own balance and take no flop.
+# The other flops of a branch share new leaf buffers of the tree's usual
+# leaf cell and load, each at the centroid of its sinks and driven by the
+# branch net that drives the nearest old leaf.
+proc clock_root {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return [$net getName] }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$net getName] }
+        set net [$input getNet]
+    }
 }
+
+set leaf_nets {}
+set leaf_loads [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} { incr flops } else { incr others }
+    }
+    if {!$flops || $others} continue
+    lappend leaf_nets $net
+    dict lappend leaf_loads [[[$driver getInst] getMaster] getName] [llength [$net getITerms]]
+}
+set usual_master ""
+set usual_count 0
+dict for {master loads} $leaf_loads {
+    if {[llength $loads] > $usual_count} {
+        set usual_master $master
+        set usual_count [llength $loads]
+    }
+}
+set usual_loads [dict create]
+dict for {master loads} $leaf_loads {
+    set loads [lsort -integer $loads]
+    dict set usual_loads $master [expr {[lindex $loads [expr {[llength $loads] / 2}]] - 1}]
+}
+set leaf_size [dict get $usual_loads $usual_master]
+set leaf_master [$db findMaster $usual_master]
+puts "$tag: [llength $leaf_nets] old leaves, usually $usual_master with $leaf_size sinks"
+
+proc leaf_centre {net} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set leaf_centres [dict create]
+set leaf_roots [dict create]
+foreach net $leaf_nets {
+    dict set leaf_centres [$net getName] [leaf_centre $net]
+    dict set leaf_roots [$net getName] [clock_root $net]
+}
+
+set branches [dict create]
+set joined 0
+foreach inst $scan_added {
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set nearest ""
+    set best 1e30
+    foreach net $leaf_nets {
+        if {[dict get $leaf_roots [$net getName]] ne $root} continue
+        set d [distance [$inst getLocation] [dict get $leaf_centres [$net getName]]]
+        if {$d < $best} {
+            set nearest $net
+            set best $d
+        }
+    }
+    if {$nearest eq ""} { error "eco: no old leaf of $root for [$inst getName]" }
+    set leaf_buffer [[net_driver $nearest] getInst]
+    set sinks [expr {[llength [$nearest getITerms]] - 1}]
+    if {$sinks + 1 <= [dict get $usual_loads [[$leaf_buffer getMaster] getName]] / 2} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $nearest
+        puts "$tag: [$inst getName] joins [$nearest getName] ($sinks sinks)"
+        incr joined
+        continue
+    }
+    dict lappend branches [[[$leaf_buffer findITerm A] getNet] getName] $inst
+}
+
 set leaf_count 0
 set clock_cells {}
-dict for {leaf_name members} $leaf_groups {
-    set leaf [$block findNet $leaf_name]
-    set leaf_buffer [[net_driver $leaf] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
+dict for {branch_name members} $branches {
+    set branch [$block findNet $branch_name]
+    set groups [expr {([llength $members] + $leaf_size - 1) / $leaf_size}]
     set members [lsort -command {apply {{a b} {
         expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
     }}} $members]
-    for {set start 0} {$start < [llength $members]} {incr start $leaf_size} {
-        set group [lrange $members $start [expr {$start + $leaf_size - 1}]]
+    for {set k 0} {$k < $groups} {incr k} {
+        set first [expr {$k * [llength $members] / $groups}]
+        set last [expr {($k + 1) * [llength $members] / $groups - 1}]
+        set group [lrange $members $first $last]
         set sum_x 0.0
         set sum_y 0.0
         foreach inst $group {
@@ -561,7 +692,7 @@ dict for {leaf_name members} $leaf_groups {
         set buffer [odb::dbInst_create $block $leaf_master $name]
         set net [odb::dbNet_create $block "${tag}_clknet_$leaf_count"]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
+        [$buffer findITerm A] connect $branch
         [$buffer findITerm Y] connect $net
         $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
         $buffer setPlacementStatus PLACED
@@ -573,9 +704,10 @@ dict for {leaf_name members} $leaf_groups {
         lappend added $buffer
         dict set added_names $name 1
         incr leaf_count
+        puts "$tag: $name on $branch_name with [llength $group] sinks"
     }
 }
-puts "$tag: $leaf_count leaf buffers for [llength $scan_added] added flops"
+puts "$tag: $leaf_count leaf buffers and $joined old leaves for [llength $scan_added] added flops"
 
 set restore {}
 foreach inst [$block getInsts] {
@@ -657,14 +789,14 @@ proc chain_lengths {} {
 lassign [chain_lengths] lengths_before latch_before
 puts "$tag: scan chains before: $lengths_before flops"
 
-# Each clock net's added flops go in front of the nearest old flop on a
-# sibling leaf, in a nearest-neighbour order that ends beside it.
+# Each branch's added flops go in front of the nearest old flop on one of
+# its leaves, in a nearest-neighbour order that ends beside it.
 set groups [dict create]
 foreach inst $scan_added {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    set leaf_buffer [[net_driver [[$inst findITerm CLK] getNet]] getInst]
+    dict lappend groups [[[$leaf_buffer findITerm A] getNet] getName] $inst
 }
-dict for {clock_name members} $groups {
-    set clock_net [$block findNet $clock_name]
+dict for {branch_name members} $groups {
     set sum_x 0.0
     set sum_y 0.0
     foreach inst $members {
@@ -675,7 +807,7 @@ dict for {clock_name members} $groups {
     set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
     set anchor ""
     set best 1e30
-    set parent [[[[net_driver $clock_net] getInst] findITerm A] getNet]
+    set parent [$block findNet $branch_name]
     set sinks {}
     foreach leaf_input [$parent getITerms] {
         if {[$leaf_input isOutputSignal]} continue
@@ -692,7 +824,7 @@ dict for {clock_name members} $groups {
             set best $d
         }
     }
-    if {$anchor eq ""} { error "eco: no old scan flop beside $clock_name" }
+    if {$anchor eq ""} { error "eco: no old scan flop under $branch_name" }
 
     set order {}
     set left $members
@@ -721,7 +853,7 @@ dict for {clock_name members} $groups {
         set feed [pin_net $inst QN]
     }
     $anchor_si connect $feed
-    puts "$tag: [llength $order] flops on $clock_name stitched in front of [$anchor getName]"
+    puts "$tag: [llength $order] flops under $branch_name stitched in front of [$anchor getName]"
 }
 
 lassign [chain_lengths] lengths latch_chain

@@ -93,6 +93,15 @@ proc report_violations {label} {
 # session's extraction reads about 12 ps below the sign-off timing.
 set touched_setup_margin 45
 
+# A layout tool may pad hold ends beyond the repair that the margin asks for.
+# The make include of the tools can name a hook that redefines this proc.
+proc repair_hold_ends {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+    source $::env(ECO_REPAIR_HOOK)
+}
+
 lassign [report_violations "$mode before"] setup_before hold_before
 
 # ============================================================================
@@ -133,9 +142,37 @@ repair_design
 if {$setup_before < $touched_setup_margin} {
     repair_timing -setup -setup_margin $touched_setup_margin
 }
-if {$hold_before < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+
+# Each hold end under the margin after the setup repair is named with its
+# path, so that every hold buffer can be traced to a path that needs it.
+# The repair also pads ends that meet the margin narrowly, and those buffers
+# go again.
+set hold_paths [dict create]
+set hold_removed 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+        dict set hold_paths [get_full_name [get_property $path endpoint]] \
+            [list [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+    set cells_before [dict create]
+    foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+    repair_hold_ends $eco_hold_margin
+    set padding {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] || ![string match hold* $name]} continue
+        set needed 0
+        foreach pin [get_fanout -from [get_pins $name/Y] -endpoints_only -flat] {
+            if {[dict exists $hold_paths [get_full_name $pin]]} { set needed 1 }
+        }
+        if {!$needed} { lappend padding $name }
+    }
+    if {[llength $padding]} {
+        remove_buffers {*}$padding
+        set hold_removed [llength $padding]
+    }
 }
+puts "$tag: [dict size $hold_paths] hold ends under the margin, $hold_removed padding buffers taken out again"
 
 detailed_placement
 foreach inst $restore { $inst setPlacementStatus PLACED }
@@ -166,6 +203,48 @@ foreach net [$block getNets] {
     lappend changed_nets [$net getName]
 }
 puts "$tag: [llength $added] cells added, [llength $changed_nets] nets rerouted"
+
+# ============================================================================
+# Hold buffers
+# ============================================================================
+
+# A hold buffer stays only where a path under the margin ends behind it. The
+# report lists each one, and whether it sits on a net of the added logic or
+# on an old net of release 1.0.1.
+set eco_nets [dict create]
+foreach line [split [read [open $::env(ECO_RECORD)]] "\n"] {
+    if {[regexp {^\s+rerouted (\S+)} $line -> name]} { dict set eco_nets $name 1 }
+}
+set hold_report [open $stage_dir/hold_buffers.rpt w]
+puts $hold_report [format "%-16s %-5s %-28s %-48s %9s  %s" buffer net_of net endpoint slack_ps startpoint]
+set hold_buffers 0
+set old_hold_buffers 0
+set unexplained 0
+foreach name $added {
+    set inst [$block findInst $name]
+    if {![string match hold* $name] || $inst eq "NULL"} continue
+    incr hold_buffers
+    set net [[$inst findITerm A] getNet]
+    set kind [expr {[dict exists $eco_nets [$net getName]] ? "eco" : "old"}]
+    if {$kind eq "old"} { incr old_hold_buffers }
+    set ends {}
+    foreach pin [get_fanout -from [get_pins $name/Y] -endpoints_only -flat] {
+        set end [get_full_name $pin]
+        if {[dict exists $hold_paths $end]} { lappend ends $end }
+    }
+    if {![llength $ends]} {
+        incr unexplained
+        puts $hold_report [format "%-16s %-5s %-28s %-48s %9s  %s" $name $kind [$net getName] - - "no path under the margin"]
+        continue
+    }
+    foreach end $ends {
+        lassign [dict get $hold_paths $end] start slack
+        puts $hold_report [format "%-16s %-5s %-28s %-48s %9.1f  %s" $name $kind [$net getName] $end $slack $start]
+    }
+}
+close $hold_report
+puts "$tag: $hold_buffers hold buffers, $old_hold_buffers on old nets, written to $stage_dir/hold_buffers.rpt"
+if {$unexplained} { error "$tag: $unexplained hold buffers end no path under the hold margin" }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 if {[llength $changed_nets]} {
