@@ -19,8 +19,9 @@ layout run. R3-1 was found by checking the bus plan against the layout, and
 was resolved in the bus plan and the layout flow. DR-14 to DR-18 come from
 the review of the release 1.1 change, the demotion limit made as an ECO
 (Otsego-TPE specification, section 15), and were resolved in its plan before
-the patch was written. Bench runs are named by their ``+test`` argument. Layout runs are
-recorded in ``runs/``.
+the patch was written. DR-19 and DR-20 come from the release 1.1 sign-off
+(run 23) and were resolved in the release 1.1.1 ECO. Bench runs are named by
+their ``+test`` argument. Layout runs are recorded in ``runs/``.
 
 2. Findings
 ===========
@@ -262,3 +263,28 @@ The table gives each finding with its failing case, the fix and its cover.
        in the epoch that is ending.
      - ``limit_epoch``: a limit of 2 with grants during the walk and after
        the clearing cycle.
+   * - DR-19
+     - The ECO hung its 53 flip-flops on one BUFx8 leaf driven from a branch
+       165 um away. Their clock slew was 153.5 ps at TT against 60 ps, and
+       they were clocked up to 128 ps late, which hid the setup of the
+       grant's paths into them and made hold buffers on old nets.
+     - serious
+     - The added flip-flops hang on leaves of the tree's usual cell and load
+       (BUFx4, 10 or 11 sinks) from the branch of their neighbours, and the
+       clock check judges every sink against the mean.
+     - ``flow/eco_clock.tcl`` in ``make eco-limit``: slew at TT and arrival
+       at SS of each added flip-flop against its data partners; the
+       sign-off clock check of ``signoff/tpe_eco.toml``.
+   * - DR-20
+     - With the clock on time, the grant passed a buffer and two gates of
+       the added logic 130 um long to the grant enable and the reached
+       flag, and the count's compares ran the same distance: setup was
+       167.8 ps short before repair.
+     - serious
+     - The limit's registers stand beside the grant's driver with each data
+       gate beside its flip-flop. The grant comes from a copy and a
+       complement of its own gate, and the added logic takes it as one
+       AND-OR term of each register's data (``eco/tpe_limit_eco.sv``), so
+       the old grant net keeps its load.
+     - The equivalence and RTL checks of ``signoff/tpe_eco.toml`` on the ECO
+       netlist, and its setup goal of +50 ps at SS.

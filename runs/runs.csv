@@ -53,10 +53,32 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 21_release_101,2026-12-23,2308539 (clean clone),make signoff (--release),59.3,0,13.0,0,0,36634,SIGNOFF PASS 28 checks; record 18 of 18 equal to run 17; lock n/a in the clone and passed alone; own checks pass
 21_release_101,2026-12-23,2308539 (clean clone),.ci/run,,,,,,,7 steps passed with an empty environment and HOME
 22_eco_limit,2026-12-23,working tree (attempt 1),eco_limit,-447.2,,-4.4,,,,first added logic; ripple compares behind far strobe and pulse
+22_eco_limit,2026-12-23,working tree (attempt 2),eco_limit,-137.4,,,,,,logic mapped at 850 ps; count mux behind the late grant
+22_eco_limit,2026-12-23,working tree (attempt 3),eco_touched func,-34.8,,7.7,,,,count fed from the build register; setup before repair -115.7; read data gate far from its flop
+22_eco_limit,2026-12-23,working tree (attempt 4),eco_touched func,-30.4,,11.0,,,,flops spread over clock leaves, 650 ps map; setup before repair -83.6
 22_eco_limit,2026-12-23,working tree (attempt 5),eco_touched func,9.8,,11.5,,,,added gates replace the read data inverters
+22_eco_limit,2026-12-23,working tree (attempt 6),eco_limit,,,,,,,stopped before its figures, a fix was found first
+22_eco_limit,2026-12-23,working tree (attempt 7),eco_limit,-248.3,,,,,,write data registered in the demotion unit; compare operands across the block
+22_eco_limit,2026-12-23,working tree (attempt 8),eco_limit,-568.0,,,,,,write strobe registered there too; added cells spread by four placement passes
 22_eco_limit,2026-12-23,working tree (attempt 9),eco_touched func,47.2,,7.0,,,,places settled; hold of old paths under loaded leaves
+22_eco_limit,2026-12-23,working tree (attempt 10),eco_touched func,47.2,,13.1,,,,flops on leaf buffers of their own; equivalence failed on 18 registers (16-bit cast)
+22_eco_limit,2026-12-23,working tree (attempt 11),eco_touched func,-17.5,,11.2,,,,epoch pulse rebuilt from the excess bus; setup before repair -163.8
+22_eco_limit,2026-12-23,working tree (attempt 12),eco_limit,,,,,,,stopped before its figures, a fix was found first
+22_eco_limit,2026-12-23,working tree (attempt 13),eco_touched func,20.5,,4.7,,,,cast fixed, gates on moved pins anchored; grant tap slowed by the new loads
 22_eco_limit,2026-12-23,af50c06 (attempt 14),signoff --only,43.0,0,12.2,,,,equiv rtl bench slack pass; frozen failed (10 cells shifted); bus plan excess 211 um
+22_eco_limit,2026-12-23,working tree (attempt 15),eco_touched func,31.3,,13.1,,,,epoch pulse register beside the excess register; setup before repair -51.2
+22_eco_limit,2026-12-23,working tree (attempt 16),eco_touched func,31.1,,13.1,,,,held cells locked through the repair; setup before repair -51.2
 22_eco_limit,2026-12-23,a7ba183 (attempt 17),eco_touched shift,36.9,,13.1,,,,kept; bus plan passes (excess 79 um)
 23_release_11,2026-12-23,a7ba183 (clean clone with the lock),make signoff (--release; tpe),59.3,0,13.0,0,0,36634,release 1.0.1: SIGNOFF PASS 29 checks; lock inside the clone; record 18 of 18 equal; own checks pass on both releases
 23_release_11,2026-12-23,a7ba183 build + 28414aa configuration,signoff tpe_eco --record then --release,30.7,0,12.2,0,0,36698,release 1.1: SIGNOFF FAIL 27 passed; failed mutants (24/30) goals (setup) clocks (slew 153.5 ps); 576 cells added 9 removed 0 moved 821 nets rerouted
 23_release_11,2026-12-23,0a61b7f (clean clone),.ci/run,,,,,,,9 steps passed with an empty HOME in about 24 min; release 1.1 mutants open on its pending row
+24_release_111,2026-12-23,working tree (attempt 1),eco_clock on run 23 database,,,,,,,check fails: clock slew 147.7 ps at TT; added flops up to +134.8 ps from data partners
+24_release_111,2026-12-23,working tree (attempt 2),eco_limit,,,,,,,stopped: epoch pulse flop joined an SRAM clock leaf
+24_release_111,2026-12-23,working tree (attempt 3),eco_touched func,-31.5,,13.1,,,,five BUFx4 leaves; setup before repair -167.8 (limit registers 130 um west of the grant); clock within limits
+24_release_111,2026-12-23,working tree (attempt 3b),eco_touched func,-35.1,,13.1,,,,same with the repair told to spend more area: no gain
+24_release_111,2026-12-23,working tree (attempt 4),eco_touched func,3.7,,13.0,,,,limit registers beside the grant driver; setup before repair -90.6
+24_release_111,2026-12-23,working tree (attempt 5),eco_touched func,5.2,,11.4,,,,grant buffer removed; eco_clock failed: 10 flops 30.7 ps from partners
+24_release_111,2026-12-23,working tree (attempt 6),eco_touched func,-52.5,,12.6,,,,grant copy and complement; last gate 33 um from its flop
+24_release_111,2026-12-23,working tree (attempt 7),eco_touched shift,47.2,,7.6,,,,data gates beside their flops; mission 47.2 on the 1.0.1 path; shift hold repair padded 36 ends (stage failed)
+24_release_111,2026-12-23,working tree (attempt 8),eco_touched func,47.2,,,,,,padding removed after repair: 15 buffers refused (RSZ-0097), stage failed
+24_release_111,2026-12-23,d2a9a00 (attempt 9),eco_touched func,47.2,,13.1,,,,kept: hold repair without padding, 1 hold buffer; ECO paths +71.2; 344 cells added; clock slew 26.9 ps

@@ -27,14 +27,15 @@ except = ["_058702_", "_058718_", "_058724_", "_058736_", "_058742_", "_058748_"
           "u_dem.demote_limit*", "u_dem.limit_data*", "u_dem.limit_wr_valid*", "u_dem.epoch_pulse*",
           "u_dem.grant_count*",
           "u_dem.limit_reached*", "u_dem.grant_enable*", "u_dem.demote_owed*"]
-reason = "the ECO removes the eight inverters that drove the read-data and scan-enable flip-flops, whose places its own gates take, and the repeater of the old STATUS[2] read, which drives nothing afterwards; its 53 flip-flops are new sinks of the clock tree, on a leaf buffer of their own"
+reason = "the ECO removes the eight inverters that drove the read-data and scan-enable flip-flops, whose places its own gates take, and the repeater of the old STATUS[2] read, which drives nothing afterwards; its 53 flip-flops are new sinks of the clock tree, on six new leaf buffers of the tree's usual cell"
 
-# Bounds from the ECO's plan: about 300 cells of added logic with its scan
-# and clock buffers, and up to 300 repair buffers on the touched paths and on
-# the data pins under the clock net that the ECO loads. No old cell moves.
+# Bounds from the ECO's plan: 295 cells of added logic, 17 at its boundary
+# (9 inverters, the grant's copy and complement, 6 clock leaf buffers), and
+# the 32 cells that the repair rounds add (31 in mission mode, one of them a
+# hold buffer, and 1 in shift mode), with room for 16 more. No old cell moves.
 [[goal]]
 figure = "cells_added"
-max    = 600
+max    = 360
 
 [[goal]]
 figure = "cells_moved"
