@@ -571,21 +571,36 @@ release 1.1 netlist, so equivalence pairs them. The stage
    flip-flops onto the added logic. Where an inverter drives such a pin, the
    added logic takes its input and the inverter goes, so the added gate
    replaces it on the path.
-3. places the added cells at the mean place of their neighbours, with every
-   old cell locked, and legalizes them into free sites.
-4. clocks the added flip-flops from a leaf buffer of their own on the
-   parent of the scan enable flip-flop's leaf, so that no old leaf carries
-   more load, swaps them to scan flip-flops on ``scan_en`` and stitches them
-   in front of the nearest old flip-flop on a sibling leaf. It prints the new
-   chain lengths.
+3. places the limit's registers beside the gate that drives the grant, the
+   epoch pulse register beside the selector's excess register, each gate
+   that drives an added register's data pin beside that register, and every
+   other added cell at the mean place of its neighbours, with every old cell
+   locked, and legalizes them into free sites. The grant reaches the added
+   logic from a copy and a complement of its own last gate, which stand
+   beside it on the same inputs, so that the old grant net keeps its load.
+4. clocks the added flip-flops as the tree clocks their neighbours. A
+   flip-flop joins the nearest old leaf only where that leaf drives at most
+   half the usual load of its buffer. The others of a branch share new leaf
+   buffers of the tree's usual cell and load (BUFx4, 12 sinks), each at the
+   centroid of its sinks and driven by the branch net that drives the
+   nearest old leaf. Leaves that clock an SRAM take no flip-flop. The stage
+   then swaps the added flip-flops to scan flip-flops on ``scan_en`` and
+   stitches each branch's flip-flops in front of the nearest old flip-flop
+   on one of its leaves, and prints the new chain lengths.
 5. removes the gates that drive nothing afterwards, reroutes only the nets
    whose pins changed, and fills the rows again.
 
 Two further stages (``flow/eco_touched.tcl``), one a mode, repair timing with
 every cell and net that the ECO did not add or reroute held, so only the
 touched paths change. The one exception is the data pins of the flip-flops
-and macros under the clock net that the ECO loads, whose clock comes a few
-ps later, and which may take hold buffers. The grant path from the banks' requests through the
+and macros under the branch nets that the new leaf buffers load, which may
+take hold buffers. A hold buffer must end a path that missed the hold
+margin before the repair, and the stage writes each one with its path to
+``hold_buffers.rpt``. A last stage (``flow/eco_clock.tcl``) reports the
+clock slew at TT and the arrival at SS of every added flip-flop, and fails
+where the slew exceeds 60 ps or the arrival lies further from one of the
+registers it exchanges data with than the skew of the release 1.0.1 tree
+(29.7 ps at SS). The grant path from the banks' requests through the
 ``available`` select to the queue registers and the macro inputs keeps its
 cells and wires, and only its last gate, the command build register's data
 gate, gains the added logic as a load.
@@ -593,37 +608,42 @@ gate, gains the added logic as a load.
 15.3 ECO figures
 ----------------
 
-The ECO is judged first on its own figures, which the table gives for the
-release 1.1 build in run 23 (build inputs of commit a7ba183), against
-release 1.0.1 in run 21. Slack is the sign-off command's, with extracted
-parasitics, and the cell figures are the ECO stages' own counts.
+The ECO is judged first on its own figures, which the table gives for
+release 1.1 (run 23, build inputs of commit a7ba183) and release 1.1.1
+(run 24, build inputs of commit d2a9a00), against release 1.0.1 (run 21).
+Slack is the sign-off command's, with extracted parasitics, cells and nets
+are the sign-off frozen check's counts, and clock figures are the sign-off
+clocks check's and the ECO clock stage's.
 
-.. table:: Release 1.1 ECO against release 1.0.1
+.. table:: Release 1.1 and 1.1.1 ECOs against release 1.0.1
 
-   ================================ ============= ==============================================
-   Figure                           Release 1.0.1 Release 1.1
-   ================================ ============= ==============================================
-   cells added                      ---           576: 298 of added logic, 53 of them flip-flops;
-                                                  9 inverters, 1 clock leaf buffer, 1 grant tap
-                                                  buffer; 267 repair buffers
-   cells removed                    ---           9 (8 inverters, 1 repeater)
-   old cells moved or resized       ---           0
-   nets rerouted                    ---           821 by the sign-off count (375 in the ECO stage,
-                                                  383 in the mission repair, 0 in the shift repair)
-   setup at SS, func                +59.3 ps      +30.7 ps
-   hold at FF, func                 +13.0 ps      +12.2 ps
-   hold at SS, func                 +35.1 ps      +35.1 ps
-   setup at SS, shift               +1,080.0 ps   +1,079.3 ps
-   scan chains                      1,195-1,196   1,195-1,248 (chain 4 takes the 53 flops)
-   synthesized cells of the RTL     43,379        44,327
-   ================================ ============= ==============================================
+   =============================== ============= ======================= =======================================
+   Figure                          Release 1.0.1 Release 1.1             Release 1.1.1
+   =============================== ============= ======================= =======================================
+   cells added                     ---           576                     344: 295 of added logic, 53 of them
+                                                                         flip-flops; 9 inverters, 2 grant gates,
+                                                                         6 clock leaf buffers; 32 repair cells,
+                                                                         1 of them a hold buffer
+   cells removed                   ---           9                       9 (8 inverters, 1 repeater)
+   old cells moved or resized      ---           0                       0
+   nets rerouted                   ---           821                     487
+   setup at SS, func               +59.3 ps      +30.7 ps                +59.3 ps
+   hold at FF, func                +13.0 ps      +12.2 ps                +12.3 ps
+   hold at SS, func                +35.1 ps      +35.1 ps                +35.1 ps
+   setup at SS, shift              +1,080.0 ps   +1,079.3 ps             +1,080.0 ps
+   clock slew at TT, worst pin     under 60 ps   153.5 ps                28.0 ps
+   added flip-flops' clock at SS   ---           up to 128 ps late       271.7 to 301.2 ps, within 29.3 ps of
+                                                                         their data partners
+   scan chains                     1,195-1,196   1,195-1,248             1,195-1,248 (chain 4 takes the 53 flops)
+   synthesized cells of the RTL    43,379        44,327                  44,327
+   =============================== ============= ======================= =======================================
 
-The 53 added flip-flops hang on one leaf buffer, whose slew at their clock
-pins (153.5 ps at TT) breaks the 60 ps limit, so the sign-off clocks check
-fails, and which clocks them up to 128 ps late. The worst setup paths of
-release 1.1 are the grant's: from the tracker's
-meta macro through the grant into the grant enable, the reached flag and the
-scan enable. The goal of +50 ps at SS is missed by 19.3 ps, and the item
-stands in ``signoff/pending``. The resynthesized netlist has 948 more cells
+In release 1.1 the 53 added flip-flops hung on one BUFx8 leaf driven from a
+branch 165 um away, which broke the clock slew limit and clocked them late.
+That late clock hid the setup of the limit's registers, which stood 130 um
+west of the grant, and made hold buffers on old nets. In release 1.1.1 the
+worst setup path at SS is release 1.0.1's own, from a tracker meta macro to
+itself, and the ECO's paths have at least +71 ps in the layout tool
+(runs/24_release_111.rst). The resynthesized netlist has 948 more cells
 than release 1.0.1's because synthesis maps the whole patched RTL afresh;
 the ECO does not use it except as the reference of names and equivalence.
