@@ -205,12 +205,11 @@ read of an unused address returns zero. A write takes effect in the core
 before its acknowledge, so a read that follows returns the new value.
 
 When the core is idle, a request is served in core cycles counted from the
-``clk_reg`` edge at which the register side takes it. A write lands in the
-cycle that ends at the fifth rising edge of ``clk_core`` after that edge,
-and the register holds the new value from the next cycle. A read of any
+``clk_reg`` edge at which the register side takes it. A read of any
 register other than ``BUDGET``, ``RESIDENT`` and ``TARGET`` returns the
-value that the core holds in the cycle after that one, which ends at the
-sixth rising edge.
+value that the core holds in the cycle that ends at the fifth rising edge of
+``clk_core`` after that edge. A ``DEMOTE_LIMIT`` write lands in that same
+cycle (section 5.5).
 
 5.2 Requests while the core is not ready
 ----------------------------------------

@@ -82,3 +82,6 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 24_release_111,2026-12-23,working tree (attempt 7),eco_touched shift,47.2,,7.6,,,,data gates beside their flops; mission 47.2 on the 1.0.1 path; shift hold repair padded 36 ends (stage failed)
 24_release_111,2026-12-23,working tree (attempt 8),eco_touched func,47.2,,,,,,padding removed after repair: 15 buffers refused (RSZ-0097), stage failed
 24_release_111,2026-12-23,d2a9a00 (attempt 9),eco_touched func,47.2,,13.1,,,,kept: hold repair without padding, 1 hold buffer; ECO paths +71.2; 344 cells added; clock slew 26.9 ps
+24_release_111,2026-12-23,154d1eb (patch),signoff tpe_eco --only bench mutants coverage,,,,,,,bench 16 of 16; coverage 99.89% lines 98.47% branches; mutants 27 of 30 and 20 of 20
+24_release_111,2026-12-23,d2a9a00 (layout),signoff tpe_eco --only slack clocks electrical frozen equiv rtl,59.3,0,12.3,,,,clocks failed only on its pending row (slew 28.0 ps); 344 cells added 9 removed 487 nets rerouted
+24_release_111,2026-12-23,f72713e (clean clone),.ci/run,,,,,,,9 passed in 604 s with an empty HOME; release 1.1 mutants still open on the old pending row
