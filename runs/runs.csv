@@ -85,3 +85,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 24_release_111,2026-12-23,154d1eb (patch),signoff tpe_eco --only bench mutants coverage,,,,,,,bench 16 of 16; coverage 99.89% lines 98.47% branches; mutants 27 of 30 and 20 of 20
 24_release_111,2026-12-23,d2a9a00 (layout),signoff tpe_eco --only slack clocks electrical frozen equiv rtl,59.3,0,12.3,,,,clocks failed only on its pending row (slew 28.0 ps); 344 cells added 9 removed 487 nets rerouted
 24_release_111,2026-12-23,f72713e (clean clone),.ci/run,,,,,,,9 passed in 604 s with an empty HOME; release 1.1 mutants still open on the old pending row
+24_release_111,2026-12-24,5a1ea91 (clean clone with the lock),make signoff-record-1.1,59.3,0,12.3,,0,,record run of tpe_eco: 8 passed (size placement slack bench routing power constrained exceptions); power 150.5 mW; written to runs/signoff.csv
+24_release_111,2026-12-24,5a1ea91 (clean clone),.ci/run,,,,,,,9 passed in 702 s with an empty HOME beside the record run; both mutant checks pass (release 1.1.1: 13 of 13)

@@ -18,16 +18,16 @@ tpe,wire_length_um,520433
 tpe_eco,bench_access_rate,1
 tpe_eco,bench_histogram_write_latency,7
 tpe_eco,bench_page_write_latency,6
-tpe_eco,cell_area_um2,8087.19
+tpe_eco,cell_area_um2,8069.94
 tpe_eco,core_area_um2,69935.2
 tpe_eco,die_area_um2,72258.5
 tpe_eco,excepted_endpoints,264
 tpe_eco,exceptions,12
-tpe_eco,hold_slack_ns,0.012162
+tpe_eco,hold_slack_ns,0.012348
 tpe_eco,max_delays_ns,1.176
 tpe_eco,period_ns,1.176
-tpe_eco,power_mw,150.542
-tpe_eco,setup_slack_ns,0.030737
+tpe_eco,power_mw,150.522
+tpe_eco,setup_slack_ns,0.059326
 tpe_eco,synth_cells,44327
 tpe_eco,timed_endpoints,42936
-tpe_eco,wire_length_um,529017
+tpe_eco,wire_length_um,528872
