@@ -610,7 +610,8 @@ gate, gains the added logic as a load.
 
 The ECO is judged first on its own figures, which the table gives for
 release 1.1 (run 23, build inputs of commit a7ba183) and release 1.1.1
-(run 24, build inputs of commit d2a9a00), against release 1.0.1 (run 21).
+(run 24, build inputs of commit 5a1ea91, whose layout is that of d2a9a00),
+against release 1.0.1 (run 21).
 Slack is the sign-off command's, with extracted parasitics, cells and nets
 are the sign-off frozen check's counts, and clock figures are the sign-off
 clocks check's and the ECO clock stage's.

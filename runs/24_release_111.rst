@@ -258,7 +258,48 @@ and returned ``STATUS[3]`` as 0, which rose in cycle 31893. The register
 unit was not changed; the specification now states the fifth edge, and the
 testbench checks it.
 
-8. Not checked
+8. CI and release run
+=====================
+
+CI now runs the function checks of both releases in the background beside
+the flow steps. ``.ci/run`` passed all 9 steps in a fresh clone of f72713e
+with an empty HOME in 604 s, and in a fresh clone of 5a1ea91 in 702 s,
+while the record run below shared the machine. Run 23's CI took about
+24 minutes.
+
+In a clean clone of 5a1ea91, with the locked limits beside it, ``make -j2
+all release11`` rebuilt release 1.0.1 and the ECO in 501 s, with the same
+ECO figures as above, and the same layout pictures byte for byte. ``make
+signoff-record-1.1`` then wrote release 1.1.1's figures to
+``runs/signoff.csv`` (8 checks passed), and ``make signoff`` ran the
+project's own checks on both releases, which passed, and the sign-off
+command on both configurations at the release bars, side by side::
+
+   SIGNOFF PASS tpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tpe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. table:: Sign-off of release 1.1.1 in run 24
+
+   ========================== =========================================
+   Check                      Result
+   ========================== =========================================
+   frozen                     7 of 7; 344 cells added, 9 removed, 0 moved
+                              or resized, 487 nets rerouted
+   goals                      9 of 9; cells_added 344 (at most 360),
+                              setup +59.3 ps, hold +12.3 ps
+   clocks                     worst slew 28.0 ps at TT, port flip-flops
+                              within 9.6 ps of the mean
+   mutants                    27 of 30 (90%) and 20 of 20
+   coverage                   99.89% lines, 98.47% branches
+   ir                         2.51% (VSS), 2.47% (VDD)
+   drc, lvs, routing          pass, 0 router violations
+   record                     18 of 18 equal to the record run
+   ========================== =========================================
+
+Release 1.0.1 gave SIGNOFF PASS in the same run with its record of run 17
+unchanged (18 of 18). The whole script took 6,530 s.
+
+9. Not checked
 ==============
 
 * The testbench takes the clearing cycle from the selector's walk (five
@@ -269,3 +310,11 @@ testbench checks it.
   queue 0, which holds in the limit runs. Elsewhere a refused pop still
   fails only where no walker pop explains it.
 * Gate-level simulation of the new bench was not run.
+* Mutants 8, 16 and 24 were argued by hand to change no output, with no
+  formal proof. Mutant 23 is caught because ``limit_writes`` demotes region
+  56, where the draw put it.
+* The added flip-flops' clock lies within 29.3 ps of their data partners
+  against the limit of 29.7 ps, so the ECO clock stage has little room.
+* The ECO clock stage's slew and arrival are the layout tool's; the
+  sign-off clocks check judges slew at every pin and skew at the port
+  flip-flops only.

@@ -87,3 +87,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 24_release_111,2026-12-23,f72713e (clean clone),.ci/run,,,,,,,9 passed in 604 s with an empty HOME; release 1.1 mutants still open on the old pending row
 24_release_111,2026-12-24,5a1ea91 (clean clone with the lock),make signoff-record-1.1,59.3,0,12.3,,0,,record run of tpe_eco: 8 passed (size placement slack bench routing power constrained exceptions); power 150.5 mW; written to runs/signoff.csv
 24_release_111,2026-12-24,5a1ea91 (clean clone),.ci/run,,,,,,,9 passed in 702 s with an empty HOME beside the record run; both mutant checks pass (release 1.1.1: 13 of 13)
+24_release_111,2026-12-24,5a1ea91 (clean clone with the lock),make signoff (--release; tpe and tpe_eco),59.3,0,12.3,0,0,,release 1.1.1: SIGNOFF PASS 30 checks; release 1.0.1: SIGNOFF PASS 29 checks; records 18 of 18 equal; own checks pass on both; IR 2.51%
