@@ -422,193 +422,22 @@ xprop:
 	@echo "xprop: $(XPROP_TEST) passed in four states"
 
 # ============================================================================
-# Release 1.1: demotion limit by ECO
-# ============================================================================
-
-# The demotion limit is a functional ECO on the routed release 1.0.1
-# database. Its RTL, model and bench change is one patch, applied to a copy
-# of the sources under $(R11); the checkout's own sources stay those of
-# release 1.0.1, so every rule above still builds that release.
-R11         := $(BUILD)/release11
-R11_SRC     := $(R11)/src
-ECO_PATCH   := eco/demote_limit.patch
-ECO_LOGIC   := eco/tpe_limit_eco.sv
-ECO_SDC     := eco/tpe_limit_eco.sdc
-
-# Settings of the layout tool for the ECO's repair rounds
-ECO_REPAIR_HOOK := tools/eco_repair.tcl
-
-# The ECO's flops join the nearest chain, which may take all 53 of them.
-ECO_CHAIN_SPREAD := 54
-R11_COPIED  := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)) design.json
-R11_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R11_SRC)/design.json"))["files"]))')
-R11_BENCH    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R11_SRC)/design.json"))["bench"]["files"]))')
-
-.PHONY: release11-src eco-limit release11 handoff-1.1 checks-1.1 scan-shift-1.1 xprop-1.1 \
-	floorplan-1.1 bus-plan-1.1 integration-1.1 lef-pins-1.1
-
-$(R11)/src.sha: FORCE
-	$(call stamp,$(ECO_PATCH) $(R11_COPIED) scripts/eco_design.py,release 1.1)
-
-$(R11_SRC)/design.json: $(R11)/src.sha
-	rm -rf $(R11_SRC)
-	mkdir -p $(R11_SRC)
-	cp --parents $(R11_COPIED) $(R11_SRC)/
-	patch -p1 -s -d $(R11_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py --design $@ --root $(R11_SRC)
-
-release11-src: $(R11_SRC)/design.json
-
-# The patched RTL through the frozen synthesis script, as the reference of
-# the ECO's register names and of its equivalence.
-$(R11)/synth/inputs.sha: $(R11_SRC)/design.json FORCE
-	$(call stamp,$(R11_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOP) $(VT_LIST))
-
-$(R11)/synth/$(TOP).v: $(R11)/synth/inputs.sha
-	$(SYNTH) $(R11)/synth $(FUNC_SDC) $(R11_RTL) > $(R11)/synth/synth.log 2>&1 \
-		|| { tail -20 $(R11)/synth/synth.log; exit 1; }
-
-# The ECO's own logic through the same script.
-$(R11)/eco_logic/inputs.sha: FORCE
-	$(call stamp,$(ECO_LOGIC) $(ECO_SDC) tools/synth.tcl tools/tools.mk,tpe_limit_eco $(VT_LIST))
-
-$(R11)/eco_logic/tpe_limit_eco.v: TOP := tpe_limit_eco
-$(R11)/eco_logic/tpe_limit_eco.v: $(R11)/eco_logic/inputs.sha
-	$(SYNTH) $(@D) $(ECO_SDC) $(ECO_LOGIC) > $(@D)/synth.log 2>&1 \
-		|| { tail -20 $(@D)/synth.log; exit 1; }
-
-# The ECO on the routed 1.0.1 database, then one repair round of the touched
-# paths a mode.
-$(R11)/eco/limit/inputs.sha: $(BUILD)/eco/shift/$(TOP).odb $(R11)/synth/$(TOP).v $(R11)/eco_logic/tpe_limit_eco.v FORCE
-	$(call stamp,$(BUILD)/final/$(TOP).def $(R11)/synth/$(TOP).v $(R11)/eco_logic/tpe_limit_eco.v $(FLOW_COMMON) flow/eco_limit.tcl flow/clock_report.tcl,$(VT_LIST))
-
-$(R11)/eco/limit/$(TOP).odb: $(R11)/eco/limit/inputs.sha
-	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/final/$(TOP).odb ECO_NETLIST=$(R11)/eco_logic/tpe_limit_eco.v \
-		ECO_REFERENCE=$(R11)/synth/$(TOP).v \
-		$(PNR) flow/eco_limit.tcl > $(@D)/eco.log 2>&1 \
-		|| { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -E '^(eco_limit|scan chains)' $(@D)/eco.log
-
-$(R11)/eco/func/inputs.sha: $(R11)/eco/limit/$(TOP).odb FORCE
-	$(call stamp,$(R11)/eco/limit/$(TOP).def $(R11)/eco/limit/eco_limit.rpt $(FLOW_COMMON) flow/eco_touched.tcl flow/clock_report.tcl $(ECO_REPAIR_HOOK),$(VT_LIST))
-
-$(R11)/eco/func/$(TOP).odb: $(R11)/eco/func/inputs.sha
-	STAGE_DIR=$(@D) PREVIOUS_DB=$(R11)/eco/limit/$(TOP).odb ECO_RECORD=$(R11)/eco/limit/eco_limit.rpt ECO_SDC=$(FUNC_SDC) \
-		ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-		$(PNR) flow/eco_touched.tcl > $(@D)/eco.log 2>&1 \
-		|| { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -E '^eco_touched' $(@D)/eco.log
-
-$(R11)/eco/shift/inputs.sha: $(R11)/eco/func/$(TOP).odb FORCE
-	$(call stamp,$(R11)/eco/func/$(TOP).def $(R11)/eco/func/eco_limit.rpt $(FLOW_COMMON) $(SHIFT_SDC) flow/eco_touched.tcl flow/clock_report.tcl $(ECO_REPAIR_HOOK),$(VT_LIST))
-
-# A new ECO database makes the release's views and GDS stale, so they go.
-$(R11)/eco/shift/$(TOP).odb: $(R11)/eco/shift/inputs.sha
-	STAGE_DIR=$(@D) PREVIOUS_DB=$(R11)/eco/func/$(TOP).odb ECO_RECORD=$(R11)/eco/func/eco_limit.rpt ECO_SDC=$(SHIFT_SDC) \
-		ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-		$(PNR) flow/eco_touched.tcl > $(@D)/eco.log 2>&1 \
-		|| { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -E '^eco_touched' $(@D)/eco.log
-	rm -rf $(R11)/final $(R11)/handoff
-	mkdir -p $(R11)/final
-	cp $(@D)/$(TOP).def $(@D)/$(TOP).odb $(R11)/final/
-
-# Slew at TT and arrival at SS of the added flops, against the sign-off
-# clock slew limit and the skew of the release 1.0.1 tree.
-$(R11)/eco/clock/inputs.sha: $(R11)/eco/shift/$(TOP).odb FORCE
-	$(call stamp,$(R11)/eco/shift/$(TOP).def $(R11)/eco/shift/eco_limit.rpt $(BUILD)/eco/func/clock.rpt $(FLOW_COMMON) flow/eco_clock.tcl flow/clock_report.tcl,$(VT_LIST))
-
-$(R11)/eco/clock/clock.pass: $(R11)/eco/clock/inputs.sha
-	rm -f $@
-	STAGE_DIR=$(@D) FINAL_DB=$(R11)/eco/shift/$(TOP).odb ECO_RECORD=$(R11)/eco/shift/eco_limit.rpt \
-		TREE_REPORT=$(BUILD)/eco/func/clock.rpt \
-		$(PNR) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 \
-		|| { grep -E '^(eco_clock|Error)' $(@D)/eco_clock.log; exit 1; }
-	@grep -E '^eco_clock' $(@D)/eco_clock.log
-	touch $@
-
-eco-limit: $(R11)/eco/shift/$(TOP).odb $(R11)/eco/clock/clock.pass
-
-# GDS, picture and hand-off views of release 1.1, by the rules above on the
-# release's own folder, with its ECO database taken as built.
-R11_MAKE = $(MAKE) --no-print-directory BUILD=$(R11) -o $(R11)/eco/shift/$(TOP).odb
-
-$(R11)/final/$(TOP).gds: $(R11)/eco/shift/$(TOP).odb
-	$(R11_MAKE) $@
-
-doc/layout_1_1.png: $(R11)/eco/shift/$(TOP).odb flow/layout_picture.py
-	$(KLAYOUT_PYTHON) flow/layout_picture.py --def $(R11)/final/$(TOP).def --lef $(LEF_FILES) \
-		--macros $(MACROS) --width 800 --out $@
-
-handoff-1.1: $(R11)/final/$(TOP).gds
-	$(R11_MAKE) -o $(R11)/final/$(TOP).gds handoff
-
-release11: $(R11)/final/$(TOP).gds doc/layout_1_1.png handoff-1.1 $(R11)/eco/clock/clock.pass
-
-# ----------------------------------------------------------------------------
-# Project checks of release 1.1
-# ----------------------------------------------------------------------------
-
-# The ECO prints its own chain lengths, which the shift simulation compares
-# with the chains it traces in the release's netlist.
-scan-shift-1.1:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R11)/handoff/$(TOP).v \
-		SCAN_REPORT=$(R11)/eco/limit/eco.log SCAN_DIR=$(R11)/scan_shift
-
-xprop-1.1: $(R11_SRC)/design.json
-	$(MAKE) --no-print-directory xprop XPROP_RTL="$(R11_RTL)" BENCH_FILES="$(R11_BENCH)" XPROP_DIR=$(R11)/xprop
-
-# The ECO keeps the floorplan, so the outline is checked on it, and the
-# pins, macros, wires and chains on the release's routed DEF. The chains
-# may differ by the flops added to the nearest chain.
-floorplan-1.1:
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
-		--placed $(R11)/final/$(TOP).def --routed $(R11)/final/$(TOP).def --chain-spread $(ECO_CHAIN_SPREAD)
-	python3 scripts/check_utilization.py --def $(BUILD)/floorplan/$(TOP).def --lef $(LEF_FILES)
-	python3 scripts/check_clock.py $(R11)/eco/limit/clock.rpt $(R11)/eco/func/clock.rpt $(R11)/eco/shift/clock.rpt
-	python3 scripts/check_vt.py --netlist $(R11)/handoff/$(TOP).v
-
-bus-plan-1.1:
-	$(MAKE) --no-print-directory bus-plan BUS_DEF=$(R11)/final/$(TOP).def BUS_SPEF=$(R11)/handoff/$(TOP).SS.spef \
-		BUS_DIR=$(R11)/bus_plan BUS_RUN="$(BUS_RUN)"
-
-integration-1.1:
-	$(MAKE) --no-print-directory integration-tables INTEGRATION_LEF=$(R11)/handoff/$(TOP).lef \
-		INTEGRATION_MODEL=$(R11)/handoff INTEGRATION_PORTS=$(R11)/handoff INTEGRATION_DIR=$(R11)/integration
-	$(MAKE) --no-print-directory abstract-probe PROBE_LEF=$(R11)/handoff/$(TOP).lef PROBE_DIR=$(R11)/abstract_probe
-	$(MAKE) --no-print-directory abstract-route ROUTE_LEF=$(R11)/handoff/$(TOP).lef ROUTE_DIR=$(R11)/abstract_route
-
-# The release keeps the pins of release 1.0.1, shape by shape.
-lef-pins-1.1:
-	python3 scripts/compare_lef_pins.py $(BUILD)/handoff/$(TOP).lef $(R11)/handoff/$(TOP).lef
-
-checks-1.1: scan-shift-1.1 xprop-1.1 floorplan-1.1 bus-plan-1.1 integration-1.1 lef-pins-1.1
-
-# ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every stage of both releases from the committed files, the project's own
-# checks, then the sign-off command at the release bars on both layouts, side
-# by side.
-.PHONY: signoff signoff-record-1.1
-signoff: all release11
+# Every stage from the committed files, the project's own checks, then the
+# sign-off command at the release bars. The figures of a release are
+# recorded first by a run of their own (make signoff-record), because the
+# sign-off command records only in a run that is neither a release nor CI.
+.PHONY: signoff signoff-record
+signoff: all
 	$(MAKE) checks scan-shift xprop bus-plan integration-tables abstract-probe abstract-route
-	$(MAKE) checks-1.1
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP) \
-		> $(BUILD)/signoff/$(TOP).log 2>&1 & release_101=$$!; \
-	signoff run signoff/tpe_eco.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco \
-		> $(BUILD)/signoff/$(TOP)_eco.log 2>&1; release_11=$$?; \
-	wait $$release_101; release_101=$$?; \
-	tail -3 $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log; \
-	[ $$release_101 -eq 0 ] && [ $$release_11 -eq 0 ]
+		> $(BUILD)/signoff/$(TOP).log 2>&1; status=$$?; \
+	tail -3 $(BUILD)/signoff/$(TOP).log; exit $$status
 
-# Release 1.1's figures under its own name in runs/signoff.csv, from the
-# checks that give them. The sign-off command records only in a run that is
-# neither a release nor CI, so this runs before the release run.
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 
-signoff-record-1.1: release11
-	signoff run signoff/tpe_eco.toml --record --only $(RECORD_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco_record
-
+signoff-record: all
+	signoff run signoff/tpe.toml --record --only $(RECORD_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_record

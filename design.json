@@ -70,7 +70,9 @@
       "+test=epoch_window",
       "+test=epoch_demote",
       "+test=reset_cycles",
-      "+test=reset_random +seed=1"
+      "+test=reset_random +seed=1",
+      "+test=limit_epoch",
+      "+test=limit_writes"
     ]
   },
   "spec": "doc/spec.rst",

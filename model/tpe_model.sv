@@ -354,4 +354,121 @@ package tpe_model_pkg;
     endfunction
   endclass
 
+  // ==========================================================================
+  // Demotion limit
+  // ==========================================================================
+
+  typedef struct {
+    longint cycle;
+    int     value;
+  } limit_write_t;
+
+  typedef struct {
+    longint cycle;
+    int     grants;
+    int     limit;
+    bit     clearing_grant;
+  } epoch_record_t;
+
+  typedef struct {
+    longint cycle;
+    int     count;
+    bit     granted;
+    int     old_limit;
+    int     new_limit;
+  } landing_record_t;
+
+  // The count N and the limit L hold the values of the cycle last stepped
+  // plus one, so that they judge the next grant.
+  class limit_model;
+    int              count;
+    int              limit;
+    longint          cycle;
+    longint          clear_cycle[$];
+    limit_write_t    writes[$];
+    epoch_record_t   epochs[$];
+    landing_record_t landings[$];
+    longint          reached_change;
+    longint          last_grant;
+    int              grants;
+
+    function new();
+      reset(0);
+    endfunction
+
+    function void reset(longint at);
+      count          = 0;
+      limit          = 0;
+      cycle          = at;
+      reached_change = at;
+      last_grant     = -(64'sd1 << 40);
+      clear_cycle.delete();
+      writes.delete();
+    endfunction
+
+    function bit reached();
+      return limit != 0 && count >= limit;
+    endfunction
+
+    function void schedule_clear(longint at);
+      clear_cycle.push_back(at);
+    endfunction
+
+    function void schedule_write(longint at, int value);
+      limit_write_t entry;
+      entry.cycle = at;
+      entry.value = value;
+      writes.push_back(entry);
+    endfunction
+
+    // Judges a grant in cycle `at` with N(at) and L(at) and moves both on to
+    // the next cycle. Returns 0 for a grant that the limit refuses.
+    function bit step(longint at, bit granted);
+      bit allowed;
+      bit was_reached;
+      bit clearing;
+      int count_now;
+      allowed     = !(granted && reached());
+      count_now   = count;
+      was_reached = reached();
+      if (granted) begin
+        grants++;
+        last_grant = at;
+      end
+
+      clearing = 1'b0;
+      while (clear_cycle.size() > 0 && clear_cycle[0] <= at) begin
+        epoch_record_t record;
+        clearing      = clear_cycle[0] == at;
+        if (!clearing)
+          count = 0;
+        record.cycle  = clear_cycle.pop_front();
+        record.grants = count;
+        record.limit  = limit;
+        record.clearing_grant = clearing && granted;
+        epochs.push_back(record);
+      end
+      if (clearing)
+        count = granted;
+      else
+        count += granted;
+
+      while (writes.size() > 0 && writes[0].cycle <= at) begin
+        landing_record_t record;
+        record.cycle     = writes[0].cycle;
+        record.count     = count_now;
+        record.granted   = granted && writes[0].cycle == at;
+        record.old_limit = limit;
+        record.new_limit = writes[0].value;
+        landings.push_back(record);
+        limit = writes.pop_front().value;
+      end
+
+      if (reached() != was_reached)
+        reached_change = at + 1;
+      cycle = at;
+      return allowed;
+    endfunction
+  endclass
+
 endpackage

@@ -406,6 +406,11 @@ module tpe
   logic        walk_active;
   logic        epoch_pulse;
   logic        demote_pulse;
+  logic        limit_write;
+  logic [15:0] limit_wr_data;
+  logic [15:0] demote_limit;
+  logic        limit_reached;
+  logic        demote_owed;
 
   tpe_selector u_sel (
     .clk              (clk_core),
@@ -471,6 +476,11 @@ module tpe
     .rst              (rst_core),
     .scan_en          (scan_en),
     .demote_enable    (demote_enable),
+    .limit_write      (limit_write),
+    .limit_wr_data    (limit_wr_data),
+    .demote_limit     (demote_limit),
+    .limit_reached    (limit_reached),
+    .demote_owed      (demote_owed),
     .excess_valid     (excess_valid),
     .excess_region    (excess_region),
     .excess_value     (excess_value),
@@ -517,7 +527,9 @@ module tpe
     .epoch_length    (epoch_length),
     .ratio_shift     (ratio_shift),
     .walk_active     (walk_active),
-    .demote_owed     (demote_active),
+    .demote_owed     (demote_owed),
+    .limit_reached   (limit_reached),
+    .demote_limit    (demote_limit),
     .accept_pulse    (accept_pulse),
     .sample_pulse    (|hist_done),
     .skip_pulse      (skip_pulse),
@@ -529,6 +541,8 @@ module tpe
     .target_wr_valid (target_wr_valid),
     .target_wr_index (target_wr_index),
     .target_wr_data  (target_wr_data),
+    .limit_write     (limit_write),
+    .limit_wr_data   (limit_wr_data),
     .target_rd_index (target_rd_index),
     .target_rd_data  (target_rd_data),
     .res_rd_valid    (res_rd_valid),

@@ -11,6 +11,13 @@ module tpe_demote
   input  logic        scan_en,
   input  logic        demote_enable,
 
+  // demotion limit
+  input  logic        limit_write,
+  input  logic [15:0] limit_wr_data,
+  output logic [15:0] demote_limit,
+  output logic        limit_reached,
+  output logic        demote_owed,
+
   // excess from the selector
   input  logic        excess_valid,
   input  logic [5:0]  excess_region,
@@ -69,12 +76,14 @@ module tpe_demote
   logic [EXCESS_W-1:0] build_excess;
   logic [EXCESS_W-1:0] excess_less;
   logic                grant_ok;
+  logic                grant_enable;
+  logic                reached_next;
 
   // Two free entries cover the command still in the build register and the
   // one granted now. The store only holds entries while the pin register is
   // full, so six or more in the store leave fewer than two free.
   assign room     = store_count < 3'd6;
-  assign grant_ok = demote_enable & room;
+  assign grant_ok = grant_enable & room;
 
   // A grant takes its unit of excess one edge later, through the build
   // register, so a region whose last unit is being taken is not available.
@@ -102,13 +111,84 @@ module tpe_demote
     end
   end
 
+  // The scans stop in place while the limit is reached, and STATUS keeps
+  // showing the owed demotions from its own flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       demote_active  <= 1'b0;
+      demote_owed    <= 1'b0;
       demote_restart <= 1'b0;
     end else begin
-      demote_active  <= demote_enable & (|available);
+      demote_active  <= demote_enable & (|available) & ~reached_next;
+      demote_owed    <= demote_enable & (|available);
       demote_restart <= excess_valid & (excess_value != '0);
+    end
+  end
+
+  // ==========================================================================
+  // Demotion limit
+  // ==========================================================================
+
+  logic [15:0] grant_count;
+  logic        epoch_pulse;
+  logic        limit_wr_valid;
+  logic [15:0] limit_data;
+  logic [15:0] limit_next;
+  logic [15:0] count_now;
+  logic [15:0] count_start;
+  logic [15:0] count_granted;
+  logic        granted;
+  logic        reached_granted;
+  logic        reached_idle;
+
+  // The write data is held in the register unit from the cycle before the
+  // write strobe, so a copy taken here each cycle holds the written value
+  // whenever the strobe is high, and every compare starts from this unit's
+  // own registers.
+  always_ff @(posedge clk) begin
+    if (rst)
+      limit_wr_valid <= 1'b0;
+    else
+      limit_wr_valid <= limit_write;
+    limit_data <= limit_wr_data;
+  end
+
+  // The selector's epoch pulse follows the excess of region 63 by one cycle,
+  // and only the last excess of a walk is of that region, so the pulse is
+  // rebuilt here from the excess bus instead of crossing the block.
+  always_ff @(posedge clk) begin
+    if (rst)
+      epoch_pulse <= 1'b0;
+    else
+      epoch_pulse <= excess_valid & (excess_region == 6'd63);
+  end
+
+  // The register holds the grants of the epoch up to the cycle before last,
+  // and the build register adds the last one, so that no grant reaches the
+  // count's own flops. A limit write is judged from its own cycle, and a
+  // grant in the cycle of the epoch pulse counts in the new epoch. Both
+  // outcomes of the current grant are prepared, so the grant only selects
+  // between them.
+  assign limit_next      = limit_wr_valid ? limit_data : demote_limit;
+  assign count_now       = grant_count + 16'(build_valid);
+  assign count_start     = epoch_pulse ? '0 : count_now;
+  assign count_granted   = count_start + 16'd1;
+  assign granted         = dem0_grant | dem1_grant;
+  assign reached_granted = (limit_next != '0) & (count_granted >= limit_next);
+  assign reached_idle    = (limit_next != '0) & (count_start >= limit_next);
+  assign reached_next    = granted ? reached_granted : reached_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      demote_limit  <= '0;
+      grant_count   <= '0;
+      limit_reached <= 1'b0;
+      grant_enable  <= 1'b0;
+    end else begin
+      demote_limit  <= limit_next;
+      grant_count   <= count_start;
+      limit_reached <= reached_next;
+      grant_enable  <= demote_enable & ~reached_next;
     end
   end
 

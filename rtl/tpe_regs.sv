@@ -34,6 +34,8 @@ module tpe_regs (
   // status and events
   input  logic        walk_active,
   input  logic        demote_owed,
+  input  logic        limit_reached,
+  input  logic [15:0] demote_limit,
   input  logic        accept_pulse,
   input  logic        sample_pulse,
   input  logic        skip_pulse,
@@ -47,6 +49,10 @@ module tpe_regs (
   output logic        target_wr_valid,
   output logic [5:0]  target_wr_index,
   output logic [7:0]  target_wr_data,
+
+  // demotion limit
+  output logic        limit_write,
+  output logic [15:0] limit_wr_data,
   output logic [5:0]  target_rd_index,
   input  logic [7:0]  target_rd_data,
 
@@ -76,6 +82,7 @@ module tpe_regs (
   localparam logic [13:0] ADDR_REGION    = 14'h00E;
   localparam logic [13:0] ADDR_BUDGET    = 14'h00F;
   localparam logic [13:0] ADDR_RESIDENT  = 14'h010;
+  localparam logic [13:0] ADDR_LIMIT     = 14'h011;
   localparam logic [7:0]  PAGE_TARGET    = 8'h01;
 
   localparam logic [31:0] BLOCK_ID = 32'h7E50_0001;
@@ -292,6 +299,10 @@ module tpe_regs (
   // target share and indirect read fields
   assign target_wr_index = core_addr[5:0];
   assign target_wr_data  = core_wdata[7:0];
+  assign limit_wr_data   = core_wdata[15:0];
+
+  // The demotion unit registers the limit write next to its compares.
+  assign limit_write = (core_state == CORE_DECODE) & core_write & (core_addr == ADDR_LIMIT);
   assign target_rd_index = core_addr[5:0];
   assign res_rd_region   = region_select;
 
@@ -319,7 +330,7 @@ module tpe_regs (
         ADDR_TICK:      read_value[15:0] = {lifetime, 4'h0, tick_shift};
         ADDR_EPOCH:     read_value = epoch_length;
         ADDR_RATIO:     read_value[2:0] = ratio_shift;
-        ADDR_STATUS:    read_value[2:0] = {demote_owed, walk_active, core_ready};
+        ADDR_STATUS:    read_value[3:0] = {limit_reached, demote_owed, walk_active, core_ready};
         ADDR_EPOCHS:    read_value = epochs_count;
         ADDR_ACCESSES:  read_value = accesses_count;
         ADDR_SAMPLES:   read_value = samples_count;
@@ -330,6 +341,7 @@ module tpe_regs (
         ADDR_REGION:    read_value[5:0] = region_select;
         ADDR_BUDGET:    read_value[27:0] = res_rd_value;
         ADDR_RESIDENT:  read_value[27:0] = res_rd_value;
+        ADDR_LIMIT:     read_value[15:0] = demote_limit;
         default: ;
       endcase
     end

@@ -110,6 +110,7 @@ module tpe_tb;
   localparam bit [15:0] ADDR_REGION    = 16'h0038;
   localparam bit [15:0] ADDR_BUDGET    = 16'h003C;
   localparam bit [15:0] ADDR_RESIDENT  = 16'h0040;
+  localparam bit [15:0] ADDR_LIMIT     = 16'h0044;
   localparam bit [15:0] ADDR_TARGET    = 16'h0100;
 
   localparam bit [31:0] ID_VALUE = 32'h7E50_0001;
@@ -119,6 +120,14 @@ module tpe_tb;
   // so the last sweep write is on this edge after the release.
   localparam real RESET_NS       = 20.0;
   localparam int  SWEEP_END_EDGE = 2 + TRACKER_ROWS;
+
+  // a DEMOTE_LIMIT write lands in the cycle that ends at this core edge after
+  // the register edge that takes it
+  localparam int  LIMIT_LANDING_EDGES = 5;
+
+  // a read returns the value of the cycle that ends at this core edge, the
+  // cycle in which a DEMOTE_LIMIT write lands
+  localparam int  READ_SAMPLE_EDGES = 5;
 
   // ==========================================================================
   // State
@@ -175,6 +184,10 @@ module tpe_tb;
   longint last_capture_cycle;
   int     window_accesses;
   bit     measuring;
+
+  // demotion limit
+  longint limit_landing;
+  int     epoch_rule_breaks;
 
   // migration sink
   int     mig_mode;
@@ -239,6 +252,7 @@ module tpe_tb;
     lane_drops_presented = 0;
     mig_previous_valid = 1'b0;
     epoch_enabled      = 1'b0;
+    epoch_rule_breaks++;
   end
 
   always @(posedge rst_core_n)
@@ -556,6 +570,7 @@ module tpe_tb;
 
   task automatic reg_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit completed);
+    bit limit_pending;
     completed = 1'b0;
     read_data = '0;
     @(negedge clk_reg);
@@ -567,6 +582,20 @@ module tpe_tb;
     last_request_time = $realtime;
     last_accept_edge  = $realtime + reg_period / 2.0;
     last_ack_undone   = 1'b0;
+    if (write && address == ADDR_CTRL)
+      sb.demote_enable_known = 1'b0;
+    if (write && (address == ADDR_EPOCH || (address == ADDR_CTRL && !data[0])))
+      epoch_rule_breaks++;
+
+    // The landing cycle of a limit write, from the edge that takes it. A
+    // write held until the core is ready lands at an unknown cycle before its
+    // acknowledge, where no grant can be made yet.
+    limit_pending = 1'b0;
+    if (write && address == ADDR_LIMIT && core_is_ready && rst_reg_n) begin
+      limit_landing = edges_before(last_accept_edge) + LIMIT_LANDING_EDGES;
+      sb.limit.schedule_write(limit_landing, data[15:0]);
+    end else if (write && address == ADDR_LIMIT)
+      limit_pending = 1'b1;
     for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
       @(negedge clk_reg);
       if (!rst_reg_n)
@@ -585,6 +614,8 @@ module tpe_tb;
         last_ack_undone = core_down_time > last_request_time && !core_is_ready;
         if (write && !last_ack_undone)
           apply_register(address, data);
+        if (limit_pending && !last_ack_undone && core_is_ready)
+          sb.limit.schedule_write(now_cycle, data[15:0]);
         break;
       end
     end
@@ -606,6 +637,7 @@ module tpe_tb;
     reg_expect[ADDR_EPOCH]  = 32'h10_0000;
     reg_expect[ADDR_RATIO]  = 2;
     reg_expect[ADDR_REGION] = 0;
+    reg_expect[ADDR_LIMIT]  = 0;
     for (int region = 0; region < REGIONS; region++)
       reg_expect[ADDR_TARGET + 4*region] = 0;
   endfunction
@@ -618,6 +650,7 @@ module tpe_tb;
       ADDR_EPOCH:  return 32'hFFFF_FFFF;
       ADDR_RATIO:  return 32'h7;
       ADDR_REGION: return 32'h3F;
+      ADDR_LIMIT:  return 32'hFFFF;
       default:     return (address >= ADDR_TARGET && address < ADDR_TARGET + 256) ? 32'hFF : 0;
     endcase
   endfunction
@@ -647,6 +680,9 @@ module tpe_tb;
           next_walk_estimate = now_cycle + epoch_length;
         epoch_enabled     = data[0];
         sb.skips_possible = sb.skips_possible | data[0];
+        sb.demote_enabled      = data[1];
+        sb.demote_enable_known = 1'b1;
+        sb.demote_enable_cycle = now_cycle;
       end
       default:     if (address >= ADDR_TARGET && address < ADDR_TARGET + 256)
                      sb.target_share[(address - ADDR_TARGET) / 4] = data[7:0];
@@ -916,7 +952,8 @@ module tpe_tb;
 
   task automatic check_status();
     bit [31:0] expected;
-    expected = 32'h1 | ((sb.excess_owed() > 0) ? 32'h4 : 0);
+    expected = 32'h1 | ((sb.excess_owed() > 0 && sb.demote_enabled) ? 32'h4 : 0) |
+               (sb.limit.reached() ? 32'h8 : 0);
     if (!sb.walk_active)
       reg_expect_value(ADDR_STATUS, expected, "STATUS");
   endtask
@@ -972,6 +1009,11 @@ module tpe_tb;
       "epoch_demote": test_epoch_demote();
       "reset_cycles": test_reset_cycles();
       "reset_random": test_reset_random();
+      "limit_epoch",
+      "limit_writes": begin
+        limit_go = 1'b1;
+        wait (limit_finished);
+      end
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2102,7 +2144,7 @@ module tpe_tb;
         4, 5, 6: activity_address = (choice == 4) ? ADDR_RATIO :
                                     (choice == 5) ? ADDR_SAMPLE :
                                     16'(ADDR_TARGET + 4*$urandom_range(REGIONS - 1));
-        7:       activity_address = 16'(ADDR_EPOCHS + 4*$urandom_range(9));
+        7:       activity_address = 16'(ADDR_EPOCHS + 4*$urandom_range(10));
         default: activity_address = ADDR_ID;
       endcase
 
@@ -2133,6 +2175,7 @@ module tpe_tb;
     bit        core;
     bit        register;
     bit [31:0] data;
+    bit [31:0] limit_value;
     string     names[4] = '{"core", "register", "both", "staggered"};
 
     // start state
@@ -2140,6 +2183,13 @@ module tpe_tb;
     reg_write_checked(ADDR_SAMPLE, $urandom_range(3));
     reg_write_checked(ADDR_RATIO, $urandom_range(7));
     reg_write_checked(ADDR_EPOCH, 8192 + $urandom_range(4096));
+    case ($urandom_range(3))
+      0:       limit_value = 0;
+      1:       limit_value = $urandom_range(40, 1);
+      2:       limit_value = $urandom_range(16'hFFFF, 16'h8000);
+      default: limit_value = $urandom();
+    endcase
+    reg_write_checked(ADDR_LIMIT, limit_value);
     repeat (6)
       reg_write_checked(16'(ADDR_TARGET + 4*$urandom_range(REGIONS - 1)), $urandom_range(255));
     reg_write_checked(ADDR_CTRL, ctrl);
@@ -2172,7 +2222,11 @@ module tpe_tb;
           pulse_resets(core, register);
         if (core)
           push_first_credit_traffic();
-        if (!reg_request_open)
+
+        // a limit written while the core is not ready lands with the sweep done
+        if (!reg_request_open && core && $urandom_range(1))
+          reg_write_checked(ADDR_LIMIT, $urandom_range(60));
+        else if (!reg_request_open)
           reg_write_checked(16'(ADDR_TARGET + 4*$urandom_range(REGIONS - 1)), $urandom_range(255));
       end
     join
@@ -2195,8 +2249,9 @@ module tpe_tb;
     if (core)
       wait_ready();
 
-    // settle without a walk, then check
+    // settle without a walk or a limit, then check
     reg_write_checked(ADDR_EPOCH, 32'hFFFF_FFFF);
+    reg_write_checked(ADDR_LIMIT, 0);
     mig_mode = 0;
     for (int cycles = 0; cycles < 12000 && (sb.walk_active || sb.excess_owed() > 0); cycles++)
       @(negedge clk_core);
@@ -2214,6 +2269,807 @@ module tpe_tb;
     note($sformatf("random resets: seed %0d, %0d rounds", seed, rounds));
     for (int round = 0; round < rounds; round++)
       random_reset_round(round);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Demotion limit
+  // --------------------------------------------------------------------------
+
+  // The limit tests run in a process of their own and reach the register
+  // port through one server process, which keeps each process small.
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] data;
+  } reg_request_t;
+
+  reg_request_t reg_requests[$];
+  bit [31:0]    reg_reply;
+  realtime      reg_reply_edge;
+  int           reg_asked;
+  int           reg_served;
+  int           reg_taken;
+  bit           limit_go;
+  bit           limit_finished;
+
+  // The two runs demote pages of different regions, because the excess
+  // logic of each region is its own.
+  int           limit_region;
+
+  initial begin
+    wait (limit_go);
+    fork
+      reg_service();
+    join_none
+    limit_region = (test_name == "limit_epoch") ? 10 : 56;
+    if (test_name == "limit_epoch")
+      test_limit_epoch();
+    else
+      test_limit_writes();
+    limit_reg_write(ADDR_CTRL, 0);
+    check_counters();
+    limit_finished = 1'b1;
+  end
+
+  task automatic reg_service();
+    forever begin
+      reg_request_t request;
+      bit [31:0]    data;
+      bit           completed;
+      wait (reg_asked > reg_taken);
+      request = reg_requests.pop_front();
+      reg_taken++;
+      reg_transfer(request.write, request.address, request.data, data, completed);
+      reg_reply      = data;
+      reg_reply_edge = last_accept_edge;
+      reg_served++;
+    end
+  endtask
+
+  task automatic reg_call(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] reply);
+    int ticket;
+    reg_requests.push_back('{write, address, data});
+    reg_asked++;
+    ticket = reg_asked;
+    wait (reg_served >= ticket);
+    reply = reg_reply;
+  endtask
+
+  task automatic limit_reg_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    reg_call(1'b1, address, data, unused);
+  endtask
+
+  task automatic limit_expect(bit [15:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    reg_call(1'b0, address, 0, data);
+    if (data !== expected)
+      fail($sformatf("%s (%h) read %h, expected %h", what, address, data, expected));
+  endtask
+
+  localparam int HOT_REGION   = 40;
+
+  // the last walk regions carry no samples, so their part of the walk has a
+  // fixed length from this region's budget write to the clearing cycle
+  localparam int AIM_REGION   = 48;
+
+  int     limit_epoch_base;
+  longint aim_span;
+
+  // core edges before a time, with clk_core rising at (n - 0.5) periods
+  function automatic longint edges_before(realtime at);
+    return longint'($floor((at + core_period / 2.0) / core_period));
+  endfunction
+
+  // A DEMOTE_LIMIT write from an idle port. With an aim, the request waits
+  // for the first register edge whose write lands in that cycle or later.
+  task automatic limit_write(bit [31:0] value, longint aim = -1, bit read_back = 1'b1);
+    repeat (2) @(negedge clk_reg);
+    if (aim >= 0)
+      while (edges_before($realtime + 1.5 * reg_period) + LIMIT_LANDING_EDGES < aim)
+        @(negedge clk_reg);
+    limit_reg_write(ADDR_LIMIT, value);
+    if (read_back)
+      limit_read_back(value);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Reads at a known sample cycle
+  // ------------------------------------------------------------------------
+
+  // A read from an idle port returns the value of one core cycle, counted
+  // from the register edge that takes it. With an aim, the request waits
+  // for the first register edge that samples that cycle or a later one.
+  task automatic limit_read(bit [15:0] address, output bit [31:0] data, output longint sample,
+                            input longint aim = -1, input bit settle = 1'b1);
+    if (settle)
+      repeat (2) @(negedge clk_reg);
+    if (aim >= 0)
+      while (edges_before($realtime + 1.5 * reg_period) + READ_SAMPLE_EDGES < aim)
+        @(negedge clk_reg);
+    reg_call(1'b0, address, 0, data);
+    sample = edges_before(reg_reply_edge) + READ_SAMPLE_EDGES;
+    check_sample(address, data, sample);
+  endtask
+
+  // first cycle that a read asked at the next register edge can sample
+  function automatic longint next_sample();
+    return edges_before($realtime + 1.5 * reg_period) + READ_SAMPLE_EDGES;
+  endfunction
+
+  int sampled_reads;
+  int status_changes_read;
+
+  function automatic void check_sample(bit [15:0] address, bit [31:0] data, longint sample);
+    int reached;
+    int epochs;
+    case (address)
+      ADDR_STATUS: begin
+        reached = sb.reached_in(sample);
+        if (reached < 0)
+          return;
+        sampled_reads++;
+        if (sb.reached_in(sample + 8) >= 0 && sb.reached_in(sample + 8) != reached)
+          status_changes_read++;
+        if (data[3] !== reached[0])
+          fail($sformatf("STATUS sampled in cycle %0d reads %h, limit reached is %0d (%0d%0d%0d%0d%0d from two cycles before, last grant %0d, last landing %0d)",
+                         sample, data, reached, sb.reached_in(sample - 2), sb.reached_in(sample - 1),
+                         sb.reached_in(sample), sb.reached_in(sample + 1), sb.reached_in(sample + 2),
+                         sb.limit.last_grant, limit_landing));
+      end
+      ADDR_EPOCHS: begin
+        epochs = sb.epochs_in(sample);
+        sampled_reads++;
+        if (data !== 32'(epochs))
+          fail($sformatf("EPOCHS sampled in cycle %0d reads %0d, %0d clearing cycles before it",
+                         sample, data, epochs));
+      end
+      ADDR_LIMIT: begin
+        sampled_reads++;
+        if (data !== reg_expect[ADDR_LIMIT])
+          fail($sformatf("DEMOTE_LIMIT sampled in cycle %0d reads %h, %h written", sample, data,
+                         reg_expect[ADDR_LIMIT]));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic limit_read_back(bit [31:0] value);
+    bit [31:0] data;
+    longint    sample;
+    limit_read(ADDR_LIMIT, data, sample);
+    if (data !== {16'd0, value[15:0]})
+      fail($sformatf("DEMOTE_LIMIT reads %h after a write of %h", data, value));
+  endtask
+
+  // STATUS reads until the limit is reached, each checked at its sample cycle
+  task automatic status_until_reached(string where, int limit = 600);
+    longint start;
+    start = now_cycle;
+    while (now_cycle - start < limit) begin
+      bit [31:0] data;
+      longint    sample;
+      limit_read(ADDR_STATUS, data, sample);
+      if (data[3])
+        return;
+    end
+    fail($sformatf("%s: STATUS[3] still 0 after %0d cycles", where, limit));
+  endtask
+
+  task automatic wait_landing();
+    while (sb.limit.writes.size() > 0)
+      @(negedge clk_core);
+  endtask
+
+  function automatic bit limit_row(int row);
+    return row % 24 < 16;
+  endfunction
+
+  // Region pages in runs of 16 rows out of 24, on the same rows of both
+  // banks, so that both scans meet runs of demotable pages together.
+  task automatic limit_setup(int rows);
+    limit_reg_write(ADDR_SAMPLE, 0);
+    limit_reg_write(ADDR_RATIO, 7);
+    limit_reg_write(ADDR_EPOCH, 8192);
+    limit_reg_write(ADDR_TICK, 32'h7F0C);
+    for (int region = 0; region < REGIONS; region++)
+      limit_reg_write(ADDR_TARGET + 4*region, (region == limit_region) ? 0 : 255);
+    foreach (protected_row[bank, row])
+      protected_row[bank][row] = 1'b0;
+    for (int row = 0; row < rows; row++)
+      if (limit_row(row))
+        for (int bank = 0; bank < 2; bank++) begin
+          push_single(bank, make_page(bank, row, bank, 1, 0), 6'(limit_region), 1'b0, 1'b1);
+          protected_row[bank][row] = 1'b1;
+        end
+    push_idle(4);
+    wait_slots();
+  endtask
+
+  // new pages of the region in rows between the runs, for samples in the epoch
+  task automatic limit_refresh(int count);
+    for (int index = 0; index < count; index++) begin
+      push_single(previous_tracker, free_page(previous_tracker, 1, 0), 6'(limit_region), 1'b0,
+                  1'b1);
+      push_idle(1);
+      previous_tracker = !previous_tracker;
+    end
+    wait_slots();
+  endtask
+
+  // new pages of the region in the rows of the runs that demotions emptied
+  task automatic limit_refill();
+    for (int row = 0; row < TRACKER_ROWS; row++)
+      if (limit_row(row))
+        for (int bank = 0; bank < 2; bank++)
+          if (!sb.tracker.rows[bank][row].valid) begin
+            push_single(bank, make_page(bank, row, bank, 1, 0), 6'(limit_region), 1'b0, 1'b1);
+            push_idle(1);
+          end
+    push_idle(4);
+    wait_slots();
+  endtask
+
+  task automatic wait_clearings(int count, int limit = 40000);
+    for (int cycles = 0; cycles < limit && sb.limit.epochs.size() < count; cycles++)
+      @(negedge clk_core);
+    if (sb.limit.epochs.size() < count)
+      fail($sformatf("clearing cycle %0d never reached", count));
+  endtask
+
+  task automatic wait_grants(int count, int limit = 4000);
+    int target;
+    target = sb.limit.grants + count;
+    for (int cycles = 0; cycles < limit && sb.limit.grants < target; cycles++)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_reached(int limit = 4000);
+    for (int cycles = 0; cycles < limit && !sb.limit.reached(); cycles++)
+      @(negedge clk_core);
+  endtask
+
+  // grants in the epoch that ended with clearing `index` since the start
+  function automatic int epoch_grants(int index);
+    if (limit_epoch_base + index >= sb.limit.epochs.size())
+      return -1;
+    return sb.limit.epochs[limit_epoch_base + index].grants;
+  endfunction
+
+  function automatic void expect_epoch(int index, int grants, string what);
+    int seen;
+    seen = epoch_grants(index);
+    if (seen != grants)
+      fail($sformatf("%s: epoch %0d made %0d demotions, expected %0d", what, index, seen, grants));
+  endfunction
+
+  // Longest cyclic run of rows in one bank that hold no page of the region,
+  // which bounds the wait of a running scan for its next grant.
+  function automatic int resume_bound();
+    int longest;
+    longest = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      int run;
+      run = 0;
+      for (int step = 0; step < 2 * TRACKER_ROWS; step++) begin
+        tracker_row_t entry;
+        entry = sb.tracker.rows[bank][step % TRACKER_ROWS];
+        if (entry.valid && entry.region == limit_region)
+          run = 0;
+        else
+          run++;
+        if (run > longest)
+          longest = run;
+      end
+    end
+    return 2 * longest + 32;
+  endfunction
+
+  // A write that takes the limit off must restart the stopped scans where
+  // they stood, so the next grant comes within one gap of the region's pages.
+  task automatic limit_resume(int value, string what);
+    int     bound;
+    int     first;
+    longint landed;
+    bound  = resume_bound();
+    first  = sb.limit.grants;
+    limit_write(value);
+    wait_landing();
+    landed = limit_landing;
+    for (int cycles = 0; cycles < bound && sb.limit.grants == first; cycles++)
+      @(negedge clk_core);
+    if (sb.limit.grants == first)
+      fail($sformatf("%s: no demotion within %0d cycles after the limit of %0d landed", what,
+                     bound, value));
+    else if (sb.grant_region != limit_region)
+      fail($sformatf("%s: first demotion after the limit is of region %0d", what,
+                     sb.grant_region));
+    else
+      note($sformatf("%s: first demotion %0d cycles after the landing", what,
+                     sb.limit.last_grant - landed));
+  endtask
+
+  // STATUS read with each bit compared while the model held it through the
+  // transfer
+  int status_compared[4];
+
+  task automatic limit_status(string where);
+    bit [31:0] data;
+    longint    sample;
+    int        grants_before;
+    int        reached;
+    bit        owed;
+    grants_before = sb.limit.grants;
+    limit_read(ADDR_STATUS, data, sample);
+    reached = sb.reached_in(sample);
+    if (reached == 1)
+      status_compared[3]++;
+    else if (reached == 0)
+      status_compared[1]++;
+    else
+      fail($sformatf("STATUS %s sampled in cycle %0d, which the model no longer holds", where,
+                     sample));
+    owed = sb.excess_owed() > 0 && sb.demote_enabled;
+    if (sb.limit.grants == grants_before && !sb.walk_active && now_cycle - sb.walk_end_cycle > 40 &&
+        sb.demote_enable_known) begin
+      if (owed)
+        status_compared[2]++;
+      else
+        status_compared[0]++;
+      if (data[2] !== owed)
+        fail($sformatf("STATUS %s reads %h, demotions owed is %0d", where, data, owed));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Clearing cycles at the register port
+  // ------------------------------------------------------------------------
+
+  // STATUS[1] reads 1 in the cycle before the clearing cycle and 0 in it,
+  // and EPOCHS holds the new count from two cycles after it. While CTRL[0]
+  // stays set and EPOCH is not written, STATUS[1] reads 0 in the cycle E - 1
+  // after the clearing cycle and 1 in the cycle E after it. One read can
+  // sample only one of these cycles, so each epoch gets a read at the end of
+  // its walk and one at the start of the next, each aimed at the first of
+  // these cycles that a register edge reaches. A read in the cycle before
+  // (or E - 1 after, or in the cycle after with EPOCHS) bounds the clearing
+  // cycle from below, the others from above.
+  bit watch_clearings;
+  int clearings_watched;
+  int clearing_bounds[longint];
+  int clearings_pinned;
+  int clearings_one_side;
+
+  function automatic void clearing_bound(longint clearing, int side);
+    if (!clearing_bounds.exists(clearing))
+      clearing_bounds[clearing] = 0;
+    clearing_bounds[clearing] |= side;
+  endfunction
+
+  task automatic confirm_walk_end(longint clearing);
+    bit [31:0] data;
+    longint    sample;
+    bit [15:0] address;
+    repeat (2) @(negedge clk_reg);
+    while (next_sample() < clearing - 1)
+      @(negedge clk_reg);
+    address = (next_sample() <= clearing) ? ADDR_STATUS : ADDR_EPOCHS;
+    limit_read(address, data, sample, -1, 1'b0);
+    if (sb.limit.epochs.size() == 0 || sb.limit.epochs[$].cycle != clearing)
+      fail($sformatf("clearing cycle %0d expected, the model cleared in cycle %0d", clearing,
+                     (sb.limit.epochs.size() > 0) ? sb.limit.epochs[$].cycle : -1));
+    if (address == ADDR_STATUS) begin
+      if (data[1] !== (sample < clearing))
+        fail($sformatf("STATUS sampled in cycle %0d reads %h, clearing cycle %0d", sample, data,
+                       clearing));
+      if (sample == clearing - 1)
+        clearing_bound(clearing, 1);
+      else if (sample == clearing)
+        clearing_bound(clearing, 2);
+    end else if (sample == clearing + 1)
+      clearing_bound(clearing, 1);
+    else if (sample == clearing + 2)
+      clearing_bound(clearing, 2);
+  endtask
+
+  task automatic confirm_walk_start(longint clearing, longint length);
+    bit [31:0] data;
+    longint    sample;
+    repeat (2) @(negedge clk_reg);
+    while (next_sample() < clearing + length - 1)
+      @(negedge clk_reg);
+    limit_read(ADDR_STATUS, data, sample, -1, 1'b0);
+    if (data[1] !== (sample >= clearing + length))
+      fail($sformatf("STATUS sampled in cycle %0d reads %h, %0d cycles after clearing cycle %0d",
+                     sample, data, sample - clearing, clearing));
+    if (sample == clearing + length - 1)
+      clearing_bound(clearing, 1);
+    else if (sample == clearing + length)
+      clearing_bound(clearing, 2);
+  endtask
+
+  bit watch_running;
+
+  task automatic clearing_watch();
+    longint handled;
+    handled       = NEVER;
+    watch_running = 1'b1;
+    while (watch_clearings) begin
+      longint clearing;
+      longint length;
+      int     breaks;
+      @(negedge clk_core);
+      if (!sb.walk_active || sb.budget_seen[AIM_REGION] < sb.walk_start_seen ||
+          sb.budget_seen[AIM_REGION] == handled)
+        continue;
+      handled = sb.budget_seen[AIM_REGION];
+      if (aim_span == 0) begin
+        while (sb.clearings.size() == 0 || sb.clearings[$] < handled)
+          @(negedge clk_core);
+        aim_span = sb.clearings[$] - handled;
+        clearing = sb.clearings[$];
+      end else begin
+        clearing = handled + aim_span;
+        confirm_walk_end(clearing);
+      end
+      clearings_watched++;
+
+      // the next walk
+      breaks = epoch_rule_breaks;
+      length = epoch_length;
+      while (watch_clearings && now_cycle < clearing + length - 40)
+        @(negedge clk_core);
+      if (watch_clearings && breaks == epoch_rule_breaks && epoch_enabled)
+        confirm_walk_start(clearing, length);
+    end
+    watch_running = 1'b0;
+  endtask
+
+  function automatic void report_clearings();
+    foreach (clearing_bounds[clearing])
+      if (clearing_bounds[clearing] == 3)
+        clearings_pinned++;
+      else if (clearing_bounds[clearing] != 0)
+        clearings_one_side++;
+    note($sformatf("clearing cycles read at the register port: %0d epochs, %0d pinned from both sides, %0d from one side",
+                   clearings_watched, clearings_pinned, clearings_one_side));
+  endfunction
+
+  task automatic wait_budget(int region, int limit = 40000);
+    for (int cycles = 0; cycles < limit && sb.budget_seen[region] < sb.walk_start_seen; cycles++)
+      @(negedge clk_core);
+  endtask
+
+  localparam int CLEARING_TRIALS = 16;
+
+  task automatic test_limit_epoch();
+    int clearing_grants;
+    int aimed;
+    int base;
+    int raised;
+    int attempts;
+
+    // limit of one from the first walk on
+    limit_setup(TRACKER_ROWS);
+    limit_epoch_base = sb.limit.epochs.size();
+    watch_clearings  = 1'b1;
+    fork
+      clearing_watch();
+    join_none
+    limit_write(1);
+    limit_reg_write(ADDR_CTRL, 3);
+    wait_walks(1);
+    limit_refresh(4);
+    wait_reached();
+    limit_status("with a limit of one reached");
+    wait_clearings(limit_epoch_base + 1);
+    limit_refresh(4);
+    wait_clearings(limit_epoch_base + 2);
+    expect_epoch(0, 1, "limit of one, walk grants");
+    expect_epoch(1, 1, "limit of one");
+
+    // a middle value written above the count, mid-epoch
+    wait_grants(1);
+    wait_core(200);
+    limit_resume(37, "limit raised to 37");
+    limit_refresh(4);
+    wait_reached();
+    limit_status("with a limit of 37 reached");
+    wait_clearings(limit_epoch_base + 3);
+    wait_reached();
+    expect_epoch(2, 37, "limit raised to 37 mid-epoch");
+    note($sformatf("limit reached by a grant right after another in %0d epochs",
+                   sb.back_to_back_reached));
+
+    // A limit of two written below the count, demotion off until the walk
+    // starts, so that the walk makes both grants of its epoch.
+    limit_write(2);
+    wait_core(300);
+    limit_status("with a limit written below the count");
+    limit_reg_write(ADDR_CTRL, 1);
+    wait_clearings(limit_epoch_base + 4);
+    expect_epoch(3, 37, "limit of 37 after a lower write");
+    limit_refresh(4);
+    for (int cycles = 0; cycles < 20000 && !sb.walk_active; cycles++)
+      @(negedge clk_core);
+    limit_reg_write(ADDR_CTRL, 3);
+    base = sb.limit.grants;
+    wait_budget(REGIONS - 1);
+    if (sb.limit.grants - base != 2)
+      fail($sformatf("limit of two: %0d demotions in the walk", sb.limit.grants - base));
+    limit_refresh(4);
+    wait_clearings(limit_epoch_base + 6);
+    expect_epoch(4, 2, "limit of two, demotions in the walk");
+    expect_epoch(5, 2, "limit of two, after the clearing cycle");
+
+    // Grants while the walk replaces the excess of the region with zero: an
+    // epoch with samples leaves an excess that a low limit holds back, and
+    // the limit is taken off at the start of a walk that follows an epoch
+    // without samples.
+    attempts = 0;
+    while (sb.zero_excess_grants == 0 && attempts < 6) begin
+      attempts++;
+      limit_write(2);
+      limit_refill();
+      limit_refresh(4);
+      base = sb.limit.epochs.size();
+      wait_clearings(base + 1);
+      for (int cycles = 0; cycles < 20000 && !sb.walk_active; cycles++)
+        @(negedge clk_core);
+      limit_write(0);
+      wait_clearings(base + 2);
+      wait_core(200);
+      note($sformatf("zero excess attempt %0d: walk from cycle %0d, limit off from %0d, zero excess in cycle %0d, last grant %0d, %0d demotions in the epoch",
+                     attempts, sb.walk_start_seen, limit_landing, sb.zero_excess_cycle,
+                     sb.last_zero_grant, sb.limit.epochs[$].grants));
+      if (sb.excess[limit_region] != 0)
+        fail($sformatf("excess of %0d after an epoch without samples", sb.excess[limit_region]));
+    end
+    note($sformatf("%0d grants in the cycle of a zero excess, in %0d attempts",
+                   sb.zero_excess_grants, attempts));
+    if (sb.zero_excess_grants == 0)
+      fail("no grant in the cycle of a zero excess");
+
+    // Grants through the clearing cycle. The limit is raised just before the
+    // walk ends, so that the scans run across the clearing cycle and the new
+    // epoch then reaches the raised limit.
+    clearing_grants = 0;
+    aimed           = 0;
+    for (int trial = 0; trial < CLEARING_TRIALS || (clearing_grants < 10 && trial < 2 * CLEARING_TRIALS);
+         trial++) begin
+      int     index;
+      longint clearing;
+
+      // new pages keep the scans dense at the clearing cycle
+      if (trial % 4 == 0)
+        limit_refill();
+      limit_refresh(24);
+      for (int cycles = 0; cycles < 20000 && !sb.walk_active; cycles++)
+        @(negedge clk_core);
+      wait_budget(AIM_REGION);
+      index = sb.limit.epochs.size() - limit_epoch_base;
+      if (aim_span == 0) begin
+        wait_clearings(limit_epoch_base + index + 1);
+        aim_span = sb.limit.epochs[$].cycle - sb.budget_seen[AIM_REGION];
+        continue;
+      end
+      // The write lands early enough to leave the port to the clearing
+      // reads, and allows more grants than the cycles left to the clearing.
+      clearing = sb.budget_seen[AIM_REGION] + aim_span;
+      raised   = sb.limit.count + 48;
+      limit_write(raised, clearing - 40 - trial % 4, 1'b0);
+      wait_clearings(limit_epoch_base + index + 1);
+      if (sb.limit.epochs[$].cycle != clearing)
+        fail($sformatf("clearing cycle %0d, %0d expected from the walk", sb.limit.epochs[$].cycle,
+                       clearing));
+      aimed++;
+      if (sb.limit.epochs[$].clearing_grant)
+        clearing_grants++;
+      limit_read_back(raised);
+
+      // a low limit stops the new epoch soon after the clearing cycle
+      limit_write(sb.limit.count + 8);
+      status_until_reached($sformatf("epoch after clearing cycle %0d", clearing), 4000);
+      note($sformatf("clearing trial %0d: limit raised from %0d to %0d, %0d demotions in the epoch, %0d in clearing cycle %0d",
+                     trial, raised - 48, raised, sb.limit.epochs[$].grants,
+                     sb.limit.epochs[$].clearing_grant, clearing));
+      limit_write(2);
+    end
+    note($sformatf("%0d aimed clearing cycles, %0d with a grant", aimed, clearing_grants));
+    if (clearing_grants < 10)
+      fail($sformatf("%0d grants in a clearing cycle, at least 10 wanted", clearing_grants));
+
+    // commands queued behind a low mig_ready across the clearing cycle
+    mig_mode = 1;
+    limit_write(sb.limit.count + 30);
+    limit_refresh(4);
+    wait_core(400);
+    if (sb.limit.reached())
+      fail("limit reached while the migration queue is full");
+    limit_status("with the migration queue full");
+    base = sb.limit.epochs.size();
+    wait_clearings(base + 1);
+    wait_core(300);
+    if (sb.limit.count != 0)
+      fail($sformatf("%0d demotions granted behind a full migration queue", sb.limit.count));
+    mig_mode = 0;
+    wait_reached();
+    if (sb.limit.count != sb.limit.limit)
+      fail($sformatf("epoch after a full migration queue stopped at %0d of %0d demotions",
+                     sb.limit.count, sb.limit.limit));
+    limit_status("after the migration queue drained");
+
+    watch_clearings = 1'b0;
+    wait (!watch_running);
+    report_clearings();
+    note($sformatf("grants in consecutive cycles: %0d under a limit, %0d of one region",
+                   sb.grant_pairs_limited, sb.grant_pairs_region));
+    note($sformatf("%0d scan pops judged pop by pop, %0d reads checked at their sample cycle",
+                   sb.scan_pops_judged, sampled_reads));
+
+    // core resets in mid-epoch with a limit set
+    reset_with_limit();
+  endtask
+
+  // A core reset with the limit reached clears the limit and the count, so a
+  // limit of two leaves STATUS[3] at 0, and with no limit the walk after it
+  // leads to all that is owed being demoted.
+  task automatic reset_with_limit();
+    int base;
+    int excess;
+    limit_reg_write(ADDR_CTRL, 3);
+    limit_write(3);
+    wait_reached();
+    #(core_period * 0.37);
+    pulse_resets(1'b1, 1'b0);
+    push_first_credit_traffic();
+    wait_ready();
+    limit_expect(ADDR_STATUS, 1, "STATUS after a core reset with a limit set");
+    limit_expect(ADDR_LIMIT, 0, "DEMOTE_LIMIT after a core reset");
+    limit_expect(ADDR_DEMOTIONS, 0, "DEMOTIONS after a core reset");
+    limit_write(2);
+    wait_landing();
+    limit_status("with a limit of two after a core reset");
+    limit_write(0);
+    limit_setup(TRACKER_ROWS / 16);
+    base = sb.limit.epochs.size();
+    limit_reg_write(ADDR_CTRL, 3);
+    wait_walks(1);
+    excess = sb.excess_epoch[limit_region];
+    wait_core(3000);
+    note($sformatf("after the core reset: excess %0d, %0d demotions, %0d grants counted", excess,
+                   sb.demotions_region_total(limit_region), sb.limit.count));
+    limit_write(sb.limit.count + 1);
+    wait_landing();
+    limit_status("with a limit above the count after a core reset");
+    limit_write(sb.limit.count / 2);
+    wait_landing();
+    limit_status("with a limit below the count and nothing owed");
+    if (status_compared[3] == 0 || status_compared[0] == 0)
+      fail("limit reached with nothing owed not read");
+    limit_reg_write(ADDR_CTRL, 1);
+    wait_clearings(base + 1);
+    if (excess <= 30)
+      fail($sformatf("excess of %0d too small after a core reset", excess));
+    if (sb.demotions_region_total(limit_region) != excess)
+      fail($sformatf("%0d demotions with no limit after a core reset, for an excess of %0d",
+                     sb.demotions_region_total(limit_region), excess));
+  endtask
+
+  // Limit writes that land in the cycle of a grant, at, below and just above
+  // the count, while both scans grant back to back. The count never clears,
+  // because the epoch is made long after the first walk.
+  task automatic test_limit_writes();
+    int        kinds[3];
+    int        stopped;
+    int        lead;
+    int        at_count;
+    int        at_count_granted;
+    int        offsets[8] = '{0, 1, 0, -1, 0, 2, 0, 0};
+    bit [31:0] top_limits[2] = '{32'h8000, 32'hFFFF};
+
+    limit_setup(TRACKER_ROWS);
+    limit_write(1);
+    limit_reg_write(ADDR_CTRL, 3);
+    wait_walks(1);
+    limit_reg_write(ADDR_EPOCH, 32'hFFFF_FFFF);
+    wait_reached();
+    limit_status("with a limit of one reached");
+
+    lead = 10;
+    for (int trial = 0; trial < 48 || (at_count < 10 && trial < 80); trial++) begin
+      int     offset;
+      int     value;
+      int     asked;
+      landing_record_t landed;
+      limit_resume((trial % 4 == 3) ? sb.limit.count + 12 : 0, $sformatf("trial %0d resume", trial));
+      wait_grants(2, 400);
+      wait_core($urandom_range(3));
+
+      // aim at the count in the landing cycle, from the grants made while
+      // the last write was in flight
+      @(negedge clk_reg);
+      asked  = sb.limit.count;
+      offset = offsets[trial % 8];
+      value  = asked + lead + offset;
+      limit_reg_write(ADDR_LIMIT, value);
+      wait_landing();
+      landed = sb.limit.landings[$];
+      if (trial % 4 != 3)
+        lead = landed.count - asked;
+      if (value == landed.count) begin
+        at_count++;
+        if (landed.granted)
+          at_count_granted++;
+      end
+      if (landed.granted) begin
+        if (value < landed.count + 1)
+          kinds[0]++;
+        else if (value == landed.count + 1)
+          kinds[1]++;
+        else
+          kinds[2]++;
+      end
+      limit_read_back(value);
+      status_until_reached($sformatf("trial %0d with a limit of %0d", trial, value));
+      wait_core(8);
+    end
+    note($sformatf("writes landing on a grant: %0d below the count, %0d at it, %0d above it",
+                   kinds[0], kinds[1], kinds[2]));
+    note($sformatf("writes landing with the limit equal to the count: %0d, %0d of them on a grant",
+                   at_count, at_count_granted));
+    if (kinds[0] == 0 || kinds[1] == 0 || kinds[2] == 0)
+      fail("limit writes in the cycle of a grant not covered");
+    if (at_count < 10)
+      fail($sformatf("%0d writes landing at the count, at least 10 wanted", at_count));
+
+    // limits at the top of the field, then a write with bits above it
+    foreach (top_limits[index]) begin
+      int base;
+      base = sb.limit.grants;
+      limit_write(top_limits[index]);
+      wait_grants(24, 800);
+      if (sb.limit.grants - base < 24)
+        fail($sformatf("%0d demotions under a limit of %h", sb.limit.grants - base,
+                       top_limits[index]));
+      limit_status($sformatf("with a limit of %h", top_limits[index]));
+    end
+    limit_write(32'hABCD_0000 | 32'(sb.limit.count + 3));
+    status_until_reached("limit written with bits above its field");
+
+    // below the count in mid-epoch, then more than 5,000 cycles stopped
+    limit_write(sb.limit.count - 5);
+    wait_landing();
+    stopped = sb.limit.grants;
+    wait_core(2000);
+    limit_status("with a limit below the count");
+    wait_core(3600);
+    limit_status("after a long stop");
+    if (sb.limit.grants != stopped)
+      fail("demotion granted under a limit below the count");
+    limit_resume(sb.limit.count + 16, "after a long stop");
+    wait_reached(1200);
+    if (!sb.limit.reached())
+      fail("scans did not go on after a long stop");
+
+    // no limit again
+    limit_resume(0, "limit of zero");
+    wait_core(60);
+    limit_status("with no limit");
+    note($sformatf("STATUS bits compared: limit reached %0d and not %0d, owed %0d and not %0d",
+                   status_compared[3], status_compared[1], status_compared[2],
+                   status_compared[0]));
+    note($sformatf("%0d scan pops judged for a refusal, %0d of them pop by pop",
+                   sb.refusals_judged, sb.scan_pops_judged));
+    note($sformatf("grants in consecutive cycles: %0d under a limit, %0d of one region",
+                   sb.grant_pairs_limited, sb.grant_pairs_region));
+    note($sformatf("%0d reads checked at their sample cycle, %0d of STATUS within 8 cycles of a change",
+                   sampled_reads, status_changes_read));
+    if (sb.grant_pairs_limited < 10 || sb.grant_pairs_region < 10)
+      fail("grants in consecutive cycles not covered");
+    if (status_compared[3] == 0 || status_compared[2] == 0 || status_compared[1] == 0)
+      fail("STATUS limit and owed bits not compared");
+    limit_write(1);
   endtask
 
   // ==========================================================================
@@ -2244,7 +3100,7 @@ module tpe_tb;
     void'($urandom(seed));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
-    watchdog_us = (test_name inside {"reset_cycles", "reset_random"}) ? 600.0 : 200.0;
+    watchdog_us = (test_name inside {"reset_cycles", "reset_random", "limit_epoch"}) ? 600.0 : 200.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       begin

@@ -214,6 +214,11 @@ package tpe_tb_pkg;
   localparam bit [63:0] LRU_INITIAL = 64'hFEDC_BA98_7654_3210;
   localparam longint    NEVER       = -(64'sd1 << 40);
 
+  // The excess of region 63 is set four edges after its budget write (count
+  // read, acknowledge, excess), and the count clears at the end of the next
+  // cycle.
+  localparam int        CLEAR_AFTER_BUDGET = 5;
+
   typedef struct {
     bit         valid;
     int         row;
@@ -419,6 +424,8 @@ package tpe_tb_pkg;
       bit         demoted;
       bit         linked;
       bit         may_demote;
+      bit         refusal_allowed;
+      bit         grant_owed;
       int         link_row;
       int         link_next;
       int         link_freq;
@@ -437,6 +444,8 @@ package tpe_tb_pkg;
         demote_seen = now_cycle;
       may_demote = demoted || now_cycle - demote_seen <= 64;
       rule_met   = 1'b0;
+      refusal_allowed = demoted;
+      grant_owed      = 1'b0;
 
       foreach (states[index]) begin
         queue_state state;
@@ -508,6 +517,10 @@ package tpe_tb_pkg;
               for (int queue = 0; queue < 8; queue++)
                 step_queue(after, queue, queue == source, queue == source && single,
                            queue == level, row, next_row[row], freq, level);
+              if (scan == 1 && sb.grant_due(bank, row, source, level))
+                grant_owed = 1'b1;
+              else
+                refusal_allowed = 1'b1;
               if (scan == 0)
                 after.walk_last = source;
               after.arrival[row] = now_cycle;
@@ -524,9 +537,17 @@ package tpe_tb_pkg;
         merged = 1'b0;
         foreach (states[kept])
           if (!merged && states[kept].same(grown[index])) begin
-            foreach (states[kept].arrival[row])
-              if (grown[index].arrival[row] > states[kept].arrival[row])
-                states[kept].arrival[row] = grown[index].arrival[row];
+            longint kept_arrival[TRACKER_ROWS];
+            longint grown_arrival[TRACKER_ROWS];
+
+            // The rows are merged in local copies, because the simulator
+            // copies the handle at every element reached through it.
+            kept_arrival  = states[kept].arrival;
+            grown_arrival = grown[index].arrival;
+            foreach (kept_arrival[row])
+              if (grown_arrival[row] > kept_arrival[row])
+                kept_arrival[row] = grown_arrival[row];
+            states[kept].arrival = kept_arrival;
             merged = 1'b1;
           end
         if (!merged)
@@ -539,6 +560,23 @@ package tpe_tb_pkg;
         lose($sformatf("%0d queue states remain open", states.size()));
       else if (demoted && !rule_met)
         fail($sformatf("bank %0d demoted row %0d although %s", bank, tag_write.row, rule_problem));
+      else if (!refusal_allowed)
+        fail($sformatf("bank %0d passed over row %0d in its demotion scan with %0d of %0d demotions made",
+                       bank, link_next, sb.limit.count, sb.limit.limit));
+      else if (grant_owed)
+        sb.note_refusal_judged();
+      if (states.size() > 0)
+        sb.scan_pop(bank, demoted ? tag_write.row : link_next, demoted,
+                    (demoted || linked) && all_on_queue_zero());
+    endfunction
+
+    // With every row on queue 0 the walker and the scan pop the same row, so
+    // only the scan state tells a refused demotion from a walker pop.
+    function bit all_on_queue_zero();
+      foreach (states[index])
+        if (states[index].count[0] != TRACKER_ROWS)
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     // Rows on each queue from its head, which must reach exactly the tail
@@ -596,6 +634,12 @@ package tpe_tb_pkg;
           !(sb.may_be_expired(bank, popped, now_cycle) && freq_level(popped_freq >> 1) <= source)) begin
         rule_problem = $sformatf("its level %0d is above its queue %0d", popped_level, source);
         return 1'b0;
+      end
+
+      // nothing waits below queue 0, and the members are checked on their own
+      if (source == 0) begin
+        demotions_checked++;
+        return 1'b1;
       end
 
       scan_start = NEVER;
@@ -729,6 +773,38 @@ package tpe_tb_pkg;
     int     walks_seen;
     int     budget_writes;
 
+    // demotion limit
+    limit_model limit;
+    int         grants_now;
+    int         grant_bank;
+    int         grant_row;
+    bit [33:0]  grant_page;
+    int         grant_region;
+    int         grant_source;
+    bit         demote_enabled;
+    bit         demote_enable_known;
+    longint     demote_enable_cycle;
+    longint     budget_seen[REGIONS];
+    int         refusals_judged;
+    int         back_to_back_reached;
+    longint     reached_by_grant;
+
+    // STATUS[3] of each recent cycle, clearing cycles since the core reset,
+    // and the scan passes that the refusal check follows
+    bit         reached_after[256];
+    longint     reached_step[256];
+    longint     clearings[$];
+    longint     restart_cycle;
+    int         scan_pops[2];
+    int         scan_pops_judged;
+    int         grant_pairs_limited;
+    int         grant_pairs_region;
+    int         last_grant_region;
+    longint     zero_excess_cycle;
+    int         zero_excess_region;
+    int         zero_excess_grants;
+    longint     last_zero_grant;
+
     // statistics
     int     accepted;
     int     samples_expected;
@@ -758,6 +834,7 @@ package tpe_tb_pkg;
       shadow   = new();
       hist     = new();
       selector = new();
+      limit    = new();
       phase    = PHASE_RESET;
       measure_latency = 1'b1;
       exact_samples   = 1'b0;
@@ -772,6 +849,9 @@ package tpe_tb_pkg;
       tick_change_cycle = now_cycle;
       ratio_shift       = 2;
       skips_possible    = 1'b0;
+      demote_enabled      = 1'b0;
+      demote_enable_known = 1'b1;
+      demote_enable_cycle = now_cycle;
       foreach (target_share[region]) begin
         target_share[region] = 0;
         target_copy[region]  = 0;
@@ -822,7 +902,15 @@ package tpe_tb_pkg;
       hist.clear();
       selector.start_walk();
       walk_active = 1'b0;
+      limit.reset(now_cycle);
+      foreach (reached_step[index])
+        reached_step[index] = NEVER;
+      clearings.delete();
+      restart_cycle     = NEVER;
+      scan_pops         = '{0, 0};
+      last_grant_region = -1;
       foreach (budget_rows[region]) begin
+        budget_seen[region]        = NEVER;
         budget_rows[region]        = 0;
         count_macro[region]        = 0;
         excess[region]             = 0;
@@ -1017,6 +1105,7 @@ package tpe_tb_pkg;
         hist_write[macro].valid = 1'b0;
       budget_write.valid = 1'b0;
       count_write.valid  = 1'b0;
+      grants_now         = 0;
 
       while (tpe_mem_trace_pkg::events.size() > 0) begin
         tpe_mem_trace_pkg::mem_event_t entry;
@@ -1081,6 +1170,7 @@ package tpe_tb_pkg;
       if (count_write.valid)
         count_cycle(count_write.row, count_write.data[27:0]);
       excess_window();
+      limit_cycle();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1318,6 +1408,11 @@ package tpe_tb_pkg;
         return;
       end
       entry = tracker.rows[bank][row];
+      grants_now++;
+      grant_bank   = bank;
+      grant_row    = row;
+      grant_page   = entry.page;
+      grant_region = entry.region;
       if (!entry.valid)
         return;
 
@@ -1612,7 +1707,22 @@ package tpe_tb_pkg;
       excess_epoch[region] = excess[region];
       charged[region]      = 0;
 
+      // The new excess replaces the old at the end of the third cycle after
+      // the budget write, so a grant in that cycle finds its unit gone.
+      if (excess[region] == 0 && old_excess[region] > 0) begin
+        zero_excess_cycle  = now_cycle + 3;
+        zero_excess_region = region;
+      end
+
+      // a new excess well above zero surely restarts both scans
+      if (excess[region] >= 8) begin
+        restart_cycle = now_cycle;
+        scan_pops     = '{0, 0};
+      end
+
+      budget_seen[region] = now_cycle;
       if (region == REGIONS - 1) begin
+        limit.schedule_clear(now_cycle + CLEAR_AFTER_BUDGET);
         walk_active    = 1'b0;
         walk_end_cycle = now_cycle;
         walks_seen++;
@@ -1668,6 +1778,133 @@ package tpe_tb_pkg;
         if (command != expected)
           fail($sformatf("migration command %h, expected %h", command, expected));
       end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Demotion limit
+    // ------------------------------------------------------------------------
+
+    // one cycle of grants, judged with the count and limit of that cycle
+    function void limit_cycle();
+      int count_before;
+      int limit_before;
+      bit granted_before;
+      int epochs_before;
+      if (phase != PHASE_READY)
+        return;
+      if (grants_now > 1)
+        fail($sformatf("%0d demotion grants in one cycle", grants_now));
+      count_before   = limit.count;
+      limit_before   = limit.limit;
+      granted_before = limit.last_grant == now_cycle - 1;
+      epochs_before  = limit.epochs.size();
+      if (!limit.step(now_cycle, grants_now > 0))
+        fail($sformatf("bank %0d demoted page %h of region %0d with %0d demotions counted against a limit of %0d",
+                       grant_bank, grant_page, grant_region, count_before, limit_before));
+      if (limit.epochs.size() > epochs_before)
+        clearings.push_back(limit.epochs[$].cycle);
+      reached_after[now_cycle % 256] = limit.reached();
+      reached_step[now_cycle % 256]  = now_cycle;
+
+      // grants in consecutive cycles, which a grant that does not reach the
+      // limit, or a region with more than one unit left, must allow
+      if (grants_now > 0 && granted_before) begin
+        if (limit_before != 0)
+          grant_pairs_limited++;
+        if (grant_region == last_grant_region)
+          grant_pairs_region++;
+      end
+      if (grants_now > 0)
+        last_grant_region = grant_region;
+      if (grants_now > 0 && now_cycle == zero_excess_cycle && grant_region == zero_excess_region)
+        zero_excess_grants++;
+      if (grants_now > 0 && now_cycle <= zero_excess_cycle)
+        last_zero_grant = now_cycle;
+      if (grants_now > 0 && limit.reached() && limit.count == limit.limit && limit.count == count_before + 1) begin
+        reached_by_grant = now_cycle;
+        if (granted_before)
+          back_to_back_reached++;
+      end
+    endfunction
+
+    // A scan pop of a demotable row is refused only by the limit, by a full
+    // migration queue or with demotion disabled. The excess and the enable
+    // are taken as known only well away from their last change.
+    function bit grant_due(int bank, int row, int source, int level);
+      tracker_row_t entry;
+      int           region;
+      entry = tracker.rows[bank][row];
+      if (phase != PHASE_READY || !entry.valid || level > source)
+        return 1'b0;
+      region = entry.region;
+      if (!demote_enabled || !demote_enable_known || now_cycle - demote_enable_cycle < 8)
+        return 1'b0;
+      if (walk_active || now_cycle - walk_end_cycle < 40)
+        return 1'b0;
+      if (excess[region] < 2 || now_cycle - excess_cycle[region] < 40)
+        return 1'b0;
+      if (commands_built - commands_sent > 4)
+        return 1'b0;
+      return !limit.reached();
+    endfunction
+
+    function void note_refusal_judged();
+      refusals_judged++;
+    endfunction
+
+    // STATUS[3] in a cycle, -1 where that cycle is not held
+    function int reached_in(longint cycle);
+      if (cycle < 1 || reached_step[(cycle - 1) % 256] != cycle - 1)
+        return -1;
+      return reached_after[(cycle - 1) % 256];
+    endfunction
+
+    // EPOCHS in a cycle, by the clearing cycles so far
+    function int epochs_in(longint cycle);
+      int count;
+      count = 0;
+      foreach (clearings[index])
+        if (clearings[index] + 2 <= cycle)
+          count++;
+      return count;
+    endfunction
+
+    function bit enable_firm(longint cycle, bit value);
+      return demote_enable_known && demote_enabled == value && cycle - demote_enable_cycle >= 8;
+    endfunction
+
+    function bit excess_firm(int region);
+      return excess[region] >= 2 && now_cycle - excess_cycle[region] >= 40;
+    endfunction
+
+    // A pop that the bank read in the cycle before. It belongs to the scan
+    // pass when the scan may have been active then, and it must be a grant
+    // when the scan surely was and the unit surely grants now.
+    function void scan_pop(int bank, int row, bit demoted, bit judge);
+      longint       read_cycle;
+      int           reached_read;
+      int           region;
+      tracker_row_t entry;
+      read_cycle   = now_cycle - 1;
+      reached_read = reached_in(read_cycle);
+      if (phase != PHASE_READY || restart_cycle == NEVER)
+        return;
+      if (!enable_firm(read_cycle, 1'b0) && reached_read != 1)
+        scan_pops[bank]++;
+      if (!judge || read_cycle < restart_cycle + 12 || scan_pops[bank] > TRACKER_ROWS - 4)
+        return;
+      entry  = tracker.rows[bank][row];
+      region = demoted ? grant_region : entry.region;
+      if (!(demoted || entry.valid) || !excess_firm(region))
+        return;
+      if (!enable_firm(read_cycle, 1'b1) || reached_read != 0 || limit.reached())
+        return;
+      if (commands_built - commands_sent > 4)
+        return;
+      scan_pops_judged++;
+      if (!demoted)
+        fail($sformatf("bank %0d refused row %0d of region %0d in cycle %0d with %0d of %0d demotions made and %0d owed",
+                       bank, row, region, now_cycle, limit.count, limit.limit, excess[region]));
     endfunction
 
     // ------------------------------------------------------------------------
