@@ -303,6 +303,29 @@ ci-flow: ci-place ci-equiv check_utilization
 # ============================================================================
 
 # ============================================================================
+# Power by group
+# ============================================================================
+
+# The sign-off's power split into the clock network, registers, logic and
+# macros, with each register group's clock power and enable duty, and the
+# hold buffer, Vt and area counts. POWER_RUN names a sign-off run folder
+# whose power check ran on POWER_DEF; neither is rebuilt here.
+POWER_RUN  ?= $(BUILD)/signoff/$(TOP)
+POWER_DEF  ?= $(BUILD)/final/$(TOP).def
+POWER_DUTY ?= $(BUILD)/enable_duty/workload.tsv
+POWER_DIR  ?= $(BUILD)/power_groups
+
+.PHONY: power-groups power-goals
+power-groups:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_groups.py --run $(POWER_RUN) --def $(POWER_DEF) --lef $(LEF_FILES) \
+		--liberty $(BUS_LIBS) --limits signoff/tpe.limits.toml --duty $(POWER_DUTY) \
+		--sta-command "$(PNR)" --out $(POWER_DIR)/power.rst --figures $(POWER_DIR)/power.json
+
+power-goals: power-groups
+	python3 scripts/check_power_goals.py $(POWER_DIR)/power.json
+
+# ============================================================================
 # Bus plan
 # ============================================================================
 
