@@ -106,7 +106,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 		|| { tail -20 $(@D)/place.log; exit 1; }
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl,$(VT_LIST))
+	$(call stamp,$(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl flow/scan_leaves.tcl flow/clock_report.tcl,$(VT_LIST))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/place/$(TOP).odb \
@@ -131,22 +131,26 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 # name the parasitics of a sign-off run on this same layout.
 ECO_SPEF_DIR ?=
 
+# Settings of the layout tool for the hold repair
+HOLD_REPAIR_HOOK := tools/hold_repair.tcl
+
 $(BUILD)/eco/func/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/route/$(TOP).def $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl,$(VT_LIST) $(ECO_SPEF_DIR))
+	$(call stamp,$(BUILD)/route/$(TOP).def $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(ECO_SPEF_DIR))
 
 $(BUILD)/eco/func/$(TOP).odb: $(BUILD)/eco/func/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/route/$(TOP).odb ECO_SDC=$(FUNC_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) \
 		$(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
-		|| { tail -20 $(@D)/eco.log; exit 1; }
+		|| { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 	@grep -E '^eco' $(@D)/eco.log
 
 $(BUILD)/eco/shift/inputs.sha: $(BUILD)/eco/func/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/func/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl,$(VT_LIST))
+	$(call stamp,$(BUILD)/eco/func/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST))
 
 $(BUILD)/eco/shift/$(TOP).odb: $(BUILD)/eco/shift/inputs.sha
-	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/func/$(TOP).odb ECO_SDC=$(SHIFT_SDC) \
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/func/$(TOP).odb ECO_SDC=$(SHIFT_SDC) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) \
 		$(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
-		|| { tail -20 $(@D)/eco.log; exit 1; }
+		|| { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 	@grep -E '^eco' $(@D)/eco.log
 	mkdir -p $(BUILD)/final
 	cp $(@D)/$(TOP).def $(@D)/$(TOP).odb $(BUILD)/final/
@@ -301,6 +305,30 @@ ci-flow: ci-place ci-equiv check_utilization
 # ============================================================================
 # Later stages
 # ============================================================================
+
+# ============================================================================
+# Hold by class
+# ============================================================================
+
+# Hold misses of the routed database by class, before the hold repair, in
+# each mode. HOLD_DB may name any stage's database.
+HOLD_DB      ?= $(BUILD)/route/$(TOP).odb
+HOLD_DIR     ?= $(BUILD)/hold
+HOLD_TRACE_PS := 5
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	for mode in $(MODES); do \
+		STAGE_DIR=$(HOLD_DIR) PREVIOUS_DB=$(HOLD_DB) HOLD_SDC=constraints/$(TOP)_$$mode.sdc \
+			HOLD_OUT=$(HOLD_DIR)/$$mode.tsv HOLD_TRACE_PS=$(HOLD_TRACE_PS) \
+			$(PNR) flow/hold_report.tcl > $(HOLD_DIR)/$$mode.log 2>&1 \
+			|| { tail -20 $(HOLD_DIR)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/hold_classes.py $(foreach mode,$(MODES),--report $(mode) $(HOLD_DIR)/$(mode).tsv) \
+		--below-ps 0 | tee $(HOLD_DIR)/classes.rpt
+	python3 scripts/hold_classes.py $(foreach mode,$(MODES),--report $(mode) $(HOLD_DIR)/$(mode).tsv) \
+		--below-ps $(HOLD_TRACE_PS) --examples 0 | tee -a $(HOLD_DIR)/classes.rpt
 
 # ============================================================================
 # Power by group

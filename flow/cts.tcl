@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Clock trees, port budgets, setup and hold repair
+# Clock trees, SRAM clocks, scan order and setup repair
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/settings.tcl
@@ -133,6 +133,12 @@ foreach entry $macro_clocks {
 global_connect
 
 # ============================================================================
+# Scan order by leaf
+# ============================================================================
+
+source [file dirname [info script]]/scan_leaves.tcl
+
+# ============================================================================
 # Port budgets and repair
 # ============================================================================
 
@@ -144,9 +150,84 @@ read_sdc $func_sdc
 free_scan_enable
 estimate_parasitics -placement
 
+# ============================================================================
+# Earlier SRAM clocks
+# ============================================================================
+
+# Every SRAM input needs 50 ps of hold at FF, which a flip-flop in the
+# facing channel misses through a short wire. Such a macro's clock buffer is
+# driven from a net higher in the tree, one level at a time, until its
+# inputs meet the hold margin at FF, as long as their setup at SS keeps the
+# guard, or does not fall where it lies below the guard already (a macro's
+# own read-to-write loop moves with its clock). The output paths gain what
+# the inputs give up. Both clock pins of a register file move together.
+proc macro_input_pins {inst_name} {
+    get_pins -of_objects [get_cells $inst_name] -filter "direction == input"
+}
+
+proc worst_path_slack {pins delay corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc parent_clock_net {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set parent [$input getNet]
+    if {[llength [$parent getBTerms]]} { return "" }
+    return $parent
+}
+
+set macro_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macro_buffers [[$iterm getInst] getName] $inst
+        }
+    }
+}
+
+set sram_moves 0
+dict for {macro buffers} $macro_buffers {
+    set pins [macro_input_pins $macro]
+    set hold_before [worst_path_slack $pins min FF]
+    set setup_before [worst_path_slack $pins max SS]
+    set hold $hold_before
+    set setup $setup_before
+    set levels 0
+    while {$hold < $sram_hold_target && $levels < $sram_max_levels} {
+        set net [[[lindex $buffers 0] findITerm A] getNet]
+        set parent [parent_clock_net $net]
+        if {$parent eq ""} break
+        foreach buffer $buffers { [$buffer findITerm A] disconnect; [$buffer findITerm A] connect $parent }
+        estimate_parasitics -placement
+        set trial_hold [worst_path_slack $pins min FF]
+        set trial_setup [worst_path_slack $pins max SS]
+        if {$trial_setup < min($sram_setup_guard, $setup_before - 1.0)} {
+            foreach buffer $buffers { [$buffer findITerm A] disconnect; [$buffer findITerm A] connect $net }
+            estimate_parasitics -placement
+            break
+        }
+        set hold $trial_hold
+        set setup $trial_setup
+        incr levels
+    }
+    if {$levels} { incr sram_moves }
+    puts [format "cts: sram clock %-40s %d levels up, input hold at FF %+.1f -> %+.1f ps, input setup at SS %+.1f -> %+.1f ps" \
+        $macro $levels $hold_before $hold $setup_before $setup]
+}
+puts "cts: $sram_moves SRAMs clocked earlier"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -62,8 +62,42 @@ proc report_violations {label} {
 
 lassign [report_violations "$mode before"] setup_before hold_before electrical_before
 set repair_setup      [expr {$setup_before < $setup_margin}]
-set repair_hold       [expr {$hold_before < $eco_hold_margin}]
+set repair_hold       [expr {$hold_before < $hold_margin}]
 set repair_electrical [expr {$electrical_before > 0}]
+
+# Why a hold buffer stands: the ends behind it that were under the margin
+# before the repair, or, for an end that the repair's other buffers pushed
+# under the margin, its slack less the buffer's own delay. Empty where
+# neither holds.
+proc hold_need {name hold_paths margin} {
+    set output [get_pins $name/Y]
+    set needs {}
+    foreach pin [get_fanout -from $output -endpoints_only -flat] {
+        set end [get_full_name $pin]
+        if {[dict exists $hold_paths $end]} {
+            lassign [dict get $hold_paths $end] start slack
+            lappend needs [list $end $slack $start]
+        }
+    }
+    if {[llength $needs]} { return $needs }
+    set input [get_pins $name/A]
+    set hold [get_property $output slack_min]
+    set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {$hold - $delay < $margin} {
+        set end [get_full_name [lindex [get_fanout -from $output -endpoints_only -flat] 0]]
+        return [list [list $end [expr {$hold - $delay}] "under the margin without this buffer, after the repair"]]
+    }
+    return {}
+}
+
+# The hook may give the layout tool's own hold repair options.
+proc repair_hold_ends {margin setup_margin} {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+}
+if {[info exists ::env(HOLD_REPAIR_HOOK)] && $::env(HOLD_REPAIR_HOOK) ne ""} {
+    source $::env(HOLD_REPAIR_HOOK)
+}
 
 # ============================================================================
 # Repair
@@ -98,8 +132,25 @@ if {$edited} {
     if {$repair_setup} {
         repair_timing -setup -setup_margin $setup_margin
     }
+    # Each hold end under the margin is named with its path before the
+    # repair, so that every hold buffer can be traced to a path that needs it.
+    set hold_paths [dict create]
     if {$repair_hold} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000000 -endpoint_path_count 1] {
+            dict set hold_paths [get_full_name [get_property $path endpoint]] \
+                [list [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+        }
+        puts "eco: [dict size $hold_paths] hold ends under $hold_margin ps"
+        repair_hold_ends $hold_margin $hold_setup_guard
+
+        set padding {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match hold* $name] || [dict exists $before inst:$name]} continue
+            if {![llength [hold_need $name $hold_paths $hold_margin]]} { lappend padding $name }
+        }
+        if {[llength $padding]} { remove_buffers {*}$padding }
+        puts "eco: [llength $padding] hold buffers without a path under the margin taken out again"
     }
     detailed_placement
     check_placement -verbose
@@ -126,6 +177,39 @@ if {$edited} {
     }
     puts "eco: [llength $changed_nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+}
+
+# ============================================================================
+# Hold buffers
+# ============================================================================
+
+# A hold buffer stays only where a path under the margin ends behind it, and
+# never on a path whose setup slack at SS falls below the guard.
+proc write_hold_buffers {file_name hold_paths guard before margin} {
+    set report [open $file_name w]
+    puts $report [format "%-16s %-56s %9s %9s  %s" buffer endpoint hold_ps setup_ps startpoint]
+    set count 0
+    set unexplained 0
+    set short 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name] || [dict exists $before inst:$name]} continue
+        incr count
+        set setup [get_property [get_pins $name/Y] slack_max]
+        if {$setup < $guard} { incr short }
+        set needs [hold_need $name $hold_paths $margin]
+        if {![llength $needs]} {
+            incr unexplained
+            puts $report [format "%-16s %-56s %9s %9.1f  %s" $name - - $setup "no path under the margin"]
+        }
+        foreach need $needs {
+            lassign $need end slack start
+            puts $report [format "%-16s %-56s %9.1f %9.1f  %s" $name $end $slack $setup $start]
+        }
+    }
+    close $report
+    puts "eco: $count hold buffers written to $file_name, $unexplained without a path under the margin, $short under the setup guard"
+    list $count $unexplained $short
 }
 
 # ============================================================================
@@ -169,6 +253,12 @@ if {$edited} {
     read_sdc $mode_sdc
 }
 report_violations "$mode after"
+if {$edited && $repair_hold} {
+    lassign [write_hold_buffers $stage_dir/hold_buffers.rpt $hold_paths $hold_setup_guard $before $hold_margin] count unexplained short
+    if {$unexplained || $short} {
+        error "eco: $unexplained hold buffers end no path under the margin, $short lie on paths under the setup guard"
+    }
+}
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $stage_dir/hold.rpt

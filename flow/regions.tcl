@@ -180,8 +180,24 @@ set east_y  [expr {$hist_y - $east_split}]
 lappend unit_groups east_units {u_sel gen_hist*} [list $east_x0 $east_x1 $east_y $core_h]
 lappend unit_groups south_east_units {u_dem u_res} [list $east_x0 $east_x1 0.0 $east_y]
 
+# The demotion limit's registers and the command build register, whose data
+# gate drives the grant, stand together in a small box of the south-east
+# strip, where the release 1.1.1 ECO placed them beside the grant's driver.
+# The limit then adds one short select after the grant.
+lassign $limit_centre limit_x limit_y
+lassign $limit_size limit_w limit_h
+set register_groups [list limit_logic $limit_registers \
+    [list [expr {$limit_x - $core_x - $limit_w / 2}] [expr {$limit_x - $core_x + $limit_w / 2}] \
+          [expr {$limit_y - $core_y - $limit_h / 2}] [expr {$limit_y - $core_y + $limit_h / 2}]]]
+
 proc group_of {inst} {
-    global unit_groups
+    global unit_groups register_groups
+    set name [string map {\\ ""} [$inst getName]]
+    foreach {group patterns box} $register_groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { return $group }
+        }
+    }
     set unit [unit_of $inst]
     if {$unit eq ""} { return "" }
     foreach {name patterns box} $unit_groups {
@@ -218,7 +234,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach {name patterns box} $unit_groups {
+foreach {name patterns box} [concat $register_groups $unit_groups] {
     lassign $box x0 x1 y0 y1
     set flops {}
     set logic {}

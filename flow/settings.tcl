@@ -54,6 +54,13 @@ set mouth_depth      6.0
 set port_band        4.0
 set east_split       20.0
 
+# Demotion limit beside the grant's driver, in die um, at the west edge of
+# the south-east strip
+set limit_registers  {u_dem.demote_limit* u_dem.limit_data* u_dem.limit_wr_valid* u_dem.grant_count*
+                      u_dem.limit_reached* u_dem.grant_enable* u_dem.demote_owed* u_dem.build_valid*}
+set limit_centre     {252.5 19.0}
+set limit_size       {16.0 10.0}
+
 set tap_distance     25
 set signal_layers    M2-M7
 set clock_layers     M4-M7
@@ -87,7 +94,14 @@ set setup_margin     0
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew    40
-set hold_margin       10
+
+# An SRAM clock moves up the tree until its inputs hold this much at FF
+# (the repair margin and 5 ps for routing), while their setup at SS keeps
+# the guard (the setup goal and 25 ps for routing, the clock gates and the
+# recovery stage).
+set sram_hold_target  10
+set sram_setup_guard  50
+set sram_max_levels   3
 
 # ============================================================================
 # Routing
@@ -103,7 +117,12 @@ set filler_masters   {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # ECO
 # ============================================================================
 
-set eco_hold_margin  10
+# Hold is repaired once, after routing, to the layout tool's largest
+# optimism against the sign-off at FF over the last two routed layouts
+# (4.4 ps, rounded up), on top of the constraints' 8 ps uncertainty. A hold
+# buffer may not take a path's setup slack at SS below the setup goal.
+set hold_margin      5
+set hold_setup_guard 25
 
 # ============================================================================
 # Libraries
