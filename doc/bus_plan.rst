@@ -128,7 +128,7 @@ driving register's own unit.
    =================== ==== ====================================== ==========================================
 
 Release 1.1 widens two buses and adds none (Otsego-TPE specification,
-section 15). The register access bus carries the ``DEMOTE_LIMIT`` write
+section 10.3). The register access bus carries the ``DEMOTE_LIMIT`` write
 strobe and 16 write-data bits to the demotion unit, where the target writes
 used 8, and the register status bus carries the limit and its reached flag
 back. Their ends, plan and check are those of release 1.0.1, and the widths

@@ -18,7 +18,7 @@ the RTL was written, and each serious finding has its own testbench run or
 layout run. R3-1 was found by checking the bus plan against the layout, and
 was resolved in the bus plan and the layout flow. DR-14 to DR-18 come from
 the review of the release 1.1 change, the demotion limit made as an ECO
-(Otsego-TPE specification, section 15), and were resolved in its plan before
+(Otsego-TPE specification, section 10.3), and were resolved in its plan before
 the patch was written. DR-19 and DR-20 come from the release 1.1 sign-off
 (run 23) and were resolved in the release 1.1.1 ECO. Bench runs are named by
 their ``+test`` argument. Layout runs are recorded in ``runs/``.

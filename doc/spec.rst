@@ -35,7 +35,7 @@ document does not repeat.
    ``tpe_hist_bank``    8      counter increment with forwarding, read and clear
    ``tpe_resident``     1      resident deltas folded into the count macro, budget macro
    ``tpe_selector``     1      epoch timer, targets, capacity search, budgets, excess
-   ``tpe_demote``       1      excess per region, command build, migration queue
+   ``tpe_demote``       1      excess, demotion limit, command build, migration queue
    ``tpe_regs``         1      register port, crossing, configuration and status
    ==================== ====== ==========================================================
 
@@ -71,6 +71,11 @@ register side and sampled by the core only after the synchronized request
 is seen, so they are stable for at least two ``clk_core`` cycles. Read data
 is held by the core until the acknowledge level has been seen by the register
 side. Both crossings are timed with ``set_max_delay`` of one core period.
+
+On the core side the register unit decodes each request in a decode cycle.
+Configuration writes leave it over the register access bus, which reaches
+every unit, and status and read values come back to it over the register
+status bus.
 
 The minimum reset length of 20 ns (interface specification, section 2)
 follows from the slowest synchronizer: a level crossing into ``clk_reg`` is
@@ -255,18 +260,18 @@ single-entry queue stays as it was.
 6.5 Demotion pops
 -----------------
 
-While the demotion unit holds any excess, each bank scans its queues in free
-pairs, from queue 0 upward. It pops at most the number of rows that the
-queue held when its scan began, then moves on, and ends after queue 7. A
-new excess from the selector starts the scan again at queue 0. A popped
-row is demoted when it is valid, its region holds excess, its level after the
-expiry rule is at most the queue number, and the migration queue has room.
-A demoted row has its tag word cleared, its frequency, level and expiry set
-to zero, and is appended to queue 0. Its region loses one resident page and
-one unit of excess, and the command goes to the migration queue. A popped row
-that is not demoted is appended as the walker would do it. This way a hot
-page that still sits on a low queue is moved to its own queue and not
-demoted.
+While the demotion unit holds any excess and the demotion limit is not
+reached (section 10.3), each bank scans its queues in free pairs, from queue
+0 upward. It pops at most the number of rows that the queue held when its
+scan began, then moves on, and ends after queue 7. A new excess from the
+selector starts the scan again at queue 0. A popped row is demoted when it
+is valid, its region holds excess, its level after the expiry rule is at
+most the queue number, and the migration queue has room. A demoted row has
+its tag word cleared, its frequency, level and expiry set to zero, and is
+appended to queue 0. Its region loses one resident page and one unit of
+excess, and the command goes to the migration queue. A popped row that is
+not demoted is appended as the walker would do it. This way a hot page that
+still sits on a low queue is moved to its own queue and not demoted.
 
 7. Shadow tags and buckets
 ==========================
@@ -335,6 +340,9 @@ tracker rows.
 10. Resident counts and demotion
 ================================
 
+10.1 Resident counts
+--------------------
+
 The resident count of a region is the number of valid tracker rows of that
 region. Tracker writes report a gain or a loss for a region at most once per
 bank write. Each region keeps a pending signed delta in flip-flops, which a
@@ -342,12 +350,72 @@ fold engine adds into the count macro one region at a time (read, then write
 one cycle later, the delta reduced by what was written at the same edge).
 The selector's read and the ``RESIDENT`` read take precedence over the fold.
 
+10.2 Demotion grants
+--------------------
+
 The demotion unit holds the excess of each region. A bank's demotion pop
-asks for a region on its write edge, and the unit grants when the region's
-excess is not zero and the migration queue has two free entries, and then
-takes one from the excess. Banks write on edges of different parity, so
-grants never meet. The migration queue holds eight commands and drives the
-east ports from registers. ``DEMOTIONS`` counts commands built.
+asks for a region on its write edge, and the unit grants when the grant
+enable is set (section 10.3), the region's excess is not zero and the
+migration queue has two free entries. The grant sets the command build
+register (``u_dem.build_valid``), which takes one from the excess on the
+next edge and passes the command to the migration queue. Banks write on
+edges of different parity, so grants never meet. The migration queue holds
+eight commands and drives the east ports from registers. ``DEMOTIONS``
+counts commands built.
+
+10.3 Demotion limit
+-------------------
+
+The demotion limit (interface specification, section 5.5), the grant count
+and their compare sit in the demotion unit. The register unit raises a
+strobe for a ``DEMOTE_LIMIT`` write in its decode cycle and sends it with
+the 16 low write-data bits over the register access bus. The demotion unit
+registers the strobe and copies the data bits in every cycle, so its strobe
+register is high in the cycle after the decode and its data register then
+holds the written value. Both registers are kept in the demotion unit so
+that every compare starts from that unit's registers and none runs over the
+register access bus. The limit, the reached flag and ``STATUS[2]`` go back
+over the register status bus.
+
+The demotion unit rebuilds the epoch pulse from the excess bus, because the
+selector's pulse register lay 205 um from it in the release 1.0.1 layout,
+twice the excess bus's planned length. The pulse is a register set by the
+excess of region 63, which the selector sends in the cycle before its own
+pulse and only at the end of a walk.
+
+The count register holds the grants of the epoch up to the cycle before
+last, and the command build register adds the last one, so no grant reaches
+the count's flip-flops. A grant in the cycle of the epoch pulse counts in
+the new epoch. From these two registers and from the held limit, or the
+written one in the cycle of the strobe, the unit prepares whether the limit
+is reached in the next cycle for both outcomes of the current grant, and the
+grant then selects one of them ("reached next"). The limit acts on the rest
+of the block through two flip-flops only:
+
+* the grant enable (``u_dem.grant_enable``), which holds ``CTRL[1]`` and
+  not "reached next", and enables every grant, and
+* the banks' scan enable (``u_dem.demote_active``), which holds
+  ``CTRL[1]``, some region available to a grant and not "reached next", so
+  the demotion scans stop where they are while the limit is reached.
+
+``STATUS[2]`` is read from a separate flip-flop that holds the scan
+enable's term without the limit, so it stays 1 while the limit holds owed
+demotions back. The table lists the limit's 53 flip-flops.
+
+.. table:: Demotion limit registers
+
+   ================================== ==== ==========================================
+   Register                           Bits Content
+   ================================== ==== ==========================================
+   ``u_dem.demote_limit``             16   the limit *L*
+   ``u_dem.limit_data``               16   write data, one cycle behind the register unit
+   ``u_dem.limit_wr_valid``           1    write strobe of ``DEMOTE_LIMIT``
+   ``u_dem.epoch_pulse``              1    the epoch pulse, from the excess of region 63
+   ``u_dem.grant_count``              16   grants of the epoch, less the last one
+   ``u_dem.limit_reached``            1    ``STATUS[3]``
+   ``u_dem.grant_enable``             1    enable of every grant
+   ``u_dem.demote_owed``              1    ``STATUS[2]``
+   ================================== ==== ==========================================
 
 11. Memories
 ============
@@ -449,6 +517,15 @@ to M7, and M8 and M9 carry power only. The lane capture and credit
 flip-flops and the migration output flip-flops are steered into bands along
 their edges during global placement.
 
+The demotion limit's registers (section 10.3), except the epoch pulse
+register, are held together with the command build register
+(``u_dem.build_valid``), whose data gate drives the grant, in a region of
+16 by 10 um at the west edge of the east strip's south part, centred at
+(252.5, 19.0) um from the die's lower-left corner. As in the release 1.1.1
+layout, they stand beside the grant's driver, so the limit adds one short
+select after the grant. The epoch pulse register is placed by the placer
+with the rest of the demotion unit.
+
 13. Clocking, power and test
 ============================
 
@@ -493,158 +570,24 @@ and 16 ways were synthesized from the same RTL, and 16 ways, which come
 nearest the estimate, were kept. Four ways move about 900 cells, so the count
 cannot be steered further by W. The block is neither padded nor cut.
 
-15. Release 1.1: demotion limit
-===============================
+15. Releases
+============
 
-Release 1.1 adds the per-epoch demotion limit of the interface
-specification (section 5.5). It is made as a functional ECO on the routed
-database of release 1.0.1, whose RTL and layout scripts stay as they are.
-The RTL, reference model and testbench change is one patch in ``eco/``,
-which ``make`` applies to a copy of the sources.
+The releases and the commits that hold their build inputs are as follows.
 
-15.1 RTL
---------
+.. table:: Releases
 
-The limit, the count and the compare sit in the demotion unit. The register
-unit decodes a write of ``DEMOTE_LIMIT`` in its decode cycle and sends the
-strobe and the 16 low write-data bits over the register access bus. The
-demotion unit registers both, so the strobe is high in the cycle after the
-decode and the data register then holds the written value. The limit, its
-reached flag and ``STATUS[2]`` go back over the register status bus. The
-unit rebuilds the selector's epoch pulse from the excess bus, as a register
-set by the excess of region 63, which the selector sends in the cycle before
-its pulse and only at the end of a walk. The selector's own pulse register
-lies 205 um away in the 1.0.1 layout, twice the excess bus's planned length.
+   ======= ============= ====================================================
+   Release Build inputs  Change
+   ======= ============= ====================================================
+   1.0     26489ef       first release
+   1.0.1   fbfd944       hand-off views corrected
+   1.1     a7ba183       demotion limit by functional ECO on the 1.0.1
+                         database, not signed off
+   1.1.1   5a1ea91       the same function, signed off
+   1.2     this revision demotion limit in the RTL, clock gates, hold repaired
+                         at its causes, leakage and size recovery
+   ======= ============= ====================================================
 
-The count register holds the grants of the epoch up to the cycle before
-last, and the command build register adds the last one, so that the count's
-flip-flops never wait for a grant. From these registers, the held limit and
-the written one, the unit prepares whether the limit is reached next cycle
-for both outcomes of the current grant, and the grant then selects one. The
-limit acts on the block through two flip-flops only:
-
-* the grant enable, which is ``CTRL[1]`` and not "reached next", and which
-  replaces ``CTRL[1]`` at the grant gate, and
-* the banks' scan enable, whose 1.0.1 term is also ANDed with not "reached
-  next".
-
-``STATUS[2]`` has its own flip-flop with the 1.0.1 term of the scan enable.
-The table lists the flip-flops that the change adds.
-
-.. table:: Flip-flops added in release 1.1
-
-   ================================== ==== ==========================================
-   Register                           Bits Content
-   ================================== ==== ==========================================
-   ``u_dem.demote_limit``             16   the limit *L*
-   ``u_dem.limit_data``               16   write data, one cycle behind the register unit
-   ``u_dem.limit_wr_valid``           1    write strobe of ``DEMOTE_LIMIT``
-   ``u_dem.epoch_pulse``              1    the epoch pulse, from the excess of region 63
-   ``u_dem.grant_count``              16   grants of the epoch, less the last one
-   ``u_dem.limit_reached``            1    ``STATUS[3]``
-   ``u_dem.grant_enable``             1    enable of the grant gate
-   ``u_dem.demote_owed``              1    ``STATUS[2]``
-   ================================== ==== ==========================================
-
-The plan of the change expected about 40 flip-flops, and 53 are added. The
-16 flip-flops of the write-data copy and the write strobe's register in the
-demotion unit let every compare start from registers of that unit. With the
-strobe and data taken straight from the register unit, as first built, the
-compares ran over the register access bus, and the ECO missed setup by up to
-248 ps before repair (runs/22_eco_limit.rst).
-
-15.2 ECO
---------
-
-The ECO starts from the routed, signed-off release 1.0.1 database. The added
-logic is written as RTL of its own (``eco/tpe_limit_eco.sv``), with the
-routed block's nets as its ports, and is synthesized with the frozen
-synthesis script. Its flip-flops take the names of the resynthesized
-release 1.1 netlist, so equivalence pairs them. The stage
-(``flow/eco_limit.tcl``) then:
-
-1. connects the added logic to the block's nets, found by the flip-flops
-   that drive or read them, and moves the grant gate's enable input from
-   ``CTRL[1]`` onto the grant enable. The grant gate is the one load of
-   ``CTRL[1]`` in the fan-in of the command build register.
-2. moves the data pins of the scan enable flip-flop and of the 16 read-data
-   flip-flops onto the added logic. Where an inverter drives such a pin, the
-   added logic takes its input and the inverter goes, so the added gate
-   replaces it on the path.
-3. places the limit's registers beside the gate that drives the grant, the
-   epoch pulse register beside the selector's excess register, each gate
-   that drives an added register's data pin beside that register, and every
-   other added cell at the mean place of its neighbours, with every old cell
-   locked, and legalizes them into free sites. The grant reaches the added
-   logic from a copy and a complement of its own last gate, which stand
-   beside it on the same inputs, so that the old grant net keeps its load.
-4. clocks the added flip-flops as the tree clocks their neighbours. A
-   flip-flop joins the nearest old leaf only where that leaf drives at most
-   half the usual load of its buffer. The others of a branch share new leaf
-   buffers of the tree's usual cell and load (BUFx4, 12 sinks), each at the
-   centroid of its sinks and driven by the branch net that drives the
-   nearest old leaf. Leaves that clock an SRAM take no flip-flop. The stage
-   then swaps the added flip-flops to scan flip-flops on ``scan_en`` and
-   stitches each branch's flip-flops in front of the nearest old flip-flop
-   on one of its leaves, and prints the new chain lengths.
-5. removes the gates that drive nothing afterwards, reroutes only the nets
-   whose pins changed, and fills the rows again.
-
-Two further stages (``flow/eco_touched.tcl``), one a mode, repair timing with
-every cell and net that the ECO did not add or reroute held, so only the
-touched paths change. The one exception is the data pins of the flip-flops
-and macros under the branch nets that the new leaf buffers load, which may
-take hold buffers. A hold buffer must end a path that missed the hold
-margin before the repair, and the stage writes each one with its path to
-``hold_buffers.rpt``. A last stage (``flow/eco_clock.tcl``) reports the
-clock slew at TT and the arrival at SS of every added flip-flop, and fails
-where the slew exceeds 60 ps or the arrival lies further from one of the
-registers it exchanges data with than the skew of the release 1.0.1 tree
-(29.7 ps at SS). The grant path from the banks' requests through the
-``available`` select to the queue registers and the macro inputs keeps its
-cells and wires, and only its last gate, the command build register's data
-gate, gains the added logic as a load.
-
-15.3 ECO figures
-----------------
-
-The ECO is judged first on its own figures, which the table gives for
-release 1.1 (run 23, build inputs of commit a7ba183) and release 1.1.1
-(run 24, build inputs of commit 5a1ea91, whose layout is that of d2a9a00),
-against release 1.0.1 (run 21).
-Slack is the sign-off command's, with extracted parasitics, cells and nets
-are the sign-off frozen check's counts, and clock figures are the sign-off
-clocks check's and the ECO clock stage's.
-
-.. table:: Release 1.1 and 1.1.1 ECOs against release 1.0.1
-
-   =============================== ============= ======================= =======================================
-   Figure                          Release 1.0.1 Release 1.1             Release 1.1.1
-   =============================== ============= ======================= =======================================
-   cells added                     ---           576                     344: 295 of added logic, 53 of them
-                                                                         flip-flops; 9 inverters, 2 grant gates,
-                                                                         6 clock leaf buffers; 32 repair cells,
-                                                                         1 of them a hold buffer
-   cells removed                   ---           9                       9 (8 inverters, 1 repeater)
-   old cells moved or resized      ---           0                       0
-   nets rerouted                   ---           821                     487
-   setup at SS, func               +59.3 ps      +30.7 ps                +59.3 ps
-   hold at FF, func                +13.0 ps      +12.2 ps                +12.3 ps
-   hold at SS, func                +35.1 ps      +35.1 ps                +35.1 ps
-   setup at SS, shift              +1,080.0 ps   +1,079.3 ps             +1,080.0 ps
-   clock slew at TT, worst pin     under 60 ps   153.5 ps                28.0 ps
-   added flip-flops' clock at SS   ---           up to 128 ps late       271.7 to 301.2 ps, within 29.3 ps of
-                                                                         their data partners
-   scan chains                     1,195-1,196   1,195-1,248             1,195-1,248 (chain 4 takes the 53 flops)
-   synthesized cells of the RTL    43,379        44,327                  44,327
-   =============================== ============= ======================= =======================================
-
-In release 1.1 the 53 added flip-flops hung on one BUFx8 leaf driven from a
-branch 165 um away, which broke the clock slew limit and clocked them late.
-That late clock hid the setup of the limit's registers, which stood 130 um
-west of the grant, and made hold buffers on old nets. In release 1.1.1 the
-worst setup path at SS is release 1.0.1's own, from a tracker meta macro to
-itself, and the ECO's paths have at least +71 ps in the layout tool
-(runs/24_release_111.rst). The resynthesized netlist has 948 more cells
-than release 1.0.1's because synthesis maps the whole patched RTL afresh;
-the ECO does not use it except as the reference of names and equivalence.
+Releases 1.0.1 and 1.1.1 are rebuilt from commit 5a1ea91, which signed both
+off.
