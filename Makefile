@@ -307,6 +307,41 @@ ci-flow: ci-place ci-equiv check_utilization
 # ============================================================================
 
 # ============================================================================
+# Clock gate probes
+# ============================================================================
+
+# The load enable duty of every register group and clock gate in one bench
+# run on the RTL, and the reset values of the gated groups after every core
+# and register reset of the reset runs, both in four states. Each probe is
+# a top of its own around the bench, which it leaves as it is.
+DUTY_TEST   ?= workload
+DUTY_DIR    ?= $(BUILD)/enable_duty
+RESET_TESTS := resets reset_random+seed=1
+RESET_DIR   ?= $(BUILD)/gate_reset
+PROBE_FILES  = $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+               $(MACRO_MODELS) $(RTL_FILES) $(filter %_tb.sv,$(BENCH_FILES))
+
+.PHONY: enable-duty gate-reset
+enable-duty:
+	@mkdir -p $(DUTY_DIR)
+	printf '%s\n' $(PROBE_FILES) tests/enable_duty.sv > $(DUTY_DIR)/files.f
+	$(call SIM_XPROP,enable_duty,$(DUTY_DIR)/files.f) +test=$(DUTY_TEST) +duty_out=$(DUTY_DIR)/$(DUTY_TEST).tsv \
+		> $(DUTY_DIR)/$(DUTY_TEST).log 2>&1 || { tail -20 $(DUTY_DIR)/$(DUTY_TEST).log; rm -f $(DUTY_DIR)/$(DUTY_TEST).tsv; exit 1; }
+	@grep -q '^enable_duty: PASS' $(DUTY_DIR)/$(DUTY_TEST).log \
+		|| { tail -20 $(DUTY_DIR)/$(DUTY_TEST).log; rm -f $(DUTY_DIR)/$(DUTY_TEST).tsv; exit 1; }
+	@grep '^enable_duty' $(DUTY_DIR)/$(DUTY_TEST).log
+
+gate-reset:
+	@mkdir -p $(RESET_DIR)
+	printf '%s\n' $(PROBE_FILES) tests/gate_reset.sv > $(RESET_DIR)/files.f
+	@for run in $(RESET_TESTS); do \
+		$(call SIM_XPROP,gate_reset,$(RESET_DIR)/files.f) $$(echo +test=$$run | sed 's/+seed/ +seed/') \
+			> $(RESET_DIR)/$$run.log 2>&1 || { tail -20 $(RESET_DIR)/$$run.log; exit 1; }; \
+		grep -q '^gate_reset: PASS' $(RESET_DIR)/$$run.log || { tail -20 $(RESET_DIR)/$$run.log; exit 1; }; \
+		grep '^gate_reset' $(RESET_DIR)/$$run.log; \
+	done
+
+# ============================================================================
 # Hold by class
 # ============================================================================
 

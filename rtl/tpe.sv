@@ -140,6 +140,7 @@ module tpe
   tpe_lane_rx u_lane0 (
     .clk         (clk_core),
     .rst         (rst_core),
+    .scan_en     (scan_en),
     .core_ready  (core_ready),
     .ha_valid    (ha0_valid),
     .ha_addr     (ha0_addr),
@@ -161,6 +162,7 @@ module tpe
   tpe_lane_rx u_lane1 (
     .clk         (clk_core),
     .rst         (rst_core),
+    .scan_en     (scan_en),
     .core_ready  (core_ready),
     .ha_valid    (ha1_valid),
     .ha_addr     (ha1_addr),
@@ -250,6 +252,7 @@ module tpe
   tpe_tracker_bank #(.BANK(0)) u_trk0 (
     .clk            (clk_core),
     .rst            (rst_core),
+    .scan_en        (scan_en),
     .slot_phase     (slot_phase),
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index),
@@ -278,6 +281,7 @@ module tpe
   tpe_tracker_bank #(.BANK(1)) u_trk1 (
     .clk            (clk_core),
     .rst            (rst_core),
+    .scan_en        (scan_en),
     .slot_phase     (slot_phase),
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index),
@@ -447,6 +451,7 @@ module tpe
   tpe_resident u_res (
     .clk              (clk_core),
     .rst              (rst_core),
+    .scan_en          (scan_en),
     .sweep_active     (sweep_active),
     .sweep_index      (sweep_index[5:0]),
     .gain0_valid      (gain0_valid),

@@ -180,15 +180,32 @@ module tpe_demote
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      demote_limit  <= '0;
-      grant_count   <= '0;
       limit_reached <= 1'b0;
       grant_enable  <= 1'b0;
     end else begin
-      demote_limit  <= limit_next;
-      grant_count   <= count_start;
       limit_reached <= reached_next;
       grant_enable  <= demote_enable & ~reached_next;
+    end
+  end
+
+  // The limit moves only on a write, and the count only on a grant taken
+  // or on the epoch pulse, so both are clocked only then.
+  logic limit_clk;
+
+  tpe_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (rst | limit_wr_valid | epoch_pulse | build_valid),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
+    if (rst) begin
+      demote_limit <= '0;
+      grant_count  <= '0;
+    end else begin
+      demote_limit <= limit_next;
+      grant_count  <= count_start;
     end
   end
 

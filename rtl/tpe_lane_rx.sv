@@ -8,6 +8,7 @@ module tpe_lane_rx
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        core_ready,
 
   // pins
@@ -102,8 +103,19 @@ module tpe_lane_rx
   assign pop    = head_pop & ~queue_empty;
 
   // The free slot is written on every kept capture, also when it is
-  // granted at once, to keep head_pop off the data enables.
-  always_ff @(posedge clk) begin
+  // granted at once, to keep head_pop off the data enables. One clock gate
+  // serves the whole queue, because entries on clocks of their own are not
+  // read back as flip-flops by the sign-off's RTL check.
+  logic entry_clk;
+
+  tpe_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (capture_kept),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (capture_kept)
       entries[write_ptr] <= capture;
   end

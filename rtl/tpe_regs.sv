@@ -391,24 +391,104 @@ module tpe_regs (
     end
   end
 
+  // ACCESSES counts in most cycles and stays on the free clock. Every other
+  // counter is clocked only by its own events and the reset.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      epochs_count    <= '0;
-      accesses_count  <= '0;
-      samples_count   <= '0;
-      skips_count     <= '0;
-      drops_count     <= '0;
+    if (rst_core)
+      accesses_count <= '0;
+    else
+      accesses_count <= accesses_count + 32'(accept_seen);
+  end
+
+  logic epochs_clk;
+  logic samples_clk;
+  logic skips_clk;
+  logic drops_clk;
+  logic demotions_clk;
+  logic lane_drop_clk;
+
+  tpe_clock_gate u_epochs_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | epoch_seen),
+    .test_enable (scan_en),
+    .gated_clk   (epochs_clk)
+  );
+
+  tpe_clock_gate u_samples_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | sample_seen),
+    .test_enable (scan_en),
+    .gated_clk   (samples_clk)
+  );
+
+  tpe_clock_gate u_skips_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | skip_seen),
+    .test_enable (scan_en),
+    .gated_clk   (skips_clk)
+  );
+
+  tpe_clock_gate u_drops_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | drop_seen),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  tpe_clock_gate u_demotions_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | demote_seen),
+    .test_enable (scan_en),
+    .gated_clk   (demotions_clk)
+  );
+
+  tpe_clock_gate u_lane_drop_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | lane0_drop_seen | lane1_drop_seen),
+    .test_enable (scan_en),
+    .gated_clk   (lane_drop_clk)
+  );
+
+  always_ff @(posedge epochs_clk) begin
+    if (rst_core)
+      epochs_count <= '0;
+    else
+      epochs_count <= epochs_count + 32'(epoch_seen);
+  end
+
+  always_ff @(posedge samples_clk) begin
+    if (rst_core)
+      samples_count <= '0;
+    else
+      samples_count <= samples_count + 32'(sample_seen);
+  end
+
+  always_ff @(posedge skips_clk) begin
+    if (rst_core)
+      skips_count <= '0;
+    else
+      skips_count <= skips_count + 32'(skip_seen);
+  end
+
+  always_ff @(posedge drops_clk) begin
+    if (rst_core)
+      drops_count <= '0;
+    else
+      drops_count <= drops_count + 32'(drop_seen);
+  end
+
+  always_ff @(posedge demotions_clk) begin
+    if (rst_core)
       demotions_count <= '0;
-      lane_drop_count <= '0;
-    end else begin
-      epochs_count    <= epochs_count + 32'(epoch_seen);
-      accesses_count  <= accesses_count + 32'(accept_seen);
-      samples_count   <= samples_count + 32'(sample_seen);
-      skips_count     <= skips_count + 32'(skip_seen);
-      drops_count     <= drops_count + 32'(drop_seen);
+    else
       demotions_count <= demotions_count + 32'(demote_seen);
+  end
+
+  always_ff @(posedge lane_drop_clk) begin
+    if (rst_core)
+      lane_drop_count <= '0;
+    else
       lane_drop_count <= lane_drop_count + 32'(lane0_drop_seen) + 32'(lane1_drop_seen);
-    end
   end
 
 endmodule

@@ -8,6 +8,7 @@ module tpe_resident
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        sweep_active,
   input  logic [5:0]  sweep_index,
 
@@ -297,6 +298,19 @@ module tpe_resident
       count_rd_ack <= sel_read_done;
       reg_rd_ack   <= reg_read_done | budget_read_done;
     end
+  end
+
+  // read values, clocked only when a read completes
+  logic result_clk;
+
+  tpe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (sel_read_done | reg_read_done | budget_read_done),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (sel_read_done)
       count_rd_value <= read_count;
     if (reg_read_done)

@@ -10,6 +10,7 @@ module tpe_tracker_bank
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        slot_phase,
   input  logic        sweep_active,
   input  logic [10:0] sweep_index,
@@ -75,6 +76,7 @@ module tpe_tracker_bank
   tpe_tracker_fold #(.COUNT_W(COUNT_W)) u_fold (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .acc_valid   (acc_valid),
     .acc_row     (acc_row),
     .acc_tag     (acc_tag),
@@ -126,6 +128,16 @@ module tpe_tracker_bank
 
   assign read_cycle = ~sweep_active & (slot_phase == PHASE);
   assign fold_pop   = read_cycle & fold_valid;
+
+  // registers loaded only on this bank's read edges
+  logic serve_clk;
+
+  tpe_clock_gate u_serve_gate (
+    .clk         (clk),
+    .enable      (read_cycle),
+    .test_enable (scan_en),
+    .gated_clk   (serve_clk)
+  );
 
   // next non-empty queue after the last one walked
   always_comb begin
@@ -194,7 +206,7 @@ module tpe_tracker_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge serve_clk) begin
     if (take_demote)
       scan_left <= scan_limit - 1'b1;
   end
@@ -230,7 +242,7 @@ module tpe_tracker_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge serve_clk) begin
     if (read_cycle) begin
       serve_row         <= read_row;
       serve_queue       <= pop_queue;
@@ -540,8 +552,18 @@ module tpe_tracker_bank
     end
   end
 
+  // Queue state changes only on this bank's write edges and in the sweep.
+  logic queue_clk;
+
+  tpe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (rst | sweep_active | serve_access | serve_pop),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
   // Sweep leaves rows 0 to 2047 on queue 0 and the other queues empty.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int k = 0; k < QUEUES; k++) begin
       if (rst || sweep_active) begin
         head[k]  <= '0;

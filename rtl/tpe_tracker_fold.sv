@@ -12,6 +12,7 @@ module tpe_tracker_fold
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // access from the arbiter register
   input  logic                 acc_valid,
@@ -119,14 +120,25 @@ module tpe_tracker_fold
   // the compare off the wide entry muxes.
   assign landing = {FOLD_DEPTH{acc_valid}} & ~shifted_valid & {shifted_valid[FOLD_DEPTH-2:0], 1'b1};
 
-  always_ff @(posedge clk) begin
+  // Without an arriving access or a pop every entry keeps its value, so the
+  // buffer is clocked only in those cycles.
+  logic buffer_clk;
+
+  tpe_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (rst | acc_valid | pop),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (rst)
       valid <= '0;
     else
       valid <= shifted_valid | (landing & {FOLD_DEPTH{insert}});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     for (int j = 0; j < FOLD_DEPTH; j++) begin
       entry[j] <= landing[j] ? arriving : shifted[j];
     end
