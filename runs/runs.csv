@@ -88,3 +88,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 24_release_111,2026-12-24,5a1ea91 (clean clone with the lock),make signoff-record-1.1,59.3,0,12.3,,0,,record run of tpe_eco: 8 passed (size placement slack bench routing power constrained exceptions); power 150.5 mW; written to runs/signoff.csv
 24_release_111,2026-12-24,5a1ea91 (clean clone),.ci/run,,,,,,,9 passed in 702 s with an empty HOME beside the record run; both mutant checks pass (release 1.1.1: 13 of 13)
 24_release_111,2026-12-24,5a1ea91 (clean clone with the lock),make signoff (--release; tpe and tpe_eco),59.3,0,12.3,0,0,,release 1.1.1: SIGNOFF PASS 30 checks; release 1.0.1: SIGNOFF PASS 29 checks; records 18 of 18 equal; own checks pass on both; IR 2.51%
+25_power_111,2026-12-24,90737cc (power split) on run 24's release 1.1.1 sign-off folder (5a1ea91),power-groups,,,,,,8069.9,standard-cell power 12.284 mW of 150.522 mW; clock network 8.022 (flop clock pins 5.135); 5550 hold buffers; 711 clock buffers; 21 clock gates on 3594 flops; LVT 31.8% of cells
