@@ -26,7 +26,7 @@ LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 .PHONY: all synth synth-ways floorplan pdn place cts route eco gds handoff lef liberty netlist spef sdc \
-	checks check_floorplan check_utilization check_vt check_clock ci-flow FORCE
+	checks check_floorplan check_utilization check_vt check_clock check_gate_clock ci-flow FORCE
 all: gds handoff
 
 # ============================================================================
@@ -260,7 +260,16 @@ check_clock: $(BUILD)/cts/$(TOP).odb
 		$(if $(wildcard $(BUILD)/route/clock.rpt),$(BUILD)/route/clock.rpt) \
 		$(if $(wildcard $(BUILD)/eco/func/clock.rpt),$(BUILD)/eco/func/clock.rpt)
 
-checks: check_utilization check_floorplan check_clock check_vt
+# Each gated flop's clock arrival at SS against the flops that feed it,
+# within the skew of the ungated sinks, and the clock slew at TT.
+check_gate_clock: $(BUILD)/eco/shift/$(TOP).odb
+	@mkdir -p $(BUILD)/gate_clock
+	STAGE_DIR=$(BUILD)/gate_clock FINAL_DB=$(BUILD)/final/$(TOP).odb \
+		$(PNR) flow/gate_clock.tcl > $(BUILD)/gate_clock/gate_clock.log 2>&1 \
+		|| { grep -E '^(gate_clock|Error)' $(BUILD)/gate_clock/gate_clock.log; exit 1; }
+	@grep -E '^gate_clock' $(BUILD)/gate_clock/gate_clock.log
+
+checks: check_utilization check_floorplan check_clock check_gate_clock check_vt
 
 # ============================================================================
 # CI flow
@@ -511,17 +520,26 @@ xprop:
 # Sign-off
 # ============================================================================
 
-# Every stage from the committed files, the project's own checks, then the
-# sign-off command at the release bars. The figures of a release are
+# Every stage from the committed files, then the sign-off command at the
+# release bars, then the project's own checks. The figures of a release are
 # recorded first by a run of their own (make signoff-record), because the
-# sign-off command records only in a run that is neither a release nor CI.
-.PHONY: signoff signoff-record
+# sign-off command records only in a run that is neither a release nor CI;
+# its power split gives the power goals.
+.PHONY: signoff signoff-record own-checks lef-pins
 signoff: all
-	$(MAKE) checks scan-shift xprop bus-plan integration-tables abstract-probe abstract-route
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP) \
 		> $(BUILD)/signoff/$(TOP).log 2>&1; status=$$?; \
-	tail -3 $(BUILD)/signoff/$(TOP).log; exit $$status
+	tail -3 $(BUILD)/signoff/$(TOP).log; \
+	$(MAKE) own-checks POWER_RUN=$(BUILD)/signoff/$(TOP) || status=1; exit $$status
+
+own-checks:
+	$(MAKE) checks hold-classes scan-shift xprop gate-reset enable-duty power-goals bus-plan \
+		integration-tables abstract-probe abstract-route lef-pins
+
+# The release keeps the pins of release 1.0.1, shape by shape.
+lef-pins: $(BUILD)/handoff/$(TOP).lef
+	python3 scripts/compare_lef_pins.py tests/fixtures/tpe_101_pins.lef $(BUILD)/handoff/$(TOP).lef
 
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 

@@ -150,6 +150,9 @@ read_sdc $func_sdc
 free_scan_enable
 estimate_parasitics -placement
 
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
 # ============================================================================
 # Earlier SRAM clocks
 # ============================================================================
@@ -158,16 +161,21 @@ estimate_parasitics -placement
 # facing channel misses through a short wire. Such a macro's clock buffer is
 # driven from a net higher in the tree, one level at a time, until its
 # inputs meet the hold margin at FF, as long as their setup at SS keeps the
-# guard, or does not fall where it lies below the guard already (a macro's
-# own read-to-write loop moves with its clock). The output paths gain what
-# the inputs give up. Both clock pins of a register file move together.
+# guard. A macro's own read-to-write paths move with its clock and are left
+# out. The output paths gain what the inputs give up. Both clock pins of a
+# register file move together. This follows the setup repair, because the
+# slack before it reads far below that of the routed layout.
 proc macro_input_pins {inst_name} {
     get_pins -of_objects [get_cells $inst_name] -filter "direction == input"
 }
 
-proc worst_path_slack {pins delay corner} {
+# Paths from the macro itself move with its clock and are left out.
+proc worst_path_slack {macro pins delay corner} {
     set worst 1e9
-    foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] {
+    foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner \
+                      -group_path_count 2000 -endpoint_path_count 8] {
+        set start [get_cells -of_objects [get_property $path startpoint]]
+        if {[get_full_name $start] eq [string map {\\ ""} $macro]} continue
         set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
@@ -198,8 +206,8 @@ foreach inst [$block getInsts] {
 set sram_moves 0
 dict for {macro buffers} $macro_buffers {
     set pins [macro_input_pins $macro]
-    set hold_before [worst_path_slack $pins min FF]
-    set setup_before [worst_path_slack $pins max SS]
+    set hold_before [worst_path_slack $macro $pins min FF]
+    set setup_before [worst_path_slack $macro $pins max SS]
     set hold $hold_before
     set setup $setup_before
     set levels 0
@@ -209,9 +217,9 @@ dict for {macro buffers} $macro_buffers {
         if {$parent eq ""} break
         foreach buffer $buffers { [$buffer findITerm A] disconnect; [$buffer findITerm A] connect $parent }
         estimate_parasitics -placement
-        set trial_hold [worst_path_slack $pins min FF]
-        set trial_setup [worst_path_slack $pins max SS]
-        if {$trial_setup < min($sram_setup_guard, $setup_before - 1.0)} {
+        set trial_hold [worst_path_slack $macro $pins min FF]
+        set trial_setup [worst_path_slack $macro $pins max SS]
+        if {$trial_setup < $sram_setup_guard} {
             foreach buffer $buffers { [$buffer findITerm A] disconnect; [$buffer findITerm A] connect $net }
             estimate_parasitics -placement
             break
@@ -226,7 +234,6 @@ dict for {macro buffers} $macro_buffers {
 }
 puts "cts: $sram_moves SRAMs clocked earlier"
 
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement

@@ -97,10 +97,12 @@ set clock_max_skew    40
 
 # An SRAM clock moves up the tree until its inputs hold this much at FF
 # (the repair margin and 5 ps for routing), while their setup at SS keeps
-# the guard (the setup goal and 25 ps for routing, the clock gates and the
-# recovery stage).
+# the guard. Both are read after the tree's setup repair, on placement
+# parasitics, which read the flip-flop paths into the tracker meta and
+# resident count macros 50 to 89 ps below the routed layout of the same
+# netlist. The guard is therefore the setup goal less 50 ps.
 set sram_hold_target  10
-set sram_setup_guard  50
+set sram_setup_guard  -25
 set sram_max_levels   3
 
 # ============================================================================
