@@ -7,9 +7,14 @@ include = "signoff/tpe.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout judged: the final database, or with -D layout=... another
+# stage's folder, such as the layout before the recovery stage.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/tpe.v"
-def   = "build/final/tpe.def"
+def   = "build/$layout/tpe.def"
 gds   = "build/final/tpe.gds"
 
 # ----------------------------------------------------------------------------
@@ -160,3 +165,41 @@ scheme = "qualified"
 from   = ["u_regs.core_rdata"]
 to     = ["u_regs.rdata_out"]
 reason = "read data held in clk_core while ack_level is high, taken into clk_reg only once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Setup at SS in both modes, with the 35 ps uncertainty of the constraints:
+# at least +25 ps, which keeps room for the top-level timing of the
+# integration.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.025
+
+# Hold at FF and SS in both modes, with the 8 ps uncertainty: no miss.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.0
+
+# Cell area no larger than release 1.1.1's 8,069.94 um2 (run 24), so area
+# recovery lowers the utilization and leaves the die as it is.
+[[goal]]
+figure = "cell_area_um2"
+max    = 8069.94
