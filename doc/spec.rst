@@ -533,29 +533,68 @@ Each clock has one tree of LVT buffers, with clock wires estimated on M5.
 The SRAM clock pins are taken off the tree while it is built. Each then gets
 a buffer of its own beside the nearest leaf net that drives only registers,
 driven from that leaf's parent, so that the macros are clocked with their
-flip-flops and their pin load does not slow the leaf. Port budgets count from the mean clock arrival at the
-registers, so the port flip-flops must stay within 5% of the period (58.8 ps)
-of that mean.
+flip-flops and their pin load does not slow the leaf. Port budgets count
+from the mean clock arrival at the registers, so the port flip-flops must
+stay within 5% of the period (58.8 ps) of that mean.
 
-Clock gates stop the selector's region buffer and walk logic, the demotion
-unit's command build, and the core side of the register crossing when they
-are idle. Every gate's test enable is ``scan_en``, so all flip-flops are
-clocked during shift.
+Every SRAM input needs 50 ps of hold at every corner, because the macros
+have typical views only, and a flip-flop in the facing channel misses it at
+FF through a short wire. An SRAM whose inputs miss hold at FF after the
+tree's setup repair is therefore clocked from a net higher in the tree, one
+level at a time, until its inputs hold 10 ps, as long as its input setup at
+SS stays above the guard. Its output paths gain what its inputs give up,
+and its own read-to-write paths move with its clock. Both clock pins of a
+histogram register file move together.
 
-The standard-cell rails run on M1 and M2, with straps on M5 and M6, M5 straps
-over each macro to its M4 supply pins, M7 straps, and M8 and M9 straps that
-form the block's supply pins. Static IR drop must stay within 3% of each
-rail, with the macro powers of the requirements (4 mW per 2048x39, 3 mW per
-256x128, 2 mW per 256x64 or 128x64, 0.5 mW per 64x28). LVT is the base
-flavor of flip-flops and clock buffers, and SLVT stays at most 28% of the
-cells.
+Clock gates stop the groups of flip-flops that the workload loads in a
+minority of its cycles. The table lists them. Every gate's test enable is
+``scan_en``, so all flip-flops are clocked during shift. Every gate of a
+group with a synchronous reset has the domain's reset in its enable, so a
+reset of at least the stated length loads the group's reset value. Each
+enable comes from registers through at most four gates, because the gate's
+latch closes at the rising edge at the gate, ahead of the leaf buffers. The
+histogram counters' increment and forward loop, the resident deltas and the
+arbiter's sample queues, whose enables come from deep logic, stay on the
+free clock. The tree is built with the gates in it, and each gated
+flip-flop's clock must arrive at SS within the skew of the ungated sinks of
+every flip-flop that feeds it.
+
+.. table:: Clock gates
+
+   ================================= ======= ==============================================
+   Gate                                Flops Enable
+   ================================= ======= ==============================================
+   ``u_sel.u_target_gate``               512 reset or a target share write
+   ``u_sel.u_share_gate``                512 walk start
+   ``u_sel.u_walk_gate``                 232 reset, walk start or walk active
+   ``u_sel.gen_row[*].u_row_gate``   16 x 64 the row's clear word arriving
+   ``u_dem.u_queue_gate``              1,161 reset, excess, a bank's request, command build
+   ``u_dem.u_limit_gate``                 32 reset, limit write, epoch pulse, command build
+   ``u_regs.u_core_gate``                153 reset, request seen or core side busy
+   ``u_regs.u_*_gate``, six counters  6 x 32 reset or the counter's event
+   ``u_lane0/1.u_entry_gate``        2 x 456 a kept capture
+   ``u_trk0/1.u_fold.u_buffer_gate`` 2 x 432 reset, access or pop
+   ``u_trk0/1.u_serve_gate``          2 x 96 the bank's read cycle
+   ``u_trk0/1.u_queue_gate``         2 x 432 reset, sweep, serve access or serve pop
+   ``u_res.u_result_gate``                41 a count or budget read done
+   ================================= ======= ==============================================
 
 Every flip-flop except the four reset-synchronizer stages, which have an
 asynchronous reset and no scan twin, is replaced by a scan flip-flop after
 the floorplan. After the first global placement the flip-flops are stitched
-by location into eight chains. A chain crosses from one clock domain into
-the other only through a lockup latch, and never ends on a synchronizer's
-first stage. ``scan_en`` gets its own buffer tree.
+by location into eight chains. Once the tree is built, each chain's
+core-clock flip-flops are reordered so that the flip-flops of one leaf
+follow each other, because a scan link holds only the clock-to-output less
+the skew between its two flip-flops. A chain crosses from one clock domain
+into the other only through a lockup latch, and never ends on a
+synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+
+Hold is repaired once, after routing, and only where a path misses the
+margin. The margin is the layout tool's largest optimism against the
+sign-off at FF over the endpoints under 30 ps of the two routed layouts of
+releases 1.0.1 and 1.1.1 (4.4 ps), rounded up to 5 ps, on top of the
+constraints' 8 ps uncertainty. A hold buffer may not take a path's setup
+slack at SS below the setup goal of +25 ps.
 
 14. Size
 ========
