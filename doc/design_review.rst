@@ -20,7 +20,10 @@ was resolved in the bus plan and the layout flow. DR-14 to DR-18 come from
 the review of the release 1.1 change, the demotion limit made as an ECO
 (Otsego-TPE specification, section 10.3), and were resolved in its plan before
 the patch was written. DR-19 and DR-20 come from the release 1.1 sign-off
-(run 23) and were resolved in the release 1.1.1 ECO. Bench runs are named by
+(run 23) and were resolved in the release 1.1.1 ECO. DR-21 to DR-25 come
+from the review of the plan of release 1.2, the demotion limit in the RTL
+with power and area recovered, and were resolved before its RTL revision
+and layout. Bench runs are named by
 their ``+test`` argument. Layout runs are recorded in ``runs/``.
 
 2. Findings
@@ -288,3 +291,59 @@ The table gives each finding with its failing case, the fix and its cover.
        the old grant net keeps its load.
      - The equivalence and RTL checks of ``signoff/tpe_eco.toml`` on the ECO
        netlist, and its setup goal of +50 ps at SS.
+   * - DR-21
+     - ``DEMOTE_LIMIT`` holds 5 behind a gate on its write strobe. A core
+       reset in mid-epoch brings no write, so the gate stays closed and the
+       limit keeps 5, or X from power-up, and the block does not act as
+       release 1.0.1 after the reset.
+     - serious
+     - Every gate of a group with a synchronous reset has the domain's
+       reset in its enable, so a reset of the stated length loads the
+       group's reset value (specification, section 13).
+     - ``make gate-reset``: every gated group's reset value after each
+       core and register reset of ``resets`` and ``reset_random``, in four
+       states; it fails with one gate's reset term taken out
+       (``tests/cases/samples_gate_no_reset.patch``). ``make xprop``.
+   * - DR-22
+     - Hold settled on the layout of the rolled-in RTL, with the gates added
+       afterwards by a second RTL change and a new tree, loses the gate's
+       delay from the hold of a capture flip-flop into a gated queue entry,
+       and its buffers belong to a layout that never ships.
+     - serious
+     - The roll-in and the gates form one RTL revision, the tree is built
+       with the gates in it, and hold is read by class and repaired once,
+       after routing, on that layout.
+     - ``make hold-classes`` and the repair round's ``hold_buffers.rpt`` on
+       the release layout (runs 26 and 27).
+   * - DR-23
+     - The SRAM hold class named the macros' outputs. Their clock-to-output
+       near 218 ps does not shrink at FF, so they almost never miss hold,
+       while the 50 ps hold of every input does. A later macro clock would
+       make those misses worse.
+     - moderate
+     - The class is flip-flop to SRAM input, mended by an earlier macro
+       clock with both pins of a register file together and its setup cost
+       on the inputs checked, and cross-clock scan links keep their lockup
+       latch.
+     - ``make hold-classes``: misses by class before and after the fix
+       (run 26).
+   * - DR-24
+     - Hold repaired to a small margin, then a leaf clock buffer swapped to
+       RVT clocks its leaf later, and every path into that leaf from a
+       neighbour loses hold with nothing timing it again.
+     - moderate
+     - Clock network cells, clock gates and port flip-flops are never
+       swapped or downsized, and hold is timed at FF and SS after each
+       batch of the recovery stage and repaired within the buffer goal.
+     - The recovery stage's report and its hold reports after the last
+       batch (run 28).
+   * - DR-25
+     - The macros alone draw 61 mW of stated power, so a total compared with
+       0.9 times a standard-cell figure could not pass.
+     - moderate
+     - The goal is standard-cell power, the sign-off total less the macro
+       group, by the same power split on the same workload, at most 0.9
+       times release 1.1.1's.
+     - ``make power-goals`` on the release run, against release 1.1.1's
+       12.284 mW (run 25).
+
