@@ -89,3 +89,11 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 24_release_111,2026-12-24,5a1ea91 (clean clone),.ci/run,,,,,,,9 passed in 702 s with an empty HOME beside the record run; both mutant checks pass (release 1.1.1: 13 of 13)
 24_release_111,2026-12-24,5a1ea91 (clean clone with the lock),make signoff (--release; tpe and tpe_eco),59.3,0,12.3,0,0,,release 1.1.1: SIGNOFF PASS 30 checks; release 1.0.1: SIGNOFF PASS 29 checks; records 18 of 18 equal; own checks pass on both; IR 2.51%
 25_power_111,2026-12-24,90737cc (power split) on run 24's release 1.1.1 sign-off folder (5a1ea91),power-groups,,,,,,8069.9,standard-cell power 12.284 mW of 150.522 mW; clock network 8.022 (flop clock pins 5.135); 5550 hold buffers; 711 clock buffers; 21 clock gates on 3594 flops; LVT 31.8% of cells
+26_hold_causes,2026-12-24,5a1ea91 layouts of run 24,hold-margin,,,,,,,layout tool FF hold at most 4.43 ps more optimistic than sign-off on endpoints under 30 ps (1.0.1 and 1.1.1; func and shift) -> margin 5 ps
+26_hold_causes,2026-12-24,0d2e94d (rolled-in RTL; flow of release 1.1.1),eco,22.8,0,13.1,,,,about 5400 hold buffers over tree; routing and ECO rounds; trial only
+26_hold_causes,2026-12-24,0d2e94d + no hold repair before the ECO round,route,58.8,0,-38.8,,,,FF misses 361: SRAM input 190; scan link 84; port 87; 570 under 5 ps
+26_hold_causes,2026-12-24,0d2e94d + SRAM clocks earlier at the tree + chains by leaf,eco,40.7,0,5.0,,,,FF misses 181 (68 SRAM; 26 scan; 87 port); 356 hold buffers; links between leaves 4311 -> 704
+26_hold_causes,2026-12-24,gated RTL draft + same flow,eco,24.3,0,5.1,,,,SRAM move judged before setup repair on all input paths: meta macros not moved; 530 hold buffers; 2 under the setup guard (stage failed)
+26_hold_causes,2026-12-24,gated RTL draft + move after setup repair; guard 25,eco,27.0,0,5.1,,,,meta macros still not moved (placement parasitics 50-89 ps pessimistic); 518 hold buffers on tail to meta paths
+26_hold_causes,2026-12-24,ac3fcca RTL + SRAM move and chain order off,route,47.1,0,-41.3,,,,before the fix: FF misses 336 (166 SRAM at -41.3; 84 scan at -12.8; 86 port at -26.3); 857 under 5 ps
+26_hold_causes,2026-12-24,ac3fcca RTL + e6d0eae flow,eco,39.7,0,5.2,,,,after the fix: FF misses 120 (22 SRAM; 12 scan; 86 port); 191 under 5 ps; 285 hold buffers; 20 SRAMs clocked earlier; links 3848 -> 531
