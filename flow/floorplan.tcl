@@ -30,12 +30,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows        [expr {int(round($core_height / $row_height))}]
-set sites       [expr {int(round($core_height * $core_aspect / $site_width))}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %d rows by %d sites" \
-    $cell_area $macro_area $rows $sites]
+# The outline froze with the RTL at 50% utilization of the netlist of that
+# time. Later netlists keep it, so the macros, pins and grid stay in place.
+set rows  $core_rows
+set sites $core_sites
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %d rows by %d sites, %.1f%% utilization" \
+    $cell_area $macro_area $rows $sites \
+    [expr {100.0 * ($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]]
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl

@@ -29,8 +29,10 @@ set stage_dir $::env(STAGE_DIR)
 # Floorplan
 # ============================================================================
 
-set core_utilization 0.50
-set core_aspect      1.3
+# The core of 1.3:1 at 50% utilization of the netlist at RTL freeze
+# (6,363.1 um2 of cells and 28,611.0 um2 of macros): 231.93 by 301.536 um.
+set core_rows        859
+set core_sites       5584
 set core_margin      2.16
 set site_width       0.054
 set row_height       0.270

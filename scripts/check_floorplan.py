@@ -33,6 +33,9 @@ PIN_EDGES = [
 ]
 CLOCK_CORNER_UM = 40.0
 
+# The die of the outline frozen with the RTL, which every release keeps
+DIE_UM = (305.856, 236.25)
+
 
 class CheckError(Exception):
     pass
@@ -161,6 +164,11 @@ def check_outline(design, sizes, classes, settings, failures):
     aspect = width / height
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         failures.append(f"core aspect {aspect:.3f}, not {ASPECT} +- {ASPECT_TOLERANCE}")
+
+    dx0, dy0, dx1, dy1 = design["die"]
+    die = ((dx1 - dx0) / units, (dy1 - dy0) / units)
+    if any(abs(size - frozen) > 0.001 for size, frozen in zip(die, DIE_UM)):
+        failures.append(f"die {die[0]:.3f} by {die[1]:.3f} um, not the frozen {DIE_UM[0]} by {DIE_UM[1]} um")
 
     area = 0.0
     for component in design["components"].values():
