@@ -25,7 +25,7 @@ LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: all synth synth-ways floorplan pdn place cts route eco gds handoff lef liberty netlist spef sdc \
+.PHONY: all synth synth-ways floorplan pdn place cts route eco recover gds handoff lef liberty netlist spef sdc \
 	checks check_floorplan check_utilization check_vt check_clock check_gate_clock ci-flow FORCE
 all: gds handoff
 
@@ -152,6 +152,17 @@ $(BUILD)/eco/shift/$(TOP).odb: $(BUILD)/eco/shift/inputs.sha
 		$(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 	@grep -E '^eco' $(@D)/eco.log
+
+# Leakage and size recovery on the repaired layout: cells off the critical
+# paths to RVT and smaller drives, clock cells, gates and port flops kept.
+$(BUILD)/recover/inputs.sha: $(BUILD)/eco/shift/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco/shift/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/recover.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST))
+
+$(BUILD)/recover/$(TOP).odb: $(BUILD)/recover/inputs.sha
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/shift/$(TOP).odb SHIFT_SDC=$(SHIFT_SDC) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) \
+		$(PNR) flow/recover.tcl > $(@D)/recover.log 2>&1 \
+		|| { tail -20 $(@D)/recover.log; rm -f $@; exit 1; }
+	@grep -E '^recover: (batch|done|hold|setup)' $(@D)/recover.log | tail -12
 	mkdir -p $(BUILD)/final
 	cp $(@D)/$(TOP).def $(@D)/$(TOP).odb $(BUILD)/final/
 
@@ -161,18 +172,19 @@ place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
 route:     $(BUILD)/route/$(TOP).odb
 eco:       $(BUILD)/eco/shift/$(TOP).odb
+recover:   $(BUILD)/recover/$(TOP).odb
 
 # ============================================================================
 # GDS and picture
 # ============================================================================
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/eco/shift/$(TOP).odb flow/merge_gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/recover/$(TOP).odb flow/merge_gds.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --gds $(CELL_GDS) \
 		--allow-empty $(MACROS) --out $@ > $(BUILD)/final/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
-doc/layout.png: $(BUILD)/eco/shift/$(TOP).odb flow/layout_picture.py
+doc/layout.png: $(BUILD)/recover/$(TOP).odb flow/layout_picture.py
 	$(KLAYOUT_PYTHON) flow/layout_picture.py --def $(BUILD)/final/$(TOP).def --lef $(LEF_FILES) \
 		--macros $(MACROS) --width 800 --out $@
 
@@ -200,7 +212,7 @@ $(MODEL_SDC): $(FUNC_SDC)
 
 # One session a corner writes the raw model, the SPEF and the flat port
 # timing, and the first corner's session the raw abstract and the netlist.
-$(BUILD)/handoff/raw/$(TOP).%.lib: $(BUILD)/eco/shift/$(TOP).odb $(MODEL_SDC) flow/handoff.tcl
+$(BUILD)/handoff/raw/$(TOP).%.lib: $(BUILD)/recover/$(TOP).odb $(MODEL_SDC) flow/handoff.tcl
 	@mkdir -p $(BUILD)/handoff
 	HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(BUILD)/handoff STAGE_DIR=$(BUILD)/handoff \
 		FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
@@ -262,7 +274,7 @@ check_clock: $(BUILD)/cts/$(TOP).odb
 
 # Each gated flop's clock arrival at SS against the flops that feed it,
 # within the skew of the ungated sinks, and the clock slew at TT.
-check_gate_clock: $(BUILD)/eco/shift/$(TOP).odb
+check_gate_clock: $(BUILD)/recover/$(TOP).odb
 	@mkdir -p $(BUILD)/gate_clock
 	STAGE_DIR=$(BUILD)/gate_clock FINAL_DB=$(BUILD)/final/$(TOP).odb \
 		$(PNR) flow/gate_clock.tcl > $(BUILD)/gate_clock/gate_clock.log 2>&1 \

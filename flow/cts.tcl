@@ -152,6 +152,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+remove_early_hold_buffers
 
 # ============================================================================
 # Earlier SRAM clocks
@@ -235,6 +236,7 @@ dict for {macro buffers} $macro_buffers {
 puts "cts: $sram_moves SRAMs clocked earlier"
 
 repair_timing -setup -setup_margin $setup_margin
+remove_early_hold_buffers
 
 detailed_placement
 check_placement -verbose

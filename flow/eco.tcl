@@ -141,7 +141,7 @@ if {$edited} {
                 [list [get_full_name [get_property $path startpoint]] [get_property $path slack]]
         }
         puts "eco: [dict size $hold_paths] hold ends under $hold_margin ps"
-        repair_hold_ends $hold_margin $hold_setup_guard
+        repair_hold_ends $hold_margin [expr {$hold_setup_guard + $hold_route_reserve}]
 
         set padding {}
         foreach inst [$block getInsts] {

@@ -102,9 +102,11 @@ set clock_max_skew    40
 # the guard. Both are read after the tree's setup repair, on placement
 # parasitics, which read the flip-flop paths into the tracker meta and
 # resident count macros 50 to 89 ps below the routed layout of the same
-# netlist. The guard is therefore the setup goal less 50 ps.
+# netlist. The guard is therefore the setup goal less 75 ps, inside that
+# range; at the setup goal less 50 ps the layout took 642 hold buffers and
+# kept +30.1 ps of setup, at less 75 ps 469 and +40.8 ps.
 set sram_hold_target  10
-set sram_setup_guard  -25
+set sram_setup_guard  -50
 set sram_max_levels   3
 
 # ============================================================================
@@ -124,9 +126,28 @@ set filler_masters   {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # Hold is repaired once, after routing, to the layout tool's largest
 # optimism against the sign-off at FF over the last two routed layouts
 # (4.4 ps, rounded up), on top of the constraints' 8 ps uncertainty. A hold
-# buffer may not take a path's setup slack at SS below the setup goal.
-set hold_margin      5
-set hold_setup_guard 25
+# buffer may not take a path's setup slack at SS below the setup goal. The
+# repair aims 5 ps above it, for the routing of its buffers.
+set hold_margin        5
+set hold_setup_guard   25
+set hold_route_reserve 5
+
+# ============================================================================
+# Recovery
+# ============================================================================
+
+# Cells whose worst path keeps this much setup at SS are swapped to RVT and
+# downsized, in batches timed again at FF and SS, and put back where a path
+# falls under the guard or a hold end under the margin.
+set recover_setup_goal   25
+set recover_setup_guard  60
+set recover_route_margin 20
+set recover_hold_goal    0
+set recover_hold_guard   $hold_margin
+set recover_batch_size   2000
+set recover_hold_buffers 10
+set recover_downsize     1
+set recover_flops        0
 
 # ============================================================================
 # Libraries
@@ -192,6 +213,18 @@ proc set_cell_rules {} {
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+}
+
+# The layout tool's setup repair also buffers ends that miss hold badly.
+# Hold is repaired once, after routing, where each buffer is named with its
+# path, so these buffers are taken out again.
+proc remove_early_hold_buffers {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend names [$inst getName] }
+    }
+    if {[llength $names]} { remove_buffers {*}$names }
+    puts "[llength $names] hold buffers of the setup repair taken out"
 }
 
 proc write_stage {name} {
