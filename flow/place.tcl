@@ -38,6 +38,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+remove_early_hold_buffers
 
 detailed_placement
 improve_placement
