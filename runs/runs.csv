@@ -97,3 +97,8 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 26_hold_causes,2026-12-24,gated RTL draft + move after setup repair; guard 25,eco,27.0,0,5.1,,,,meta macros still not moved (placement parasitics 50-89 ps pessimistic); 518 hold buffers on tail to meta paths
 26_hold_causes,2026-12-24,ac3fcca RTL + SRAM move and chain order off,route,47.1,0,-41.3,,,,before the fix: FF misses 336 (166 SRAM at -41.3; 84 scan at -12.8; 86 port at -26.3); 857 under 5 ps
 26_hold_causes,2026-12-24,ac3fcca RTL + e6d0eae flow,eco,39.7,0,5.2,,,,after the fix: FF misses 120 (22 SRAM; 12 scan; 86 port); 191 under 5 ps; 285 hold buffers; 20 SRAMs clocked earlier; links 3848 -> 531
+26_hold_causes,2026-12-24,b16a8cf (held outline) + SRAM guard goal less 50 ps + early hold buffers taken out,eco,30.1,0,5.1,,,,642 hold buffers; meta macros moved less
+26_hold_causes,2026-12-24,b16a8cf + SRAM move on global routes before the setup repair,eco,23.6,0,5.0,,,,753 hold buffers; 5 under the setup guard (stage failed); meta macros not moved
+26_hold_causes,2026-12-24,b16a8cf + SRAM move on global routes after the setup repair,route,23.2,0,-33.8,,,,meta macros 1 level up cost the grant paths; not taken on
+26_hold_causes,2026-12-24,afa0090 (guard goal less 75 ps on placement parasitics),eco,40.8,0,4.8,,,,469 hold buffers; FF misses 165 (61 SRAM; 14 scan; 90 port); 208 under 5 ps; 21 SRAMs earlier; links 3570 -> 518
+26_hold_causes,2026-12-24,afa0090 flow with SRAM move and chain order off,route,,,-43.9,,,,before the fix on the held outline: FF misses 406 (201 SRAM; 115 scan; 90 port); 803 under 5 ps
