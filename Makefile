@@ -6,6 +6,7 @@
 TOP       := tpe
 BUILD     ?= build
 THREADS   := 4
+SIGNOFF_JOBS := 8
 VT_LIST   := LVT RVT
 FUNC_SDC  := constraints/tpe_func.sdc
 SHIFT_SDC := constraints/tpe_shift.sdc
@@ -82,7 +83,7 @@ synth-ways: $(foreach ways,$(WAY_COUNTS),$(BUILD)/ways$(ways)/synth/$(TOP).v)
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) tools/tools.mk
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/regions.tcl,$(VT_LIST))
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/pins_101.tcl flow/scan_swap.tcl flow/regions.tcl,$(VT_LIST))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	STAGE_DIR=$(@D) NETLIST=$(BUILD)/synth/$(TOP).v \
@@ -540,7 +541,7 @@ xprop:
 .PHONY: signoff signoff-record own-checks lef-pins
 signoff: all
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/tpe.toml --release -j $(THREADS) --out $(BUILD)/signoff/$(TOP) \
+	signoff run signoff/tpe.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) \
 		> $(BUILD)/signoff/$(TOP).log 2>&1; status=$$?; \
 	tail -3 $(BUILD)/signoff/$(TOP).log; \
 	$(MAKE) own-checks POWER_RUN=$(BUILD)/signoff/$(TOP) || status=1; exit $$status
@@ -556,4 +557,4 @@ lef-pins: $(BUILD)/handoff/$(TOP).lef
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 
 signoff-record: all
-	signoff run signoff/tpe.toml --record --only $(RECORD_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_record
+	signoff run signoff/tpe.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_record

@@ -220,39 +220,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Pins
 # ============================================================================
 
-set die   [$block getDieArea]
-
-place_pin -pin_name clk_core -layer $pin_ver_layer \
-    -location [list [expr {$core_x + $clock_pin_offset}] 0] -force_to_die_boundary
-
-# The lanes share the west edge half and half. The register port enters
-# under the tracker field, and clocks, resets and scan under the west strip.
-set lane_split  [expr {$core_y + $core_h / 2}]
-set die_h       [expr {double([$die dy]) / $dbu}]
-set strip_east  [expr {$core_x + $west_strip}]
-set field_east  [expr {$core_x + $tracker_east}]
-set lane0_ports {}
-set lane1_ports {}
-set east_ports  {}
-set reg_ports   {}
-set test_ports  {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    switch -glob -- $name {
-        ha0*     { lappend lane0_ports $name }
-        ha1*     { lappend lane1_ports $name }
-        mig_*    { lappend east_ports $name }
-        reg_*    { lappend reg_ports $name }
-        clk_core {}
-        default  { lappend test_ports $name }
-    }
-}
-set_io_pin_constraint -pin_names $lane0_ports -region [format "left:0-%.2f" $lane_split]
-set_io_pin_constraint -pin_names $lane1_ports -region [format "left:%.2f-%.2f" $lane_split $die_h]
-set_io_pin_constraint -pin_names $east_ports  -region right:*
-set_io_pin_constraint -pin_names $reg_ports   -region [format "bottom:%.2f-%.2f" $strip_east $field_east]
-set_io_pin_constraint -pin_names $test_ports  -region [format "bottom:0-%.2f" $strip_east]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_spacing
+# Every pin stands where release 1.0.1 placed it, so the integrator's
+# floorplan and the block's abstract keep their pins. The table is written
+# from that release's floorplan (scripts/pin_places.py).
+source [file dirname [info script]]/pins_101.tcl
 
 # ============================================================================
 # Scan flops
