@@ -123,49 +123,55 @@ the rolled-in RTL without the gates, the flow of release 1.1.1 had put about
 5,400 hold buffers into the layout, and setup at SS fell from +58.8 to
 +22.8 ps in the layout tool.
 
-5. On the held outline
-======================
+5. On the release layout
+========================
 
 The layouts above were floorplanned from the gated netlist's own cell
-area, which grew the die to 306.02 by 236.52 um. The outline is now held at
-release 1.0.1's 859 rows by 5,584 sites (commit b16a8cf). On that outline,
-with the same RTL, the classes were read again before the fix (SRAM clocks
-left beside their leaf, chains in placement order) and after it, on the
-routed database of the release flow (commit 4cd3b1f), where the SRAM clock
+area, which grew the die to 306.02 by 236.52 um, and their pins were
+placed anew. The outline is now held at release 1.0.1's 859 rows by 5,584
+sites (commit b16a8cf), and every pin stands where release 1.0.1 placed it
+(commit 68e4bf2). On that floorplan the classes were read before the fix
+(SRAM clocks left beside their leaf, chains in placement order) and on the
+release layout of run 29 (clean checkout of 68e4bf2), where the SRAM clock
 guard on placement parasitics is the setup goal less 75 ps::
 
    before the fix                                      func    worst
-   flip-flop to SRAM input                              201    -43.9
-   flip-flop to flip-flop, no logic, scan input         115     -7.7
-   from an input port                                    90    -31.2
-   after the fix
-   flip-flop to SRAM input                               61    -32.8
-   flip-flop to flip-flop, no logic, scan input          14     -5.7
-   from an input port                                    90    -28.9
+   flip-flop to SRAM input                              193    -24.2
+   flip-flop to flip-flop, no logic, scan input         170    -13.1
+   from an input port                                    91    -26.2
+   func sram_input: -24.2 ps u_trk0.tail[0][5]$_SDFFE_PP0P_/QN -> u_trk0.u_meta_ram.u_macro/wd_in[5]
+   after the fix (release layout)
+   flip-flop to SRAM input                                3     -2.9
+   flip-flop to flip-flop, no logic, scan input          18     -9.0
+   from an input port                                    91    -23.8
+   func sram_input: -2.9 ps u_shd0.probe_set[6]$_DFF_P_/QN -> u_shd0.u_lru_ram.u_macro/addr_in[6]
 
-.. table:: Hold before and after the fix, release 1.2 on the held outline
+.. table:: Hold before and after the fix, release 1.2 layout
 
    ============================== =============== ==============
    Figure                         Before the fix  After the fix
    ============================== =============== ==============
-   FF misses, SRAM inputs         201             61
-   FF misses, scan links          115             14
-   FF misses, port inputs         90              90
-   ends under the 5 ps margin     803             208
-   links between leaves           3,570           518
-   SRAMs clocked earlier          0               21
-   hold buffers in the layout     ---             469
-   setup at SS after the repair   ---             +40.8 ps
+   FF misses, SRAM inputs         193             3
+   FF misses, scan links          170             18
+   FF misses, port inputs         91              91
+   ends under the 5 ps margin     1,048           169
+   links between leaves           3,747           510
+   SRAMs clocked earlier          0               18
+   setup at SS after routing      +71.3 ps        +30.0 ps
+   hold buffers in the layout     ---             248
+   setup at SS after the repair   ---             +30.0 ps
    ============================== =============== ==============
 
-The tracker meta macros keep most of the SRAM-input misses: their inputs
-also take the grant from the demotion unit, whose paths limit how far
-their clock can move, so their tail registers' paths into ``wd_in`` take
-hold buffers. With the guard at the setup goal less 50 ps the meta macros
-moved less, and the layout took 642 hold buffers and kept +30.1 ps of
-setup. The setup repair of the layout tool also inserts hold buffers, which
-the placement, tree and routing stages now take out again, so every hold
-buffer comes from the one named repair round.
+The earlier SRAM clocks cost setup on the macros' input paths, which the
+routed layout reads at +30.0 ps at SS in the layout tool (+40 ps or more at
+sign-off, run 29), above the goal. In the trials on the earlier pin
+placement the tracker meta macros kept most of the SRAM-input misses,
+because the grant paths into their inputs limit how far their clock can
+move: there the layout took 469 hold buffers with the guard at the setup
+goal less 75 ps, and 642 at less 50 ps (``runs/runs.csv``). The setup
+repair of the layout tool also inserts hold buffers, which the placement,
+tree and routing stages now take out again, so every hold buffer comes
+from the one named repair round.
 
 6. Not checked
 ==============

@@ -105,3 +105,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 27_layout_12,2026-12-24,4cd3b1f (layout before the recovery stage),signoff --only power slack size placement,53.5,0,2.7,0,,7702.5,standard-cell power 10.143 mW (1.1.1: 12.284); clock network 5.965; flop clock pins 3.624; 469 hold buffers; die 72258 um2; hold at SS +21.1 ps
 28_recovery,2026-12-24,h_recover trials on the release 1.0.1 database,recover,47.2,0,13.0,,,8022.2,standard-cell leakage at SS -10.2% with flops held (5217 swapped; 40 downsized); -62.5% with non-port flops on RVT; guard 60 ps from the grant path's 17 ps tool optimism
 28_recovery,2026-12-24,68e4bf2 (clean checkout; release layout),recover,30.3,0,5.2,,,7646.0,8808 cells to RVT; 62 downsized; 130 nets rerouted; standard-cell leakage at SS 407.9 -> 337.5 uW (-17.2%); no hold buffer added
+26_hold_causes,2026-12-24,68e4bf2 flow with SRAM move and chain order off (release floorplan and pins),route,71.3,0,-26.3,,,,before the fix: FF misses 454 (193 SRAM; 170 scan; 91 port); 1048 under 5 ps
+26_hold_causes,2026-12-24,68e4bf2 (clean checkout; release layout),eco,30.0,0,5.2,,,,after the fix: FF misses 112 (3 SRAM; 18 scan; 91 port); 169 under 5 ps; 248 hold buffers; 18 SRAMs earlier; links 3747 -> 510
