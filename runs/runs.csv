@@ -102,7 +102,8 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 26_hold_causes,2026-12-24,b16a8cf + SRAM move on global routes after the setup repair,route,23.2,0,-33.8,,,,meta macros 1 level up cost the grant paths; not taken on
 26_hold_causes,2026-12-24,afa0090 (guard goal less 75 ps on placement parasitics),eco,40.8,0,4.8,,,,469 hold buffers; FF misses 165 (61 SRAM; 14 scan; 90 port); 208 under 5 ps; 21 SRAMs earlier; links 3570 -> 518
 26_hold_causes,2026-12-24,afa0090 flow with SRAM move and chain order off,route,,,-43.9,,,,before the fix on the held outline: FF misses 406 (201 SRAM; 115 scan; 90 port); 803 under 5 ps
-27_layout_12,2026-12-24,4cd3b1f (layout before the recovery stage),signoff --only power slack size placement,53.5,0,2.7,0,,7702.5,standard-cell power 10.143 mW (1.1.1: 12.284); clock network 5.965; flop clock pins 3.624; 469 hold buffers; die 72258 um2; hold at SS +21.1 ps
+27_layout_12,2026-12-24,4cd3b1f (earlier pin places; layout before recovery),signoff --only power slack size placement,53.5,0,2.7,0,,7702.5,standard-cell power 10.143 mW; 469 hold buffers; pins not those of release 1.0.1 (175 moved); superseded
+27_layout_12,2026-12-24,68e4bf2 (clean checkout; layout before recovery),signoff --only power slack size placement,43.9,0,4.6,0,,7646.9,standard-cell power 10.033 mW (1.1.1: 12.284); clock network 5.899; flop clock pins 3.616; 248 hold buffers; die 72258 um2; hold at SS +20.4 ps
 28_recovery,2026-12-24,h_recover trials on the release 1.0.1 database,recover,47.2,0,13.0,,,8022.2,standard-cell leakage at SS -10.2% with flops held (5217 swapped; 40 downsized); -62.5% with non-port flops on RVT; guard 60 ps from the grant path's 17 ps tool optimism
 28_recovery,2026-12-24,68e4bf2 (clean checkout; release layout),recover,30.3,0,5.2,,,7646.0,8808 cells to RVT; 62 downsized; 130 nets rerouted; standard-cell leakage at SS 407.9 -> 337.5 uW (-17.2%); no hold buffer added
 26_hold_causes,2026-12-24,68e4bf2 flow with SRAM move and chain order off (release floorplan and pins),route,71.3,0,-26.3,,,,before the fix: FF misses 454 (193 SRAM; 170 scan; 91 port); 1048 under 5 ps
