@@ -602,7 +602,11 @@ slack at SS below the setup goal of +25 ps.
 The requirements estimate the block at about 50,000 cells with scan. At 16
 shadow-tag ways it synthesizes to 43,379 standard cells and 24 macros, 13%
 under the estimate, and the placed block holds 54,591 cells with the scan
-flops, the clock tree and the repair buffers (run 17).
+flops, the clock tree and the repair buffers (run 17). The RTL of release
+1.2, with the demotion limit and the clock gates, synthesizes to 43,653
+cells, and its placed block holds 49,467, fewer than release 1.1.1's
+54,926 because hold is repaired once and only where a path misses
+(run 29).
 
 The shadow-tag way count W is the sizing parameter (``SHD_WAYS``). Both 12
 and 16 ways were synthesized from the same RTL, and 16 ways, which come
