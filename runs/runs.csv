@@ -108,3 +108,6 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 28_recovery,2026-12-24,68e4bf2 (clean checkout; release layout),recover,30.3,0,5.2,,,7646.0,8808 cells to RVT; 62 downsized; 130 nets rerouted; standard-cell leakage at SS 407.9 -> 337.5 uW (-17.2%); no hold buffer added
 26_hold_causes,2026-12-24,68e4bf2 flow with SRAM move and chain order off (release floorplan and pins),route,71.3,0,-26.3,,,,before the fix: FF misses 454 (193 SRAM; 170 scan; 91 port); 1048 under 5 ps
 26_hold_causes,2026-12-24,68e4bf2 (clean checkout; release layout),eco,30.0,0,5.2,,,,after the fix: FF misses 112 (3 SRAM; 18 scan; 91 port); 169 under 5 ps; 248 hold buffers; 18 SRAMs earlier; links 3747 -> 510
+29_release_12,2026-12-24,68e4bf2 (clean checkout with the lock),make signoff-record,44.4,0,4.6,0,,7646.0,record run: 8 passed; power 148.15 mW; written to runs/signoff.csv
+29_release_12,2026-12-24,09a39d1 (same checkout; build inputs of 68e4bf2),make signoff (--release -j 8),44.4,0,4.6,0,0,7646.0,SIGNOFF PASS 29 checks; record 18 of 18; goals 12 of 12; own checks pass; standard-cell power 9.892 mW; 248 hold buffers
+29_release_12,2026-12-24,09a39d1 (fresh clone),.ci/run,,,,,,,7 passed in 932 s with an empty HOME beside the release run
