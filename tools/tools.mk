@@ -18,6 +18,18 @@ SIM   = poppy sim
 SIM_XPROP = poppy sim --threads 1 --top $(1) -f $(2)
 SIM_GATES = poppy sim --threads 1 -nospecify --top $(1) -f $(2)
 
+# Two-state build of a bench as the sign-off makes it: $(1) is its top, $(2)
+# its file list and $(3) the build folder, which then holds the binary
+# $(3)/bench. The model's largest generated file holds 16 MB of C++, which
+# took more than ten minutes at -O1, so the model is built without
+# optimization and the runtime at -O1. A run takes the sign-off's fixed
+# Verilator seed, and the bench's own plusargs follow.
+SIM_BINARY = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+             --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
+             -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" -j $(THREADS) \
+             --top-module $(1) -f $(2) --Mdir $(3) -o bench
+SIM_BINARY_ARGS = +verilator+seed+1
+
 # Equivalence: eqcheck runs a job file from the real folder of the job, with
 # its inputs one folder below, because it refuses paths through a link.
 EQUIV = eqcheck --config
