@@ -136,6 +136,14 @@ module tpe_tb;
   scoreboard sb;
   string     test_name;
   int        seed;
+  bit        drivers_seeded;
+
+  // Every process that draws random values seeds itself from the run's
+  // seed, because a seed set in one process reaches no other in a simulator
+  // that keeps a random stream for each process.
+  function automatic int stream_seed(int stream);
+    return seed + 32'h9E37_79B9 * stream;
+  endfunction
 
   longint core_cycle;
   int     core_reset_edges;
@@ -269,6 +277,10 @@ module tpe_tb;
   endfunction
 
   always @(negedge clk_core) begin
+    if (!drivers_seeded) begin
+      drivers_seeded = 1'b1;
+      void'($urandom(stream_seed(1)));
+    end
     now_cycle = core_cycle;
 
     if (!rst_core_n) begin
@@ -2298,6 +2310,7 @@ module tpe_tb;
 
   initial begin
     wait (limit_go);
+    void'($urandom(stream_seed(2)));
     fork
       reg_service();
     join_none
@@ -3078,6 +3091,11 @@ module tpe_tb;
 
   initial begin
     real watchdog_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    $display("test %s seed %0d", test_name, seed);
     sb = new();
     core_cycle           = 0;
     core_outputs_defined = 1'b0;
@@ -3093,11 +3111,7 @@ module tpe_tb;
     mig_mode             = 0;
     mig_ready_percent    = 50;
     reset_register_model();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
+    void'($urandom(stream_seed(0)));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     watchdog_us = (test_name inside {"reset_cycles", "reset_random", "limit_epoch"}) ? 600.0 : 200.0;
