@@ -530,6 +530,53 @@ xprop:
 	@echo "xprop: $(XPROP_TEST) passed in four states"
 
 # ============================================================================
+# Seed sweep
+# ============================================================================
+
+# Every bench run that draws random values, over SEEDS, in four states as
+# the xprop target runs the bench and in two states as the sign-off builds
+# it. This sweep is not part of CI. It writes seeds.tsv and summary.txt to
+# SEED_DIR and fails on any run that fails, crashes, times out, prints no
+# BENCH PASS or does not start with its test name and seed.
+#
+# Runs and what they draw at random:
+#   workload      pages, reuse, lanes and writes of conflict-free traffic
+#   newpages      new pages, lanes and writes at full rate
+#   pairs         pages of each bank combination, regions, dense pairs
+#   tails         rows next to the queue tails, page reuse, gaps
+#   stress        hot pages, repeats, writes and the migration ready
+#   resets        traffic and pages presented around each reset
+#   epoch_window  hot and short page lists, regions in the conflict stretch
+#   epoch_demote  pages of the demoted regions, free rows
+#   reset_cycles  pages presented during resets and of the traffic after them
+#   reset_random  settings, traffic, reset kind, point and length
+#   limit_epoch   region pages and refills, traffic around the clearings
+#   limit_writes  region pages and the wait before each limit write
+SEED_RUNS    := workload newpages pairs tails stress resets epoch_window epoch_demote \
+                reset_cycles reset_random limit_epoch limit_writes
+SEEDS        ?= 1..20
+SEED_JOBS    ?= 4
+SEED_TIMEOUT ?= 600
+SEED_DIR     ?= $(BUILD)/bench_seeds
+SEED_FILES   := $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+                $(MACRO_MODELS) $(RTL_FILES) $(filter %_tb.sv,$(BENCH_FILES))
+
+.PHONY: bench-seeds
+$(SEED_DIR)/two_state/bench: $(SEED_FILES) tools/tools.mk
+	@mkdir -p $(@D)
+	printf '%s\n' $(SEED_FILES) > $(@D)/files.f
+	$(call SIM_BINARY,tpe_tb,$(@D)/files.f,$(@D)/obj) > $(@D)/build.log 2>&1 \
+		|| { tail -20 $(@D)/build.log; exit 1; }
+	cp $(@D)/obj/bench $@
+
+bench-seeds: $(SEED_DIR)/two_state/bench
+	printf '%s\n' $(SEED_FILES) > $(SEED_DIR)/files.f
+	python3 scripts/bench_seeds.py --runs "$(SEED_RUNS)" --seeds "$(SEEDS)" --jobs $(SEED_JOBS) \
+		--timeout $(SEED_TIMEOUT) --out $(SEED_DIR) \
+		--simulator "four-state=$(call SIM_XPROP,tpe_tb,$(SEED_DIR)/files.f)" \
+		--simulator "verilator=$(SEED_DIR)/two_state/bench $(SIM_BINARY_ARGS)"
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
