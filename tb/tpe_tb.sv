@@ -2317,8 +2317,10 @@ module tpe_tb;
     limit_region = (test_name == "limit_epoch") ? 10 : 56;
     if (test_name == "limit_epoch")
       test_limit_epoch();
-    else
+    else begin
       test_limit_writes();
+      limit_queues();
+    end
     limit_reg_write(ADDR_CTRL, 0);
     check_counters();
     limit_finished = 1'b1;
@@ -3083,6 +3085,79 @@ module tpe_tb;
     if (status_compared[3] == 0 || status_compared[2] == 0 || status_compared[1] == 0)
       fail("STATUS limit and owed bits not compared");
     limit_write(1);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Refusals with the rows spread over the queues
+  // ------------------------------------------------------------------------
+
+  localparam int SPREAD_ROWS   = 96;
+  localparam int SPREAD_LEVELS = 4;
+  localparam int SPREAD_STEP   = 8;
+  localparam int SPREAD_ROUNDS = 20;
+
+  // After a core reset the region's pages take 2 to 16 accesses each, so
+  // the first scan pass moves them onto queues 1 to 4, and the limit then
+  // stops and refuses the scans on those queues, step after step.
+  task automatic limit_queues();
+    bit [33:0] pages[2][SPREAD_ROWS];
+    int        spread;
+    int        judged;
+    int        limited;
+    int        upper_grants;
+
+    limit_reg_write(ADDR_CTRL, 0);
+    #(core_period * 0.37);
+    pulse_resets(1'b1, 1'b0);
+    push_first_credit_traffic();
+    wait_ready();
+    limit_reg_write(ADDR_SAMPLE, 0);
+    limit_reg_write(ADDR_RATIO, 7);
+    limit_reg_write(ADDR_EPOCH, 8192);
+    limit_reg_write(ADDR_TICK, 32'h7F0C);
+    for (int region = 0; region < REGIONS; region++)
+      limit_reg_write(ADDR_TARGET + 4*region, (region == limit_region) ? 0 : 255);
+
+    // accesses by rounds, so that no two of one page fold
+    for (int row = 0; row < SPREAD_ROWS; row++)
+      for (int bank = 0; bank < 2; bank++)
+        pages[bank][row] = make_page(bank, row, bank, 1, 0);
+    for (int round = 0; round < (2 << (SPREAD_LEVELS - 1)); round++)
+      for (int row = 0; row < SPREAD_ROWS; row++)
+        if (round < (2 << (row % SPREAD_LEVELS)))
+          for (int bank = 0; bank < 2; bank++)
+            push_single(bank, pages[bank][row], 6'(limit_region), 1'b0, 1'b0);
+    push_idle(4);
+    wait_slots();
+
+    limit_write(SPREAD_STEP);
+    limit_reg_write(ADDR_CTRL, 3);
+    wait_walks(1);
+    limit_reg_write(ADDR_EPOCH, 32'hFFFF_FFFF);
+    wait_reached(8000);
+    limit_status("with the rows spread over the queues");
+    for (int round = 0; round < SPREAD_ROUNDS; round++) begin
+      limit_resume(sb.limit.count + SPREAD_STEP, $sformatf("spread round %0d", round));
+      wait_reached(2000);
+    end
+
+    spread       = 0;
+    judged       = 0;
+    limited      = 0;
+    upper_grants = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (sb.follower[bank].widest_spread > spread)
+        spread = sb.follower[bank].widest_spread;
+      if (sb.follower[bank].widest_judged > judged)
+        judged = sb.follower[bank].widest_judged;
+      if (sb.follower[bank].widest_limited > limited)
+        limited = sb.follower[bank].widest_limited;
+      upper_grants += sb.follower[bank].sure_upper_grants;
+    end
+    note($sformatf("rows spread: %0d queues filled at a judged scan pop, %0d at a demotable one, %0d while the limit refused, %0d judged demotions from queues 1 to 7, %0d demotions in the epoch",
+                   spread, judged, limited, upper_grants, sb.limit.count));
+    if (judged < 4 || limited < 4 || upper_grants < SPREAD_STEP * SPREAD_ROUNDS / 2)
+      fail("refusals on the upper queues not covered");
   endtask
 
   // ==========================================================================

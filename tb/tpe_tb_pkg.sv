@@ -219,6 +219,10 @@ package tpe_tb_pkg;
   // cycle.
   localparam int        CLEAR_AFTER_BUDGET = 5;
 
+  // a new excess restarts the scans within this many cycles of its budget
+  // write
+  localparam int        SCAN_RESTART_SPAN  = 12;
+
   typedef struct {
     bit         valid;
     int         row;
@@ -247,24 +251,112 @@ package tpe_tb_pkg;
     int     walk_last;
     longint arrival[TRACKER_ROWS];
 
+    // Demotion scan: its queue (8 once it has ended), the range of pops left
+    // on that queue, whether the range still waits for the first pop after
+    // a restart, and the queue that the last pop appended to. States that
+    // differ only in the pops left are merged into one range.
+    int     scan_queue;
+    int     scan_low;
+    int     scan_high;
+    bit     scan_open;
+    int     scan_serial;
+    int     last_append;
+
     function queue_state copy();
       queue_state twin;
       twin = new();
-      twin.head       = head;
-      twin.tail       = tail;
-      twin.count      = count;
-      twin.filled     = filled;
-      twin.tail_freq  = tail_freq;
-      twin.tail_level = tail_level;
-      twin.walk_last  = walk_last;
-      twin.arrival    = arrival;
+      twin.head        = head;
+      twin.tail        = tail;
+      twin.count       = count;
+      twin.filled      = filled;
+      twin.tail_freq   = tail_freq;
+      twin.tail_level  = tail_level;
+      twin.walk_last   = walk_last;
+      twin.arrival     = arrival;
+      twin.scan_queue  = scan_queue;
+      twin.scan_low    = scan_low;
+      twin.scan_high   = scan_high;
+      twin.scan_open   = scan_open;
+      twin.scan_serial = scan_serial;
+      twin.last_append = last_append;
       return twin;
     endfunction
 
     function bit same(queue_state other);
       return head == other.head && tail == other.tail && count == other.count &&
              filled == other.filled && tail_freq == other.tail_freq &&
-             tail_level == other.tail_level && walk_last == other.walk_last;
+             tail_level == other.tail_level && walk_last == other.walk_last &&
+             scan_queue == other.scan_queue && scan_open == other.scan_open &&
+             scan_serial == other.scan_serial && last_append == other.last_append;
+    endfunction
+
+    function void scan_restart(int serial);
+      scan_queue  = 0;
+      scan_low    = count[0];
+      scan_high   = count[0];
+      scan_open   = 1'b1;
+      scan_serial = serial;
+    endfunction
+
+    // Queues that the next scan pop may take its row from, with the range of
+    // pops left there before it. A queue's pass is bounded by its count when
+    // the pass began, taken at the move onto it or before the append of the
+    // pop that moved it, and after a restart at the restart or at the first
+    // pop. may_end tells that the scan may have ended instead.
+    function void scan_options(ref int sources[$], ref int lows[$], ref int highs[$],
+                               output bit may_end);
+      bit moved_on;
+      sources.delete();
+      lows.delete();
+      highs.delete();
+      may_end = 1'b0;
+      if (scan_queue >= 8) begin
+        may_end = 1'b1;
+        return;
+      end
+      moved_on = !filled[scan_queue] || scan_low <= 0;
+      if (filled[scan_queue]) begin
+        int low;
+        int high;
+        low  = scan_low;
+        high = scan_high;
+        if (scan_open) begin
+          if (count[scan_queue] < low)
+            low = count[scan_queue];
+          if (count[scan_queue] > high)
+            high = count[scan_queue];
+          moved_on = low <= 0;
+        end
+        if (high > 0) begin
+          sources.push_back(scan_queue);
+          lows.push_back((low < 1) ? 1 : low);
+          highs.push_back(high);
+        end
+      end
+      if (!moved_on)
+        return;
+      for (int queue = scan_queue + 1; queue < 8; queue++) begin
+        int low;
+        if (!filled[queue])
+          continue;
+        low = (last_append == queue) ? count[queue] - 1 : count[queue];
+        if (count[queue] > 0) begin
+          sources.push_back(queue);
+          lows.push_back((low < 1) ? 1 : low);
+          highs.push_back(count[queue]);
+        end
+        if (low > 0)
+          return;
+      end
+      may_end = 1'b1;
+    endfunction
+
+    function int filled_queues();
+      int total;
+      total = 0;
+      foreach (filled[queue])
+        total += filled[queue];
+      return total;
     endfunction
 
     function int walker_queue();
@@ -302,6 +394,12 @@ package tpe_tb_pkg;
     int         silent_pops;
     int         demotions_checked;
     int         most_states;
+    int         grants_from[8];
+    int         scan_pops_sure;
+    int         widest_spread;
+    int         widest_judged;
+    int         widest_limited;
+    int         sure_upper_grants;
 
     function new(int bank, scoreboard sb);
       this.bank = bank;
@@ -338,7 +436,13 @@ package tpe_tb_pkg;
       state.tail[0]   = TRACKER_ROWS - 1;
       state.count[0]  = TRACKER_ROWS;
       state.filled[0] = 1'b1;
-      state.walk_last = 0;
+      state.walk_last          = 0;
+      state.scan_queue         = 8;
+      state.scan_low           = 0;
+      state.scan_high          = 0;
+      state.scan_open          = 1'b0;
+      state.scan_serial        = sb.scan_serial;
+      state.last_append        = -1;
       foreach (state.arrival[row])
         state.arrival[row] = now_cycle;
       for (int row = 0; row < TRACKER_ROWS; row++) begin
@@ -426,6 +530,9 @@ package tpe_tb_pkg;
       bit         may_demote;
       bit         refusal_allowed;
       bit         grant_owed;
+      bit         scan_sure;
+      int         owed_source;
+      int         demoted_source;
       int         link_row;
       int         link_next;
       int         link_freq;
@@ -446,20 +553,35 @@ package tpe_tb_pkg;
       rule_met   = 1'b0;
       refusal_allowed = demoted;
       grant_owed      = 1'b0;
+      scan_sure       = sb.scan_surely_active();
+      restarts();
 
       foreach (states[index]) begin
         queue_state state;
         int         walker;
+        int         scan_sources[$];
+        int         scan_lows[$];
+        int         scan_highs[$];
+        bit         may_end;
+        bit         walker_allowed;
         state  = states[index];
         walker = state.walker_queue();
+        state.scan_options(scan_sources, scan_lows, scan_highs, may_end);
+        walker_allowed = !scan_sure || may_end;
         for (int source = 0; source < 8; source++) begin
           int row;
           bit single;
           int stored_freq;
           int stored_level;
+          int source_options[$];
           if (!state.filled[source])
             continue;
           if (source != walker && !may_demote)
+            continue;
+          foreach (scan_sources[option])
+            if (scan_sources[option] == source)
+              source_options.push_back(option);
+          if (source_options.size() == 0 && (demoted || !(walker_allowed && source == walker)))
             continue;
           row = state.head[source];
           if (demoted && row != tag_write.row)
@@ -481,12 +603,17 @@ package tpe_tb_pkg;
               continue;
             if (demotion_allowed(state, source, row))
               rule_met = 1'b1;
-            after = state.copy();
-            for (int queue = 0; queue < 8; queue++)
-              step_queue(after, queue, queue == source, queue == source && single, queue == 0,
-                         row, next_row[row], 0, 0);
-            after.arrival[row] = now_cycle;
-            grown.push_back(after);
+            foreach (source_options[option]) begin
+              after = state.copy();
+              for (int queue = 0; queue < 8; queue++)
+                step_queue(after, queue, queue == source, queue == source && single, queue == 0,
+                           row, next_row[row], 0, 0);
+              after.arrival[row] = now_cycle;
+              scan_step(after, source, scan_lows[source_options[option]],
+                        scan_highs[source_options[option]], 0);
+              grown.push_back(after);
+            end
+            demoted_source = source;
             continue;
           end
 
@@ -507,22 +634,29 @@ package tpe_tb_pkg;
               continue;
             // a walker pop moves the walker on, a scan pop that is not
             // granted does not
-            for (int scan = 0; scan <= 1; scan++) begin
+            for (int scan = 0; scan <= source_options.size(); scan++) begin
               queue_state after;
-              if (scan == 0 && source != walker)
+              if (scan == 0 && !(walker_allowed && source == walker))
                 continue;
-              if (scan == 1 && !may_demote)
+              if (scan > 0 && !may_demote)
                 continue;
               after = state.copy();
               for (int queue = 0; queue < 8; queue++)
                 step_queue(after, queue, queue == source, queue == source && single,
                            queue == level, row, next_row[row], freq, level);
-              if (scan == 1 && sb.grant_due(bank, row, source, level))
+              if (scan > 0 && sb.grant_due(bank, row, source, level)) begin
                 grant_owed = 1'b1;
-              else
+                owed_source = source;
+              end else
                 refusal_allowed = 1'b1;
-              if (scan == 0)
+              if (scan == 0) begin
                 after.walk_last = source;
+                if (scan_sure)
+                  after.scan_queue = 8;
+              end else
+                scan_step(after, source, scan_lows[source_options[scan - 1]],
+                          scan_highs[source_options[scan - 1]], level);
+              after.last_append  = level;
               after.arrival[row] = now_cycle;
               grown.push_back(after);
             end
@@ -548,6 +682,10 @@ package tpe_tb_pkg;
               if (grown_arrival[row] > kept_arrival[row])
                 kept_arrival[row] = grown_arrival[row];
             states[kept].arrival = kept_arrival;
+            if (grown[index].scan_low < states[kept].scan_low)
+              states[kept].scan_low = grown[index].scan_low;
+            if (grown[index].scan_high > states[kept].scan_high)
+              states[kept].scan_high = grown[index].scan_high;
             merged = 1'b1;
           end
         if (!merged)
@@ -561,13 +699,57 @@ package tpe_tb_pkg;
       else if (demoted && !rule_met)
         fail($sformatf("bank %0d demoted row %0d although %s", bank, tag_write.row, rule_problem));
       else if (!refusal_allowed)
-        fail($sformatf("bank %0d passed over row %0d in its demotion scan with %0d of %0d demotions made",
-                       bank, link_next, sb.limit.count, sb.limit.limit));
+        fail($sformatf("bank %0d passed over row %0d on queue %0d in its demotion scan with %0d of %0d demotions made",
+                       bank, link_next, owed_source, sb.limit.count, sb.limit.limit));
       else if (grant_owed)
         sb.note_refusal_judged();
+      if (demoted && states.size() > 0)
+        grants_from[demoted_source]++;
+      if (scan_sure && states.size() > 0) begin
+        scan_pops_sure++;
+        if (states[0].filled_queues() > widest_spread)
+          widest_spread = states[0].filled_queues();
+        if ((demoted || grant_owed) && states[0].filled_queues() > widest_judged)
+          widest_judged = states[0].filled_queues();
+        if (demoted && demoted_source > 0)
+          sure_upper_grants++;
+      end
+      if (sb.limit.reached() && states.size() > 0 && states[0].filled_queues() > widest_limited)
+        widest_limited = states[0].filled_queues();
       if (states.size() > 0)
         sb.scan_pop(bank, demoted ? tag_write.row : link_next, demoted,
                     (demoted || linked) && all_on_queue_zero());
+    endfunction
+
+    // A restart from a new excess reaches the scans within a few cycles of
+    // the budget write, so each open state keeps both outcomes until then.
+    function void restarts();
+      queue_state restarted[$];
+      foreach (states[index])
+        if (states[index].scan_serial != sb.scan_serial) begin
+          if (now_cycle - 1 > sb.scan_restart_cycle + SCAN_RESTART_SPAN)
+            states[index].scan_restart(sb.scan_serial);
+          else begin
+            queue_state twin;
+            twin = states[index].copy();
+            twin.scan_restart(sb.scan_serial);
+            restarted.push_back(twin);
+          end
+        end
+      foreach (restarted[index])
+        states.push_back(restarted[index]);
+    endfunction
+
+    // A scan pop leaves the scan on its queue with one pop less, and a scan
+    // on queue 7 that has no pop left has ended.
+    function void scan_step(queue_state state, int source, int low, int high, int level);
+      state.scan_queue  = source;
+      state.scan_low    = low - 1;
+      state.scan_high   = high - 1;
+      state.scan_open   = 1'b0;
+      state.last_append = level;
+      if (source == 7 && state.scan_high == 0)
+        state.scan_queue = 8;
     endfunction
 
     // With every row on queue 0 the walker and the scan pop the same row, so
@@ -688,6 +870,11 @@ package tpe_tb_pkg;
     function void report();
       note($sformatf("queue follower bank %0d: %0d pops, %0d without a write, %0d demotions checked, at most %0d open states",
                      bank, pops, silent_pops, demotions_checked, most_states));
+      note($sformatf("queue follower bank %0d: %0d pops judged while the scan surely ran, %0d of them demotions from queues 1 to 7, rows on up to %0d queues there, %0d at a demotable pop, %0d while the limit refused; demotions from queues 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d",
+                     bank, scan_pops_sure, sure_upper_grants, widest_spread, widest_judged,
+                     widest_limited, grants_from[0],
+                     grants_from[1], grants_from[2], grants_from[3], grants_from[4],
+                     grants_from[5], grants_from[6], grants_from[7]));
     endfunction
   endclass
 
@@ -796,6 +983,8 @@ package tpe_tb_pkg;
     longint     clearings[$];
     longint     restart_cycle;
     int         scan_pops[2];
+    int         scan_serial;
+    longint     scan_restart_cycle;
     int         scan_pops_judged;
     int         grant_pairs_limited;
     int         grant_pairs_region;
@@ -908,6 +1097,8 @@ package tpe_tb_pkg;
       clearings.delete();
       restart_cycle     = NEVER;
       scan_pops         = '{0, 0};
+      scan_serial       = 0;
+      scan_restart_cycle = NEVER;
       last_grant_region = -1;
       foreach (budget_rows[region]) begin
         budget_seen[region]        = NEVER;
@@ -1714,6 +1905,11 @@ package tpe_tb_pkg;
         zero_excess_region = region;
       end
 
+      if (excess[region] != 0) begin
+        scan_serial++;
+        scan_restart_cycle = now_cycle;
+      end
+
       // a new excess well above zero surely restarts both scans
       if (excess[region] >= 8) begin
         restart_cycle = now_cycle;
@@ -1846,6 +2042,28 @@ package tpe_tb_pkg;
       if (commands_built - commands_sent > 4)
         return 1'b0;
       return !limit.reached();
+    endfunction
+
+    // The scans surely run in the pair read in the cycle before: demotion
+    // enabled, some excess held well away from its last change, the limit
+    // not reached around the read, room in the migration queue and no walk
+    // or restart near. Then every free pair carries a scan pop.
+    function bit scan_surely_active();
+      longint read_cycle;
+      bit     owed;
+      read_cycle = now_cycle - 1;
+      if (phase != PHASE_READY || !enable_firm(read_cycle, 1'b1))
+        return 1'b0;
+      if (walk_active || now_cycle - walk_end_cycle < 40 ||
+          read_cycle <= scan_restart_cycle + SCAN_RESTART_SPAN)
+        return 1'b0;
+      owed = 1'b0;
+      for (int region = 0; region < REGIONS; region++)
+        if (excess_firm(region))
+          owed = 1'b1;
+      if (!owed || commands_built - commands_sent > 4)
+        return 1'b0;
+      return reached_in(read_cycle) == 0 && reached_in(read_cycle - 1) == 0 && !limit.reached();
     endfunction
 
     function void note_refusal_judged();
