@@ -2971,9 +2971,30 @@ module tpe_tb;
                      sb.demotions_region_total(limit_region), excess));
   endtask
 
+  // A scan pass pops each queue at most once, and only a new excess from the
+  // selector starts another (Otsego-TPE specification, section 6.5). The
+  // walker keeps moving demoted rows back to the heads of queue 0, so one
+  // pass may end with much of the excess still owed. Once an epoch has made
+  // PASS_GRANTS demotions, the emptied rows are refilled and a walk under a
+  // limit of one starts a new pass.
+  localparam int PASS_GRANTS = 1000;
+
+  task automatic limit_new_pass();
+    int walks;
+    limit_write(1);
+    limit_refill();
+    walks = sb.walks_seen;
+    limit_reg_write(ADDR_EPOCH, 8192);
+    wait_walks(walks + 1);
+    limit_reg_write(ADDR_EPOCH, 32'hFFFF_FFFF);
+    wait_reached();
+    note($sformatf("new scan pass from the walk ending in cycle %0d", sb.walk_end_cycle));
+  endtask
+
   // Limit writes that land in the cycle of a grant, at, below and just above
-  // the count, while both scans grant back to back. The count never clears,
-  // because the epoch is made long after the first walk.
+  // the count, while both scans grant back to back. The epoch is made long
+  // after the first walk, so the count clears only where a new scan pass
+  // starts.
   task automatic test_limit_writes();
     int        kinds[3];
     int        stopped;
@@ -2997,6 +3018,8 @@ module tpe_tb;
       int     value;
       int     asked;
       landing_record_t landed;
+      if (sb.limit.count >= PASS_GRANTS)
+        limit_new_pass();
       limit_resume((trial % 4 == 3) ? sb.limit.count + 12 : 0, $sformatf("trial %0d resume", trial));
       wait_grants(2, 400);
       wait_core($urandom_range(3));
@@ -3039,6 +3062,8 @@ module tpe_tb;
       fail($sformatf("%0d writes landing at the count, at least 10 wanted", at_count));
 
     // limits at the top of the field, then a write with bits above it
+    if (sb.limit.count >= PASS_GRANTS)
+      limit_new_pass();
     foreach (top_limits[index]) begin
       int base;
       base = sb.limit.grants;
