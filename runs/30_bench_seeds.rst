@@ -118,9 +118,15 @@ The remaining failures stay in the sweep.
 5. Not checked
 ==============
 
+The sign-off's bench check passed on the changed bench (``--only
+design,bench -j 4``), with its runs at 45 s in all against 42 s before, so
+the bench is further above its 40 s budget::
+
+   PASS  bench        16 of 16 items passed, 172 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+
 Only ``limit_writes`` was swept again after its change, because the change
-runs in no other test and draws nothing elsewhere. Coverage, mutants and the sign-off bench check were
-not run on the changed bench. The run time of ``limit_writes`` grows by
+runs in no other test and draws nothing elsewhere. Coverage and mutants were not run on the changed bench. The run time of ``limit_writes`` grows by
 about 5,000 cycles for each new pass, and the bench was already at 42 s in
 the sign-off before this change. The tail register of the ``tails`` case was
 not read in a waveform, so its explanation rests on the written meta words.
