@@ -3013,7 +3013,7 @@ module tpe_tb;
     limit_status("with a limit of one reached");
 
     lead = 10;
-    for (int trial = 0; trial < 48 || (at_count < 10 && trial < 80); trial++) begin
+    for (int trial = 0; trial < 48 || (at_count < 10 && trial < 160); trial++) begin
       int     offset;
       int     value;
       int     asked;
