@@ -95,13 +95,14 @@ Before the change the sweep passed 443 of 480 runs. After it
 The remaining failures stay in the sweep.
 
 * ``limit_writes``, seeds 3, 4 and 13 in Verilator and 18 in four states.
-  The scans now run to the end, and these seeds reach the run's own goal of
-  ten limit writes that land with the limit equal to the count only 6 to 9
-  times in the 80 trials that it allows. The aim falls short more often in
-  the passes after a walk. With 120 trials seeds 3 and 4 reached the goal
-  and seeds 13 and 18 stopped at 8, so more trials are no answer, and the
-  cap stays at 80. The goal is a coverage bar of the run, not a check of
-  the block.
+  The scans now run to the end, and these seeds reached the run's own goal
+  of ten limit writes that land with the limit equal to the count only 6 to
+  9 times in the 80 trials that it allowed. The aim falls short more often
+  in the passes after a walk. The goal is a coverage bar of the run, not a
+  check of the block. Commit d497daa allows up to 160 trials while the goal
+  is unmet, and the ``limit_writes`` sweep over seeds 1 to 20 then passed
+  40 of 40 runs in both simulators. At 120 trials seeds 13 and 18 had
+  stopped at 8.
 * ``tails``, seeds 6 and 11, four states. Two accesses of one page in
   consecutive cycles meet a tail row. The bank wrote frequency 2 once for
   both (cycle 20,205 for seed 6), which fits a row whose frequency the walker

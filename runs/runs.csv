@@ -113,3 +113,6 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 29_release_12,2026-12-24,09a39d1 (fresh clone),.ci/run,,,,,,,7 passed in 932 s with an empty HOME beside the release run
 30_bench_seeds,2026-12-24,e493688,make bench-seeds (seeds 1 to 20),,,,,,,443 of 480 pass; limit_writes fails 18 four-state and 16 Verilator seeds (scan pass ends with excess owed); tails 6 and 11 four-state; reset_random 14 Verilator
 30_bench_seeds,2026-12-24,835af45,make bench-seeds SEED_RUNS=limit_writes,,,,,,,36 of 40 pass; scan-pass failures gone; seeds 3 4 13 (Verilator) and 18 (four-state) short of 10 writes landing at the count
+30_bench_seeds,2026-12-24,d497daa,make bench-seeds SEED_RUNS=limit_writes,,,,,,,40 of 40 pass with up to 160 trials
+31_bench_121,2026-12-24,5441856,signoff --only lock design bench coverage mutants,,,,,,,5 passed; lines 99.89% branches 97.88%; mutants 28 of 30 and 19 of 20 (survivors 5 23 109); bench runs 48 s
+31_bench_121,2026-12-24,5441856,make bench-seeds (seeds 1 to 20),,,,,,,477 of 480 pass; tails 6 and 11 four-state; reset_random 14 Verilator
