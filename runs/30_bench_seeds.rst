@@ -99,7 +99,7 @@ The remaining failures stay in the sweep.
   of ten limit writes that land with the limit equal to the count only 6 to
   9 times in the 80 trials that it allowed. The aim falls short more often
   in the passes after a walk. The goal is a coverage bar of the run, not a
-  check of the block. Commit d497daa allows up to 160 trials while the goal
+  check of the block. Commit 5441856 allows up to 160 trials while the goal
   is unmet, and the ``limit_writes`` sweep over seeds 1 to 20 then passed
   40 of 40 runs in both simulators. At 120 trials seeds 13 and 18 had
   stopped at 8.

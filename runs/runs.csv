@@ -111,8 +111,8 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 29_release_12,2026-12-24,68e4bf2 (clean checkout with the lock),make signoff-record,44.4,0,4.6,0,,7646.0,record run: 8 passed; power 148.15 mW; written to runs/signoff.csv
 29_release_12,2026-12-24,09a39d1 (same checkout; build inputs of 68e4bf2),make signoff (--release -j 8),44.4,0,4.6,0,0,7646.0,SIGNOFF PASS 29 checks; record 18 of 18; goals 12 of 12; own checks pass; standard-cell power 9.892 mW; 248 hold buffers
 29_release_12,2026-12-24,09a39d1 (fresh clone),.ci/run,,,,,,,7 passed in 932 s with an empty HOME beside the release run
-30_bench_seeds,2026-12-24,e493688,make bench-seeds (seeds 1 to 20),,,,,,,443 of 480 pass; limit_writes fails 18 four-state and 16 Verilator seeds (scan pass ends with excess owed); tails 6 and 11 four-state; reset_random 14 Verilator
-30_bench_seeds,2026-12-24,835af45,make bench-seeds SEED_RUNS=limit_writes,,,,,,,36 of 40 pass; scan-pass failures gone; seeds 3 4 13 (Verilator) and 18 (four-state) short of 10 writes landing at the count
-30_bench_seeds,2026-12-24,d497daa,make bench-seeds SEED_RUNS=limit_writes,,,,,,,40 of 40 pass with up to 160 trials
+30_bench_seeds,2026-12-24,bda7b88,make bench-seeds (seeds 1 to 20),,,,,,,443 of 480 pass; limit_writes fails 18 four-state and 16 Verilator seeds (scan pass ends with excess owed); tails 6 and 11 four-state; reset_random 14 Verilator
+30_bench_seeds,2026-12-24,bda7b88 with the limit_writes change of 0faa3cc,make bench-seeds SEED_RUNS=limit_writes,,,,,,,36 of 40 pass; scan-pass failures gone; seeds 3 4 13 (Verilator) and 18 (four-state) short of 10 writes landing at the count
+30_bench_seeds,2026-12-24,5441856,make bench-seeds SEED_RUNS=limit_writes,,,,,,,40 of 40 pass with up to 160 trials
 31_bench_121,2026-12-24,5441856,signoff --only lock design bench coverage mutants,,,,,,,5 passed; lines 99.89% branches 97.88%; mutants 28 of 30 and 19 of 20 (survivors 5 23 109); bench runs 48 s
 31_bench_121,2026-12-24,5441856,make bench-seeds (seeds 1 to 20),,,,,,,477 of 480 pass; tails 6 and 11 four-state; reset_random 14 Verilator
