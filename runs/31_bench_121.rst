@@ -120,5 +120,6 @@ reset_random  14    Verilator   ``STATUS[2]`` reads 0 in cycle 103,351 after a r
   held in the tail register for each open queue state, and a rule for
   which access's tick a folded entry carries, which the specifications
   leave open.
-* Gatesim was not run on the new bench. No release run was made, and
-  ``.ci/run`` was not run on commit 5441856.
+* Gatesim was not run on the new bench, and no release run was made.
+  ``.ci/run`` passed 7 of 7 in 904 s in a fresh clone of fb54555 with an
+  empty HOME, its function checks giving the same survivors as above.

@@ -116,3 +116,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 30_bench_seeds,2026-12-24,5441856,make bench-seeds SEED_RUNS=limit_writes,,,,,,,40 of 40 pass with up to 160 trials
 31_bench_121,2026-12-24,5441856,signoff --only lock design bench coverage mutants,,,,,,,5 passed; lines 99.89% branches 97.88%; mutants 28 of 30 and 19 of 20 (survivors 5 23 109); bench runs 48 s
 31_bench_121,2026-12-24,5441856,make bench-seeds (seeds 1 to 20),,,,,,,477 of 480 pass; tails 6 and 11 four-state; reset_random 14 Verilator
+31_bench_121,2026-12-24,fb54555 (fresh clone),.ci/run,,,,,,,7 passed in 904 s with an empty HOME
