@@ -114,7 +114,19 @@ reset_random  14    Verilator   ``STATUS[2]`` reads 0 in cycle 103,351 after a r
 * The clearing cycle is still placed from the selector's walk as the macro
   records show it, and only confirmed by register reads beside it.
 * Mutants 5 and 109 survive, and 23 now survives too. No proof of
-  equivalence was run for any of them.
+  equivalence was run for any of them. A reading of the sign-off's
+  mutated model suggests that 5 and 109 change no port. Mutant 5 only ORs
+  ``walk_start`` into the first window bit on the walk's clock, and
+  ``walk_start`` can rise only while the walk is idle. Mutant 109
+  overwrites the resident unit's read value only after the register unit
+  has taken it, and ``reg_rdata`` carries that value only in the
+  acknowledge. Each needs a proof of the mutated RTL against the RTL.
+* A version of the bench that places the clearing cycle from register
+  reads alone was tried and not taken. It adds a SKIPS check between walks
+  that failed as it should on an RTL copy that holds the first window
+  open, but ``limit_epoch`` did not finish in 300 s with it, because the
+  candidate clearing cycles multiply in the clearing trials. Its brackets
+  were 30 to 64 cycles wide.
 * Tracker expiry is still not compared exactly at a tracked-page write. An
   exact compare needs the tick phase learned from the port, the expiry
   held in the tail register for each open queue state, and a rule for
