@@ -61,6 +61,163 @@ package tpe_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Time tick and expiry
+  // ==========================================================================
+
+  // The tick in cycle c is ((c + x) >> shift) mod 256 for an offset x below
+  // 256 << shift. The offsets that agree with what was seen form one arc,
+  // which is empty at length 0.
+  typedef struct {
+    int start;
+    int length;
+  } tick_arc_t;
+
+  // meta fields of a row, with an expiry of -1 where it is not known
+  typedef struct {
+    int freq;
+    int expiry;
+    int level;
+  } meta_fields_t;
+
+  localparam int TICK_OPTIONS_MAX = 3;
+
+  function automatic int tick_span(int shift);
+    return 256 << shift;
+  endfunction
+
+  function automatic tick_arc_t tick_arc_full(int shift);
+    return '{start: 0, length: tick_span(shift)};
+  endfunction
+
+  function automatic bit tick_arc_known(tick_arc_t arc, int shift);
+    return arc.length < tick_span(shift);
+  endfunction
+
+  function automatic int tick_at(longint cycle, int offset, int shift);
+    longint position;
+    position = (cycle % tick_span(shift)) + offset;
+    return int'((position >> shift) & 255);
+  endfunction
+
+  // offsets under which a tick lies between the ticks of two cycles
+  function automatic tick_arc_t tick_arc_for(longint first, longint last, int tick, int shift);
+    longint span;
+    longint start;
+    tick_arc_t arc;
+    span  = tick_span(shift);
+    start = (longint'(tick) << shift) - (last % span);
+    arc.start  = int'(((start % span) + span) % span);
+    arc.length = int'((longint'(1) << shift) + (last - first));
+    if (arc.length > span)
+      arc.length = int'(span);
+    return arc;
+  endfunction
+
+  // Arcs shorter than half the span meet in one arc at most.
+  function automatic tick_arc_t tick_arc_meet(tick_arc_t one, tick_arc_t other, int shift);
+    int        span;
+    int        offset;
+    int        high;
+    tick_arc_t result;
+    span = tick_span(shift);
+    if (one.length >= span)
+      return other;
+    if (other.length >= span)
+      return one;
+    result = '{start: 0, length: 0};
+    if (one.length == 0 || other.length == 0)
+      return result;
+    offset = ((other.start - one.start) % span + span) % span;
+    high   = (offset + other.length < one.length) ? offset + other.length : one.length;
+    if (high > offset) begin
+      result.start  = (one.start + offset) % span;
+      result.length = high - offset;
+    end else if (offset + other.length > span) begin
+      high = offset + other.length - span;
+      result.start  = one.start;
+      result.length = (high < one.length) ? high : one.length;
+    end
+    return result;
+  endfunction
+
+  // Ticks that the count may hold between two cycles, or none when more
+  // than TICK_OPTIONS_MAX are possible.
+  function automatic void tick_options(tick_arc_t arc, longint first, longint last, int shift,
+                                       ref int ticks[$], ref tick_arc_t arcs[$]);
+    int low;
+    int high;
+    int count;
+    ticks.delete();
+    arcs.delete();
+    if (!tick_arc_known(arc, shift) || arc.length == 0)
+      return;
+    low   = tick_at(first, arc.start, shift);
+    high  = tick_at(last, arc.start + arc.length - 1, shift);
+    count = ((high - low) & 255) + 1;
+    if (count > TICK_OPTIONS_MAX)
+      return;
+    for (int step = 0; step < count; step++) begin
+      tick_arc_t part;
+      part = tick_arc_meet(arc, tick_arc_for(first, last, (low + step) & 255, shift), shift);
+      if (part.length > 0) begin
+        ticks.push_back((low + step) & 255);
+        arcs.push_back(part);
+      end
+    end
+  endfunction
+
+  // the shorter arc that holds both
+  function automatic tick_arc_t tick_arc_join(tick_arc_t one, tick_arc_t other, int shift);
+    int        span;
+    int        offset;
+    tick_arc_t forward;
+    tick_arc_t backward;
+    span = tick_span(shift);
+    if (one.length == 0)
+      return other;
+    if (other.length == 0)
+      return one;
+    offset         = ((other.start - one.start) % span + span) % span;
+    forward.start  = one.start;
+    forward.length = (offset + other.length > one.length) ? offset + other.length : one.length;
+    offset          = ((one.start - other.start) % span + span) % span;
+    backward.start  = other.start;
+    backward.length = (offset + one.length > other.length) ? offset + one.length : other.length;
+    if (backward.length < forward.length)
+      forward = backward;
+    if (forward.length > span)
+      forward = tick_arc_full(shift);
+    return forward;
+  endfunction
+
+  function automatic bit is_expired(int tick, int expiry);
+    return ((tick - expiry) & 255) < 128;
+  endfunction
+
+  // the walker's expiry rule at one tick
+  function automatic meta_fields_t expiry_rule(meta_fields_t fields, int tick, int lifetime);
+    meta_fields_t result;
+    if (!is_expired(tick, fields.expiry))
+      return fields;
+    result.freq   = fields.freq >> 1;
+    result.level  = freq_level(result.freq);
+    result.expiry = (tick + lifetime) & 255;
+    return result;
+  endfunction
+
+  // an access update of n folded accesses with tick t
+  function automatic meta_fields_t access_update(meta_fields_t fields, bit hit, bit halve, int count,
+                                                 int tick, int lifetime);
+    meta_fields_t result;
+    result.freq = hit ? (halve ? fields.freq >> 1 : fields.freq) + count : count;
+    if (result.freq > 255)
+      result.freq = 255;
+    result.level  = freq_level(result.freq);
+    result.expiry = (tick + lifetime) & 255;
+    return result;
+  endfunction
+
+  // ==========================================================================
   // Page tracker rows
   // ==========================================================================
 

@@ -596,6 +596,8 @@ module tpe_tb;
     last_ack_undone   = 1'b0;
     if (write && address == ADDR_CTRL)
       sb.demote_enable_known = 1'b0;
+    if (write && address == ADDR_TICK)
+      sb.tick_write_started();
     if (write && (address == ADDR_EPOCH || (address == ADDR_CTRL && !data[0])))
       epoch_rule_breaks++;
 
@@ -680,11 +682,7 @@ module tpe_tb;
     reg_expect[address] = data & field_mask(address);
     case (address)
       ADDR_SAMPLE: sb.sample_shift = data[2:0];
-      ADDR_TICK:   begin
-        sb.tick_shift        = data[3:0];
-        sb.lifetime          = data[15:8];
-        sb.tick_change_cycle = now_cycle;
-      end
+      ADDR_TICK:   sb.tick_written(data[3:0], data[15:8]);
       ADDR_RATIO:  sb.ratio_shift = data[2:0];
       ADDR_EPOCH:  epoch_length = (data < 8192) ? 8192 : data;
       ADDR_CTRL:   begin

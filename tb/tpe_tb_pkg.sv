@@ -248,8 +248,14 @@ package tpe_tb_pkg;
     bit     filled[8];
     int     tail_freq[8];
     int     tail_level[8];
+    int     tail_expiry[8];
+    longint tail_renewed[8];
+    int     tail_prior[8];
     int     walk_last;
     longint arrival[TRACKER_ROWS];
+
+    // tick offsets that agree with this state's history
+    tick_arc_t phase;
 
     // Demotion scan: its queue (8 once it has ended), the range of pops left
     // on that queue, whether the range still waits for the first pop after
@@ -271,6 +277,10 @@ package tpe_tb_pkg;
       twin.filled      = filled;
       twin.tail_freq   = tail_freq;
       twin.tail_level  = tail_level;
+      twin.tail_expiry = tail_expiry;
+      twin.tail_renewed = tail_renewed;
+      twin.tail_prior  = tail_prior;
+      twin.phase       = phase;
       twin.walk_last   = walk_last;
       twin.arrival     = arrival;
       twin.scan_queue  = scan_queue;
@@ -285,7 +295,8 @@ package tpe_tb_pkg;
     function bit same(queue_state other);
       return head == other.head && tail == other.tail && count == other.count &&
              filled == other.filled && tail_freq == other.tail_freq &&
-             tail_level == other.tail_level && walk_last == other.walk_last &&
+             tail_level == other.tail_level && tail_expiry == other.tail_expiry &&
+             walk_last == other.walk_last &&
              scan_queue == other.scan_queue && scan_open == other.scan_open &&
              scan_serial == other.scan_serial && last_append == other.last_append;
     endfunction
@@ -372,6 +383,16 @@ package tpe_tb_pkg;
           return queue;
       return -1;
     endfunction
+
+    function meta_fields_t tail_fields(int queue);
+      return '{freq: tail_freq[queue], expiry: tail_expiry[queue], level: tail_level[queue]};
+    endfunction
+
+    function void set_tail(int queue, meta_fields_t fields);
+      tail_freq[queue]   = fields.freq;
+      tail_expiry[queue] = fields.expiry;
+      tail_level[queue]  = fields.level;
+    endfunction
   endclass
 
   class queue_follower;
@@ -383,6 +404,7 @@ package tpe_tb_pkg;
     int         next_row[TRACKER_ROWS];
     int         row_freq[TRACKER_ROWS];
     int         row_level[TRACKER_ROWS];
+    int         row_expiry[TRACKER_ROWS];
     longint     touched[TRACKER_ROWS];
     queue_state states[$];
     longint     demote_seen;
@@ -400,6 +422,12 @@ package tpe_tb_pkg;
     int         widest_judged;
     int         widest_limited;
     int         sure_upper_grants;
+    int         ticks_judged;
+    int         ticks_open;
+    int         access_halvings;
+    int         walker_halvings;
+    int         renewals_open;
+    int         single_pops;
 
     function new(int bank, scoreboard sb);
       this.bank = bank;
@@ -430,9 +458,13 @@ package tpe_tb_pkg;
         state.tail[queue]       = 0;
         state.count[queue]      = 0;
         state.filled[queue]     = 1'b0;
-        state.tail_freq[queue]  = 0;
-        state.tail_level[queue] = 0;
+        state.tail_freq[queue]   = 0;
+        state.tail_level[queue]  = 0;
+        state.tail_expiry[queue] = 0;
+        state.tail_renewed[queue] = NEVER;
+        state.tail_prior[queue]  = -1;
       end
+      state.phase     = tick_arc_full(sb.tick_shift);
       state.tail[0]   = TRACKER_ROWS - 1;
       state.count[0]  = TRACKER_ROWS;
       state.filled[0] = 1'b1;
@@ -447,9 +479,10 @@ package tpe_tb_pkg;
         state.arrival[row] = now_cycle;
       for (int row = 0; row < TRACKER_ROWS; row++) begin
         next_row[row]  = (row + 1) % TRACKER_ROWS;
-        row_freq[row]  = 0;
-        row_level[row] = 0;
-        touched[row]   = NEVER;
+        row_freq[row]   = 0;
+        row_level[row]  = 0;
+        row_expiry[row] = 0;
+        touched[row]    = NEVER;
       end
       states.push_back(state);
       running = 1'b1;
@@ -483,8 +516,9 @@ package tpe_tb_pkg;
         pop(tag_write, meta_write);
       if (meta_write.valid) begin
         next_row[meta_write.row]  = meta_write.data[29:19];
-        row_freq[meta_write.row]  = meta_write.data[7:0];
-        row_level[meta_write.row] = meta_write.data[18:16];
+        row_freq[meta_write.row]   = meta_write.data[7:0];
+        row_level[meta_write.row]  = meta_write.data[18:16];
+        row_expiry[meta_write.row] = meta_write.data[15:8];
       end
       if (states.size() > most_states)
         most_states = states.size();
@@ -496,15 +530,16 @@ package tpe_tb_pkg;
         int queue;
         queue = states[index].tail_of(row);
         if (queue >= 0) begin
-          states[index].tail_freq[queue]  = meta_write.data[7:0];
-          states[index].tail_level[queue] = meta_write.data[18:16];
+          states[index].tail_freq[queue]   = meta_write.data[7:0];
+          states[index].tail_level[queue]  = meta_write.data[18:16];
+          states[index].tail_expiry[queue] = meta_write.data[15:8];
         end
       end
     endfunction
 
     // one queue after a write cycle, as the bank updates it
     function void step_queue(queue_state state, int queue, bit popped, bit drained, bit append,
-                             int row, int next, int freq, int level);
+                             int row, int next, meta_fields_t fields);
       if (append && (!state.filled[queue] || drained))
         state.head[queue] = row;
       else if (popped)
@@ -514,10 +549,9 @@ package tpe_tb_pkg;
       else if (!append && popped)
         state.count[queue]--;
       if (append) begin
-        state.filled[queue]     = 1'b1;
-        state.tail[queue]       = row;
-        state.tail_freq[queue]  = freq;
-        state.tail_level[queue] = level;
+        state.filled[queue] = 1'b1;
+        state.tail[queue]   = row;
+        state.set_tail(queue, fields);
       end else if (drained)
         state.filled[queue] = 1'b0;
     endfunction
@@ -537,6 +571,9 @@ package tpe_tb_pkg;
       int         link_next;
       int         link_freq;
       int         link_level;
+      int         link_expiry;
+      bit         renewal_open;
+      bit         renewed;
 
       pops++;
       demoted    = tag_write.valid;
@@ -544,7 +581,10 @@ package tpe_tb_pkg;
       link_row   = meta_write.row;
       link_next  = meta_write.data[29:19];
       link_freq  = meta_write.data[7:0];
-      link_level = meta_write.data[18:16];
+      link_level  = meta_write.data[18:16];
+      link_expiry = meta_write.data[15:8];
+      renewal_open = 1'b0;
+      renewed      = 1'b0;
       if (!demoted && !linked)
         silent_pops++;
       if (sb.excess_owed() > 0)
@@ -569,11 +609,12 @@ package tpe_tb_pkg;
         state.scan_options(scan_sources, scan_lows, scan_highs, may_end);
         walker_allowed = !scan_sure || may_end;
         for (int source = 0; source < 8; source++) begin
-          int row;
-          bit single;
-          int stored_freq;
-          int stored_level;
-          int source_options[$];
+          int           row;
+          bit           single;
+          int           source_options[$];
+          meta_fields_t stored;
+          meta_fields_t outcomes[$];
+          tick_arc_t    phases[$];
           if (!state.filled[source])
             continue;
           if (source != walker && !may_demote)
@@ -588,26 +629,47 @@ package tpe_tb_pkg;
             continue;
           if (linked && row != link_next)
             continue;
-          single       = state.tail[source] == row;
-          stored_freq  = single ? state.tail_freq[source] : row_freq[row];
-          stored_level = single ? state.tail_level[source] : row_level[row];
+          single = state.tail[source] == row;
+          stored = single ? state.tail_fields(source) : row_fields(row);
+          rule_outcomes(state, stored, single ? source : -1, outcomes, phases);
 
           if (demoted) begin
-            bit         link_expected;
-            queue_state after;
+            bit           link_expected;
+            bit           level_ok;
+            tick_arc_t    link_fit;
+            tick_arc_t    demote_phase;
+            meta_fields_t cleared;
+            queue_state   after;
             link_expected = state.filled[0] && !(source == 0 && single);
             if (link_expected != linked)
               continue;
             if (linked && (state.tail[0] != link_row || state.tail_freq[0] != link_freq ||
                            state.tail_level[0] != link_level))
               continue;
-            if (demotion_allowed(state, source, row))
+            link_fit = state.phase;
+            if (linked && !link_phase(state, 0, link_expiry, link_fit, renewal_open))
+              continue;
+
+            // the popped page's level after the expiry rule
+            level_ok     = 1'b0;
+            demote_phase = '{start: 0, length: 0};
+            foreach (outcomes[choice])
+              if (outcomes[choice].level <= source) begin
+                level_ok     = 1'b1;
+                demote_phase = tick_arc_join(demote_phase, phases[choice], sb.tick_shift);
+              end
+            if (!level_ok)
+              demote_phase = state.phase;
+            demote_phase = tick_arc_meet(demote_phase, link_fit, sb.tick_shift);
+            if (demotion_allowed(state, source, row, level_ok))
               rule_met = 1'b1;
+            cleared = '{freq: 0, expiry: 0, level: 0};
             foreach (source_options[option]) begin
               after = state.copy();
+              after.phase = demote_phase;
               for (int queue = 0; queue < 8; queue++)
                 step_queue(after, queue, queue == source, queue == source && single, queue == 0,
-                           row, next_row[row], 0, 0);
+                           row, next_row[row], cleared);
               after.arrival[row] = now_cycle;
               scan_step(after, source, scan_lows[source_options[option]],
                         scan_highs[source_options[option]], 0);
@@ -617,21 +679,23 @@ package tpe_tb_pkg;
             continue;
           end
 
-          // kept fields with and without the expiry halving
-          for (int halve = 0; halve <= 1; halve++) begin
-            int freq;
-            int level;
-            bit link_expected;
-            freq  = halve ? stored_freq >> 1 : stored_freq;
-            level = halve ? freq_level(freq) : stored_level;
-            if (halve && (freq == stored_freq || !sb.may_be_expired(bank, row, now_cycle)))
-              continue;
+          // each outcome of the expiry rule
+          foreach (outcomes[choice]) begin
+            int        level;
+            bit        link_expected;
+            tick_arc_t link_fit;
+            level = outcomes[choice].level;
             link_expected = state.filled[level] && !(source == level && single);
             if (link_expected != linked)
               continue;
             if (linked && (state.tail[level] != link_row || state.tail_freq[level] != link_freq ||
                            state.tail_level[level] != link_level))
               continue;
+            link_fit = phases[choice];
+            if (linked && !link_phase(state, level, link_expiry, link_fit, renewal_open))
+              continue;
+            if (outcomes[choice] != stored)
+              renewed = 1'b1;
             // a walker pop moves the walker on, a scan pop that is not
             // granted does not
             for (int scan = 0; scan <= source_options.size(); scan++) begin
@@ -641,9 +705,12 @@ package tpe_tb_pkg;
               if (scan > 0 && !may_demote)
                 continue;
               after = state.copy();
+              after.phase = link_fit;
               for (int queue = 0; queue < 8; queue++)
                 step_queue(after, queue, queue == source, queue == source && single,
-                           queue == level, row, next_row[row], freq, level);
+                           queue == level, row, next_row[row], outcomes[choice]);
+              after.tail_renewed[level] = now_cycle;
+              after.tail_prior[level]   = stored.expiry;
               if (scan > 0 && sb.grant_due(bank, row, source, level)) begin
                 grant_owed = 1'b1;
                 owed_source = source;
@@ -703,6 +770,10 @@ package tpe_tb_pkg;
                        bank, link_next, owed_source, sb.limit.count, sb.limit.limit));
       else if (grant_owed)
         sb.note_refusal_judged();
+      if (renewal_open)
+        renewals_open++;
+      if (renewed && states.size() > 0)
+        walker_halvings++;
       if (demoted && states.size() > 0)
         grants_from[demoted_source]++;
       if (scan_sure && states.size() > 0) begin
@@ -719,6 +790,228 @@ package tpe_tb_pkg;
       if (states.size() > 0)
         sb.scan_pop(bank, demoted ? tag_write.row : link_next, demoted,
                     (demoted || linked) && all_on_queue_zero());
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Row fields and expiry
+    // ------------------------------------------------------------------------
+
+    function meta_fields_t row_fields(int row);
+      return '{freq: row_freq[row], expiry: row_expiry[row], level: row_level[row]};
+    endfunction
+
+    // a row's fields in one state, from the tail register where it is a tail
+    function meta_fields_t fields_in(queue_state state, int row);
+      int queue;
+      queue = state.tail_of(row);
+      return (queue >= 0) ? state.tail_fields(queue) : row_fields(row);
+    endfunction
+
+    // The expiry of an old tail in its link write. A tail renewed while the
+    // tick could not be told carries its pop cycle and the expiry before,
+    // so a changed expiry is a renewal at that pop and fixes the phase.
+    function bit link_phase(queue_state state, int queue, int seen, ref tick_arc_t fit,
+                            ref bit open);
+      longint renewed;
+      int     prior;
+      if (state.tail_expiry[queue] >= 0)
+        return state.tail_expiry[queue] == seen;
+      renewed = state.tail_renewed[queue];
+      prior   = state.tail_prior[queue];
+      if (prior < 0 || seen == prior || sb.tick_open(renewed - 1, renewed) ||
+          renewed <= sb.tick_open_to) begin
+        open = 1'b1;
+        return 1'b1;
+      end
+      if (!is_expired((seen - sb.lifetime) & 255, prior))
+        return 1'b0;
+      fit = tick_arc_meet(fit, tick_arc_for(renewed - 1, renewed, (seen - sb.lifetime) & 255,
+                                            sb.tick_shift), sb.tick_shift);
+      return fit.length > 0;
+    endfunction
+
+    // New tick regime after a TICK write: the phase is learned again.
+    function void tick_restart();
+      foreach (states[index])
+        states[index].phase = tick_arc_full(sb.tick_shift);
+    endfunction
+
+    // Fields of a popped row after the expiry rule, judged with the tick of
+    // the pair's read or write edge, each with the tick offsets that give
+    // it. Where the tick cannot be told (the phase not yet learned, or a
+    // TICK write landing) or the stored expiry is not known, the row may
+    // have been renewed with any expiry. A single row that stays on its own
+    // queue may also keep its fields unchanged.
+    function void rule_outcomes(queue_state state, meta_fields_t stored, int single_queue,
+                                ref meta_fields_t outcomes[$], ref tick_arc_t phases[$]);
+      int        ticks[$];
+      tick_arc_t parts[$];
+      outcomes.delete();
+      phases.delete();
+      if (stored.expiry >= 0 && !sb.tick_open(now_cycle - 1, now_cycle))
+        tick_options(state.phase, now_cycle - 1, now_cycle, sb.tick_shift, ticks, parts);
+      if (ticks.size() == 0) begin
+        meta_fields_t halved;
+        halved = '{freq: stored.freq >> 1, expiry: -1, level: freq_level(stored.freq >> 1)};
+        if (halved.freq == stored.freq)
+          stored.expiry = -1;
+        outcomes.push_back(stored);
+        phases.push_back(state.phase);
+        if (halved.freq != stored.freq) begin
+          outcomes.push_back(halved);
+          phases.push_back(state.phase);
+        end
+      end else
+        foreach (ticks[choice]) begin
+          meta_fields_t result;
+          bit           merged;
+          result = expiry_rule(stored, ticks[choice], sb.lifetime);
+          merged = 1'b0;
+          foreach (outcomes[kept])
+            if (outcomes[kept] == result) begin
+              phases[kept] = tick_arc_join(phases[kept], parts[choice], sb.tick_shift);
+              merged = 1'b1;
+            end
+          if (!merged) begin
+            outcomes.push_back(result);
+            phases.push_back(parts[choice]);
+          end
+        end
+      if (single_queue >= 0) begin
+        int count;
+        count = outcomes.size();
+        for (int choice = 0; choice < count; choice++)
+          if (outcomes[choice].level == single_queue && outcomes[choice] != stored) begin
+            outcomes.push_back(stored);
+            phases.push_back(phases[choice]);
+            single_pops++;
+          end
+      end
+    endfunction
+
+    // An access write: in each open state the row's fields before it, the
+    // written frequency and expiry must follow from one count of folded
+    // accesses and one tick, and that tick must be the capture tick of one
+    // of them. States that explain it keep the tick offsets that fit.
+    // Returns the count, or 0 with a problem when no state explains it.
+    function int judge_access(int row, bit hit, bit [38:0] meta, longint captures[$],
+                              bit tick_open, int lifetimes[$], output bit saturated,
+                              output string problem);
+      int           counts[$];
+      bit           saturation[$];
+      int           owners[$];
+      tick_arc_t    owner_phases[$];
+      queue_state   kept[$];
+      meta_fields_t written;
+      written  = '{freq: meta[7:0], expiry: meta[15:8], level: meta[18:16]};
+      problem  = "";
+      saturated = 1'b0;
+      if (!running || stopped) begin
+        problem = "the queue follower is not running";
+        return 0;
+      end
+
+      foreach (states[index]) begin
+        meta_fields_t old;
+        old = fields_in(states[index], row);
+        foreach (lifetimes[choice]) begin
+          int tick;
+          tick = (int'(written.expiry) - lifetimes[choice]) & 255;
+          for (int halve = 0; halve <= 1; halve++) begin
+            int           base;
+            int           count;
+            int           last;
+            meta_fields_t predicted;
+            tick_arc_t    fit;
+            if (halve && !hit)
+              continue;
+            if (hit && old.expiry >= 0 && halve != is_expired(tick, old.expiry))
+              continue;
+            base = !hit ? 0 : halve ? old.freq >> 1 : old.freq;
+            if (written.freq == 255) begin
+              count = (255 - base < 1) ? 1 : 255 - base;
+              last  = captures.size() - 1;
+            end else begin
+              count = written.freq - base;
+              last  = count - 1;
+            end
+            if (count < 1 || count > captures.size())
+              continue;
+            predicted = access_update(old, hit, halve, count, tick, lifetimes[choice]);
+            if (predicted != written)
+              continue;
+            fit = states[index].phase;
+            if (!tick_open) begin
+              fit = tick_arc_meet(fit, tick_arc_for(captures[0], captures[last], tick,
+                                                    sb.tick_shift), sb.tick_shift);
+              if (fit.length == 0)
+                continue;
+            end
+            if (trace_from >= 0 && now_cycle >= trace_from && now_cycle <= trace_to)
+              $display("JUDGE %0d state %0d old %0d/%0d/%0d lifetime %0d halve %0d count %0d tail %0d",
+                       now_cycle, index, old.freq, old.expiry, old.level, lifetimes[choice], halve,
+                       count, states[index].tail_of(row));
+            counts.push_back(count);
+            saturation.push_back(written.freq == 255);
+            owners.push_back(index);
+            owner_phases.push_back(fit);
+          end
+        end
+      end
+
+      if (counts.size() == 0) begin
+        meta_fields_t old;
+        int           ticks[$];
+        tick_arc_t    parts[$];
+        old = fields_in(states[0], row);
+        tick_options(states[0].phase, captures[0], captures[captures.size() - 1], sb.tick_shift,
+                     ticks, parts);
+        problem = $sformatf("frequency %0d expiry %0d level %0d after a %s, the row had frequency %0d expiry %0d, %0d accesses mergeable, capture ticks %s",
+                            written.freq, written.expiry, written.level, hit ? "hit" : "miss",
+                            old.freq, old.expiry, captures.size(),
+                            (ticks.size() == 0) ? "not known" :
+                            $sformatf("%0d to %0d", ticks[0], ticks[ticks.size() - 1]));
+        return 0;
+      end
+      foreach (counts[index])
+        if (counts[index] != counts[0] || saturation[index] != saturation[0]) begin
+          problem = $sformatf("the states leave the count of folded accesses open (%0d or %0d)",
+                              counts[0], counts[index]);
+          return 0;
+        end
+
+      // keep each state that explains the write, once for each fit
+      foreach (owners[index]) begin
+        bit         merged;
+        queue_state state;
+        merged = 1'b0;
+        foreach (kept[other])
+          if (!merged && kept[other] != null && owners[other] == owners[index]) begin
+            kept[other].phase = tick_arc_join(kept[other].phase, owner_phases[index],
+                                              sb.tick_shift);
+            merged = 1'b1;
+          end
+        if (merged) begin
+          kept.push_back(null);
+          continue;
+        end
+        state = states[owners[index]];
+        state.phase = owner_phases[index];
+        kept.push_back(state);
+      end
+      states.delete();
+      foreach (kept[index])
+        if (kept[index] != null)
+          states.push_back(kept[index]);
+
+      if (tick_open)
+        ticks_open++;
+      else
+        ticks_judged++;
+      if (hit && written.freq < 255 && written.freq < fields_in(states[0], row).freq + counts[0])
+        access_halvings++;
+      saturated = saturation[0];
+      return counts[0];
     endfunction
 
     // A restart from a new excess reaches the scans within a few cycles of
@@ -799,22 +1092,12 @@ package tpe_tb_pkg;
     // A demotion comes from the lowest queue that holds a demotable page of
     // an over-budget region. Pages that reached their queue, or changed,
     // after the scan restarted may stand below the scan, so they are left out.
-    function bit demotion_allowed(queue_state state, int source, int popped);
+    function bit demotion_allowed(queue_state state, int source, int popped, bit level_ok);
       string  problem;
       longint scan_start;
-      int     popped_freq;
-      int     popped_level;
 
-      // the popped page itself, after the expiry rule
-      popped_freq  = row_freq[popped];
-      popped_level = row_level[popped];
-      if (state.filled[source] && state.tail[source] == popped) begin
-        popped_freq  = state.tail_freq[source];
-        popped_level = state.tail_level[source];
-      end
-      if (popped_level > source &&
-          !(sb.may_be_expired(bank, popped, now_cycle) && freq_level(popped_freq >> 1) <= source)) begin
-        rule_problem = $sformatf("its level %0d is above its queue %0d", popped_level, source);
+      if (!level_ok) begin
+        rule_problem = $sformatf("its level after the expiry rule is above its queue %0d", source);
         return 1'b0;
       end
 
@@ -875,6 +1158,9 @@ package tpe_tb_pkg;
                      widest_limited, grants_from[0],
                      grants_from[1], grants_from[2], grants_from[3], grants_from[4],
                      grants_from[5], grants_from[6], grants_from[7]));
+      note($sformatf("queue follower bank %0d: %0d access ticks judged, %0d open across a TICK write, %0d halvings at an access, %0d walker outcomes that renew, %0d link writes with an open expiry, %0d single rows kept",
+                     bank, ticks_judged, ticks_open, access_halvings, walker_halvings,
+                     renewals_open, single_pops));
     endfunction
   endclass
 
@@ -909,12 +1195,8 @@ package tpe_tb_pkg;
     bit sweep_budget[REGIONS];
     bit sweep_count[REGIONS];
 
-    // tracker meta fields as last written
-    int     row_freq[2][TRACKER_ROWS];
-    int     row_level[2][TRACKER_ROWS];
-    int     row_expiry[2][TRACKER_ROWS];
+    // tracker links as last written
     int     row_next[2][TRACKER_ROWS];
-    longint row_last_access[2][TRACKER_ROWS];
     bit     row_known_tail[2][TRACKER_ROWS];
     longint row_link_cycle[2][TRACKER_ROWS];
 
@@ -1035,7 +1317,9 @@ package tpe_tb_pkg;
       sample_shift      = 0;
       tick_shift        = 10;
       lifetime          = 16;
-      tick_change_cycle = now_cycle;
+      lifetime_before   = 16;
+      tick_open_from    = NEVER;
+      tick_open_to      = NEVER;
       ratio_shift       = 2;
       skips_possible    = 1'b0;
       demote_enabled      = 1'b0;
@@ -1117,16 +1401,11 @@ package tpe_tb_pkg;
     function void sweep_start();
       phase            = PHASE_SWEEP;
       sweep_last_write = now_cycle;
-      seen_tick_cycle  = NEVER;
       for (int bank = 0; bank < 2; bank++) begin
         for (int row = 0; row < TRACKER_ROWS; row++) begin
           sweep_tag[bank][row]      = 1'b0;
           sweep_meta[bank][row]     = 1'b0;
-          row_freq[bank][row]       = 0;
-          row_level[bank][row]      = 0;
-          row_expiry[bank][row]     = 0;
           row_next[bank][row]       = (row + 1) % TRACKER_ROWS;
-          row_last_access[bank][row] = NEVER;
           row_known_tail[bank][row] = (row == TRACKER_ROWS - 1);
           row_link_cycle[bank][row] = NEVER;
         end
@@ -1368,28 +1647,30 @@ package tpe_tb_pkg;
     // Tracker
     // ------------------------------------------------------------------------
 
-    // the tick as last seen in an access write, for the expiry of other rows
-    int     seen_tick;
-    longint seen_tick_cycle;
-    longint tick_change_cycle = NEVER;
+    // A TICK write lands in some cycle between its request and its
+    // acknowledge, and the tick's value and phase after it are not given.
+    // An update written in that span may take either lifetime, a tick
+    // counted across it is not compared, and the phase is learned again.
+    int     lifetime_before;
+    longint tick_open_from;
+    longint tick_open_to;
 
-    function bit may_be_expired(int bank, int row, longint cycle);
-      longint lifetime_cycles;
-      int     distance;
-      if (row_last_access[bank][row] == NEVER)
-        return 1'b1;
+    function void tick_write_started();
+      tick_open_from = now_cycle;
+      tick_open_to   = longint'(1) << 40;
+    endfunction
 
-      // ticks counted under an older TICK setting cannot be followed
-      if (row_last_access[bank][row] <= tick_change_cycle || seen_tick_cycle <= tick_change_cycle)
-        return 1'b1;
-      lifetime_cycles = longint'(lifetime - 1) << tick_shift;
-      if ((cycle - row_last_access[bank][row]) >= lifetime_cycles)
-        return 1'b1;
-      if (seen_tick_cycle == NEVER)
-        return 1'b0;
-      distance = (seen_tick + int'((cycle - seen_tick_cycle) >> tick_shift) -
-                  row_expiry[bank][row]) & 255;
-      return distance < 130 || distance >= 254;
+    function void tick_written(int shift, int life);
+      lifetime_before = lifetime;
+      tick_shift      = shift;
+      lifetime        = life;
+      tick_open_to    = now_cycle;
+      follower[0].tick_restart();
+      follower[1].tick_restart();
+    endfunction
+
+    function bit tick_open(longint first, longint last);
+      return last >= tick_open_from && first <= tick_open_to;
     endfunction
 
     function void tracker_cycle(int bank, write_slot_t tag_write, write_slot_t meta_write);
@@ -1441,11 +1722,8 @@ package tpe_tb_pkg;
       access_item head;
       access_item members[$];
       int         followers[$];
-      int         freq_now;
-      int         freq_old;
       int         taken;
       bit         hit;
-      bit         found;
       bit         saturated;
       bit [38:0]  expected_tag;
 
@@ -1486,47 +1764,31 @@ package tpe_tb_pkg;
         followers.push_back(index);
       end
 
-      // The frequency tells how many accesses the entry folded. The written
-      // expiry gives the entry's tick, so the expiry of the row as last written
-      // decides the halving. Other halvings are taken only when no count fits,
-      // because the walker may have renewed an expired tail row unseen.
-      hit      = tracker.is_hit(bank, row, head.tracker_tag);
-      freq_now = meta_data[7:0];
-      freq_old = row_freq[bank][row];
-      found    = 1'b0;
-      taken    = 1;
-      saturated = 1'b0;
+      // The fields before the access come from the queue follower, which
+      // keeps the tail registers, and its states fix the entry's count and
+      // tick. The count and tick are open only across a TICK write.
+      hit = tracker.is_hit(bank, row, head.tracker_tag);
       begin
-        int entry_tick;
-        int shifts[$];
-        entry_tick = (int'(meta_data[15:8]) - lifetime) & 255;
-        seen_tick       = entry_tick;
-        seen_tick_cycle = head.cycle;
-        if (((entry_tick - row_expiry[bank][row]) & 255) < 128)
-          shifts.push_back(1);
-        else
-          shifts.push_back(0);
-        if (may_be_expired(bank, row, head.cycle))
-          for (int shift = 0; shift <= 8; shift++)
-            if (shift != shifts[0])
-              shifts.push_back(shift);
-        foreach (shifts[choice])
-          for (int count = 1; count <= followers.size() + 1 && !found; count++) begin
-            int expected;
-            expected = hit ? (freq_old >> shifts[choice]) + count : count;
-            if (expected > 255)
-              expected = 255;
-            if (expected == freq_now) begin
-              found     = 1'b1;
-              taken     = count;
-              saturated = (freq_now == 255);
-            end
-          end
+        longint captures[$];
+        int     lifetimes[$];
+        bit     open;
+        string  problem;
+        captures.push_back(head.cycle);
+        foreach (followers[index])
+          captures.push_back(tracker_pending[bank][followers[index]].cycle);
+        open = tick_open(captures[0], now_cycle);
+        lifetimes.push_back(lifetime);
+        if (tick_open(now_cycle, now_cycle) && lifetime_before != lifetime)
+          lifetimes.push_back(lifetime_before);
+        taken = follower[bank].judge_access(row, hit, meta_data, captures, open, lifetimes,
+                                            saturated, problem);
+        if (taken == 0) begin
+          fail($sformatf("bank %0d row %0d access %0d (captured %0d): %s", bank, row, head.id,
+                         head.cycle, problem));
+          taken     = 1;
+          saturated = 1'b0;
+        end
       end
-      if (!found)
-        fail($sformatf("bank %0d row %0d: frequency %0d after %s of %0d (was %0d, %0d mergeable)",
-                       bank, row, freq_now, hit ? "a hit" : "a miss", head.id, freq_old,
-                       followers.size()));
 
       // tail and append coverage
       if (row_known_tail[bank][row]) begin
@@ -1564,16 +1826,12 @@ package tpe_tb_pkg;
       // meta word
       if (meta_data[38:30] != 0)
         fail($sformatf("bank %0d row %0d meta bits [38:30] set: %h", bank, row, meta_data));
-      if (meta_data[18:16] != freq_level(freq_now))
+      if (meta_data[18:16] != freq_level(meta_data[7:0]))
         fail($sformatf("bank %0d row %0d level %0d for frequency %0d", bank, row,
-                       meta_data[18:16], freq_now));
+                       meta_data[18:16], meta_data[7:0]));
       if (meta_data[29:19] != row_next[bank][row])
         fail($sformatf("bank %0d row %0d next link %0d changed by an access, expected %0d",
                        bank, row, meta_data[29:19], row_next[bank][row]));
-      row_freq[bank][row]        = freq_now;
-      row_level[bank][row]       = meta_data[18:16];
-      row_expiry[bank][row]      = meta_data[15:8];
-      row_last_access[bank][row] = members[members.size() - 1].cycle;
     endfunction
 
     function void page_latency(access_item item, longint write_cycle);
@@ -1622,10 +1880,6 @@ package tpe_tb_pkg;
       else
         fail($sformatf("page %h of region %0d demoted with no excess owed", entry.page, region));
       tracker.demote(bank, row);
-      row_freq[bank][row]        = 0;
-      row_level[bank][row]       = 0;
-      row_expiry[bank][row]      = 0;
-      row_last_access[bank][row] = NEVER;
     endfunction
 
     function void link_write(int bank, int row, bit [38:0] data, bit demoted);
@@ -1642,26 +1896,9 @@ package tpe_tb_pkg;
       if (level != freq_level(freq))
         fail($sformatf("bank %0d row %0d level %0d for frequency %0d in a link write", bank, row,
                        level, freq));
-      if (demoted) begin
-        if (freq != 0 || level != 0 || expiry != 0)
-          fail($sformatf("bank %0d row %0d demoted with meta %h", bank, row, data));
-      end else if (!may_be_expired(bank, row, now_cycle)) begin
-        if (freq != row_freq[bank][row] || expiry != row_expiry[bank][row])
-          fail($sformatf("bank %0d row %0d link write carries frequency %0d expiry %0d, row has %0d and %0d",
-                         bank, row, freq, expiry, row_freq[bank][row], row_expiry[bank][row]));
-      end else begin
-        bit halved;
-        halved = 1'b0;
-        for (int shift = 0; shift <= 8; shift++)
-          if (freq == (row_freq[bank][row] >> shift))
-            halved = 1'b1;
-        if (!halved)
-          fail($sformatf("bank %0d row %0d link write carries frequency %0d, row has %0d",
-                         bank, row, freq, row_freq[bank][row]));
-      end
-      row_freq[bank][row]       = freq;
-      row_level[bank][row]      = level;
-      row_expiry[bank][row]     = expiry;
+      // the fields themselves are judged by the queue follower
+      if (demoted && (freq != 0 || level != 0 || expiry != 0))
+        fail($sformatf("bank %0d row %0d demoted with meta %h", bank, row, data));
       row_next[bank][row]       = next;
       row_known_tail[bank][row] = 1'b0;
       if (next != row) begin
