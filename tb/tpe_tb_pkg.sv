@@ -731,7 +731,8 @@ package tpe_tb_pkg;
         end
       end
 
-      // merge equal states, keeping the later arrival of each row
+      // merge equal states, keeping the later arrival of each row and the
+      // tick offsets of both
       states.delete();
       foreach (grown[index]) begin
         bit merged;
@@ -753,6 +754,8 @@ package tpe_tb_pkg;
               states[kept].scan_low = grown[index].scan_low;
             if (grown[index].scan_high > states[kept].scan_high)
               states[kept].scan_high = grown[index].scan_high;
+            states[kept].phase = tick_arc_join(states[kept].phase, grown[index].phase,
+                                               sb.tick_shift);
             merged = 1'b1;
           end
         if (!merged)
@@ -941,16 +944,15 @@ package tpe_tb_pkg;
             if (predicted != written)
               continue;
             fit = states[index].phase;
-            if (!tick_open) begin
+            if (!tick_open)
               fit = tick_arc_meet(fit, tick_arc_for(captures[0], captures[last], tick,
                                                     sb.tick_shift), sb.tick_shift);
-              if (fit.length == 0)
-                continue;
-            end
             if (trace_from >= 0 && now_cycle >= trace_from && now_cycle <= trace_to)
-              $display("JUDGE %0d state %0d old %0d/%0d/%0d lifetime %0d halve %0d count %0d tail %0d",
+              $display("JUDGE %0d state %0d old %0d/%0d/%0d lifetime %0d halve %0d count %0d tick %0d offsets %0d+%0d",
                        now_cycle, index, old.freq, old.expiry, old.level, lifetimes[choice], halve,
-                       count, states[index].tail_of(row));
+                       count, tick, fit.start, fit.length);
+            if (fit.length == 0)
+              continue;
             counts.push_back(count);
             saturation.push_back(written.freq == 255);
             owners.push_back(index);
