@@ -273,6 +273,36 @@ excess, and the command goes to the migration queue. A popped row that is
 not demoted is appended as the walker would do it. This way a hot page that
 still sits on a low queue is moved to its own queue and not demoted.
 
+6.6 Outcomes left open
+----------------------
+
+The testbench compares the frequency, level and expiry of every tracked-page
+write, and of every old tail's word that an append writes, with its model.
+It follows each queue's tail register, so fields renewed there without a
+macro write are predicted too. An access's expiry is judged with the
+entry's tick t, and the walker's with the running tick. The outcomes in the
+table below are not fixed by this document or the interface specification,
+so the testbench accepts each value listed.
+
+.. table:: Tick and expiry outcomes accepted by the testbench
+
+   ========================================= =============================================== ======================================================
+   Outcome                                   Values accepted                                 Reason
+   ========================================= =============================================== ======================================================
+   tick value and phase after a core reset   any, learned from the first renewed expiry of   section 6.1 gives the rate of the count, not its start
+   or a ``TICK`` write                       an old tail's word or the first tracked-page
+                                             write, and then predicted to the cycle
+   tick of a folded entry                    the capture tick of any of its accesses         section 6.2 gives the entry one tick, not whose
+   tick of the walker's expiry rule          the tick at the pair's read or write edge       section 6.4 names no edge
+   a single row popped onto its own queue    its fields unchanged or after the expiry rule   section 6.4 says only that it stays as it was
+   updates while a ``TICK`` write lands      either lifetime; no tick compare for entries    the write lands in a core cycle before its
+                                             captured before the acknowledge and written     acknowledge that is not given (interface
+                                             after the request; any renewed expiry           specification, section 5.1)
+   walker renewals before the phase is known any renewed expiry                              the tick cannot be predicted yet
+   a hit on a tail renewed at such a time    the frequency halved or not                     its expiry was never written
+   a saturated frequency                     any count of folded accesses that could merge   the frequency no longer shows the count
+   ========================================= =============================================== ======================================================
+
 7. Shadow tags and buckets
 ==========================
 
