@@ -249,7 +249,7 @@ package tpe_tb_pkg;
     int     tail_freq[8];
     int     tail_level[8];
     int     tail_expiry[8];
-    longint tail_renewed[8];
+    longint tail_pop[8];
     int     tail_prior[8];
     int     walk_last;
     longint arrival[TRACKER_ROWS];
@@ -278,7 +278,7 @@ package tpe_tb_pkg;
       twin.tail_freq   = tail_freq;
       twin.tail_level  = tail_level;
       twin.tail_expiry = tail_expiry;
-      twin.tail_renewed = tail_renewed;
+      twin.tail_pop    = tail_pop;
       twin.tail_prior  = tail_prior;
       twin.phase       = phase;
       twin.walk_last   = walk_last;
@@ -461,7 +461,7 @@ package tpe_tb_pkg;
         state.tail_freq[queue]   = 0;
         state.tail_level[queue]  = 0;
         state.tail_expiry[queue] = 0;
-        state.tail_renewed[queue] = NEVER;
+        state.tail_pop[queue]    = NEVER;
         state.tail_prior[queue]  = -1;
       end
       state.phase     = tick_arc_full(sb.tick_shift);
@@ -576,13 +576,13 @@ package tpe_tb_pkg;
       bit         renewed;
 
       pops++;
-      demoted    = tag_write.valid;
-      linked     = meta_write.valid;
-      link_row   = meta_write.row;
-      link_next  = meta_write.data[29:19];
-      link_freq  = meta_write.data[7:0];
-      link_level  = meta_write.data[18:16];
-      link_expiry = meta_write.data[15:8];
+      demoted      = tag_write.valid;
+      linked       = meta_write.valid;
+      link_row     = meta_write.row;
+      link_next    = meta_write.data[29:19];
+      link_freq    = meta_write.data[7:0];
+      link_level   = meta_write.data[18:16];
+      link_expiry  = meta_write.data[15:8];
       renewal_open = 1'b0;
       renewed      = 1'b0;
       if (!demoted && !linked)
@@ -709,8 +709,8 @@ package tpe_tb_pkg;
               for (int queue = 0; queue < 8; queue++)
                 step_queue(after, queue, queue == source, queue == source && single,
                            queue == level, row, next_row[row], outcomes[choice]);
-              after.tail_renewed[level] = now_cycle;
-              after.tail_prior[level]   = stored.expiry;
+              after.tail_pop[level]   = now_cycle;
+              after.tail_prior[level] = stored.expiry;
               if (scan > 0 && sb.grant_due(bank, row, source, level)) begin
                 grant_owed = 1'b1;
                 owed_source = source;
@@ -819,7 +819,7 @@ package tpe_tb_pkg;
       int     prior;
       if (state.tail_expiry[queue] >= 0)
         return state.tail_expiry[queue] == seen;
-      renewed = state.tail_renewed[queue];
+      renewed = state.tail_pop[queue];
       prior   = state.tail_prior[queue];
       if (prior < 0 || seen == prior || sb.tick_open(renewed - 1, renewed) ||
           renewed <= sb.tick_open_to) begin
