@@ -205,6 +205,9 @@ module tpe_tb;
   bit [63:0] mig_previous_cmd;
 
   // register port
+  int      port_tickets;
+  int      port_turn;
+  realtime reg_release_time;
   int     reg_acks_seen;
   int     reg_transfers_done;
   bit     reg_ack_previous;
@@ -265,6 +268,9 @@ module tpe_tb;
 
   always @(posedge rst_core_n)
     sweep_pending = 1'b1;
+
+  always @(posedge rst_reg_n)
+    reg_release_time = $realtime;
 
   function automatic bit walk_guard(longint cycle);
     if (!epoch_enabled)
@@ -582,9 +588,17 @@ module tpe_tb;
 
   task automatic reg_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit completed);
-    bit limit_pending;
+    bit     limit_pending;
+    int     ticket;
+    longint sample;
+    bit     exact;
     completed = 1'b0;
     read_data = '0;
+
+    // one transfer at a time, in the order asked
+    ticket = port_tickets++;
+    while (port_turn != ticket)
+      @(negedge clk_reg);
     @(negedge clk_reg);
     reg_req           = 1'b1;
     reg_write         = write;
@@ -601,6 +615,14 @@ module tpe_tb;
     if (write && (address == ADDR_EPOCH || (address == ADDR_CTRL && !data[0])))
       epoch_rule_breaks++;
 
+    // An epoch write or an enable may take effect from the request on. A
+    // disable is only taken once acknowledged, so that no walk is ruled out
+    // too early.
+    if (write && address == ADDR_EPOCH)
+      sb.judge.epoch_write(now_cycle, (data < 8192) ? 8192 : data);
+    if (write && address == ADDR_CTRL && data[0])
+      sb.judge.control_write(now_cycle, 1'b1);
+
     // The landing cycle of a limit write, from the edge that takes it. A
     // write held until the core is ready lands at an unknown cycle before its
     // acknowledge, where no grant can be made yet.
@@ -610,6 +632,10 @@ module tpe_tb;
       sb.limit.schedule_write(limit_landing, data[15:0]);
     end else if (write && address == ADDR_LIMIT)
       limit_pending = 1'b1;
+
+    // a read from an idle port returns the value of one known cycle
+    sample = edges_before(last_accept_edge) + READ_SAMPLE_EDGES;
+    exact  = !write && core_is_ready && rst_reg_n && $realtime - reg_release_time > 10 * reg_period;
     for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
       @(negedge clk_reg);
       if (!rst_reg_n)
@@ -630,6 +656,14 @@ module tpe_tb;
           apply_register(address, data);
         if (limit_pending && !last_ack_undone && core_is_ready)
           sb.limit.schedule_write(now_cycle, data[15:0]);
+        if (write && address == ADDR_CTRL && !data[0] && !last_ack_undone)
+          sb.judge.control_write(now_cycle, 1'b0);
+        if (exact && core_down_time < last_request_time && core_is_ready) begin
+          if (address == ADDR_STATUS)
+            sb.judge.status_read(sample, read_data);
+          else if (address == ADDR_EPOCHS)
+            sb.judge.epochs_read(sample, read_data);
+        end
         break;
       end
     end
@@ -641,6 +675,7 @@ module tpe_tb;
       fail($sformatf("register access to %h not acknowledged", address));
     @(negedge clk_reg);
     reg_request_open = 1'b0;
+    port_turn++;
   endtask
 
   function automatic void reset_register_model();
@@ -962,10 +997,18 @@ module tpe_tb;
 
   task automatic check_status();
     bit [31:0] expected;
+    bit [31:0] data;
+    bit [31:0] mask;
+    int        reached;
+    reached  = sb.reached_in(now_cycle);
     expected = 32'h1 | ((sb.excess_owed() > 0 && sb.demote_enabled) ? 32'h4 : 0) |
-               (sb.limit.reached() ? 32'h8 : 0);
-    if (!sb.walk_active)
-      reg_expect_value(ADDR_STATUS, expected, "STATUS");
+               ((reached == 1) ? 32'h8 : 0);
+    mask     = (reached < 0) ? 32'hFFFF_FFF7 : 32'hFFFF_FFFF;
+    if (!sb.walk_active) begin
+      reg_read(ADDR_STATUS, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("STATUS (%h) read %h, expected %h", ADDR_STATUS, data, expected));
+    end
   endtask
 
   // RESIDENT and BUDGET of a few regions, at rest
@@ -1951,6 +1994,9 @@ module tpe_tb;
     conflict_free_singles(300, 30, 0, 63, 50);
     repeat (4) @(negedge clk_reg);
 
+    // the reset is timed from this request, so the port is kept for it
+    monitor_hold = 1'b1;
+    wait (port_turn == port_tickets);
     fork
       reg_transfer(write, address, value, data, completed);
       begin
@@ -2413,9 +2459,10 @@ module tpe_tb;
   int sampled_reads;
   int status_changes_read;
 
+  // STATUS[3] and EPOCHS are judged over the clearing cycles that the port
+  // allows, as every exact read is (reg_transfer).
   function automatic void check_sample(bit [15:0] address, bit [31:0] data, longint sample);
     int reached;
-    int epochs;
     case (address)
       ADDR_STATUS: begin
         reached = sb.reached_in(sample);
@@ -2424,19 +2471,8 @@ module tpe_tb;
         sampled_reads++;
         if (sb.reached_in(sample + 8) >= 0 && sb.reached_in(sample + 8) != reached)
           status_changes_read++;
-        if (data[3] !== reached[0])
-          fail($sformatf("STATUS sampled in cycle %0d reads %h, limit reached is %0d (%0d%0d%0d%0d%0d from two cycles before, last grant %0d, last landing %0d)",
-                         sample, data, reached, sb.reached_in(sample - 2), sb.reached_in(sample - 1),
-                         sb.reached_in(sample), sb.reached_in(sample + 1), sb.reached_in(sample + 2),
-                         sb.limit.last_grant, limit_landing));
       end
-      ADDR_EPOCHS: begin
-        epochs = sb.epochs_in(sample);
-        sampled_reads++;
-        if (data !== 32'(epochs))
-          fail($sformatf("EPOCHS sampled in cycle %0d reads %0d, %0d clearing cycles before it",
-                         sample, data, epochs));
-      end
+      ADDR_EPOCHS: sampled_reads++;
       ADDR_LIMIT: begin
         sampled_reads++;
         if (data !== reg_expect[ADDR_LIMIT])
@@ -2552,6 +2588,8 @@ module tpe_tb;
   function automatic void expect_epoch(int index, int grants, string what);
     int seen;
     seen = epoch_grants(index);
+    if (seen >= 0 && sb.judge.epoch_may_hold(limit_epoch_base + index, grants))
+      seen = grants;
     if (seen != grants)
       fail($sformatf("%s: epoch %0d made %0d demotions, expected %0d", what, index, seen, grants));
   endfunction
@@ -2619,9 +2657,6 @@ module tpe_tb;
       status_compared[3]++;
     else if (reached == 0)
       status_compared[1]++;
-    else
-      fail($sformatf("STATUS %s sampled in cycle %0d, which the model no longer holds", where,
-                     sample));
     owed = sb.excess_owed() > 0 && sb.demote_enabled;
     if (sb.limit.grants == grants_before && !sb.walk_active && now_cycle - sb.walk_end_cycle > 40 &&
         sb.demote_enable_known) begin
@@ -2634,120 +2669,6 @@ module tpe_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------------
-  // Clearing cycles at the register port
-  // ------------------------------------------------------------------------
-
-  // STATUS[1] reads 1 in the cycle before the clearing cycle and 0 in it,
-  // and EPOCHS holds the new count from two cycles after it. While CTRL[0]
-  // stays set and EPOCH is not written, STATUS[1] reads 0 in the cycle E - 1
-  // after the clearing cycle and 1 in the cycle E after it. One read can
-  // sample only one of these cycles, so each epoch gets a read at the end of
-  // its walk and one at the start of the next, each aimed at the first of
-  // these cycles that a register edge reaches. A read in the cycle before
-  // (or E - 1 after, or in the cycle after with EPOCHS) bounds the clearing
-  // cycle from below, the others from above.
-  bit watch_clearings;
-  int clearings_watched;
-  int clearing_bounds[longint];
-  int clearings_pinned;
-  int clearings_one_side;
-
-  function automatic void clearing_bound(longint clearing, int side);
-    if (!clearing_bounds.exists(clearing))
-      clearing_bounds[clearing] = 0;
-    clearing_bounds[clearing] |= side;
-  endfunction
-
-  task automatic confirm_walk_end(longint clearing);
-    bit [31:0] data;
-    longint    sample;
-    bit [15:0] address;
-    repeat (2) @(negedge clk_reg);
-    while (next_sample() < clearing - 1)
-      @(negedge clk_reg);
-    address = (next_sample() <= clearing) ? ADDR_STATUS : ADDR_EPOCHS;
-    limit_read(address, data, sample, -1, 1'b0);
-    if (sb.limit.epochs.size() == 0 || sb.limit.epochs[$].cycle != clearing)
-      fail($sformatf("clearing cycle %0d expected, the model cleared in cycle %0d", clearing,
-                     (sb.limit.epochs.size() > 0) ? sb.limit.epochs[$].cycle : -1));
-    if (address == ADDR_STATUS) begin
-      if (data[1] !== (sample < clearing))
-        fail($sformatf("STATUS sampled in cycle %0d reads %h, clearing cycle %0d", sample, data,
-                       clearing));
-      if (sample == clearing - 1)
-        clearing_bound(clearing, 1);
-      else if (sample == clearing)
-        clearing_bound(clearing, 2);
-    end else if (sample == clearing + 1)
-      clearing_bound(clearing, 1);
-    else if (sample == clearing + 2)
-      clearing_bound(clearing, 2);
-  endtask
-
-  task automatic confirm_walk_start(longint clearing, longint length);
-    bit [31:0] data;
-    longint    sample;
-    repeat (2) @(negedge clk_reg);
-    while (next_sample() < clearing + length - 1)
-      @(negedge clk_reg);
-    limit_read(ADDR_STATUS, data, sample, -1, 1'b0);
-    if (data[1] !== (sample >= clearing + length))
-      fail($sformatf("STATUS sampled in cycle %0d reads %h, %0d cycles after clearing cycle %0d",
-                     sample, data, sample - clearing, clearing));
-    if (sample == clearing + length - 1)
-      clearing_bound(clearing, 1);
-    else if (sample == clearing + length)
-      clearing_bound(clearing, 2);
-  endtask
-
-  bit watch_running;
-
-  task automatic clearing_watch();
-    longint handled;
-    handled       = NEVER;
-    watch_running = 1'b1;
-    while (watch_clearings) begin
-      longint clearing;
-      longint length;
-      int     breaks;
-      @(negedge clk_core);
-      if (!sb.walk_active || sb.budget_seen[AIM_REGION] < sb.walk_start_seen ||
-          sb.budget_seen[AIM_REGION] == handled)
-        continue;
-      handled = sb.budget_seen[AIM_REGION];
-      if (aim_span == 0) begin
-        while (sb.clearings.size() == 0 || sb.clearings[$] < handled)
-          @(negedge clk_core);
-        aim_span = sb.clearings[$] - handled;
-        clearing = sb.clearings[$];
-      end else begin
-        clearing = handled + aim_span;
-        confirm_walk_end(clearing);
-      end
-      clearings_watched++;
-
-      // the next walk
-      breaks = epoch_rule_breaks;
-      length = epoch_length;
-      while (watch_clearings && now_cycle < clearing + length - 40)
-        @(negedge clk_core);
-      if (watch_clearings && breaks == epoch_rule_breaks && epoch_enabled)
-        confirm_walk_start(clearing, length);
-    end
-    watch_running = 1'b0;
-  endtask
-
-  function automatic void report_clearings();
-    foreach (clearing_bounds[clearing])
-      if (clearing_bounds[clearing] == 3)
-        clearings_pinned++;
-      else if (clearing_bounds[clearing] != 0)
-        clearings_one_side++;
-    note($sformatf("clearing cycles read at the register port: %0d epochs, %0d pinned from both sides, %0d from one side",
-                   clearings_watched, clearings_pinned, clearings_one_side));
-  endfunction
-
   task automatic wait_budget(int region, int limit = 40000);
     for (int cycles = 0; cycles < limit && sb.budget_seen[region] < sb.walk_start_seen; cycles++)
       @(negedge clk_core);
@@ -2757,6 +2678,8 @@ module tpe_tb;
 
   task automatic test_limit_epoch();
     int clearing_grants;
+    int port_grants;
+    int trial_epochs[$];
     int aimed;
     int base;
     int raised;
@@ -2765,10 +2688,6 @@ module tpe_tb;
     // limit of one from the first walk on
     limit_setup(TRACKER_ROWS);
     limit_epoch_base = sb.limit.epochs.size();
-    watch_clearings  = 1'b1;
-    fork
-      clearing_watch();
-    join_none
     limit_write(1);
     limit_reg_write(ADDR_CTRL, 3);
     wait_walks(1);
@@ -2863,7 +2782,7 @@ module tpe_tb;
       index = sb.limit.epochs.size() - limit_epoch_base;
       if (aim_span == 0) begin
         wait_clearings(limit_epoch_base + index + 1);
-        aim_span = sb.limit.epochs[$].cycle - sb.budget_seen[AIM_REGION];
+        aim_span = sb.trace_clearing[limit_epoch_base + index] - sb.budget_seen[AIM_REGION];
         continue;
       end
       // The write lands early enough to leave the port to the clearing
@@ -2872,23 +2791,30 @@ module tpe_tb;
       raised   = sb.limit.count + 48;
       limit_write(raised, clearing - 40 - trial % 4, 1'b0);
       wait_clearings(limit_epoch_base + index + 1);
-      if (sb.limit.epochs[$].cycle != clearing)
-        fail($sformatf("clearing cycle %0d, %0d expected from the walk", sb.limit.epochs[$].cycle,
-                       clearing));
       aimed++;
-      if (sb.limit.epochs[$].clearing_grant)
-        clearing_grants++;
+      trial_epochs.push_back(limit_epoch_base + index);
       limit_read_back(raised);
 
       // a low limit stops the new epoch soon after the clearing cycle
       limit_write(sb.limit.count + 8);
       status_until_reached($sformatf("epoch after clearing cycle %0d", clearing), 4000);
-      note($sformatf("clearing trial %0d: limit raised from %0d to %0d, %0d demotions in the epoch, %0d in clearing cycle %0d",
+      note($sformatf("clearing trial %0d: limit raised from %0d to %0d, %0d demotions in the epoch, clearing cycle %0d to %0d at the port, aimed at %0d",
                      trial, raised - 48, raised, sb.limit.epochs[$].grants,
-                     sb.limit.epochs[$].clearing_grant, clearing));
+                     sb.judge.history[$].low, sb.judge.history[$].high, clearing));
       limit_write(2);
+
+      // Later reads narrow the brackets of the earlier trials. The macro
+      // records count the trials that made the case, and the port those in
+      // which every candidate left holds a grant.
+      clearing_grants = 0;
+      port_grants     = 0;
+      foreach (trial_epochs[epoch]) begin
+        port_grants += sb.judge.clearing_granted(trial_epochs[epoch]);
+        clearing_grants += sb.trace_granted[trial_epochs[epoch]];
+      end
     end
-    note($sformatf("%0d aimed clearing cycles, %0d with a grant", aimed, clearing_grants));
+    note($sformatf("%0d aimed clearing cycles, %0d with a grant in the macro records, %0d with a grant under every clearing cycle left at the port",
+                   aimed, clearing_grants, port_grants));
     if (clearing_grants < 10)
       fail($sformatf("%0d grants in a clearing cycle, at least 10 wanted", clearing_grants));
 
@@ -2912,9 +2838,6 @@ module tpe_tb;
                      sb.limit.count, sb.limit.limit));
     limit_status("after the migration queue drained");
 
-    watch_clearings = 1'b0;
-    wait (!watch_running);
-    report_clearings();
     note($sformatf("grants in consecutive cycles: %0d under a limit, %0d of one region",
                    sb.grant_pairs_limited, sb.grant_pairs_region));
     note($sformatf("%0d scan pops judged pop by pop, %0d reads checked at their sample cycle",
@@ -3184,6 +3107,139 @@ module tpe_tb;
   endtask
 
   // ==========================================================================
+  // Clearing cycles at the register port
+  // ==========================================================================
+
+  // The reads are timed by the selector's progress in the macro records,
+  // but only what they return places a clearing cycle. A STATUS read every
+  // 200 cycles keeps the judge's horizon ahead of the bench, and from the
+  // budget write of END_REGION the reads go back to back until STATUS[1]
+  // falls. The next walk start is read at the middle of the bracket, and
+  // SKIPS is read after the walk and again before the next one.
+  localparam int END_REGION = 56;
+
+  int monitor_reads;
+  int skips_compared;
+  bit monitor_hold;
+
+  task automatic monitor_read(bit [15:0] address, output bit [31:0] data, output longint sample,
+                              output bit done);
+    realtime down;
+    down = core_down_time;
+    reg_transfer(1'b0, address, 0, data, done);
+    sample = edges_before(last_accept_edge) + READ_SAMPLE_EDGES;
+    done   = done && core_down_time == down && core_is_ready;
+    monitor_reads++;
+  endtask
+
+  task automatic clearing_monitor();
+    int        start_done;
+    int        skips_epoch;
+    bit [31:0] skips_value;
+    longint    skips_sample;
+    realtime   skips_down;
+    longint    last_read;
+    void'($urandom(stream_seed(3)));
+    start_done  = -1;
+    skips_epoch = -1;
+    last_read   = NEVER;
+    forever begin
+      bit [31:0]       data;
+      longint          sample;
+      bit              done;
+      int              placed;
+      clearing_bracket bracket;
+      @(negedge clk_reg);
+      if (!core_is_ready || !rst_reg_n || monitor_hold ||
+          $realtime - reg_release_time < 12 * reg_period)
+        continue;
+      placed  = sb.judge.placed;
+      bracket = sb.judge.brackets[$];
+
+      // late in the walk
+      if (sb.judge.walk_seen && sb.walk_active &&
+          sb.budget_seen[END_REGION] >= sb.walk_start_seen) begin
+        repeat ($urandom_range(3)) @(negedge clk_reg);
+        for (int reads = 0; reads < 300 && sb.judge.placed == placed && sb.judge.walk_seen;
+             reads++) begin
+          monitor_read(ADDR_STATUS, data, sample, done);
+          if (!done)
+            break;
+        end
+        last_read = now_cycle;
+        if (sb.judge.placed != placed) begin
+          monitor_read(ADDR_EPOCHS, data, sample, done);
+          monitor_read(ADDR_SKIPS, skips_value, skips_sample, done);
+          skips_epoch = done ? sb.judge.placed : -1;
+          skips_down  = core_down_time;
+        end
+        continue;
+      end
+
+      // SKIPS between walks
+      if (skips_epoch == placed && sb.judge.rule_holds() && core_down_time == skips_down &&
+          next_sample() >= bracket.low + sb.judge.length - 400) begin
+        monitor_read(ADDR_SKIPS, data, sample, done);
+        if (done && skips_epoch == sb.judge.placed && sb.judge.rule_holds() &&
+            sample < bracket.low + sb.judge.length) begin
+          skips_compared++;
+          if (data !== skips_value)
+            fail($sformatf("SKIPS reads %0d in cycle %0d and %0d in cycle %0d, with no epoch walk between them",
+                           skips_value, skips_sample, data, sample));
+        end
+        skips_epoch = -1;
+        continue;
+      end
+
+      // The next walk start. Every other epoch reads it at the middle of what
+      // is left of the bracket, and the others just before the first
+      // candidate's walk start and then at the last one's, where every
+      // candidate must read 0 and then 1.
+      if (start_done != placed && placed > 0 && !bracket.from_reset && sb.judge.rule_holds() &&
+          next_sample() + ((placed % 2) ? 2 : 4) >=
+          ((placed % 2) ? (bracket.first() + bracket.last()) / 2 + sb.judge.length :
+                          bracket.first() + sb.judge.length - 1)) begin
+        monitor_read(ADDR_STATUS, data, sample, done);
+        if (placed % 2 == 0 && done) begin
+          while (next_sample() < bracket.last() + sb.judge.length && core_is_ready)
+            @(negedge clk_reg);
+          monitor_read(ADDR_STATUS, data, sample, done);
+        end
+        start_done = placed;
+        last_read  = now_cycle;
+        continue;
+      end
+
+      // the horizon ahead of the bench
+      if (sb.judge.horizon < now_cycle + 300 && now_cycle - last_read > 200) begin
+        if (!sb.judge.walk_seen && sb.judge.quiet_read > sb.judge.horizon)
+          monitor_read(ADDR_EPOCHS, data, sample, done);
+        else
+          monitor_read(ADDR_STATUS, data, sample, done);
+        last_read = now_cycle;
+      end
+    end
+  endtask
+
+  function automatic void report_clearings();
+    sb.judge.flush_summaries();
+    foreach (sb.judge.summary[index])
+      note(sb.judge.summary[index]);
+    note($sformatf("clearing cycles at the register port: %0d placed, widest bracket %0d cycles, %0d pinned by the reads, %0d pinned at the end",
+                   sb.judge.summary.size(), sb.judge.widest, sb.judge.pinned_placed,
+                   sb.judge.pinned_final));
+    note($sformatf("register port reads judged: %0d STATUS, %0d at a walk start, %0d EPOCHS, %0d STATUS[3], %0d grants, %0d SKIPS pairs, %0d monitor reads",
+                   sb.judge.status_judged, sb.judge.start_reads, sb.judge.epochs_judged,
+                   sb.judge.reached_judged, sb.judge.grants_judged, skips_compared, monitor_reads));
+    if (sb.judge.waiting.size() > 0 && sb.judge.waiting[0].cycle < now_cycle - 4000)
+      fail($sformatf("%0d grants and reads from cycle %0d on not judged, the port shows no walk after cycle %0d",
+                     sb.judge.waiting.size(), sb.judge.waiting[0].cycle, sb.judge.horizon));
+    else if (sb.judge.waiting.size() > 0)
+      note($sformatf("%0d grants and reads of the last %0d cycles not judged at the end of the run",
+                     sb.judge.waiting.size(), now_cycle - sb.judge.waiting[0].cycle));
+  endfunction
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -3221,11 +3277,15 @@ module tpe_tb;
         finish_run();
       end
     join_none
+    fork
+      clearing_monitor();
+    join_none
     run_test(test_name);
     finish_run();
   end
 
   task automatic finish_run();
+    report_clearings();
     if (reg_acks_seen != reg_transfers_done)
       fail($sformatf("%0d register acknowledges seen for %0d transfers", reg_acks_seen,
                      reg_transfers_done));

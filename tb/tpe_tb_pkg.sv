@@ -214,9 +214,8 @@ package tpe_tb_pkg;
   localparam bit [63:0] LRU_INITIAL = 64'hFEDC_BA98_7654_3210;
   localparam longint    NEVER       = -(64'sd1 << 40);
 
-  // The excess of region 63 is set four edges after its budget write (count
-  // read, acknowledge, excess), and the count clears at the end of the next
-  // cycle.
+  // The excess of region 63 is set four edges after its budget write, and
+  // the count clears in the next cycle. Only coverage counts use it.
   localparam int        CLEAR_AFTER_BUDGET = 5;
 
   // a new excess restarts the scans within this many cycles of its budget
@@ -788,7 +787,8 @@ package tpe_tb_pkg;
         if (demoted && demoted_source > 0)
           sure_upper_grants++;
       end
-      if (sb.limit.reached() && states.size() > 0 && states[0].filled_queues() > widest_limited)
+      if (sb.reached_in(now_cycle) == 1 && states.size() > 0 &&
+          states[0].filled_queues() > widest_limited)
         widest_limited = states[0].filled_queues();
       if (states.size() > 0)
         sb.scan_pop(bank, demoted ? tag_write.row : link_next, demoted,
@@ -1166,6 +1166,564 @@ package tpe_tb_pkg;
     endfunction
   endclass
 
+  // ==========================================================================
+  // Clearing cycles from the register port
+  // ==========================================================================
+
+  // A walk reads the 128 rows of each of the eight histogram macros in turn,
+  // one row a cycle, so it lasts at least this many cycles.
+  localparam int MIN_WALK   = 1024;
+  localparam int CLEAR_RING = 1 << 16;
+
+  // The cycles that one clearing can still be in, with the grants made before
+  // each of them since the core reset.
+  class clearing_bracket;
+    longint low;
+    longint high;
+    bit     alive[];
+    int     total[];
+    bit     granted[];
+    int     left;
+    bit     from_reset;
+    int     width;
+    int     after_start;
+    string  at_grants;
+    int     grants_noted;
+    int     noted_left;
+    int     before_start;
+    bit     holds_trace;
+
+    function new(longint low, longint high, bit from_reset);
+      this.low        = low;
+      this.high       = high;
+      this.from_reset = from_reset;
+      width           = int'(high - low + 1);
+      alive           = new[width];
+      total           = new[width];
+      granted         = new[width];
+      foreach (alive[index])
+        alive[index] = 1'b1;
+      left         = width;
+      noted_left   = -1;
+      after_start  = -1;
+      before_start = -1;
+      at_grants   = "";
+    endfunction
+
+    function bit holds(longint cycle);
+      return cycle >= low && cycle <= high && alive[cycle - low];
+    endfunction
+
+    function void drop(longint cycle);
+      if (holds(cycle)) begin
+        alive[cycle - low] = 1'b0;
+        left--;
+      end
+    endfunction
+
+    function longint first();
+      for (longint cycle = low; cycle <= high; cycle++)
+        if (holds(cycle))
+          return cycle;
+      return high;
+    endfunction
+
+    function longint last();
+      for (longint cycle = high; cycle >= low; cycle--)
+        if (holds(cycle))
+          return cycle;
+      return low;
+    endfunction
+
+    // the candidates left at each grant, written where the count changes
+    function void note_grant();
+      grants_noted++;
+      if (left != noted_left && at_grants.len() < 80) begin
+        at_grants  = {at_grants, $sformatf(" %0d at grant %0d", left, grants_noted)};
+        noted_left = left;
+      end
+    endfunction
+  endclass
+
+  typedef struct {
+    longint cycle;
+    bit     is_read;
+    bit     value;
+  } limit_event_t;
+
+  // Each clearing cycle is bracketed by the last STATUS read with STATUS[1]
+  // at 1 and the first at 0 after it, and narrowed by EPOCHS reads and by the
+  // walk start E cycles later (interface specification, section 5.5). The
+  // count in a cycle t is the grants since the last clearing before t, so a
+  // candidate needs only the grant total of its own cycle. Grants and
+  // STATUS[3] reads are judged once every clearing before them is bracketed,
+  // and each removes the candidates that it contradicts.
+  class clearing_judge;
+    int     total_ring[CLEAR_RING];
+    int     limit_ring[CLEAR_RING];
+    bit     grant_ring[CLEAR_RING];
+    longint logged;
+    int     total_next;
+
+    clearing_bracket brackets[$];
+    clearing_bracket history[$];
+    clearing_bracket openers[$];
+    int     placed;
+
+    // the next clearing lies after the horizon
+    longint horizon;
+    bit     walk_seen;
+    longint walk_read;
+    longint quiet_read;
+    longint last_break;
+    longint length;
+    bit     enabled;
+    longint disabled_at;
+
+    limit_event_t waiting[$];
+
+    // statistics
+    int     widest;
+    int     pinned_placed;
+    int     pinned_final;
+    int     status_judged;
+    int     epochs_judged;
+    int     reached_judged;
+    int     grants_judged;
+    int     start_reads;
+    string  summary[$];
+
+    function new();
+      length = 32'h10_0000;
+      reset(0);
+    endfunction
+
+    function void reset(longint at);
+      clearing_bracket start;
+      brackets.delete();
+      waiting.delete();
+      start = new(at, at, 1'b1);
+      start.total[0] = 0;
+      brackets.push_back(start);
+      logged      = at;
+      total_next  = 0;
+      placed      = 0;
+      horizon     = 64'sh7FFF_FFFF_FFFF;
+      walk_seen   = 1'b0;
+      walk_read   = NEVER;
+      quiet_read  = NEVER;
+      last_break  = at;
+      enabled     = 1'b0;
+      disabled_at = at;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration seen at the register port
+    // ------------------------------------------------------------------------
+
+    // Only the E-cycle statement is taken on trust and only while CTRL[0]
+    // stays set and EPOCH is not written. After an enable the first walk
+    // starts no sooner than E cycles later.
+    function void epoch_write(longint at, longint value);
+      last_break = at;
+      length     = value;
+      if (enabled && horizon > at)
+        horizon = at;
+    endfunction
+
+    function void control_write(longint at, bit enable);
+      if (enable == enabled)
+        return;
+      last_break = at;
+      enabled    = enable;
+      if (enable) begin
+        if (horizon == 64'sh7FFF_FFFF_FFFF)
+          horizon = at + 8192 - 64;
+      end else
+        disabled_at = at;
+    endfunction
+
+    function bit rule_holds();
+      clearing_bracket last;
+      last = brackets[$];
+      return !last.from_reset && enabled && last_break + 16 < last.low;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Cycles
+    // ------------------------------------------------------------------------
+
+    function void step(longint at, bit granted, int limit_now);
+      total_ring[at % CLEAR_RING] = total_next;
+      limit_ring[at % CLEAR_RING] = limit_now;
+      grant_ring[at % CLEAR_RING] = granted;
+      logged = at;
+      total_next += granted;
+      if (granted) begin
+        limit_event_t entry;
+        entry.cycle   = at;
+        entry.is_read = 1'b0;
+        entry.value   = 1'b1;
+        waiting.push_back(entry);
+        judge_waiting();
+      end
+    endfunction
+
+    function int total_at(longint cycle);
+      if (cycle > logged)
+        return total_next;
+      if (logged - cycle >= CLEAR_RING - 8) begin
+        fail($sformatf("grant total of cycle %0d no longer held", cycle));
+        return 0;
+      end
+      return total_ring[cycle % CLEAR_RING];
+    endfunction
+
+    function int limit_at(longint cycle, int limit_now);
+      return (cycle > logged) ? limit_now : limit_ring[cycle % CLEAR_RING];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Count and limit over the candidates
+    // ------------------------------------------------------------------------
+
+    // The bracket that holds the last clearing before `cycle` in some
+    // candidate, and the one before it for the candidates at or after it.
+    function int bracket_before(longint cycle);
+      for (int index = brackets.size() - 1; index >= 0; index--)
+        if (brackets[index].low < cycle)
+          return index;
+      return 0;
+    endfunction
+
+    // STATUS[3] in `cycle` for each side, 2 where some candidate reads 0 and
+    // another 1 (bit 0 for 0 seen, bit 1 for 1 seen)
+    function int reached_seen(longint cycle, int limit_now);
+      int              index;
+      int              seen;
+      int              total;
+      int              limit;
+      bit              later;
+      clearing_bracket last;
+      clearing_bracket prior;
+      seen  = 0;
+      total = total_at(cycle);
+      limit = limit_at(cycle, limit_now);
+      index = bracket_before(cycle);
+      last  = brackets[index];
+      later = 1'b0;
+      for (longint clearing = last.low; clearing <= last.high; clearing++)
+        if (last.holds(clearing)) begin
+          if (clearing < cycle)
+            seen |= (limit != 0 && total - last.total[clearing - last.low] >= limit) ? 2 : 1;
+          else
+            later = 1'b1;
+        end
+      if (later && index > 0) begin
+        prior = brackets[index - 1];
+        for (longint clearing = prior.low; clearing <= prior.high; clearing++)
+          if (prior.holds(clearing))
+            seen |= (limit != 0 && total - prior.total[clearing - prior.low] >= limit) ? 2 : 1;
+      end
+      return seen;
+    endfunction
+
+    // STATUS[3] in a cycle when every candidate agrees, else -1
+    function int reached_known(longint cycle, int limit_now);
+      int seen;
+      if (cycle > horizon + 1 || cycle > logged + 1)
+        return -1;
+      seen = reached_seen(cycle, limit_now);
+      return (seen == 1) ? 0 : (seen == 2) ? 1 : -1;
+    endfunction
+
+    // Keeps the candidates under which STATUS[3] in `cycle` is `value`, and
+    // returns 0 when there are none.
+    function bit keep_reached(longint cycle, bit value);
+      int              index;
+      int              total;
+      int              limit;
+      bit              early_fits;
+      bit              prior_fits;
+      bit              later;
+      bit              early;
+      clearing_bracket last;
+      clearing_bracket prior;
+      total = total_at(cycle);
+      limit = limit_at(cycle, 0);
+      index = bracket_before(cycle);
+      last  = brackets[index];
+      prior = (index > 0) ? brackets[index - 1] : null;
+      early_fits = 1'b0;
+      prior_fits  = 1'b0;
+      later       = 1'b0;
+      early       = 1'b0;
+      for (longint clearing = last.low; clearing <= last.high; clearing++)
+        if (last.holds(clearing)) begin
+          if (clearing < cycle) begin
+            early = 1'b1;
+            if ((limit != 0 && total - last.total[clearing - last.low] >= limit) == value)
+              early_fits = 1'b1;
+          end else
+            later = 1'b1;
+        end
+      if (later && prior != null)
+        for (longint clearing = prior.low; clearing <= prior.high; clearing++)
+          if (prior.holds(clearing) &&
+              (limit != 0 && total - prior.total[clearing - prior.low] >= limit) == value)
+            prior_fits = 1'b1;
+      if (!early_fits && !(later && prior_fits))
+        return 1'b0;
+
+      for (longint clearing = last.low; clearing <= last.high; clearing++)
+        if (last.holds(clearing)) begin
+          if (clearing < cycle) begin
+            if ((limit != 0 && total - last.total[clearing - last.low] >= limit) != value)
+              last.drop(clearing);
+          end else if (!prior_fits)
+            last.drop(clearing);
+        end
+      if (later && !early && prior != null)
+        for (longint clearing = prior.low; clearing <= prior.high; clearing++)
+          if (prior.holds(clearing) &&
+              (limit != 0 && total - prior.total[clearing - prior.low] >= limit) != value)
+            prior.drop(clearing);
+      return 1'b1;
+    endfunction
+
+    function void judge_waiting();
+      while (waiting.size() > 0 && waiting[0].cycle <= horizon + 1 &&
+             waiting[0].cycle <= logged) begin
+        limit_event_t    entry;
+        clearing_bracket last;
+        entry = waiting.pop_front();
+        last  = brackets[bracket_before(entry.cycle)];
+        if (entry.is_read) begin
+          reached_judged++;
+          if (!keep_reached(entry.cycle, entry.value))
+            fail($sformatf("STATUS sampled in cycle %0d reads limit reached %0d, which no clearing cycle that the port allows gives (count %0d, limit %0d)",
+                           entry.cycle, entry.value, total_at(entry.cycle) - last.total[last.first() - last.low],
+                           limit_at(entry.cycle, 0)));
+        end else begin
+          // a grant is a cycle in which the limit was not reached
+          grants_judged++;
+          if (!keep_reached(entry.cycle, 1'b0))
+            fail($sformatf("demotion granted in cycle %0d beyond the limit in every clearing cycle that the port allows (count %0d, limit %0d)",
+                           entry.cycle, total_at(entry.cycle) - last.total[last.first() - last.low],
+                           limit_at(entry.cycle, 0)));
+          if (!last.from_reset)
+            last.note_grant();
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reads
+    // ------------------------------------------------------------------------
+
+    function void status_read(longint sample, bit [31:0] data);
+      clearing_bracket last;
+      bit              walk;
+      limit_event_t    entry;
+      status_judged++;
+      last = brackets[$];
+      walk = data[1];
+
+      // inside the bracket: 1 before the clearing cycle, 0 from it on
+      if (!last.from_reset && sample >= last.low && sample <= last.high) begin
+        for (longint clearing = last.low; clearing <= last.high; clearing++)
+          if (last.holds(clearing) && walk != (sample < clearing))
+            last.drop(clearing);
+        if (last.left == 0)
+          fail($sformatf("STATUS sampled in cycle %0d reads %h, against every clearing cycle from %0d to %0d",
+                         sample, data, last.low, last.high));
+      end
+
+      // E cycles at 0 from the clearing cycle, then the next walk
+      else if (sample > last.high && rule_holds() && sample < last.low + length + MIN_WALK) begin
+        if (last.before_start < 0 && sample >= last.low + length - 1)
+          last.before_start = last.left;
+        for (longint clearing = last.low; clearing <= last.high; clearing++)
+          if (last.holds(clearing) && walk != (sample >= clearing + length))
+            last.drop(clearing);
+        if (sample >= last.low + length - 1 && sample <= last.high + length)
+          start_reads++;
+        if (last.left == 0) begin
+          if (walk)
+            fail($sformatf("STATUS[1] reads 1 in cycle %0d, inside the %0d cycles after the clearing cycle (%0d to %0d)",
+                           sample, length, last.low, last.high));
+          else
+            fail($sformatf("STATUS[1] reads 0 in cycle %0d, inside the walk that begins %0d cycles after the clearing cycle (%0d to %0d)",
+                           sample, length, last.low, last.high));
+        end
+        if (last.after_start < 0 && sample >= last.low + length - 1)
+          last.after_start = last.left;
+        if (walk) begin
+          walk_seen = 1'b1;
+          walk_read = sample;
+          if (sample > horizon)
+            horizon = sample;
+        end else if (sample + MIN_WALK > horizon)
+          horizon = sample + MIN_WALK;
+      end
+
+      // the open zone after the bracket
+      else if (sample > last.high) begin
+        if (walk) begin
+          walk_seen = 1'b1;
+          walk_read = sample;
+          if (sample > horizon)
+            horizon = sample;
+        end else if (walk_seen && sample > walk_read) begin
+          if (sample <= horizon)
+            fail($sformatf("STATUS[1] reads 0 in cycle %0d, %0d cycles or less after the walk was read in cycle %0d",
+                           sample, MIN_WALK, walk_read));
+          place(horizon + 1, sample);
+        end else if (!walk_seen && sample <= horizon && !enabled && sample > disabled_at + 16)
+          horizon = 64'sh7FFF_FFFF_FFFF;
+        else if (!walk_seen && sample <= horizon && sample + MIN_WALK > horizon)
+          horizon = sample + MIN_WALK;
+        else if (!walk_seen && sample > horizon)
+          quiet_read = sample;
+      end
+
+      // STATUS[3] once every clearing before the sample is bracketed
+      entry.cycle   = sample;
+      entry.is_read = 1'b1;
+      entry.value   = data[3];
+      for (int index = waiting.size(); index >= 0; index--)
+        if (index == 0 || waiting[index - 1].cycle <= sample) begin
+          waiting.insert(index, entry);
+          break;
+        end
+      judge_waiting();
+    endfunction
+
+    // EPOCHS holds the new count from the second cycle after the clearing
+    function void epochs_read(longint sample, bit [31:0] data);
+      clearing_bracket last;
+      longint          counted;
+      epochs_judged++;
+      last    = brackets[$];
+      counted = sample - 2;
+      if (!last.from_reset && counted < last.low) begin
+        if (data != 32'(placed - 1))
+          fail($sformatf("EPOCHS sampled in cycle %0d reads %0d, %0d clearing cycles before it at the register port",
+                         sample, data, placed - 1));
+      end else if (!last.from_reset && counted <= last.high) begin
+        if (data != 32'(placed) && data != 32'(placed - 1))
+          fail($sformatf("EPOCHS sampled in cycle %0d reads %0d, %0d or %0d expected", sample, data,
+                         placed - 1, placed));
+        for (longint clearing = last.low; clearing <= last.high; clearing++)
+          if (last.holds(clearing) && (clearing <= counted) != (data == 32'(placed)))
+            last.drop(clearing);
+        if (last.left == 0)
+          fail($sformatf("EPOCHS sampled in cycle %0d reads %0d, against every clearing cycle from %0d to %0d",
+                         sample, data, last.low, last.high));
+      end else if (data == 32'(placed)) begin
+        // no walk at the quiet read and none ended before this one
+        if (!walk_seen && quiet_read != NEVER && quiet_read <= counted &&
+            quiet_read + MIN_WALK > horizon)
+          horizon = quiet_read + MIN_WALK;
+        if (counted > horizon)
+          horizon = counted;
+      end else if (data == 32'(placed + 1) && counted > horizon)
+        place(horizon + 1, counted);
+      else
+        fail($sformatf("EPOCHS sampled in cycle %0d reads %0d, %0d clearing cycles placed at the register port",
+                       sample, data, placed));
+      judge_waiting();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Placing
+    // ------------------------------------------------------------------------
+
+    function void place(longint low, longint high);
+      clearing_bracket bracket;
+      if (low < brackets[$].high + 1)
+        low = brackets[$].high + 1;
+      if (high - low + 1 > 4096) begin
+        fail($sformatf("clearing cycle not bracketed at the register port: %0d to %0d", low, high));
+        low = high - 4095;
+      end
+      bracket = new(low, high, 1'b0);
+      for (longint clearing = low; clearing <= high; clearing++) begin
+        bracket.total[clearing - low]   = total_at(clearing);
+        bracket.granted[clearing - low] = clearing <= logged && grant_ring[clearing % CLEAR_RING];
+      end
+      if (bracket.width > widest)
+        widest = bracket.width;
+      if (bracket.width == 1)
+        pinned_placed++;
+      openers.push_back(brackets[$]);
+      brackets.push_back(bracket);
+      history.push_back(bracket);
+      if (brackets.size() > 3)
+        void'(brackets.pop_front());
+      placed++;
+      walk_seen  = 1'b0;
+      walk_read  = NEVER;
+      quiet_read = NEVER;
+      horizon   = rule_holds() ? low + length : high + MIN_WALK;
+      judge_waiting();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Queries and summaries
+    // ------------------------------------------------------------------------
+
+    // the candidate that the bench paces itself by
+    function longint lead_cycle(int epoch);
+      return history[epoch].first();
+    endfunction
+
+    // grants of an epoch in some pair of candidates
+    function bit epoch_may_hold(int epoch, int grants);
+      clearing_bracket bracket;
+      clearing_bracket prior;
+      bracket = history[epoch];
+      prior   = openers[epoch];
+      for (longint clearing = bracket.low; clearing <= bracket.high; clearing++)
+        if (bracket.holds(clearing))
+          for (longint start = prior.low; start <= prior.high; start++)
+            if (prior.holds(start) &&
+                bracket.total[clearing - bracket.low] - prior.total[start - prior.low] == grants)
+              return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit granted_in(longint cycle);
+      return cycle <= logged && logged - cycle < CLEAR_RING - 8 && grant_ring[cycle % CLEAR_RING];
+    endfunction
+
+    // a grant in the clearing cycle under every candidate left
+    function bit clearing_granted(int epoch);
+      clearing_bracket bracket;
+      bracket = history[epoch];
+      for (longint clearing = bracket.low; clearing <= bracket.high; clearing++)
+        if (bracket.holds(clearing) && !bracket.granted[clearing - bracket.low])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void flush_summaries();
+      foreach (history[epoch]) begin
+        clearing_bracket bracket;
+        bracket = history[epoch];
+        if (bracket.left == 1)
+          pinned_final++;
+        summary.push_back($sformatf("clearing %0d: cycles %0d to %0d (%0d)%s, %0d left at the walk start read, %0d after it, %0d at the end, candidates left:%s",
+                                    summary.size(), bracket.low, bracket.high, bracket.width,
+                                    bracket.holds_trace ? "" : " without the walk's end in the macro records",
+                                    bracket.before_start, bracket.after_start, bracket.left,
+                                    (bracket.at_grants == "") ? " no grant" : bracket.at_grants));
+      end
+      history.delete();
+      openers.delete();
+    endfunction
+  endclass
+
   class scoreboard;
 
     // models
@@ -1244,8 +1802,9 @@ package tpe_tb_pkg;
     int     walks_seen;
     int     budget_writes;
 
-    // demotion limit
-    limit_model limit;
+    // demotion limit, paced by the first candidate of each clearing
+    limit_model    limit;
+    clearing_judge judge;
     int         grants_now;
     int         grant_bank;
     int         grant_row;
@@ -1260,11 +1819,11 @@ package tpe_tb_pkg;
     int         back_to_back_reached;
     longint     reached_by_grant;
 
-    // STATUS[3] of each recent cycle, clearing cycles since the core reset,
-    // and the scan passes that the refusal check follows
-    bit         reached_after[256];
-    longint     reached_step[256];
-    longint     clearings[$];
+    // the clearing cycle that the macro records give, for coverage only
+    longint     trace_clearing[int];
+    bit         trace_granted[int];
+
+    // the scan passes that the refusal check follows
     longint     restart_cycle;
     int         scan_pops[2];
     int         scan_serial;
@@ -1308,6 +1867,7 @@ package tpe_tb_pkg;
       hist     = new();
       selector = new();
       limit    = new();
+      judge    = new();
       phase    = PHASE_RESET;
       measure_latency = 1'b1;
       exact_samples   = 1'b0;
@@ -1378,9 +1938,7 @@ package tpe_tb_pkg;
       selector.start_walk();
       walk_active = 1'b0;
       limit.reset(now_cycle);
-      foreach (reached_step[index])
-        reached_step[index] = NEVER;
-      clearings.delete();
+      judge.reset(now_cycle);
       restart_cycle     = NEVER;
       scan_pops         = '{0, 0};
       scan_serial       = 0;
@@ -2157,7 +2715,6 @@ package tpe_tb_pkg;
 
       budget_seen[region] = now_cycle;
       if (region == REGIONS - 1) begin
-        limit.schedule_clear(now_cycle + CLEAR_AFTER_BUDGET);
         walk_active    = 1'b0;
         walk_end_cycle = now_cycle;
         walks_seen++;
@@ -2219,12 +2776,12 @@ package tpe_tb_pkg;
     // Demotion limit
     // ------------------------------------------------------------------------
 
-    // one cycle of grants, judged with the count and limit of that cycle
+    // One cycle of grants. The judge decides on them, and the paced model
+    // follows the first candidate of each clearing that the port places.
     function void limit_cycle();
       int count_before;
       int limit_before;
       bit granted_before;
-      int epochs_before;
       if (phase != PHASE_READY)
         return;
       if (grants_now > 1)
@@ -2232,14 +2789,10 @@ package tpe_tb_pkg;
       count_before   = limit.count;
       limit_before   = limit.limit;
       granted_before = limit.last_grant == now_cycle - 1;
-      epochs_before  = limit.epochs.size();
-      if (!limit.step(now_cycle, grants_now > 0))
-        fail($sformatf("bank %0d demoted page %h of region %0d with %0d demotions counted against a limit of %0d",
-                       grant_bank, grant_page, grant_region, count_before, limit_before));
-      if (limit.epochs.size() > epochs_before)
-        clearings.push_back(limit.epochs[$].cycle);
-      reached_after[now_cycle % 256] = limit.reached();
-      reached_step[now_cycle % 256]  = now_cycle;
+      judge.step(now_cycle, grants_now > 0, limit.limit);
+      void'(limit.step(now_cycle, grants_now > 0));
+      while (limit.epochs.size() < judge.history.size())
+        follow_clearing(limit.epochs.size());
 
       // grants in consecutive cycles, which a grant that does not reach the
       // limit, or a region with more than one unit left, must allow
@@ -2280,7 +2833,7 @@ package tpe_tb_pkg;
         return 1'b0;
       if (commands_built - commands_sent > 4)
         return 1'b0;
-      return !limit.reached();
+      return reached_in(now_cycle) == 0;
     endfunction
 
     // The scans surely run in the pair read in the cycle before: demotion
@@ -2302,28 +2855,42 @@ package tpe_tb_pkg;
           owed = 1'b1;
       if (!owed || commands_built - commands_sent > 4)
         return 1'b0;
-      return reached_in(read_cycle) == 0 && reached_in(read_cycle - 1) == 0 && !limit.reached();
+      return reached_in(read_cycle) == 0 && reached_in(read_cycle - 1) == 0 &&
+             reached_in(now_cycle) == 0;
     endfunction
 
     function void note_refusal_judged();
       refusals_judged++;
     endfunction
 
-    // STATUS[3] in a cycle, -1 where that cycle is not held
-    function int reached_in(longint cycle);
-      if (cycle < 1 || reached_step[(cycle - 1) % 256] != cycle - 1)
-        return -1;
-      return reached_after[(cycle - 1) % 256];
+    function void follow_clearing(int epoch);
+      epoch_record_t   record;
+      clearing_bracket bracket;
+      clearing_bracket prior;
+      longint          clearing;
+      longint          start;
+      bracket  = judge.history[epoch];
+      prior    = judge.openers[epoch];
+      clearing = bracket.first();
+      start    = prior.first();
+      record.cycle          = clearing;
+      record.grants         = bracket.total[clearing - bracket.low] - prior.total[start - prior.low];
+      record.limit          = limit.limit;
+      record.clearing_grant = bracket.granted[clearing - bracket.low];
+      limit.epochs.push_back(record);
+      limit.count = judge.total_next - bracket.total[clearing - bracket.low];
+
+      // the cycle after the walk as the budget macro shows it
+      bracket.holds_trace = walk_end_cycle + CLEAR_AFTER_BUDGET >= bracket.low &&
+                            walk_end_cycle + CLEAR_AFTER_BUDGET <= bracket.high;
+      trace_clearing[epoch] = walk_end_cycle + CLEAR_AFTER_BUDGET;
+      trace_granted[epoch]  = judge.granted_in(walk_end_cycle + CLEAR_AFTER_BUDGET);
     endfunction
 
-    // EPOCHS in a cycle, by the clearing cycles so far
-    function int epochs_in(longint cycle);
-      int count;
-      count = 0;
-      foreach (clearings[index])
-        if (clearings[index] + 2 <= cycle)
-          count++;
-      return count;
+    // STATUS[3] in a cycle where every clearing cycle that the port allows
+    // agrees, else -1
+    function int reached_in(longint cycle);
+      return judge.reached_known(cycle, limit.limit);
     endfunction
 
     function bit enable_firm(longint cycle, bit value);
@@ -2354,7 +2921,7 @@ package tpe_tb_pkg;
       region = demoted ? grant_region : entry.region;
       if (!(demoted || entry.valid) || !excess_firm(region))
         return;
-      if (!enable_firm(read_cycle, 1'b1) || reached_read != 0 || limit.reached())
+      if (!enable_firm(read_cycle, 1'b1) || reached_read != 0 || reached_in(now_cycle) != 0)
         return;
       if (commands_built - commands_sent > 4)
         return;
