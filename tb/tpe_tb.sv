@@ -207,6 +207,7 @@ module tpe_tb;
   // register port
   int      port_tickets;
   int      port_turn;
+  bit      monitor_hold;
   realtime reg_release_time;
   int     reg_acks_seen;
   int     reg_transfers_done;
@@ -2009,6 +2010,7 @@ module tpe_tb;
           push_first_credit_traffic();
       end
     join
+    monitor_hold = 1'b0;
 
     transfer_outcomes[{core ? "core " : "register ", write ? "write " : "read ",
                        !completed ? ((fall_time > last_accept_edge) ? "withdrawn after acceptance" :
@@ -2424,10 +2426,15 @@ module tpe_tb;
   // for the first register edge whose write lands in that cycle or later.
   task automatic limit_write(bit [31:0] value, longint aim = -1, bit read_back = 1'b1);
     repeat (2) @(negedge clk_reg);
+
+    // the monitor keeps off the port for the last 40 cycles before the aim
     if (aim >= 0)
-      while (edges_before($realtime + 1.5 * reg_period) + LIMIT_LANDING_EDGES < aim)
+      while (edges_before($realtime + 1.5 * reg_period) + LIMIT_LANDING_EDGES < aim) begin
+        monitor_hold = edges_before($realtime + 1.5 * reg_period) + LIMIT_LANDING_EDGES + 40 >= aim;
         @(negedge clk_reg);
+      end
     limit_reg_write(ADDR_LIMIT, value);
+    monitor_hold = 1'b0;
     if (read_back)
       limit_read_back(value);
   endtask
@@ -2677,8 +2684,9 @@ module tpe_tb;
   localparam int CLEARING_TRIALS = 16;
 
   task automatic test_limit_epoch();
-    int clearing_grants;
-    int port_grants;
+    int     clearing_grants;
+    int     port_grants;
+    longint raise_landing;
     int trial_epochs[$];
     int aimed;
     int base;
@@ -2790,6 +2798,7 @@ module tpe_tb;
       clearing = sb.budget_seen[AIM_REGION] + aim_span;
       raised   = sb.limit.count + 48;
       limit_write(raised, clearing - 40 - trial % 4, 1'b0);
+      raise_landing = limit_landing;
       wait_clearings(limit_epoch_base + index + 1);
       aimed++;
       trial_epochs.push_back(limit_epoch_base + index);
@@ -2798,9 +2807,10 @@ module tpe_tb;
       // a low limit stops the new epoch soon after the clearing cycle
       limit_write(sb.limit.count + 8);
       status_until_reached($sformatf("epoch after clearing cycle %0d", clearing), 4000);
-      note($sformatf("clearing trial %0d: limit raised from %0d to %0d, %0d demotions in the epoch, clearing cycle %0d to %0d at the port, aimed at %0d",
-                     trial, raised - 48, raised, sb.limit.epochs[$].grants,
-                     sb.judge.history[$].low, sb.judge.history[$].high, clearing));
+      note($sformatf("clearing trial %0d: limit raised from %0d to %0d in cycle %0d, %0d demotions in the epoch, clearing cycle %0d to %0d at the port, aimed at %0d, grant there %0d",
+                     trial, raised - 48, raised, raise_landing, sb.limit.epochs[$].grants,
+                     sb.judge.history[$].low, sb.judge.history[$].high, clearing,
+                     sb.trace_granted[limit_epoch_base + index]));
       limit_write(2);
 
       // Later reads narrow the brackets of the earlier trials. The macro
@@ -3120,7 +3130,6 @@ module tpe_tb;
 
   int monitor_reads;
   int skips_compared;
-  bit monitor_hold;
 
   task automatic monitor_read(bit [15:0] address, output bit [31:0] data, output longint sample,
                               output bit done);
@@ -3162,6 +3171,8 @@ module tpe_tb;
         repeat ($urandom_range(3)) @(negedge clk_reg);
         for (int reads = 0; reads < 300 && sb.judge.placed == placed && sb.judge.walk_seen;
              reads++) begin
+          while (monitor_hold)
+            @(negedge clk_reg);
           monitor_read(ADDR_STATUS, data, sample, done);
           if (!done)
             break;

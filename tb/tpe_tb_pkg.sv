@@ -1218,7 +1218,25 @@ package tpe_tb_pkg;
       if (holds(cycle)) begin
         alive[cycle - low] = 1'b0;
         left--;
+        span();
       end
+    endfunction
+
+    // smallest and largest grant total left, which bound every candidate's
+    // count
+    int least;
+    int most;
+
+    function void span();
+      least = 32'h7FFF_FFFF;
+      most  = -1;
+      foreach (alive[index])
+        if (alive[index]) begin
+          if (total[index] < least)
+            least = total[index];
+          if (total[index] > most)
+            most = total[index];
+        end
     endfunction
 
     function longint first();
@@ -1304,6 +1322,7 @@ package tpe_tb_pkg;
       waiting.delete();
       start = new(at, at, 1'b1);
       start.total[0] = 0;
+      start.span();
       brackets.push_back(start);
       logged      = at;
       total_next  = 0;
@@ -1412,6 +1431,14 @@ package tpe_tb_pkg;
       index = bracket_before(cycle);
       last  = brackets[index];
       later = 1'b0;
+
+      // a count grows as the candidate's total shrinks, so the two ends of
+      // the totals bound the rest
+      if (cycle > last.high) begin
+        seen |= (limit != 0 && total - last.most >= limit) ? 2 : 1;
+        seen |= (limit != 0 && total - last.least >= limit) ? 2 : 1;
+        return seen;
+      end
       for (longint clearing = last.low; clearing <= last.high; clearing++)
         if (last.holds(clearing)) begin
           if (clearing < cycle)
@@ -1458,6 +1485,10 @@ package tpe_tb_pkg;
       prior_fits  = 1'b0;
       later       = 1'b0;
       early       = 1'b0;
+      if (cycle > last.high &&
+          (limit != 0 && total - last.most >= limit) == value &&
+          (limit != 0 && total - last.least >= limit) == value)
+        return 1'b1;
       for (longint clearing = last.low; clearing <= last.high; clearing++)
         if (last.holds(clearing)) begin
           if (clearing < cycle) begin
@@ -1652,6 +1683,7 @@ package tpe_tb_pkg;
         bracket.total[clearing - low]   = total_at(clearing);
         bracket.granted[clearing - low] = clearing <= logged && grant_ring[clearing % CLEAR_RING];
       end
+      bracket.span();
       if (bracket.width > widest)
         widest = bracket.width;
       if (bracket.width == 1)
