@@ -577,6 +577,59 @@ bench-seeds: $(SEED_DIR)/two_state/bench
 		--simulator "verilator=$(SEED_DIR)/two_state/bench $(SIM_BINARY_ARGS)"
 
 # ============================================================================
+# Mutant proofs
+# ============================================================================
+
+# Each case in tests/cases is a mutant written as a patch of the RTL. Its proof
+# compares the patched RTL with the RTL at the ports of tpe, from a start of
+# zeros on both sides, with both clocks and both resets free. The units that
+# a case does not keep are cut out with the macros: their outputs become
+# inputs shared by both sides, and their input pins are compared. A case
+# passes only when the prover ends with "Networks are equivalent".
+MUTANT_DIR    ?= $(BUILD)/mutants
+MUTANT_CASES  ?= mutant_005 mutant_109
+MUTANT_WALL   ?= 900
+MUTANT_UNITS  := tpe_sequencer tpe_lane_rx tpe_access_arb tpe_tracker_bank tpe_shadow_bank \
+                 tpe_hist_bank tpe_selector tpe_resident tpe_demote tpe_regs
+MUTANT_MODEL  := tb/models/ICGx1_ASAP7_75t_R.sv
+MUTANT_LIBS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# units kept by each case
+MUTANT_KEEP_mutant_005 := tpe_selector
+MUTANT_KEEP_mutant_109 := tpe_resident tpe_regs
+MUTANT_KEEP_mutant_003 := tpe_resident tpe_regs
+
+MUTANT_PROVE   = read_aiger $(1); strash; &get; &scorr; &put; print_stats; dprove
+MUTANT_SCRIPTS := scripts/mutant_cut.tcl scripts/mutant_miter.tcl $(MUTANT_MODEL)
+
+.PHONY: mutant-proofs
+$(MUTANT_DIR)/%/proof.log: tests/cases/%.patch $(RTL_FILES) $(MUTANT_SCRIPTS) FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -d $(@D) -p1 < $<
+	export RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MUTANT_LIBS)" CELL_MODEL=$(MUTANT_MODEL) \
+		CUT_UNITS="$(filter-out $(MUTANT_KEEP_$*),$(MUTANT_UNITS))"; \
+	RTL_DIR=rtl NAME=gold OUT=$(@D)/gold.il yosys -q -l $(@D)/gold.log -c scripts/mutant_cut.tcl > /dev/null && \
+	RTL_DIR=$(@D)/rtl NAME=gate OUT=$(@D)/gate.il yosys -q -l $(@D)/gate.log -c scripts/mutant_cut.tcl > /dev/null
+	GOLD=$(@D)/gold.il GATE=$(@D)/gate.il OUT=$(@D)/miter.aig \
+		yosys -q -l $(@D)/miter.log -c scripts/mutant_miter.tcl > /dev/null
+	timeout $(MUTANT_WALL) yosys-abc -c "$(call MUTANT_PROVE,$(@D)/miter.aig)" > $@.run 2>&1; \
+		echo "exit $$?" >> $@.run
+	mv $@.run $@
+
+mutant-proofs: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/$(case)/proof.log)
+	@status=0; for case in $(MUTANT_CASES); do \
+		log=$(MUTANT_DIR)/$$case/proof.log; \
+		line=$$(grep -E '^Networks are|^Output .* was asserted|Property proved' $$log | tail -1); \
+		if grep -q '^Networks are equivalent' $$log; then \
+			echo "$$case: equivalent ($$line)"; \
+		else \
+			echo "$$case: FAIL, $${line:-no verdict, $$(tail -1 $$log)}"; status=1; \
+		fi; \
+	done; exit $$status
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
