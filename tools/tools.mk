@@ -48,6 +48,12 @@ EQUIV_JOB  = sed -e "s/TOP/$(TOP)/g" -e "s|LIBRARIES|$(shell echo $(EQUIV_LIBS) 
 # netlist, copied into the job folder.
 EQUIV_HINTS = stages
 
+# Mutant proofs: the reference keeps scan_out, which both sides tie to 0, and
+# the job compares from reset.
+MUTANT_EQUIV_REF = gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o
+MUTANT_EQUIV_JOB = sed -e "s/TOP/$(TOP)/g" -e "s|LIBRARIES|$(shell echo $(EQUIV_LIBS) | sed 's/ /, /g')|" \
+                   tools/mutant_equiv_job.yaml
+
 # Tools that the build needs on PATH
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck verilator openroad klayout
 
