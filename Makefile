@@ -618,6 +618,30 @@ $(MUTANT_DIR)/%/proof.log: tests/cases/%.patch $(RTL_FILES) $(MUTANT_SCRIPTS) FO
 		echo "exit $$?" >> $@.run
 	mv $@.run $@
 
+# The same claim put to the equivalence tool, with the synthesized mutant as
+# candidate. It ended with no answer for mutants 5 and 109 (tools/).
+.PHONY: mutant-eqcheck
+$(MUTANT_DIR)/equiv/%/verdict.log: tests/cases/%.patch $(RTL_FILES) $(SYNTH_INPUTS) tools/mutant_equiv_job.yaml FORCE
+	rm -rf $(@D)/eq $(@D)/synth $(@D)/rtl
+	mkdir -p $(@D)/eq
+	cp -r rtl $(@D)/rtl
+	patch -s -d $(@D) -p1 < $<
+	$(SYNTH) $(@D)/synth $(FUNC_SDC) $(addprefix $(@D)/,$(RTL_FILES)) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+	$(MUTANT_EQUIV_REF) $(@D)/eq/ref.v $(RTL_FILES) > $(@D)/eq/ref.log 2>&1 \
+		|| { tail -20 $(@D)/eq/ref.log; exit 1; }
+	cp $(@D)/synth/$(TOP).v $(@D)/eq/net.v
+	cp -r $(@D)/synth/$(EQUIV_HINTS) $(@D)/eq/hints
+	$(MUTANT_EQUIV_JOB) > $(@D)/equiv.yaml
+	cd "$$(realpath $(@D))" && $(EQUIV) equiv.yaml > eq/run.log 2>&1; echo "exit $$?" >> eq/run.log
+	grep -E 'Verdict|^exit' $(@D)/eq/run.log > $@
+
+mutant-eqcheck: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/equiv/$(case)/verdict.log)
+	@status=0; for case in $(MUTANT_CASES); do \
+		echo "$$case: $$(head -1 $(MUTANT_DIR)/equiv/$$case/verdict.log)"; \
+		grep -qx 'exit 0' $(MUTANT_DIR)/equiv/$$case/verdict.log || status=1; \
+	done; exit $$status
+
 mutant-proofs: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/$(case)/proof.log)
 	@status=0; for case in $(MUTANT_CASES); do \
 		log=$(MUTANT_DIR)/$$case/proof.log; \

@@ -31,6 +31,10 @@ yosys proc
 yosys chformal -remove
 yosys delete t:\$print t:\$scopeinfo
 yosys flatten
+
+# mission mode
+yosys delete -port tpe/scan_en
+yosys connect -set scan_en 1'b0
 yosys opt_clean
 
 # ============================================================================
