@@ -620,7 +620,7 @@ $(MUTANT_DIR)/%/proof.log: tests/cases/%.patch $(RTL_FILES) $(MUTANT_SCRIPTS) FO
 
 # The same claim put to the equivalence tool, with the synthesized mutant as
 # candidate. It ended with no answer for mutants 5 and 109 (tools/).
-.PHONY: mutant-eqcheck
+.PHONY: mutant-equiv
 $(MUTANT_DIR)/equiv/%/verdict.log: tests/cases/%.patch $(RTL_FILES) $(SYNTH_INPUTS) tools/mutant_equiv_job.yaml FORCE
 	rm -rf $(@D)/eq $(@D)/synth $(@D)/rtl
 	mkdir -p $(@D)/eq
@@ -636,7 +636,7 @@ $(MUTANT_DIR)/equiv/%/verdict.log: tests/cases/%.patch $(RTL_FILES) $(SYNTH_INPU
 	cd "$$(realpath $(@D))" && $(EQUIV) equiv.yaml > eq/run.log 2>&1; echo "exit $$?" >> eq/run.log
 	grep -E 'Verdict|^exit' $(@D)/eq/run.log > $@
 
-mutant-eqcheck: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/equiv/$(case)/verdict.log)
+mutant-equiv: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/equiv/$(case)/verdict.log)
 	@status=0; for case in $(MUTANT_CASES); do \
 		echo "$$case: $$(head -1 $(MUTANT_DIR)/equiv/$$case/verdict.log)"; \
 		grep -qx 'exit 0' $(MUTANT_DIR)/equiv/$$case/verdict.log || status=1; \
