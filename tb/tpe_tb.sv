@@ -1588,6 +1588,43 @@ module tpe_tb;
     return tracker[0];
   endfunction
 
+  // New sampled pages of every region group on both lanes, one every other
+  // cycle, from before the next walk to its end, so that each window sees
+  // samples of its own group and of other even and odd groups. Regions 9 and
+  // 20 are left out to keep their totals to the reuse traffic.
+  task automatic window_samples();
+    int        walks;
+    int        count;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    walks = sb.walks_seen;
+    reg_read(ADDR_DROPS, drops_before);
+    for (int cycles = 0; cycles < 20000 && now_cycle < next_walk_estimate - 300; cycles++)
+      @(negedge clk_core);
+    sb.window_watch = 1'b1;
+    count = 0;
+    for (int cycles = 0; cycles < 20000 && sb.walks_seen == walks; cycles++) begin
+      if (slots.size() < 4) begin
+        bit [33:0] page;
+        page = make_page(count % 2, -1, count % 2, 1, sb.sample_shift);
+        push_single((count / 8) % 2, page, 6'(8 * (count % 8) + 6 + (count / 16) % 2), 1'b0,
+                    1'b0);
+        push_idle(1);
+        count++;
+      end
+      @(negedge clk_core);
+    end
+    if (sb.walks_seen == walks)
+      fail("no epoch walk during the window samples");
+    wait_slots();
+    wait_quiet();
+    sb.judge_windows();
+    reg_read(ADDR_DROPS, drops_after);
+    if (drops_after != drops_before)
+      fail($sformatf("DROPS rose from %0d to %0d during the window samples, so skips cannot be judged",
+                     drops_before, drops_after));
+  endtask
+
   task automatic test_epoch_window();
     bit [33:0] hot[$];
     bit [33:0] short_list[$];
@@ -1630,6 +1667,7 @@ module tpe_tb;
     reg_write_checked(ADDR_TARGET + 4*9, sb.target_copy[9]);
     reuse_traffic(hot, short_list, 6000, 0, 0);
     wait_slots();
+    window_samples();
     wait_walks(2);
     budget_s2 = sb.budget_rows[9];
     note($sformatf("region 9 budget %0d rows at s = 0 and %0d rows at s = 2", budget_s0,

@@ -1834,6 +1834,11 @@ package tpe_tb_pkg;
     int     walks_seen;
     int     budget_writes;
 
+    // samples captured while the windows of one walk are watched
+    bit         window_watch;
+    access_item window_samples[$];
+    bit         window_counted[int];
+
     // demotion limit, paced by the first candidate of each clearing
     limit_model    limit;
     clearing_judge judge;
@@ -2061,6 +2066,8 @@ package tpe_tb_pkg;
       tracker_pending[item.tracker_bank].push_back(item);
       if (item.sampled) begin
         samples_expected++;
+        if (window_watch)
+          window_samples.push_back(item);
         if (exact_samples && !sample_queue_step(now_cycle + 1, item))
           discarded.push_back(item);
         else
@@ -2676,6 +2683,8 @@ package tpe_tb_pkg;
           fail($sformatf("sample of access %0d captured at %0d counted while histogram %0d is read",
                            update.access.id, update.access.cycle, macro));
         hist.increment(update.access.region, update.bucket);
+        if (window_watch)
+          window_counted[update.access.id] = 1'b1;
         expected = hist.row_word(macro, row);
         if (data != expected)
           fail($sformatf("histogram %0d row %0d word %h, expected %h (region %0d bucket %0d)",
@@ -3018,6 +3027,67 @@ package tpe_tb_pkg;
         end
       end
       return inside_count;
+    endfunction
+
+    // Window flag k is up from before the first read-and-clear of macro k
+    // until after its last, and the flags follow one another. A sample
+    // captured well inside that span is skipped when its region is in group
+    // k and counted otherwise. The first two and last eight cycles of each
+    // span are not judged, because the sample decision follows the capture
+    // by a cycle or more and the flag may fall a few cycles after the last
+    // read.
+    function void judge_windows();
+      int judged[8][3][2];
+      for (int macro = 0; macro < 8; macro++) begin
+        longint first;
+        longint last;
+        bit     missing;
+        foreach (judged[macro][kind, lane])
+          judged[macro][kind][lane] = 0;
+        if (clear_first[macro] == NEVER) begin
+          fail($sformatf("window of histogram %0d not seen in the watched walk", macro));
+          continue;
+        end
+        first = clear_first[macro] + 2;
+        last  = clear_last[macro] - 8;
+        foreach (window_samples[index]) begin
+          access_item item;
+          int         group;
+          bit         counted;
+          item = window_samples[index];
+          if (item.cycle < first || item.cycle > last)
+            continue;
+          group   = item.region >> 3;
+          counted = window_counted.exists(item.id);
+          if (group == macro) begin
+            judged[macro][0][item.lane]++;
+            if (counted)
+              fail($sformatf("sample of access %0d (captured %0d, region %0d) counted inside the window of histogram %0d (%0d to %0d)",
+                             item.id, item.cycle, item.region, macro, clear_first[macro],
+                             clear_last[macro]));
+          end else begin
+            judged[macro][1 + group % 2][item.lane]++;
+            if (!counted)
+              fail($sformatf("sample of access %0d (captured %0d, region %0d) skipped inside the window of histogram %0d (%0d to %0d)",
+                             item.id, item.cycle, item.region, macro, clear_first[macro],
+                             clear_last[macro]));
+          end
+        end
+        note($sformatf("window of histogram %0d, cycles %0d to %0d: samples judged on lanes 0 and 1, %0d and %0d of its own group, %0d and %0d of other even groups, %0d and %0d of other odd groups",
+                       macro, clear_first[macro], clear_last[macro],
+                       judged[macro][0][0], judged[macro][0][1], judged[macro][1][0],
+                       judged[macro][1][1], judged[macro][2][0], judged[macro][2][1]));
+        missing = 1'b0;
+        foreach (judged[macro][kind, lane])
+          if (judged[macro][kind][lane] == 0)
+            missing = 1'b1;
+        if (missing)
+          fail($sformatf("window of histogram %0d: samples of its own group and of other even and odd groups are not all present on both lanes",
+                         macro));
+      end
+      window_watch = 1'b0;
+      window_samples.delete();
+      window_counted.delete();
     endfunction
 
     function void report_pending();
