@@ -996,20 +996,26 @@ module tpe_tb;
     check_regions();
   endtask
 
+  // STATUS[2] is not compared while only open units of excess are owed
   task automatic check_status();
     bit [31:0] expected;
     bit [31:0] data;
-    bit [31:0] mask;
+    bit [31:0] compared;
     int        reached;
     reached  = sb.reached_in(now_cycle);
-    expected = 32'h1 | ((sb.excess_owed() > 0 && sb.demote_enabled) ? 32'h4 : 0) |
+    expected = 32'h1 | ((sb.excess_sure() > 0 && sb.demote_enabled) ? 32'h4 : 0) |
                ((reached == 1) ? 32'h8 : 0);
-    mask     = (reached < 0) ? 32'hFFFF_FFF7 : 32'hFFFF_FFFF;
-    if (!sb.walk_active) begin
-      reg_read(ADDR_STATUS, data);
-      if ((data & mask) !== (expected & mask))
-        fail($sformatf("STATUS (%h) read %h, expected %h", ADDR_STATUS, data, expected));
-    end
+    compared = ~32'h0;
+    if (reached < 0)
+      compared[3] = 1'b0;
+    if (sb.excess_sure() == 0 && sb.excess_owed() > 0)
+      compared[2] = 1'b0;
+    if (sb.walk_active)
+      return;
+    reg_read(ADDR_STATUS, data);
+    if ((data & compared) !== (expected & compared))
+      fail($sformatf("STATUS (%h) read %h, expected %h%s%s", ADDR_STATUS, data, expected,
+                     (compared[2] ? "" : " with bit 2 open"), (compared[3] ? "" : " with bit 3 open")));
   endtask
 
   // RESIDENT and BUDGET of a few regions, at rest
@@ -1791,7 +1797,7 @@ module tpe_tb;
                    sb.excess_epoch[3], sb.excess_epoch[4], sb.excess_epoch[5]));
     if (sb.excess_epoch[3] == 0 || sb.excess_epoch[4] == 0 || sb.excess_epoch[5] == 0)
       fail("a test region was not over budget");
-    for (int cycles = 0; cycles < 12000 && sb.excess_owed() > 0; cycles++)
+    for (int cycles = 0; cycles < 12000 && sb.excess_sure() > 0; cycles++)
       @(negedge clk_core);
     foreach (sb.demoted_pages[index])
       if (sb.demoted_pages[index] == longint'(hot_page))
@@ -1845,7 +1851,7 @@ module tpe_tb;
     end
     wait_slots();
     wait_walks(4);
-    for (int cycles = 0; cycles < 12000 && sb.excess_owed() > 0; cycles++)
+    for (int cycles = 0; cycles < 12000 && sb.excess_sure() > 0; cycles++)
       @(negedge clk_core);
     wait_quiet();
     begin
@@ -1901,7 +1907,7 @@ module tpe_tb;
     end
     wait_slots();
     wait_walks(7, 20000);
-    for (int cycles = 0; cycles < 12000 && sb.excess_owed() > 0; cycles++)
+    for (int cycles = 0; cycles < 12000 && sb.excess_sure() > 0; cycles++)
       @(negedge clk_core);
     wait_quiet();
     note($sformatf("walk 7: region 62 at s = 3, excess %0d, %0d demotions",
@@ -2185,7 +2191,7 @@ module tpe_tb;
     pulse_resets(1'b0, 1'b1);
     reg_expect_value(ADDR_CTRL, 3, "CTRL read first after a register reset in the walk");
     wait_walks(1);
-    for (int cycles = 0; cycles < 12000 && sb.excess_owed() > 0; cycles++)
+    for (int cycles = 0; cycles < 12000 && sb.excess_sure() > 0; cycles++)
       @(negedge clk_core);
     wait_quiet();
     for (int region = 0; region < REGIONS; region++)
@@ -2349,7 +2355,7 @@ module tpe_tb;
     reg_write_checked(ADDR_EPOCH, 32'hFFFF_FFFF);
     reg_write_checked(ADDR_LIMIT, 0);
     mig_mode = 0;
-    for (int cycles = 0; cycles < 12000 && (sb.walk_active || sb.excess_owed() > 0); cycles++)
+    for (int cycles = 0; cycles < 12000 && (sb.walk_active || sb.excess_sure() > 0); cycles++)
       @(negedge clk_core);
     wait_slots();
     wait_quiet();

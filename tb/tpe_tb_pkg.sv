@@ -1819,6 +1819,7 @@ package tpe_tb_pkg;
     int     demotions_region[REGIONS];
     int     demotions_epoch[REGIONS];
     int     excess_epoch[REGIONS];
+    int     excess_open[REGIONS];
     int     charged[REGIONS];
     longint demoted_pages[$];
 
@@ -1987,6 +1988,7 @@ package tpe_tb_pkg;
         count_macro[region]        = 0;
         excess[region]             = 0;
         old_excess[region]         = 0;
+        excess_open[region]        = 0;
         excess_cycle[region]       = NEVER;
         demotions_region[region]   = 0;
         demotions_epoch[region]    = 0;
@@ -2474,6 +2476,8 @@ package tpe_tb_pkg;
       if (excess[region] > 0) begin
         excess[region]--;
         charged[region]++;
+        if (excess_open[region] > excess[region])
+          excess_open[region] = excess[region];
       end else if (old_excess[region] > 0 && now_cycle - excess_cycle[region] <= 24)
         old_excess[region]--;
       else
@@ -2734,6 +2738,7 @@ package tpe_tb_pkg;
       excess[region]       = selector_model::excess(resident, data);
       excess_cycle[region] = now_cycle;
       excess_epoch[region] = excess[region];
+      excess_open[region]  = 0;
       charged[region]      = 0;
 
       // The new excess replaces the old at the end of the third cycle after
@@ -2769,6 +2774,8 @@ package tpe_tb_pkg;
 
     // A count read a few cycles away from the budget write may see a later
     // gain of the region, so the excess bound follows the count for a while.
+    // The units added so stay open, because the unit may have read the count
+    // before the gain and never owe them.
     function void excess_window();
       for (int region = 0; region < REGIONS; region++)
         if (now_cycle > excess_cycle[region] && now_cycle - excess_cycle[region] <= 16) begin
@@ -2777,6 +2784,7 @@ package tpe_tb_pkg;
                                              budget_rows[region]);
           if (candidate > excess_epoch[region]) begin
             excess[region]      += candidate - excess_epoch[region];
+            excess_open[region] += candidate - excess_epoch[region];
             excess_epoch[region] = candidate;
           end
         end
@@ -2978,6 +2986,15 @@ package tpe_tb_pkg;
 
     function int demotions_region_total(int region);
       return demotions_region[region];
+    endfunction
+
+    // excess owed whichever count the unit read
+    function int excess_sure();
+      int total;
+      total = 0;
+      foreach (excess[region])
+        total += excess[region] - excess_open[region];
+      return total;
     endfunction
 
     function int excess_owed();
