@@ -1100,6 +1100,76 @@ module tpe_tb;
   // Full-rate new pages only
   // --------------------------------------------------------------------------
 
+  // RESIDENT read while the region's count changes, checked against the
+  // lowest and highest count of the region from four cycles before the
+  // request to the acknowledge
+  task automatic resident_read_bounded(int region, output int value);
+    int        low;
+    int        high;
+    bit        done;
+    bit [31:0] data;
+    low  = sb.tracker.resident[region];
+    high = low;
+    done = 1'b0;
+    fork
+      begin
+        wait_core(4);
+        reg_read(ADDR_RESIDENT, data);
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(negedge clk_core);
+        if (sb.tracker.resident[region] < low)
+          low = sb.tracker.resident[region];
+        if (sb.tracker.resident[region] > high)
+          high = sb.tracker.resident[region];
+      end
+    join
+    value = data;
+    if (data < low || data > high)
+      fail($sformatf("RESIDENT of region %0d read %0d while its count lay between %0d and %0d",
+                     region, data, low, high));
+  endtask
+
+  // Pages of one region in the first rows of both banks, then new pages of
+  // the other 63 regions in the same rows, one a cycle. Each miss moves a
+  // resident page from the region to another one, so the region's pending
+  // delta falls by one a cycle while the fold engine works through the
+  // regions that gain, and RESIDENT reads the region throughout.
+  localparam int CHURN_ROWS   = 512;
+  localparam int CHURN_REGION = 0;
+
+  task automatic resident_churn();
+    int reads;
+    int value;
+    int lowest;
+    reg_write_checked(ADDR_REGION, CHURN_REGION);
+    for (int index = 0; index < 2 * CHURN_ROWS; index++)
+      push_single(index % 4 / 2, make_page(index % 2, index / 2, index % 2, -1,
+                                           sb.sample_shift), 6'(CHURN_REGION), 1'b0, 1'b0);
+    wait_slots();
+    wait_quiet();
+    note($sformatf("churn: region %0d holds %0d pages", CHURN_REGION,
+                   sb.tracker.resident[CHURN_REGION]));
+
+    for (int index = 0; index < 2 * CHURN_ROWS; index++)
+      push_single(index % 4 / 2, make_page(index % 2, index / 2, index % 2, -1,
+                                           sb.sample_shift),
+                  6'((CHURN_REGION + 1 + index % 63) % REGIONS), 1'b0, 1'b0);
+    reads  = 0;
+    lowest = sb.tracker.resident[CHURN_REGION];
+    while (slots.size() > 0) begin
+      resident_read_bounded(CHURN_REGION, value);
+      reads++;
+      if (value < lowest)
+        lowest = value;
+    end
+    wait_quiet();
+    resident_read_bounded(CHURN_REGION, value);
+    note($sformatf("churn: %0d RESIDENT reads of region %0d during the churn, down to %0d, %0d at rest",
+                   reads, CHURN_REGION, lowest, value));
+  endtask
+
   task automatic test_newpages();
     reg_write_checked(ADDR_SAMPLE, 0);
     clear_pools();
@@ -1113,6 +1183,7 @@ module tpe_tb;
     if (last_capture_cycle - first_capture_cycle < 10000)
       fail("new-page run shorter than 10,000 cycles");
     print_figures("newpages");
+    resident_churn();
     check_counters();
   endtask
 
