@@ -3059,8 +3059,9 @@ package tpe_tb_pkg;
         longint first;
         longint last;
         bit     missing;
-        foreach (judged[macro][kind, lane])
-          judged[macro][kind][lane] = 0;
+        for (int kind = 0; kind < 3; kind++)
+          for (int lane = 0; lane < 2; lane++)
+            judged[macro][kind][lane] = 0;
         if (clear_first[macro] == NEVER) begin
           fail($sformatf("window of histogram %0d not seen in the watched walk", macro));
           continue;
@@ -3095,9 +3096,10 @@ package tpe_tb_pkg;
                        judged[macro][0][0], judged[macro][0][1], judged[macro][1][0],
                        judged[macro][1][1], judged[macro][2][0], judged[macro][2][1]));
         missing = 1'b0;
-        foreach (judged[macro][kind, lane])
-          if (judged[macro][kind][lane] == 0)
-            missing = 1'b1;
+        for (int kind = 0; kind < 3; kind++)
+          for (int lane = 0; lane < 2; lane++)
+            if (judged[macro][kind][lane] == 0)
+              missing = 1'b1;
         if (missing)
           fail($sformatf("window of histogram %0d: samples of its own group and of other even and odd groups are not all present on both lanes",
                          macro));
