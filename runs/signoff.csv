@@ -10,7 +10,7 @@ tpe,exceptions,12
 tpe,hold_slack_ns,0.004642
 tpe,max_delays_ns,1.176
 tpe,period_ns,1.176
-tpe,power_mw,148.148
+tpe,power_mw,148.139
 tpe,setup_slack_ns,0.04438
 tpe,synth_cells,43653
 tpe,timed_endpoints,42968
