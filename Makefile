@@ -599,8 +599,14 @@ MUTANT_KEEP_mutant_005 := tpe_selector
 MUTANT_KEEP_mutant_109 := tpe_resident tpe_regs
 MUTANT_KEEP_mutant_003 := tpe_resident tpe_regs
 
+# cases that hold the inputs to the interface's rules
+MUTANT_RULES_mutant_109 := scripts/mutant_inputs.sv
+MUTANT_RULES_mutant_003 := scripts/mutant_inputs.sv
+MUTANT_REACH_STEPS      := 80
+
 MUTANT_PROVE   = read_aiger $(1); strash; &get; &scorr; &put; print_stats; dprove
-MUTANT_SCRIPTS := scripts/mutant_cut.tcl scripts/mutant_miter.tcl $(MUTANT_MODEL)
+MUTANT_REACH   = read_aiger $(1); strash; print_stats; bmc3 -F $(MUTANT_REACH_STEPS); write_cex -a $(2)
+MUTANT_SCRIPTS := scripts/mutant_cut.tcl scripts/mutant_miter.tcl scripts/mutant_inputs.sv $(MUTANT_MODEL)
 
 .PHONY: mutant-proofs
 $(MUTANT_DIR)/%/proof.log: tests/cases/%.patch $(RTL_FILES) $(MUTANT_SCRIPTS) FORCE
@@ -612,11 +618,21 @@ $(MUTANT_DIR)/%/proof.log: tests/cases/%.patch $(RTL_FILES) $(MUTANT_SCRIPTS) FO
 		CUT_UNITS="$(filter-out $(MUTANT_KEEP_$*),$(MUTANT_UNITS))"; \
 	RTL_DIR=rtl NAME=gold OUT=$(@D)/gold.il yosys -q -l $(@D)/gold.log -c scripts/mutant_cut.tcl > /dev/null && \
 	RTL_DIR=$(@D)/rtl NAME=gate OUT=$(@D)/gate.il yosys -q -l $(@D)/gate.log -c scripts/mutant_cut.tcl > /dev/null
-	GOLD=$(@D)/gold.il GATE=$(@D)/gate.il OUT=$(@D)/miter.aig \
+	GOLD=$(@D)/gold.il GATE=$(@D)/gate.il OUT=$(@D)/miter.aig INPUT_RULES=$(MUTANT_RULES_$*) \
 		yosys -q -l $(@D)/miter.log -c scripts/mutant_miter.tcl > /dev/null
+	$(if $(MUTANT_RULES_$*),$(call mutant_reach,$*))
 	timeout $(MUTANT_WALL) yosys-abc -c "$(call MUTANT_PROVE,$(@D)/miter.aig)" > $@.run 2>&1; \
 		echo "exit $$?" >> $@.run
 	mv $@.run $@
+
+# Under input rules, a bounded run must reach an acknowledged RESIDENT read
+# after both resets, or the rules could hide every difference.
+define mutant_reach
+GOLD=$(@D)/gold.il GATE=$(@D)/gate.il OUT=$(@D)/reach.aig INPUT_RULES=$(MUTANT_RULES_$(1)) REACH=1 \
+		yosys -q -l $(@D)/reach_miter.log -c scripts/mutant_miter.tcl > /dev/null
+	yosys-abc -c "$(call MUTANT_REACH,$(@D)/reach.aig,$(@D)/reach.aiw)" > $(@D)/reach.log 2>&1
+endef
+MUTANT_RULED = $(foreach case,$(MUTANT_CASES),$(if $(MUTANT_RULES_$(case)),$(case)))
 
 # The same claim put to the equivalence tool, with the synthesized mutant as
 # candidate. It ended with no answer for mutants 5 and 109 (tools/).
@@ -646,7 +662,10 @@ mutant-proofs: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/$(case)/proof.log)
 	@status=0; for case in $(MUTANT_CASES); do \
 		log=$(MUTANT_DIR)/$$case/proof.log; \
 		line=$$(grep -E '^Networks are|^Output .* was asserted|Property proved' $$log | tail -1); \
-		if grep -q '^Networks are equivalent' $$log; then \
+		reach=$(MUTANT_DIR)/$$case/reach.log; \
+		if echo " $(MUTANT_RULED) " | grep -q " $$case " && ! grep -qs 'was asserted' $$reach; then \
+			echo "$$case: FAIL, the input rules reach no acknowledged read in $(MUTANT_REACH_STEPS) steps"; status=1; \
+		elif grep -q '^Networks are equivalent' $$log; then \
 			echo "$$case: equivalent ($$line)"; \
 		else \
 			echo "$$case: FAIL, $${line:-no verdict, $$(tail -1 $$log)}"; status=1; \
