@@ -602,7 +602,7 @@ MUTANT_KEEP_mutant_003 := tpe_resident tpe_regs
 # cases that hold the inputs to the interface's rules
 MUTANT_RULES_mutant_109 := scripts/mutant_inputs.sv
 MUTANT_RULES_mutant_003 := scripts/mutant_inputs.sv
-MUTANT_REACH_STEPS      := 80
+MUTANT_REACH_STEPS      := 120
 
 MUTANT_PROVE   = read_aiger $(1); strash; &get; &scorr; &put; print_stats; dprove
 MUTANT_REACH   = read_aiger $(1); strash; print_stats; bmc3 -F $(MUTANT_REACH_STEPS); write_cex -a $(2)

@@ -17,6 +17,7 @@ module tpe_input_rules (
   input  logic [15:0] reg_addr,
   input  logic [31:0] reg_wdata,
   input  logic        reg_ack,
+  input  logic        core_ready,
   output logic        rules_held,
   output logic        read_after_resets
 );
@@ -33,6 +34,7 @@ module tpe_input_rules (
   logic [15:0] addr_last;
   logic [31:0] wdata_last;
   logic        held_last;
+  logic        ready_last;
 
   always @($global_clock) begin
     clk_core_last   <= clk_core;
@@ -45,6 +47,7 @@ module tpe_input_rules (
     wdata_last      <= reg_wdata;
     ack_last        <= reg_ack;
     held_last       <= rules_held;
+    ready_last      <= core_ready;
   end
 
   wire core_edge = clk_core & ~clk_core_last;
@@ -109,6 +112,51 @@ module tpe_input_rules (
   wire request_ended = ~(port_running && reg_edge && req_last && ack_last) || ~reg_req;
 
   // ==========================================================================
+  // Clock ratio
+  // ==========================================================================
+
+  // Section 2: clk_core runs at 850 MHz and clk_reg at 200 MHz, so each
+  // clk_reg cycle holds four or five clk_core rising edges. An edge of both
+  // clocks in one step closes the clk_reg cycle.
+  logic [2:0] core_edges;
+  logic       reg_edge_seen;
+
+  always @($global_clock) begin
+    if (reg_edge) begin
+      core_edges    <= '0;
+      reg_edge_seen <= 1'b1;
+    end else if (core_edge && core_edges != 3'd7) begin
+      core_edges <= core_edges + 3'd1;
+    end
+  end
+
+  wire [2:0] cycle_edges = core_edges + 3'(core_edge);
+  wire       ratio_kept  = cycle_edges <= 3'd5 && (~reg_edge || ~reg_edge_seen || cycle_edges >= 3'd4);
+
+  // ==========================================================================
+  // Core ready
+  // ==========================================================================
+
+  // The sequencer is cut, so its core ready output is a shared input. Section
+  // 2.1 keeps it low while rst_core_n is low and until the sweep has ended.
+  // The rule asks only for the two clk_core edges of the reset synchronizer
+  // after the release, which admits more than the 2,048-cycle sweep. Once
+  // high, it stays high until the next core reset, and it moves only at a
+  // clk_core edge.
+  logic [1:0] release_edges;
+
+  always @($global_clock) begin
+    if (!rst_core_n)
+      release_edges <= '0;
+    else if (core_edge && release_edges != 2'd2)
+      release_edges <= release_edges + 2'd1;
+  end
+
+  wire ready_kept = (~core_ready || (rst_core_n && release_edges == 2'd2)) &&
+                    (~ready_last || core_ready || ~rst_core_n) &&
+                    (core_ready == ready_last || core_edge || ~rst_core_n);
+
+  // ==========================================================================
   // All rules
   // ==========================================================================
 
@@ -120,7 +168,7 @@ module tpe_input_rules (
   // A step counts only when every rule has held in it and in every step
   // before it.
   assign rules_held = (held_last | ~started) & core_reset_long & reg_reset_long &
-                      on_clk_reg & request_held & request_ended;
+                      on_clk_reg & request_held & request_ended & ratio_kept & ready_kept;
 
   // ==========================================================================
   // Reach
@@ -156,10 +204,10 @@ module tpe_proof #(
   output logic        trigger
 );
 
-  logic miter_trigger, gold_ack, rules_held, read_after_resets;
+  logic miter_trigger, gold_ack, core_ready, rules_held, read_after_resets;
 
   // Every other input of the miter is left open here and becomes an input
-  // of the proof again.
+  // of the proof again. Core ready is one of them, which the rules read.
   miter u_miter (
     .in_clk_core   (clk_core),
     .in_clk_reg    (clk_reg),
@@ -169,6 +217,7 @@ module tpe_proof #(
     .in_reg_write  (reg_write),
     .in_reg_addr   (reg_addr),
     .in_reg_wdata  (reg_wdata),
+    .\in_u_seq.core_ready (core_ready),
     .gold_reg_ack  (gold_ack),
     .trigger       (miter_trigger)
   );
@@ -177,6 +226,7 @@ module tpe_proof #(
     .clk_core, .clk_reg, .rst_core_n, .rst_reg_n,
     .reg_req, .reg_write, .reg_addr, .reg_wdata,
     .reg_ack (gold_ack),
+    .core_ready,
     .rules_held,
     .read_after_resets
   );
