@@ -605,6 +605,10 @@ MUTANT_RULES_mutant_003 := scripts/mutant_inputs.sv
 MUTANT_REACH_STEPS      := 120
 
 MUTANT_PROVE   = read_aiger $(1); strash; &get; &scorr; &put; print_stats; dprove
+
+# Under the input rules, signal correspondence first gave no answer in 12
+# minutes on mutant 109, while the prover alone closed in 9.
+MUTANT_PROVE_mutant_109 = read_aiger $(1); strash; print_stats; dprove
 MUTANT_REACH   = read_aiger $(1); strash; print_stats; bmc3 -F $(MUTANT_REACH_STEPS); write_cex -a $(2)
 MUTANT_SCRIPTS := scripts/mutant_cut.tcl scripts/mutant_miter.tcl scripts/mutant_inputs.sv $(MUTANT_MODEL)
 
@@ -621,7 +625,7 @@ $(MUTANT_DIR)/%/proof.log: tests/cases/%.patch $(RTL_FILES) $(MUTANT_SCRIPTS) FO
 	GOLD=$(@D)/gold.il GATE=$(@D)/gate.il OUT=$(@D)/miter.aig INPUT_RULES=$(MUTANT_RULES_$*) \
 		yosys -q -l $(@D)/miter.log -c scripts/mutant_miter.tcl > /dev/null
 	$(if $(MUTANT_RULES_$*),$(call mutant_reach,$*))
-	timeout $(MUTANT_WALL) yosys-abc -c "$(call MUTANT_PROVE,$(@D)/miter.aig)" > $@.run 2>&1; \
+	timeout $(MUTANT_WALL) yosys-abc -c "$(call $(if $(MUTANT_PROVE_$*),MUTANT_PROVE_$*,MUTANT_PROVE),$(@D)/miter.aig)" > $@.run 2>&1; \
 		echo "exit $$?" >> $@.run
 	mv $@.run $@
 
