@@ -117,3 +117,8 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 31_bench_121,2026-12-24,5441856,signoff --only lock design bench coverage mutants,,,,,,,5 passed; lines 99.89% branches 97.88%; mutants 28 of 30 and 19 of 20 (survivors 5 23 109); bench runs 48 s
 31_bench_121,2026-12-24,5441856,make bench-seeds (seeds 1 to 20),,,,,,,477 of 480 pass; tails 6 and 11 four-state; reset_random 14 Verilator
 31_bench_121,2026-12-24,fb54555 (fresh clone),.ci/run,,,,,,,7 passed in 904 s with an empty HOME
+32_bench_121_complete,2026-12-24,8f17a7b,signoff --only design bench,,,,,,,2 passed; 12 runs BENCH PASS; runs 60 s in all
+32_bench_121_complete,2026-12-24,8f17a7b,signoff --only coverage mutants,,,,,,,2 passed; lines 99.89% branches 98.09%; mutants 29 of 30 and 19 of 20 (survivors 5 109)
+32_bench_121_complete,2026-12-24,8f17a7b,make xprop (12 runs),,,,,,,12 of 12 pass in four states
+32_bench_121_complete,2026-12-24,ea75b2b,make bench-seeds (seeds 1 to 20),,,,,,,479 of 480 pass; limit_epoch 10 four-state 9 grants in a clearing cycle
+32_bench_121_complete,2026-12-24,e934180,make -j2 mutant-proofs,,,,,,,mutant 5 equivalent in 24 s; mutant 109 equivalent under the input rules in 644 s of a 900 s limit; 13 min 54 s beside the release run
