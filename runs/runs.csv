@@ -122,3 +122,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 32_bench_121_complete,2026-12-24,8f17a7b,make xprop (12 runs),,,,,,,12 of 12 pass in four states
 32_bench_121_complete,2026-12-24,ea75b2b,make bench-seeds (seeds 1 to 20),,,,,,,479 of 480 pass; limit_epoch 10 four-state 9 grants in a clearing cycle
 32_bench_121_complete,2026-12-24,e934180,make -j2 mutant-proofs,,,,,,,mutant 5 equivalent in 24 s; mutant 109 equivalent under the input rules in 644 s of a 900 s limit; 13 min 54 s beside the release run
+33_release_121,2026-12-24,8f17a7b (clean checkout),make signoff-record,44.4,0,4.6,,,7645.96,8 passed; figures equal run 29 but power 148.139 mW
+33_release_121,2026-12-24,8d0cf84 (clean checkout),make signoff,44.4,0,4.6,0,0,7645.96,SIGNOFF PASS 29 checks; own checks pass; standard-cell power 9.886 mW
