@@ -7,7 +7,9 @@
 // have become inputs, so they count clock edges and never steps. The rules
 // come from the Otsego-TPE interface specification, by section.
 
-module tpe_input_rules (
+module tpe_input_rules #(
+  parameter int READY_EDGES = 2
+) (
   input  logic        clk_core,
   input  logic        clk_reg,
   input  logic        rst_core_n,
@@ -19,6 +21,8 @@ module tpe_input_rules (
   input  logic        reg_ack,
   input  logic        core_ready,
   output logic        rules_held,
+  output logic        others_kept,
+  output logic        ready_kept,
   output logic        read_after_resets
 );
 
@@ -148,13 +152,13 @@ module tpe_input_rules (
   always @($global_clock) begin
     if (!rst_core_n)
       release_edges <= '0;
-    else if (core_edge && release_edges != 2'd2)
+    else if (core_edge && release_edges != 2'(READY_EDGES))
       release_edges <= release_edges + 2'd1;
   end
 
-  wire ready_kept = (~core_ready || (rst_core_n && release_edges == 2'd2)) &&
-                    (~ready_last || core_ready || ~rst_core_n) &&
-                    (core_ready == ready_last || core_edge || ~rst_core_n);
+  assign ready_kept = (~core_ready || (rst_core_n && release_edges == 2'(READY_EDGES))) &&
+                      (~ready_last || core_ready || ~rst_core_n) &&
+                      (core_ready == ready_last || core_edge || ~rst_core_n);
 
   // ==========================================================================
   // All rules
@@ -167,8 +171,9 @@ module tpe_input_rules (
 
   // A step counts only when every rule has held in it and in every step
   // before it.
-  assign rules_held = (held_last | ~started) & core_reset_long & reg_reset_long &
-                      on_clk_reg & request_held & request_ended & ratio_kept & ready_kept;
+  assign others_kept = core_reset_long & reg_reset_long & on_clk_reg & request_held &
+                       request_ended & ratio_kept;
+  assign rules_held  = (held_last | ~started) & others_kept & ready_kept;
 
   // ==========================================================================
   // Reach
