@@ -662,7 +662,40 @@ mutant-equiv: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/equiv/$(case)/verdict
 		grep -qx 'exit 0' $(MUTANT_DIR)/equiv/$$case/verdict.log || status=1; \
 	done; exit $$status
 
-mutant-proofs: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/$(case)/proof.log)
+# The cut of mutant 109 gives core ready to the rest of the design as an
+# input held to its rule. Here the rule is checked on the real sequencer and
+# reset synchronizer, with the sequencer the only unit kept, so the net is
+# the one that the cut replaces. MUTANT_READY_LAG=1 checks the rule with the
+# sequencer's synchronous reset lag allowed.
+MUTANT_READY_DIR   ?= $(MUTANT_DIR)/ready
+MUTANT_READY_RTL   ?= rtl
+MUTANT_READY_EDGES ?= 2
+MUTANT_READY_LAG   ?= 0
+MUTANT_READY_WALL  ?= 300
+MUTANT_READY_PROVE  = read_aiger $(1); strash; print_stats; pdr -T $(MUTANT_READY_WALL); write_cex -a $(2)
+
+.PHONY: mutant-ready
+$(MUTANT_READY_DIR)/proof.log: $(RTL_FILES) $(MUTANT_SCRIPTS) scripts/mutant_ready.sv scripts/mutant_ready.tcl FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	export RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MUTANT_LIBS)" CELL_MODEL=$(MUTANT_MODEL) \
+		CUT_UNITS="$(filter-out tpe_sequencer,$(MUTANT_UNITS))"; \
+	RTL_DIR=$(MUTANT_READY_RTL) NAME=ready OUT=$(@D)/ready.il yosys -q -l $(@D)/cut.log -c scripts/mutant_cut.tcl > /dev/null
+	DESIGN=$(@D)/ready.il INPUT_RULES=scripts/mutant_inputs.sv READY_EDGES=$(MUTANT_READY_EDGES) \
+		RESET_LAG=$(MUTANT_READY_LAG) OUT=$(@D)/ready.aig yosys -q -l $(@D)/ready.log -c scripts/mutant_ready.tcl > /dev/null
+	timeout $$(($(MUTANT_READY_WALL) + 60)) yosys-abc -c "$(call MUTANT_READY_PROVE,$(@D)/ready.aig,$(@D)/ready.aiw)" \
+		> $@.run 2>&1; echo "exit $$?" >> $@.run
+	mv $@.run $@
+
+mutant-ready: $(MUTANT_READY_DIR)/proof.log
+	@line=$$(grep -E '^Property proved|^Output .* was asserted|Reached timeout' $< | tail -1); \
+	if grep -q '^Property proved' $<; then \
+		echo "core ready rule: proved ($$line)"; \
+	else \
+		echo "core ready rule: FAIL, $${line:-no verdict, $$(tail -1 $<)}"; exit 1; \
+	fi
+
+mutant-proofs: mutant-ready $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/$(case)/proof.log)
 	@status=0; for case in $(MUTANT_CASES); do \
 		log=$(MUTANT_DIR)/$$case/proof.log; \
 		line=$$(grep -E '^Networks are|^Output .* was asserted|Property proved' $$log | tail -1); \
