@@ -58,7 +58,7 @@ module tpe_ready_proof #(
   // The sequencer has a synchronous reset behind the reset synchronizer, so
   // core ready can still be high, or rise, in the steps after rst_core_n
   // falls, up to the first clk_core edge that samples the reset. With
-  // RESET_LAG set, the check allows exactly that and nothing else.
+  // RESET_LAG set, the check allows that lag.
   logic       core_last, rst_last, ready_last, reset_sampled;
   logic [1:0] release_edges;
 
