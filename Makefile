@@ -665,12 +665,10 @@ mutant-equiv: $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/equiv/$(case)/verdict
 # The cut of mutant 109 gives core ready to the rest of the design as an
 # input held to its rule. Here the rule is checked on the real sequencer and
 # reset synchronizer, with the sequencer the only unit kept, so the net is
-# the one that the cut replaces. MUTANT_READY_LAG=1 checks the rule with the
-# sequencer's synchronous reset lag allowed.
+# the one that the cut replaces.
 MUTANT_READY_DIR   ?= $(MUTANT_DIR)/ready
 MUTANT_READY_RTL   ?= rtl
 MUTANT_READY_EDGES ?= 2
-MUTANT_READY_LAG   ?= 0
 MUTANT_READY_WALL  ?= 300
 MUTANT_READY_PROVE  = read_aiger $(1); strash; print_stats; pdr -T $(MUTANT_READY_WALL); write_cex -a $(2)
 
@@ -682,7 +680,7 @@ $(MUTANT_READY_DIR)/proof.log: $(RTL_FILES) $(MUTANT_SCRIPTS) scripts/mutant_rea
 		CUT_UNITS="$(filter-out tpe_sequencer,$(MUTANT_UNITS))"; \
 	RTL_DIR=$(MUTANT_READY_RTL) NAME=ready OUT=$(@D)/ready.il yosys -q -l $(@D)/cut.log -c scripts/mutant_cut.tcl > /dev/null
 	DESIGN=$(@D)/ready.il INPUT_RULES=scripts/mutant_inputs.sv READY_EDGES=$(MUTANT_READY_EDGES) \
-		RESET_LAG=$(MUTANT_READY_LAG) OUT=$(@D)/ready.aig yosys -q -l $(@D)/ready.log -c scripts/mutant_ready.tcl > /dev/null
+		OUT=$(@D)/ready.aig yosys -q -l $(@D)/ready.log -c scripts/mutant_ready.tcl > /dev/null
 	timeout $$(($(MUTANT_READY_WALL) + 60)) yosys-abc -c "$(call MUTANT_READY_PROVE,$(@D)/ready.aig,$(@D)/ready.aiw)" \
 		> $@.run 2>&1; echo "exit $$?" >> $@.run
 	mv $@.run $@

@@ -147,16 +147,29 @@ module tpe_input_rules #(
   // after the release, which admits more than the 2,048-cycle sweep. Once
   // high, it stays high until the next core reset, and it moves only at a
   // clk_core edge.
+  //
+  // The sequencer's reset is synchronous, behind the synchronizer, so after
+  // rst_core_n falls core ready may stay high, or rise, until the first
+  // clk_core edge that samples the reset.
   logic [1:0] release_edges;
+  logic       reset_sampled;
 
   always @($global_clock) begin
     if (!rst_core_n)
       release_edges <= '0;
     else if (core_edge && release_edges != 2'(READY_EDGES))
       release_edges <= release_edges + 2'd1;
+
+    if (rst_core_n)
+      reset_sampled <= 1'b0;
+    else if (core_edge && !rst_core_n_last)
+      reset_sampled <= 1'b1;
   end
 
-  assign ready_kept = (~core_ready || (rst_core_n && release_edges == 2'(READY_EDGES))) &&
+  wire in_lag    = ~rst_core_n & ~reset_sampled & ~(core_edge & ~rst_core_n_last);
+  wire lag_ready = in_lag & (ready_last | release_edges == 2'(READY_EDGES));
+
+  assign ready_kept = (~core_ready || (rst_core_n && release_edges == 2'(READY_EDGES)) || lag_ready) &&
                       (~ready_last || core_ready || ~rst_core_n) &&
                       (core_ready == ready_last || core_edge || ~rst_core_n);
 

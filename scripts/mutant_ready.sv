@@ -10,8 +10,7 @@
 // first step in which the core ready rule fails while the others have held.
 
 module tpe_ready_proof #(
-  parameter int READY_EDGES = 2,
-  parameter bit RESET_LAG   = 1'b0
+  parameter int READY_EDGES = 2
 ) (
   input  logic clk_core,
   input  logic clk_reg,
@@ -54,38 +53,6 @@ module tpe_ready_proof #(
 
   wire others_held = (others_last | ~started) & others_kept;
 
-  // Reset lag
-  // The sequencer has a synchronous reset behind the reset synchronizer, so
-  // core ready can still be high, or rise, in the steps after rst_core_n
-  // falls, up to the first clk_core edge that samples the reset. With
-  // RESET_LAG set, the check allows that lag.
-  logic       core_last, rst_last, ready_last, reset_sampled;
-  logic [1:0] release_edges;
-
-  wire core_edge = clk_core & ~core_last;
-
-  always @($global_clock) begin
-    core_last  <= clk_core;
-    rst_last   <= rst_core_n;
-    ready_last <= core_ready;
-
-    if (rst_core_n)
-      reset_sampled <= 1'b0;
-    else if (core_edge && !rst_last)
-      reset_sampled <= 1'b1;
-
-    if (!rst_core_n)
-      release_edges <= '0;
-    else if (core_edge && release_edges != 2'(READY_EDGES))
-      release_edges <= release_edges + 2'd1;
-  end
-
-  wire in_lag     = ~rst_core_n & ~reset_sampled & ~(core_edge & ~rst_last);
-  wire lag_ready  = in_lag & (ready_last | release_edges == 2'(READY_EDGES));
-  wire lag_kept   = (~core_ready || (rst_core_n && release_edges == 2'(READY_EDGES)) || lag_ready) &&
-                    (~ready_last || core_ready || ~rst_core_n) &&
-                    (core_ready == ready_last || core_edge || ~rst_core_n);
-
-  assign trigger = others_held & ~(RESET_LAG ? lag_kept : ready_kept);
+  assign trigger = others_held & ~ready_kept;
 
 endmodule

@@ -4,11 +4,11 @@
 # ----------------------------------------------------------------------------
 
 # Yosys script (yosys -c). The environment gives DESIGN, the cut with only
-# the sequencer kept, INPUT_RULES, READY_EDGES, RESET_LAG and OUT.
+# the sequencer kept, INPUT_RULES, READY_EDGES and OUT.
 
 yosys read_rtlil $env(DESIGN)
 yosys read_verilog -sv -formal $env(INPUT_RULES) scripts/mutant_ready.sv
-yosys chparam -set READY_EDGES $env(READY_EDGES) -set RESET_LAG $env(RESET_LAG) tpe_ready_proof
+yosys chparam -set READY_EDGES $env(READY_EDGES) tpe_ready_proof
 yosys hierarchy -top tpe_ready_proof
 yosys proc
 yosys flatten
