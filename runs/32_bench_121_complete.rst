@@ -187,14 +187,25 @@ their outputs shared and their input pins compared.
   reaches an acknowledged ``RESIDENT`` read after both resets (step 97),
   so the rules are not vacuous, and the prover ends::
 
-     Invariant F[48] : 776 clauses with 0 flops (out of 1441) (cex = 0, ave = 65.72)
-     Networks are equivalent.  Time =   529.33 sec
+     Invariant F[40] : 739 clauses with 0 flops (out of 1442) (cex = 0, ave = 66.09)
+     Networks are equivalent.  Time =   446.82 sec
 
-The equivalence of mutant 109 rests on the stated input rules and on the
-core-ready rule of the cut sequencer, and the proofs do not cover other
-clock ratios, scan mode or power-up values other than zero. ``make -j2
-mutant-proofs`` passed both cases on commit e934180 in 13 min 54 s beside
-the release run, mutant 109 taking 644 s of its 900 s limit.
+The core-ready rule is checked on the real sequencer and reset
+synchronizer by ``make mutant-ready``, which ``make mutant-proofs`` runs
+first. Its first form, core ready low in every step with ``rst_core_n``
+low, was not proved within 300 s, and an RTL copy with a four-cycle sweep
+broke it in 45 steps: the sequencer's reset is synchronous behind the
+synchronizer, so core ready stays high, or rises, until the first
+``clk_core`` edge that samples the reset. That lag is the design's own and
+is not seen at the pins of interface section 2.1, so the rule now allows
+it. The rule is then proved on the sequencer in 0.09 s, and an RTL copy
+that becomes ready one edge early fails in frame 36. The equivalence of
+mutant 109 rests on the stated input rules, and the proofs do not cover
+other clock ratios, scan mode, power-up values other than zero or the
+other cut units' outputs. ``make -j3
+mutant-proofs`` passed the rule check and both cases in 10 min 37 s, with
+mutant 109 taking 447 s of its 900 s limit. Under the rule's first form
+it had taken 644 s beside the release run (commit e934180).
 
 7. Seed sweep
 =============
