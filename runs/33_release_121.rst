@@ -68,7 +68,9 @@ gate-reset``, ``make enable-duty``, ``make power-goals`` (9.886 mW against
 bus plan (worst bus +60.4 ps), the integration tables, the abstract probe
 and route, and ``make lef-pins`` (282 pins with 330 shapes equal to release
 1.0.1's). ``doc/layout.png``, drawn again from the rebuilt database, is
-equal to the committed picture byte for byte.
+equal to the committed picture byte for byte. ``.ci/run`` passed its 7
+steps in 1,183 s in a fresh clone of 93de85e with an empty HOME, after the
+release run had ended.
 
 4. Figures
 ==========

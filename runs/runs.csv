@@ -125,3 +125,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 33_release_121,2026-12-24,8f17a7b (clean checkout),make signoff-record,44.4,0,4.6,,,7645.96,8 passed; figures equal run 29 but power 148.139 mW
 33_release_121,2026-12-24,8d0cf84 (clean checkout),make signoff,44.4,0,4.6,0,0,7645.96,SIGNOFF PASS 29 checks; own checks pass; standard-cell power 9.886 mW
 32_bench_121_complete,2026-12-24,9d507c4,make -j3 mutant-proofs,,,,,,,core ready rule proved in 0.09 s; mutant 5 equivalent in 20 s; mutant 109 equivalent in 447 s; 10 min 37 s
+33_release_121,2026-12-24,93de85e (fresh clone),.ci/run,,,,,,,7 passed in 1183 s with an empty HOME
