@@ -367,6 +367,28 @@ capacity is measured in pages of the tracked sample and compared with the
 count of tracked pages, so the ratio shift converts fast-tier pages into
 tracker rows.
 
+Neither this document nor the interface specification fixes some cycles
+of the walk, so the testbench accepts every outcome listed in the table
+below.
+
+.. table:: Walk and count outcomes accepted by the testbench
+
+   ========================================= ================================================ ===============================================
+   Outcome                                   Values accepted                                  Reason
+   ========================================= ================================================ ===============================================
+   clearing cycle of the demotion count      any cycle between the last ``STATUS`` read of    a read samples one cycle, and the walk's
+                                             ``STATUS[1]`` = 1 and the first of 0, narrowed   length is not fixed
+                                             by ``EPOCHS`` and the next walk start
+   a sample in the first two or last eight   counted or skipped                               the cycles at which window flag k rises and
+   cycles of macro k's reads, or between                                                      falls against its reads are not given
+   two windows
+   the resident count read for the excess    the count before or after a gain within 16       step 5 does not fix when the count is read
+                                             cycles of the budget write, so ``STATUS[2]``     against the budget write
+                                             is not compared while only that unit is owed
+   a ``RESIDENT`` read while the count moves any count that the region held from four         the read's sample cycle inside its transfer
+                                             cycles before the request to the acknowledge     is not given
+   ========================================= ================================================ ===============================================
+
 10. Resident counts and demotion
 ================================
 
