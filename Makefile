@@ -14,10 +14,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MACROS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 CORNERS   := SS FF
 
+# Speed grade that the flow closes, 1000 (1 GHz) or 850. Both sign-off
+# configurations judge the one layout.
+GRADE     ?= 1000
+
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
-export VT_LIST FUNC_SDC
+export VT_LIST FUNC_SDC GRADE
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAGS      := $(subst VT,,$(VT_LIST))
@@ -50,7 +54,7 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(VT_LIST))
+	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(VT_LIST) $(GRADE))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(SYNTH) $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
@@ -83,7 +87,7 @@ synth-ways: $(foreach ways,$(WAY_COUNTS),$(BUILD)/ways$(ways)/synth/$(TOP).v)
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) tools/tools.mk
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/pins_101.tcl flow/scan_swap.tcl flow/regions.tcl,$(VT_LIST))
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/pins_101.tcl flow/scan_swap.tcl flow/regions.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	STAGE_DIR=$(@D) NETLIST=$(BUILD)/synth/$(TOP).v \
@@ -91,7 +95,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 		|| { tail -20 $(@D)/floorplan.log; exit 1; }
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/floorplan/$(TOP).def $(FLOW_COMMON) flow/pdn.tcl,$(VT_LIST))
+	$(call stamp,$(BUILD)/floorplan/$(TOP).def $(FLOW_COMMON) flow/pdn.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/floorplan/$(TOP).odb \
@@ -99,7 +103,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 		|| { tail -20 $(@D)/pdn.log; exit 1; }
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/pdn/$(TOP).def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(VT_LIST))
+	$(call stamp,$(BUILD)/pdn/$(TOP).def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/pdn/$(TOP).odb \
@@ -107,7 +111,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 		|| { tail -20 $(@D)/place.log; exit 1; }
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl flow/scan_leaves.tcl flow/clock_report.tcl,$(VT_LIST))
+	$(call stamp,$(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl flow/scan_leaves.tcl flow/clock_report.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/place/$(TOP).odb \
@@ -115,7 +119,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 		|| { tail -20 $(@D)/cts.log; exit 1; }
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/cts/$(TOP).def $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl,$(VT_LIST))
+	$(call stamp,$(BUILD)/cts/$(TOP).def $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/cts/$(TOP).odb \
@@ -136,7 +140,7 @@ ECO_SPEF_DIR ?=
 HOLD_REPAIR_HOOK := tools/hold_repair.tcl
 
 $(BUILD)/eco/func/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/route/$(TOP).def $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(ECO_SPEF_DIR))
+	$(call stamp,$(BUILD)/route/$(TOP).def $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE) $(ECO_SPEF_DIR))
 
 $(BUILD)/eco/func/$(TOP).odb: $(BUILD)/eco/func/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/route/$(TOP).odb ECO_SDC=$(FUNC_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
@@ -146,7 +150,7 @@ $(BUILD)/eco/func/$(TOP).odb: $(BUILD)/eco/func/inputs.sha
 	@grep -E '^eco' $(@D)/eco.log
 
 $(BUILD)/eco/shift/inputs.sha: $(BUILD)/eco/func/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/func/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST))
+	$(call stamp,$(BUILD)/eco/func/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE))
 
 $(BUILD)/eco/shift/$(TOP).odb: $(BUILD)/eco/shift/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/func/$(TOP).odb ECO_SDC=$(SHIFT_SDC) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) \
@@ -157,7 +161,7 @@ $(BUILD)/eco/shift/$(TOP).odb: $(BUILD)/eco/shift/inputs.sha
 # Leakage and size recovery on the repaired layout: cells off the critical
 # paths to RVT and smaller drives, clock cells, gates and port flops kept.
 $(BUILD)/recover/inputs.sha: $(BUILD)/eco/shift/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/shift/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/recover.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST))
+	$(call stamp,$(BUILD)/eco/shift/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/recover.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE))
 
 $(BUILD)/recover/$(TOP).odb: $(BUILD)/recover/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/shift/$(TOP).odb SHIFT_SDC=$(SHIFT_SDC) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) \

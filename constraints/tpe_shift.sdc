@@ -4,11 +4,26 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# Core period and edge budgets in ps of each speed grade, chosen by the
+# GRADE variable (850 or 1000). The edges keep their share of the period:
+# 65% at the west edge and 40% at the east edge.
+set grades {
+    850  {core_period 1176 lane_budget 765 mig_budget 470}
+    1000 {core_period 1000 lane_budget 650 mig_budget 400}
+}
+set grade       [dict get $grades $::env(GRADE)]
+set core_period [dict get $grade core_period]
+set lane_budget [dict get $grade lane_budget]
+set mig_budget  [dict get $grade mig_budget]
+
+# ============================================================================
 # Clocks
 # ============================================================================
 
 set shift_period 10000
-set core_period  1176
 
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 create_clock -name clk_reg  -period $shift_period [get_ports clk_reg]
@@ -140,13 +155,13 @@ set mig_outputs  [get_ports {mig_valid mig_cmd[*]}]
 set reg_inputs   [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs  [get_ports {reg_ack reg_rdata[*]}]
 
-set_input_delay  {*}$core_clock -max 765  $lane_inputs
+set_input_delay  {*}$core_clock -max $lane_budget $lane_inputs
 set_input_delay  {*}$core_clock -min 0    $lane_inputs
-set_output_delay {*}$core_clock -max 765  $lane_outputs
+set_output_delay {*}$core_clock -max $lane_budget $lane_outputs
 set_output_delay {*}$core_clock -min 0    $lane_outputs
-set_input_delay  {*}$core_clock -max 470  $mig_inputs
+set_input_delay  {*}$core_clock -max $mig_budget $mig_inputs
 set_input_delay  {*}$core_clock -min 0    $mig_inputs
-set_output_delay {*}$core_clock -max 470  $mig_outputs
+set_output_delay {*}$core_clock -max $mig_budget $mig_outputs
 set_output_delay {*}$core_clock -min 0    $mig_outputs
 set_input_delay  {*}$reg_clock  -max 2000 $reg_inputs
 set_input_delay  {*}$reg_clock  -min 0    $reg_inputs
