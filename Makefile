@@ -439,6 +439,29 @@ bus-plan:
 		--timing-command "$(BUS_TIMING)" --run-name "$(BUS_RUN)" --out $(BUS_DIR)/as_built.rst
 
 # ============================================================================
+# Timing classes
+# ============================================================================
+
+# The failing setup endpoints of a sign-off run at SS, in mission mode, sorted
+# by path class with the bus plan's ends, each class with its worst path's
+# macro, cell and wire delay and the Vt of its cells. The run's own layout,
+# Liberty copies and SPEF are timed again with the grade's constraints.
+CLASSES_RUN   ?= $(BUILD)/signoff/$(TOP)_1000
+CLASSES_DIR   ?= $(BUILD)/timing_classes
+CLASSES_TITLE ?= $(CLASSES_RUN), func, SS, grade $(GRADE)
+TIMER         := openroad -no_splash -threads $(THREADS) -exit
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CLASSES_DIR)
+	CLASSES_RUN=$(CLASSES_RUN) CLASSES_LIBS="$(BUS_LIBS)" CLASSES_CORNER=SS CLASSES_SLACK=0 \
+		CLASSES_JSON=$(CLASSES_DIR)/paths.json \
+		$(TIMER) scripts/timing_classes.tcl > $(CLASSES_DIR)/paths.log 2>&1 \
+		|| { tail -20 $(CLASSES_DIR)/paths.log; exit 1; }
+	python3 scripts/timing_classes.py --paths $(CLASSES_DIR)/paths.json --plan doc/bus_plan.rst \
+		--title "$(CLASSES_TITLE)" --out $(CLASSES_DIR)/classes.txt
+
+# ============================================================================
 # Integration tables
 # ============================================================================
 
