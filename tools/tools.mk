@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Synthesis: gatesyn runs tools/synth.tcl, which takes the output folder, the
-# constraints and the RTL files as words.
-SYNTH = TOP=$(TOP) THREADS=$(THREADS) VT_LIST="$(VT_LIST)" gatesyn tools/synth.tcl
+# constraints and the RTL files as words. It maps to the flavours of
+# SYNTH_VT alone, because SLVT goes only where the layout names it.
+SYNTH = TOP=$(TOP) THREADS=$(THREADS) VT_LIST="$(SYNTH_VT)" gatesyn tools/synth.tcl
 
 # Layout: laypnr runs one flow/ stage script and exits.
 PNR   = laypnr -threads $(THREADS) -no_splash -exit
