@@ -7,7 +7,8 @@ TOP       := tpe
 BUILD     ?= build
 THREADS   := 4
 SIGNOFF_JOBS := 8
-VT_LIST   := LVT RVT
+VT_LIST   := LVT RVT SLVT
+SYNTH_VT  := LVT RVT
 FUNC_SDC  := constraints/tpe_func.sdc
 SHIFT_SDC := constraints/tpe_shift.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -54,7 +55,7 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(VT_LIST) $(GRADE))
+	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_VT) $(GRADE))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(SYNTH) $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \

@@ -236,6 +236,12 @@ dict for {macro buffers} $macro_buffers {
 puts "cts: $sram_moves SRAMs clocked earlier"
 
 repair_timing -setup -setup_margin $setup_margin
+
+# The tree moves the clock arrivals, so the named paths are swapped again.
+if {[llength $slvt_paths]} {
+    swap_slvt_paths $slvt_margin
+    repair_timing -setup -setup_margin $setup_margin
+}
 remove_early_hold_buffers
 
 detailed_placement

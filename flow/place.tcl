@@ -38,6 +38,13 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Paths that the RTL cannot shorten go to SLVT, and the repair runs again
+# on what is left of them.
+if {[llength $slvt_paths]} {
+    swap_slvt_paths $slvt_margin
+    repair_timing -setup -setup_margin $setup_margin
+}
 remove_early_hold_buffers
 
 detailed_placement

@@ -13,6 +13,13 @@ set_cell_rules
 set block   [ord::get_db_block]
 set started [clock seconds]
 
+# SLVT stays on the cells that the named paths put there, and no swap here
+# adds or removes one.
+set slvt_before 0
+foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_before }
+}
+
 # A failed run must leave no database of an earlier one behind.
 file mkdir $stage_dir
 file delete $stage_dir/$top.odb $stage_dir/$top.def
@@ -847,10 +854,12 @@ dict for {name state} $held_state {
         lappend failures "held cell $name ([dict get $held $name]) was changed"
     }
 }
+set slvt_after 0
 foreach inst [$block getInsts] {
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-        lappend failures "[$inst getName] is an SLVT cell"
-    }
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_after }
+}
+if {$slvt_after != $slvt_before} {
+    lappend failures "SLVT cells went from $slvt_before to $slvt_after"
 }
 
 # ============================================================================

@@ -180,15 +180,13 @@ set east_y  [expr {$hist_y - $east_split}]
 lappend unit_groups east_units {u_sel gen_hist*} [list $east_x0 $east_x1 $east_y $core_h]
 lappend unit_groups south_east_units {u_dem u_res} [list $east_x0 $east_x1 0.0 $east_y]
 
-# The demotion limit's registers and the command build register, whose data
-# gate drives the grant, stand together in a small box of the south-east
-# strip, where the release 1.1.1 ECO placed them beside the grant's driver.
-# The limit then adds one short select after the grant.
-lassign $limit_centre limit_x limit_y
-lassign $limit_size limit_w limit_h
-set register_groups [list limit_logic $limit_registers \
-    [list [expr {$limit_x - $core_x - $limit_w / 2}] [expr {$limit_x - $core_x + $limit_w / 2}] \
-          [expr {$limit_y - $core_y - $limit_h / 2}] [expr {$limit_y - $core_y + $limit_h / 2}]]]
+# The grant decides next to the banks' demotion requests, in the north band
+# between the two tracker channels, with the demotion limit and the credit
+# count beside it, so that its round trip stays inside the band.
+lassign [lindex $channels 0] grant_x0
+lassign [lindex $channels 1] - grant_x1 - grant_y0
+lappend unit_groups grant_unit {u_grant} [list $grant_x0 $grant_x1 $grant_y0 $core_h]
+set register_groups {}
 
 proc group_of {inst} {
     global unit_groups register_groups

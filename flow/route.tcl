@@ -31,6 +31,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $slvt_paths]} {
+    swap_slvt_paths $slvt_margin {estimate_parasitics -global_routing}
+    repair_timing -setup -setup_margin $setup_margin
+}
 remove_early_hold_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt

@@ -56,13 +56,6 @@ set mouth_depth      6.0
 set port_band        4.0
 set east_split       20.0
 
-# Demotion limit beside the grant's driver, in die um, at the west edge of
-# the south-east strip
-set limit_registers  {u_dem.demote_limit* u_dem.limit_data* u_dem.limit_wr_valid* u_dem.grant_count*
-                      u_dem.limit_reached* u_dem.grant_enable* u_dem.demote_owed* u_dem.build_valid*}
-set limit_centre     {252.5 19.0}
-set limit_size       {16.0 10.0}
-
 set tap_distance     25
 set signal_layers    M2-M7
 set clock_layers     M4-M7
@@ -88,6 +81,12 @@ set scan_chains      8
 set scan_band        5.0
 set lockup_master    DLLx1_ASAP7_75t_L
 set setup_margin     0
+
+# Paths that the RTL cannot shorten, each as a class name with start and end
+# instance patterns. The cells of their paths under slvt_margin (ps) at SS go
+# to SLVT after the setup repair, flip-flops included.
+set slvt_paths       {}
+set slvt_margin      0
 
 # ============================================================================
 # Clock tree
@@ -126,10 +125,12 @@ set filler_masters   {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # Hold is repaired once, after routing, to the layout tool's largest
 # optimism against the sign-off at FF over the last two routed layouts
 # (4.4 ps, rounded up), on top of the constraints' 8 ps uncertainty. A hold
-# buffer may not take a path's setup slack at SS below the setup goal. The
-# repair aims 5 ps above it, for the routing of its buffers.
+# buffer may not take a path's setup slack at SS below the setup goal of
+# the grade that the flow closes, 0 ps at 1 GHz, which leaves every path
+# at least 176 ps at 850 MHz. The repair aims 5 ps above it, for the
+# routing of its buffers.
 set hold_margin        5
-set hold_setup_guard   25
+set hold_setup_guard   0
 set hold_route_reserve 5
 
 # ============================================================================
@@ -138,9 +139,11 @@ set hold_route_reserve 5
 
 # Cells whose worst path keeps this much setup at SS are swapped to RVT and
 # downsized, in batches timed again at FF and SS, and put back where a path
-# falls under the guard or a hold end under the margin.
-set recover_setup_goal   25
-set recover_setup_guard  60
+# falls under the guard or a hold end under the margin. At 1 GHz the goal
+# is 0 ps, and the guard stays 35 ps above it as in release 1.2 (run 28),
+# where the layout tool read the grant path 17 ps above the sign-off.
+set recover_setup_goal   0
+set recover_setup_guard  35
 set recover_route_margin 20
 set recover_hold_goal    0
 set recover_hold_guard   $hold_margin
@@ -201,6 +204,11 @@ proc set_cell_rules {} {
         set tag [string map {VT ""} $vt]
         set_dont_use [list DFF*_ASAP7_75t_$tag SDF*_ASAP7_75t_$tag]
     }
+
+    # No repair chooses SLVT. Only swap_slvt_paths puts cells there.
+    if {"SLVT" in $vt_list} {
+        set_dont_use {*_ASAP7_75t_SL}
+    }
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
 }
@@ -225,6 +233,74 @@ proc remove_early_hold_buffers {} {
     }
     if {[llength $names]} { remove_buffers {*}$names }
     puts "[llength $names] hold buffers of the setup repair taken out"
+}
+
+# Every cell of a failing path of the classes in slvt_paths goes to its SLVT
+# twin, the path's flip-flops included, and the paths are timed again until
+# none of them fails or nothing is left to swap. A path belongs to a class
+# when its start and end instances match the class's patterns, with * as
+# the only wildcard.
+proc name_pattern {pattern} {
+    set parts {}
+    foreach piece [split $pattern *] {
+        lappend parts [string map {. \\. [ \\[ ] \\] $ \\$} $piece]
+    }
+    return "^[join $parts .*]$"
+}
+
+proc path_instance {pin_name} {
+    set at [string last / $pin_name]
+    if {$at < 0} { return "" }
+    string range $pin_name 0 [expr {$at - 1}]
+}
+
+proc slvt_twin {master_name} {
+    if {![regexp {^(.+)_ASAP7_75t_[LR]$} $master_name -> base]} { return "" }
+    set twin ${base}_ASAP7_75t_SL
+    if {[[ord::get_db] findMaster $twin] eq "NULL" || ![llength [get_lib_cells -quiet */$twin]]} { return "" }
+    return $twin
+}
+
+proc swap_slvt_paths {margin {refresh {estimate_parasitics -placement}} {rounds 4}} {
+    global slvt_paths
+    set block [ord::get_db_block]
+    set classes {}
+    foreach {name from to} $slvt_paths {
+        lappend classes $name [name_pattern $from] [name_pattern $to]
+    }
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set cells [dict create]
+        set failing 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+            set start [path_instance [get_full_name [get_property $path startpoint]]]
+            set end   [path_instance [get_full_name [get_property $path endpoint]]]
+            set class ""
+            foreach {name from to} $classes {
+                if {[regexp $from $start] && [regexp $to $end]} { set class $name; break }
+            }
+            if {$class eq ""} continue
+            incr failing
+            foreach point [get_property $path points] {
+                set inst_name [path_instance [get_full_name [get_property $point pin]]]
+                if {$inst_name eq ""} continue
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+                set twin [slvt_twin [[$inst getMaster] getName]]
+                if {$twin ne ""} { dict set cells $inst_name $twin }
+            }
+        }
+        dict for {inst_name twin} $cells {
+            replace_cell $inst_name $twin
+        }
+        set total [expr {$total + [dict size $cells]}]
+        puts [format "slvt: round %d, %d failing paths of the named classes, %d cells swapped" \
+            $round $failing [dict size $cells]]
+        if {[dict size $cells] == 0} break
+        eval $refresh
+    }
+    return $total
 }
 
 proc write_stage {name} {

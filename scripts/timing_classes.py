@@ -27,8 +27,8 @@ LOOPS = [
 ]
 
 # The grant's round trip, both legs, between the tracker banks and the
-# demotion unit.
-GRANT_UNITS = (re.compile(r"^u_trk[01]$"), re.compile(r"^u_dem$"))
+# demotion unit, or the grant unit that release 1.3 moved next to them.
+GRANT_UNITS = (re.compile(r"^u_trk[01]$"), re.compile(r"^u_(dem|grant)$"))
 
 VT_OF = (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT"))
 
