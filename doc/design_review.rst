@@ -23,7 +23,9 @@ the patch was written. DR-19 and DR-20 come from the release 1.1 sign-off
 (run 23) and were resolved in the release 1.1.1 ECO. DR-21 to DR-25 come
 from the review of the plan of release 1.2, the demotion limit in the RTL
 with power and area recovered, and were resolved before its RTL revision
-and layout. Bench runs are named by
+and layout. DR-26 to DR-31 come from the review of the plan of release 1.3,
+the 1 GHz grade (Otsego-TPE specification, section 15), and were resolved
+in the plan before its RTL revision and floorplan. Bench runs are named by
 their ``+test`` argument. Layout runs are recorded in ``runs/``.
 
 2. Findings
@@ -346,4 +348,72 @@ The table gives each finding with its failing case, the fix and its cover.
        times release 1.1.1's.
      - ``make power-goals`` on the release run, against release 1.1.1's
        12.284 mW (run 25).
-
+   * - DR-26
+     - Limit 2, count 0, and bank 0 granted in the cycle P of the epoch
+       pulse, which counts in the new epoch. With the pulse staged on its
+       way to the count, the count takes that grant at P and clears at P+1,
+       so grants at P+1 and P+2 pass and the new epoch carries three
+       commands. A miss at S-1 that replaces a page of a region owing 3
+       leaves its delta in a stage at the sampling cycle S, and the region
+       gets four commands. The locked testbench has no such case.
+     - serious
+     - A register stage goes only on the command bus from the grant to the
+       migration queue and on the credit return. The limit count, the epoch
+       pulse, the resident counts and deltas, the selector's walk and the
+       landing of a register write keep their cycles.
+     - The locked testbench at 1.176 and 1.000 ns on RTL and on the routed
+       netlist (``signoff/tpe.toml``, ``signoff/tpe_1000.toml``), and the
+       cycle tables of the specification, sections 3, 9 and 10, read
+       against the RTL.
+   * - DR-27
+     - The bus fix list came from release 1.0. After release 1.2 moved the
+       macro clocks and swapped cells to RVT, any path may hold as little as
+       +44.4 ps, and the sampled access and bucket update buses, which are
+       latency bound, would fail at 1 GHz without being listed.
+     - moderate
+     - Every bus of the release 1.2.1 bus plan is timed at 1 GHz in the
+       measurement table, and latency-bound buses get only wire, logic or
+       macro-place fixes.
+     - ``make timing-classes`` and ``make bus-plan`` at 1 GHz on release
+       1.2.1 (run 34), and ``make bus-plan`` at both grades on the release
+       layout.
+   * - DR-28
+     - A path that release 1.2.1's recovery left at +60 ps in RVT reads
+       -116 ps at 1 GHz though it would pass in LVT, and a table of macro,
+       cell and wire delay alone would send it to the RTL revision.
+     - moderate
+     - The measurement runs on the layout before the recovery stage, and
+       the table gives the Vt mix of each class.
+     - The measurement record (run 34).
+   * - DR-29
+     - The credit return runs 310 to 450 um from the migration queue to the
+       north band, and the epoch pulse, ``demote_enable`` and the limit
+       writes must reach the grant there too. Planned only after the
+       floorplan froze, and only at 1 GHz, these buses were unplanned, and
+       the 850 MHz bus plan would show slacks 176 ps too low.
+     - moderate
+     - These buses and every new stage enter the bus plan before the
+       floorplan freezes, and the table as built gives each bus's worst
+       slack at both grades.
+     - ``make bus-plan`` at both grades on the release layout.
+   * - DR-30
+     - At 1.000 ns the register clock spans exactly five core cycles, so the
+       phase between the clocks never moves in a run, and a register access
+       in the first cycle after a core reset is seen with one latency only.
+     - moderate
+     - The seed sweep runs at 1.176, 1.000 and 0.999 ns. The last has a
+       ratio of 5.005 and sweeps a whole core cycle of phase in 200
+       register cycles.
+     - ``make bench-seeds`` at the three periods.
+   * - DR-31
+     - With ``mig_ready`` low the queue fills to its depth D and no credit
+       is in flight, so a grant that counts free entries as D less the
+       credits in flight sees D free entries and grants a command that has
+       no entry.
+     - moderate
+     - A credit counter that the core reset loads with D, that each grant
+       takes one from and each returned credit gives one back to, and that
+       grants only while it is nonzero. At zero it acts as a full queue.
+     - The locked testbench's ``limit_epoch`` run, which holds ``mig_ready``
+       low across a clearing cycle, at both periods, and ``make xprop``
+       with the credit count known after the core reset.
