@@ -19,6 +19,7 @@
     "rtl/tpe_hist_bank.sv",
     "rtl/tpe_resident.sv",
     "rtl/tpe_selector.sv",
+    "rtl/tpe_grant.sv",
     "rtl/tpe_demote.sv",
     "rtl/tpe_regs.sv",
     "rtl/tpe.sv"

@@ -381,7 +381,7 @@ module tpe
   end
 
   // ==========================================================================
-  // Selector, resident counts and demotion
+  // Selector, resident counts, grants and migration queue
   // ==========================================================================
 
   logic        target_wr_valid;
@@ -415,6 +415,10 @@ module tpe
   logic [15:0] demote_limit;
   logic        limit_reached;
   logic        demote_owed;
+
+  logic        build_valid;
+  logic [40:0] build_entry;
+  logic        credit_return;
 
   tpe_selector u_sel (
     .clk              (clk_core),
@@ -476,7 +480,7 @@ module tpe
     .reg_rd_value     (res_rd_value)
   );
 
-  tpe_demote u_dem (
+  tpe_grant u_grant (
     .clk              (clk_core),
     .rst              (rst_core),
     .scan_en          (scan_en),
@@ -501,10 +505,22 @@ module tpe
     .dem1_grant       (dem1_grant),
     .demote_active    (demote_active),
     .demote_restart   (demote_restart),
+    .build_valid      (build_valid),
+    .build_entry      (build_entry),
+    .credit_return    (credit_return),
+    .demote_pulse     (demote_pulse)
+  );
+
+  tpe_demote u_dem (
+    .clk              (clk_core),
+    .rst              (rst_core),
+    .scan_en          (scan_en),
+    .build_valid      (build_valid),
+    .build_entry      (build_entry),
+    .credit_return    (credit_return),
     .mig_valid        (mig_valid),
     .mig_cmd          (mig_cmd),
-    .mig_ready        (mig_ready),
-    .demote_pulse     (demote_pulse)
+    .mig_ready        (mig_ready)
   );
 
   // ==========================================================================

@@ -76,6 +76,11 @@ package tpe_pkg;
   localparam int CMD_W            = 64;
   localparam logic [3:0] CMD_DEMOTE = 4'h1;
 
+  // migration queue entry of region, page and write seen, and its depth
+  localparam int MIG_ENTRY_W = REGION_W + PAGE_W + 1;
+  localparam int MIG_DEPTH   = 8;
+  localparam int CREDIT_W    = $clog2(MIG_DEPTH + 1);
+
   // ==========================================================================
   // Hashes
   // ==========================================================================
