@@ -35,7 +35,8 @@ document does not repeat.
    ``tpe_hist_bank``    8      counter increment with forwarding, read and clear
    ``tpe_resident``     1      resident deltas folded into the count macro, budget macro
    ``tpe_selector``     1      epoch timer, targets, capacity search, budgets, excess
-   ``tpe_demote``       1      excess, demotion limit, command build, migration queue
+   ``tpe_grant``        1      excess, grants, queue credits, demotion limit, command build
+   ``tpe_demote``       1      command stage, migration queue and pins, credit return
    ``tpe_regs``         1      register port, crossing, configuration and status
    ==================== ====== ==========================================================
 
@@ -405,69 +406,138 @@ The selector's read and the ``RESIDENT`` read take precedence over the fold.
 10.2 Demotion grants
 --------------------
 
-The demotion unit holds the excess of each region. A bank's demotion pop
-asks for a region on its write edge, and the unit grants when the grant
-enable is set (section 10.3), the region's excess is not zero and the
-migration queue has two free entries. The grant sets the command build
-register (``u_dem.build_valid``), which takes one from the excess on the
-next edge and passes the command to the migration queue. Banks write on
-edges of different parity, so grants never meet. The migration queue holds
-eight commands and drives the east ports from registers. ``DEMOTIONS``
-counts commands built.
+The grant unit (``u_grant``) stands in the north band between the two
+tracker channels, beside the banks' demotion requests, and holds the excess
+of each region. A bank's demotion pop asks for a region on its write edge,
+and the unit grants when the grant enable is set (section 10.3), the
+region's excess is not zero and the unit holds a queue credit. The grant
+sets the command build register (``u_grant.build_valid``), which takes one
+from the excess on the next edge. Banks write on edges of different parity,
+so grants never meet. ``DEMOTIONS`` counts commands built.
+
+The build register drives the command bus to the migration queue
+(``u_dem``) at the south end of the east strip. A stage register at the
+queue's input (``u_dem.stage_valid``) takes the command one edge later and
+passes it on, so the long wire has a cycle of its own. The queue holds
+eight commands, seven in a store and one in the pin register, and drives
+the east ports from registers. A command granted in cycle *c* is in the
+build register in cycle *c* + 1, in the stage register in *c* + 2 and at
+the pins from *c* + 3 at the earliest, one cycle later than in release
+1.2.1. ``mig_ready`` only selects between next states of the pin register,
+the store pointers and the store count that are prepared without it, and
+enters the return register of the credits through one gate.
+
+.. table:: Grant and queue cycles
+
+   ===== ==========================================================================
+   Cycle Step
+   ===== ==========================================================================
+   c     request from a bank's pop, grant in ``u_grant``, one credit taken
+   c + 1 build register, one unit of excess taken, ``DEMOTIONS`` event
+   c + 2 stage register at the queue's input
+   c + 3 pin register and ``mig_valid``, or the store behind a full pin register
+   ===== ==========================================================================
+
+The grant unit keeps a credit count (``u_grant.credit``, 4 bits) that the
+core reset loads with the queue depth D = 8. Each grant takes one credit,
+and a grant is made only while the count is not zero, so a count of zero
+stops the grants as a full queue did before. Each command taken at the pins
+(``mig_valid`` and ``mig_ready`` high at one edge) sets the return register
+``u_dem.credit_return`` at that edge, and the count takes the credit back at
+the next edge. Both next counts, with and without the grant, are prepared
+from the count and the return, and the grant only selects one.
+
+The queue cannot overflow. Every command holds one credit from its grant to
+its exit at the pins, first in the build register, then in the stage
+register, then in the store or the pin register, and a credit held by no
+command and not in the count is in the return register. In every cycle
+after a core reset, therefore,
+
+   credit + credit_return + build_valid + stage_valid + store_count + mig_valid = D.
+
+The core reset sets the count to D and every other term to zero. A grant
+moves one unit from the count to the build register. The build register
+always passes its command to the stage register, and the stage register
+always passes it to the pin register or to the store, because neither of
+them can refuse it. A command taken at the pins moves one unit to the
+return register, whatever refills the pin register, and the return register
+moves it back to the count at the next edge. Every edge keeps the sum.
+
+The store holds a command only while the pin register holds one too,
+because a command enters the store only behind a full pin register or
+behind older commands in the store, and the pin register refills from the
+store whenever it is free. With the sum above the store therefore holds at
+most D - 1 = 7 commands, its size, and the count can never exceed D. An
+assertion in the migration queue checks that the store never takes a
+command while it holds seven, and one in the grant unit checks that the
+count stays at or below D.
 
 10.3 Demotion limit
 -------------------
 
 The demotion limit (interface specification, section 5.5), the grant count
-and their compare sit in the demotion unit. The register unit raises a
-strobe for a ``DEMOTE_LIMIT`` write in its decode cycle and sends it with
-the 16 low write-data bits over the register access bus. The demotion unit
-registers the strobe and copies the data bits in every cycle, so its strobe
-register is high in the cycle after the decode and its data register then
-holds the written value. Both registers are kept in the demotion unit so
-that every compare starts from that unit's registers and none runs over the
-register access bus. The limit, the reached flag and ``STATUS[2]`` go back
-over the register status bus.
+and their compare sit in the grant unit. The register unit raises a strobe
+for a ``DEMOTE_LIMIT`` write in its decode cycle and sends it with the 16
+low write-data bits over the register access bus to the north band, with no
+register stage. The grant unit registers the strobe and copies the data bits
+in every cycle, so its strobe register is high in the cycle after the decode
+and its data register then holds the written value. Both registers are kept
+in the grant unit so that every compare starts from that unit's registers
+and none runs over the register access bus. The limit, the reached flag and
+``STATUS[2]`` go back over the register status bus.
 
-The demotion unit rebuilds the epoch pulse from the excess bus, because the
-selector's pulse register lay 205 um from it in the release 1.0.1 layout,
-twice the excess bus's planned length. The pulse is a register set by the
-excess of region 63, which the selector sends in the cycle before its own
-pulse and only at the end of a walk.
+The grant unit rebuilds the epoch pulse from the excess bus, because the
+selector's pulse register lay 205 um from the limit in the release 1.0.1
+layout, twice the excess bus's planned length. The pulse is a register set
+by the excess of region 63, which the selector sends in the cycle before its
+own pulse and only at the end of a walk. The excess bus reaches the north
+band with no register stage.
+
+No register stage stands on any path into the limit, the count, the epoch
+pulse or the scan enables, because the cycle of each is part of an outcome
+that the interface specification states. A ``DEMOTE_LIMIT`` write takes
+effect in the cycle in which it lands, and at most one pop per bank that is
+under way when the limit is reached is refused, as before.
 
 The count register holds the grants of the epoch up to the cycle before
 last, and the command build register adds the last one, so no grant reaches
 the count's flip-flops. A grant in the cycle of the epoch pulse counts in
-the new epoch. From these two registers and from the held limit, or the
-written one in the cycle of the strobe, the unit prepares whether the limit
-is reached in the next cycle for both outcomes of the current grant, and the
-grant then selects one of them ("reached next"). The limit acts on the rest
-of the block through two flip-flops only:
+the new epoch. Two more registers hold the count plus one and plus two, and
+load with the count, so the count with none, one or two more grants is
+compared with the held limit, or the written one in the cycle of the strobe,
+straight from registers. The build register and the epoch pulse select
+among these compares whether the limit is reached in the next cycle for
+both outcomes of the current grant, and the grant then selects one of them
+("reached next"). In the cycle of the pulse the count starts from zero, so
+the limit is then reached only by a grant under a limit of one. The limit
+acts on the rest of the block through two flip-flops only:
 
-* the grant enable (``u_dem.grant_enable``), which holds ``CTRL[1]`` and
+* the grant enable (``u_grant.grant_enable``), which holds ``CTRL[1]`` and
   not "reached next", and enables every grant, and
-* the banks' scan enable (``u_dem.demote_active``), which holds
+* the banks' scan enable (``u_grant.demote_active``), which holds
   ``CTRL[1]``, some region available to a grant and not "reached next", so
   the demotion scans stop where they are while the limit is reached.
 
 ``STATUS[2]`` is read from a separate flip-flop that holds the scan
 enable's term without the limit, so it stays 1 while the limit holds owed
-demotions back. The table lists the limit's 53 flip-flops.
+demotions back. The table lists the limit's 85 flip-flops.
 
 .. table:: Demotion limit registers
 
-   ================================== ==== ==========================================
+   ================================== ==== ==============================================
    Register                           Bits Content
-   ================================== ==== ==========================================
-   ``u_dem.demote_limit``             16   the limit *L*
-   ``u_dem.limit_data``               16   write data, one cycle behind the register unit
-   ``u_dem.limit_wr_valid``           1    write strobe of ``DEMOTE_LIMIT``
-   ``u_dem.epoch_pulse``              1    the epoch pulse, from the excess of region 63
-   ``u_dem.grant_count``              16   grants of the epoch, less the last one
-   ``u_dem.limit_reached``            1    ``STATUS[3]``
-   ``u_dem.grant_enable``             1    enable of every grant
-   ``u_dem.demote_owed``              1    ``STATUS[2]``
-   ================================== ==== ==========================================
+   ================================== ==== ==============================================
+   ``u_grant.demote_limit``           16   the limit *L*
+   ``u_grant.limit_data``             16   write data, one cycle behind the register unit
+   ``u_grant.limit_wr_valid``         1    write strobe of ``DEMOTE_LIMIT``
+   ``u_grant.epoch_pulse``            1    the epoch pulse, from the excess of region 63
+   ``u_grant.grant_count``            16   grants of the epoch, less the last one
+   ``u_grant.count_plus_one``         16   the grant count plus one
+   ``u_grant.count_plus_two``         16   the grant count plus two
+   ``u_grant.limit_reached``          1    ``STATUS[3]``
+   ``u_grant.grant_enable``           1    enable of every grant
+   ``u_grant.demote_owed``            1    ``STATUS[2]``
+   ================================== ==== ==============================================
 
 11. Memories
 ============
