@@ -40,6 +40,7 @@ pins in the south band.
    histogram column and its pins          255 to 280     78 to 222
    selector, histogram banks              244 to 300     57 to 234
    resident counts, demotion              244 to 300     2 to 57
+   grant unit, in the north band          57 to 102      212 to 234
    ====================================== ============== ==============
 
 The east strip is split about 20 um below the histogram column. Held in the
@@ -116,9 +117,16 @@ driving register's own unit.
    histogram done      8    ``gen_hist[*].u_hist.*``               ``u_arb.*``
    selector window     16   ``u_sel.*`` ``u_arb.*``                ``u_arb.*`` ``u_sel.*``
    histogram clear     535  ``u_sel.*`` ``gen_hist[*].u_hist.*``   ``gen_hist[*].u_hist.*`` ``u_sel.*``
-   demotion command    84   ``u_trk0.*`` ``u_trk1.*``              ``u_dem.*``
-   demotion grant      4    ``u_dem.*``                            ``u_trk0.*`` ``u_trk1.*``
-   excess              20   ``u_sel.*``                            ``u_dem.*``
+   demotion request    84   ``u_trk0.*`` ``u_trk1.*``              ``u_grant.*``
+   demotion grant      4    ``u_grant.*``                          ``u_trk0.*`` ``u_trk1.*``
+   excess              20   ``u_sel.*``                            ``u_grant.*``
+   command stage       42   ``u_grant.build_*``                    ``u_dem.*``
+   credit return       1    ``u_dem.credit_return*``               ``u_grant.*``
+   limit write         18   ``u_regs.*``                           ``u_grant.*``
+   limit status        18   ``u_grant.demote_limit*``              ``u_regs.*``
+                            ``u_grant.limit_reached*``
+                            ``u_grant.demote_owed*``
+   demotion pulse      1    ``u_grant.build_valid*``               ``u_regs.*``
    budget and count    56   ``u_sel.*`` ``u_res.*``                ``u_res.*`` ``u_sel.*``
    resident deltas     28   ``u_trk0.*`` ``u_trk1.*``              ``u_res.*``
    register access     81   ``u_regs.*``                           ``*``
@@ -153,9 +161,9 @@ core cycle.
 
 .. table:: Bus plan
 
-   =================== =========== ======================== ===================== ======== =========
+   =================== =========== ======================== ===================== ======== ==========
    Bus                 Length (um) Layers                   Repeater pitch (um)   Stations Cycle
-   =================== =========== ======================== ===================== ======== =========
+   =================== =========== ======================== ===================== ======== ==========
    lane heads          210         M7 along the west strip  none, under 212 on M7 none     E0 to E1
    tracker access      225 to 285  M6 east-west, M7 channel none, under 199 on M6 none     E1 to E2
    tracker room        225 to 285  M6 east-west, M7 channel none, under 199 on M6 none     E0 to E1
@@ -164,16 +172,32 @@ core cycle.
    histogram done      450         M6 east-west, M7         199 on M6             none     not bound
    selector window     360         M6 east-west, M7         199 on M6             none     not bound
    histogram clear     140         M5, M7 in the east strip none, under 158 on M5 none     not bound
-   demotion command    355 to 430  M6 east-west, M7 channel 199 on M6             none     not bound
-   demotion grant      355 to 430  M6 east-west, M7 channel 199 on M6             none     not bound
-   excess              100         M5, M7 in the east strip none, under 158 on M5 none     not bound
+   demotion request    20 to 235   M6 band, M7 channel      none, under 212 on M7 none     not bound
+   demotion grant      20 to 235   M6 band, M7 channel      none, under 212 on M7 none     not bound
+   excess              165 to 420  M6 band, M7 east strip   199 on M6             none     not bound
+   command stage       297 to 475  M6 band, M7 east strip   199 on M6, 212 on M7  none     c+1 to c+2
+   credit return       297 to 475  M6 band, M7 east strip   199 on M6, 212 on M7  none     not bound
+   limit write         160 to 311  M7 over the tracker      212 on M7             none     not bound
+   limit status        160 to 311  M7 over the tracker      212 on M7             none     not bound
+   demotion pulse      160 to 311  M7 over the tracker      212 on M7             none     not bound
    budget and count    170         M5, M7 in the east strip none, under 158 on M5 none     not bound
    resident deltas     345 to 405  M6 east-west, M7 channel 199 on M6             none     not bound
    register access     370         M6 east-west, M7 channel 199 on M6             none     not bound
    register status     370         M6 east-west, M7 channel 199 on M6             none     not bound
    sequencer broadcast 400         M6 east-west, M7 channel 199 on M6             none     not bound
    core reset          520         M6 east-west, M7 channel 199 on M6             none     not bound
-   =================== =========== ======================== ===================== ======== =========
+   =================== =========== ======================== ===================== ======== ==========
+
+From release 1.3 the demotion buses end at the grant unit in the north band
+(Otsego-TPE specification, section 10.2). Only the command stage bus has a
+cycle of its own, from the build register to the stage register at the
+migration queue's input, which is c+1 to c+2 of the grant and queue cycle
+table in that section. The excess, limit write, limit status, demotion pulse
+and credit return buses and both grant legs take no register stage, because
+the cycles of the limit, the count, the epoch pulse and the grant are
+outcomes that the interface specification states. The grant legs run down a
+tracker channel from the north band, at most 235 um, where the grant ran
+434 um in the release 1.2.1 layout.
 
 The register access and register status buses reach every unit. Their
 farthest ends are the selector's registers at the north end of the east
