@@ -207,9 +207,28 @@ picture-%: $(BUILD)/%/$(TOP).odb
 # Hand-off views
 # ============================================================================
 
+# Speed grades with their core periods in ps, as the constraints give them,
+# and the stems of their hand-off SDC files. The 1 GHz files keep the names
+# of the earlier releases.
+GRADES           := 1000 850
+CORE_PERIOD_1000 := 1000
+CORE_PERIOD_850  := 1176
+SDC_STEM_1000    := $(TOP)
+SDC_STEM_850     := $(TOP)_850
+
+# Core periods of the grades other than $(1), as alternatives of a pattern
+space         := $(subst ,, )
+other_periods  = $(subst $(space),|,$(strip $(foreach other,$(filter-out $(1),$(GRADES)),$(CORE_PERIOD_$(other)))))
+
 # The timing models are written from constraints without the input drivers,
 # which would otherwise count into every arc of the model.
 MODEL_SDC := $(BUILD)/handoff/$(TOP)_model.sdc
+
+# The models, the port timing and the SPEF serve both grades and are written
+# at the one that the flow closes. The arcs hold no value that depends on the
+# period, which make model-grades shows by writing the first corner again at
+# the other grade.
+MODEL_GRADE := 1000
 
 $(MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -219,8 +238,8 @@ $(MODEL_SDC): $(FUNC_SDC)
 # timing, and the first corner's session the raw abstract and the netlist.
 $(BUILD)/handoff/raw/$(TOP).%.lib: $(BUILD)/recover/$(TOP).odb $(MODEL_SDC) flow/handoff.tcl
 	@mkdir -p $(BUILD)/handoff
-	HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(BUILD)/handoff STAGE_DIR=$(BUILD)/handoff \
-		FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
+	GRADE=$(MODEL_GRADE) HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(BUILD)/handoff \
+		STAGE_DIR=$(BUILD)/handoff FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
 		$(PNR) flow/handoff.tcl > $(BUILD)/handoff/handoff.$*.log 2>&1 \
 		|| { tail -20 $(BUILD)/handoff/handoff.$*.log; exit 1; }
 
@@ -231,24 +250,52 @@ $(BUILD)/handoff/$(TOP).%.lib: $(BUILD)/handoff/raw/$(TOP).%.lib $(MODEL_SDC) sc
 HANDOFF_RAW   := $(BUILD)/handoff/raw/$(TOP).$(firstword $(CORNERS)).lib
 HANDOFF_ALL   := $(foreach corner,$(CORNERS),$(BUILD)/handoff/$(TOP).$(corner).lib)
 MODES         := func shift
-HANDOFF_SDC   := $(foreach mode,$(MODES),$(BUILD)/handoff/$(TOP).$(mode).sdc)
+HANDOFF_SDC   := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(BUILD)/handoff/$(SDC_STEM_$(grade)).$(mode).sdc))
 TECH_LEF      := $(firstword $(LEF_FILES))
 
 # The abstract covers M1 to M7 whole, but for the pins' access.
 $(BUILD)/handoff/$(TOP).lef: $(HANDOFF_RAW) scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py --lef $(BUILD)/handoff/raw/$(TOP).lef --tech $(TECH_LEF) --out $@
 
-# One SDC for each mode that reads no other file, with the port budgets
-# resolved against the routed tree at the first corner.
-$(BUILD)/handoff/$(TOP).%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_RAW) flow/handoff_sdc.tcl
-	HANDOFF_CORNERS="$(CORNERS)" STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(TOP).odb \
-		HANDOFF_SPEF=$(BUILD)/handoff/$(TOP).$(firstword $(CORNERS)).spef MODE_SDC=$< OUT_SDC=$@ \
-		$(PNR) flow/handoff_sdc.tcl > $(@D)/handoff_sdc.$*.log 2>&1 \
-		|| { tail -20 $(@D)/handoff_sdc.$*.log; exit 1; }
-	@! grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $@ || { echo "handoff: $@ reads another file"; exit 1; }
+# One SDC for each mode and grade that reads no other file, with the port
+# budgets resolved against the routed tree at the first corner. Each must
+# hold its own grade's core period, as the bound of the reset wires in both
+# modes, and no other grade's.
+define handoff_sdc_rule
+$$(BUILD)/handoff/$$(SDC_STEM_$(1)).%.sdc: constraints/$$(TOP)_%.sdc $$(HANDOFF_RAW) flow/handoff_sdc.tcl
+	GRADE=$(1) HANDOFF_CORNERS="$$(CORNERS)" STAGE_DIR=$$(@D) FINAL_DB=$$(BUILD)/final/$$(TOP).odb \
+		HANDOFF_SPEF=$$(BUILD)/handoff/$$(TOP).$$(firstword $$(CORNERS)).spef MODE_SDC=$$< OUT_SDC=$$@ \
+		$$(PNR) flow/handoff_sdc.tcl > $$(@D)/handoff_sdc.$(1).$$*.log 2>&1 \
+		|| { tail -20 $$(@D)/handoff_sdc.$(1).$$*.log; rm -f $$@; exit 1; }
+	@! grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $$@ || { echo "handoff: $$@ reads another file"; rm -f $$@; exit 1; }
+	@grep -qE ' $$(CORE_PERIOD_$(1))\.0000\]?$$$$' $$@ \
+		|| { echo "handoff: $$@ has no bound of $$(CORE_PERIOD_$(1)) ps"; rm -f $$@; exit 1; }
+	@! grep -nE ' ($$(call other_periods,$(1)))\.0000\]?$$$$' $$@ \
+		|| { echo "handoff: $$@ holds the period of another grade"; rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_sdc_rule,$(grade))))
 
 $(BUILD)/handoff/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	cp $< $@
+
+# The first corner's raw model written again at each other grade, which must
+# equal MODEL_GRADES_LIB, the hand-off model, byte for byte.
+MODEL_GRADES_DIR ?= $(BUILD)/model_grades
+MODEL_GRADES_LIB ?= $(HANDOFF_RAW)
+
+.PHONY: model-grades
+model-grades: $(MODEL_GRADES_LIB) $(MODEL_SDC)
+	@for grade in $(filter-out $(MODEL_GRADE),$(GRADES)); do \
+		dir=$(MODEL_GRADES_DIR)/$$grade; mkdir -p $$dir; \
+		GRADE=$$grade HANDOFF_CORNER=$(firstword $(CORNERS)) HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$$dir \
+			STAGE_DIR=$$dir FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
+			$(PNR) flow/handoff.tcl > $$dir/handoff.log 2>&1 || { tail -20 $$dir/handoff.log; exit 1; }; \
+		if cmp $(MODEL_GRADES_LIB) $$dir/raw/$(TOP).$(firstword $(CORNERS)).lib; then \
+			echo "model-grades: $(notdir $(MODEL_GRADES_LIB)) at grade $(MODEL_GRADE) equals the model at grade $$grade"; \
+		else \
+			echo "model-grades: FAIL, $(MODEL_GRADES_LIB) differs from the model at grade $$grade"; exit 1; \
+		fi; \
+	done
 
 lef: $(BUILD)/handoff/$(TOP).lef
 netlist: $(HANDOFF_RAW)
