@@ -319,8 +319,10 @@ check_utilization: $(BUILD)/floorplan/$(TOP).odb
 check_vt: $(HANDOFF_RAW)
 	python3 scripts/check_vt.py --netlist $(BUILD)/handoff/$(TOP).v
 
+# The one layout serves both grades, so each clock report is held to the
+# bounds of each grade, of which 1 GHz is the tighter.
 check_clock: $(BUILD)/cts/$(TOP).odb
-	python3 scripts/check_clock.py $(BUILD)/cts/clock.rpt \
+	python3 scripts/check_clock.py $(foreach grade,$(GRADES),--core-period $(CORE_PERIOD_$(grade))) $(BUILD)/cts/clock.rpt \
 		$(if $(wildcard $(BUILD)/route/clock.rpt),$(BUILD)/route/clock.rpt) \
 		$(if $(wildcard $(BUILD)/eco/func/clock.rpt),$(BUILD)/eco/func/clock.rpt)
 

@@ -11,7 +11,9 @@ import sys
 # Targets, in ps
 # ============================================================================
 
-PERIOD = {"clk_core": 1176.0, "clk_reg": 5000.0}
+# The core period comes from the speed grade, and one layout serves every
+# grade, so the bounds of each grade given are checked.
+REG_PERIOD = 5000.0
 
 # Port budgets count from the mean clock arrival, so a port flop's clock must
 # arrive within 5% of the period of that mean (the specification's bound),
@@ -46,28 +48,29 @@ def read_report(path):
     return clocks, ports
 
 
-def check(path):
+def check(path, core_period):
+    periods = {"clk_core": core_period, "clk_reg": REG_PERIOD}
     clocks, ports = read_report(path)
     failures = []
-    print(f"{path}:")
+    print(f"{path}, core period {core_period:.0f} ps:")
     for clock, corner, sinks, mean, low, high, skew in clocks:
         print(f"  {clock:9s} {corner:3s} {sinks:6d} sinks  insertion {mean:6.1f} (max {high:6.1f})  skew {skew:6.1f} ps")
-        if clock not in PERIOD:
+        if clock not in periods:
             failures.append(f"clock {clock} has no period in this check")
             continue
         if sinks == 0:
             failures.append(f"{clock} at {corner} reaches no register")
             continue
-        limit = max(PORT_SHARE * PERIOD[clock], PORT_FLOOR)
+        limit = max(PORT_SHARE * periods[clock], PORT_FLOOR)
         for name, offset in (("earliest", low - mean), ("latest", high - mean)):
             if abs(offset) > limit:
                 failures.append(f"{clock} at {corner}: {name} sink {offset:+.1f} ps from the mean, limit {limit:.1f}")
     worst = {}
     for pin, clock, corner, arrival, offset in ports:
-        if clock not in PERIOD:
+        if clock not in periods:
             failures.append(f"port flop {pin} is clocked by {clock}, which has no period in this check")
             continue
-        limit = max(PORT_SHARE * PERIOD[clock], PORT_FLOOR)
+        limit = max(PORT_SHARE * periods[clock], PORT_FLOOR)
         key = (clock, corner)
         if key not in worst or abs(offset) > abs(worst[key][1]):
             worst[key] = (pin, offset, limit)
@@ -81,12 +84,17 @@ def check(path):
 def main():
     parser = argparse.ArgumentParser(description="Check every sink's and each port flop's clock arrival against the mean.")
     parser.add_argument("reports", nargs="+", help="clock reports of the flow stages")
+    parser.add_argument("--core-period", type=float, action="append", required=True,
+                        help="clk_core period of a speed grade in ps, once for each grade")
     args = parser.parse_args()
 
     failures = []
     try:
-        for path in args.reports:
-            failures += check(path)
+        for core_period in args.core_period:
+            if core_period <= 0:
+                raise ValueError(f"core period {core_period} ps is not positive")
+            for path in args.reports:
+                failures += check(path, core_period)
     except (OSError, ValueError) as error:
         print(f"check_clock: cannot run: {error}")
         print("CHECK FAIL")

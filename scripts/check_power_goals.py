@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_power_goals.py
-# Release 1.2 power, hold buffer and area goals
+# Release 1.3 power, hold buffer and area goals
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -19,17 +19,28 @@ BASELINE_STANDARD_CELL_MW = 12.284
 BASELINE_HOLD_BUFFERS     = 5550
 BASELINE_CELL_AREA_UM2    = 8069.94
 
-# Standard-cell power at most 0.9 times release 1.1.1's, hold buffers at
-# most a quarter of its count, cell area no larger.
-STANDARD_CELL_MW_MAX = 0.9 * BASELINE_STANDARD_CELL_MW
-HOLD_BUFFERS_MAX     = BASELINE_HOLD_BUFFERS // 4
-CELL_AREA_UM2_MAX    = BASELINE_CELL_AREA_UM2
+# Standard-cell power by grade, keyed by the core period in ps. Each grade
+# is judged on its own sign-off run, whose activity runs at its own clock.
+# At 850 MHz the bar is 0.9 times release 1.1.1's power (11.056 mW), and at
+# 1 GHz the same bar per cycle, 11.056 mW x 1000/850, as the 1 GHz
+# configuration rounds it.
+STANDARD_CELL_MW_MAX = {
+    1176.0: ("850 MHz", 11.056),
+    1000.0: ("1 GHz",   13.0),
+}
+PERIOD_TOLERANCE_PS = 0.5
 
-GOALS = [
-    ("standard_cell_mw", STANDARD_CELL_MW_MAX, "mW", "standard-cell power"),
-    ("hold_buffers", HOLD_BUFFERS_MAX, "", "hold buffers"),
-    ("cell_area_um2", CELL_AREA_UM2_MAX, "um2", "cell area"),
-]
+# Hold buffers at most a quarter of release 1.1.1's count, cell area no
+# larger, at either grade.
+HOLD_BUFFERS_MAX  = BASELINE_HOLD_BUFFERS // 4
+CELL_AREA_UM2_MAX = BASELINE_CELL_AREA_UM2
+
+
+def grade_of(period_ps):
+    for period, (name, bound) in STANDARD_CELL_MW_MAX.items():
+        if abs(period_ps - period) <= PERIOD_TOLERANCE_PS:
+            return name, bound
+    raise ValueError(f"core period {period_ps:.1f} ps is the period of no speed grade")
 
 
 def main():
@@ -40,19 +51,29 @@ def main():
     try:
         with open(args.figures) as handle:
             figures = json.load(handle)
-        values = {key: float(figures[key]) for key, _, _, _ in GOALS}
-        if figures["cells_by_vt"].get("SLVT", 0):
-            raise ValueError("SLVT cells present")
-    except (OSError, ValueError, KeyError, TypeError) as error:
+        if "period_clk_core_ns" not in figures:
+            raise ValueError(f"{args.figures} gives no core period, so the grade is unknown")
+        grade, power_max = grade_of(1000.0 * float(figures["period_clk_core_ns"]))
+        goals = [
+            ("standard_cell_mw", power_max, "{:.3f} mW", f"standard-cell power at {grade}"),
+            ("hold_buffers", HOLD_BUFFERS_MAX, "{:.0f}", "hold buffers"),
+            ("cell_area_um2", CELL_AREA_UM2_MAX, "{:.2f} um2", "cell area"),
+        ]
+        values = {key: float(figures[key]) for key, _, _, _ in goals}
+        vt_mix = {name: int(count) for name, count in figures["cells_by_vt"].items()}
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         print(f"check_power_goals: cannot run: {error}")
         print("CHECK FAIL")
         return 1
 
+    # The SLVT share is judged by the Vt check, against the requirements.
+    print(f"run {figures.get('run', '?')}, grade {grade}, cells by Vt: "
+          + ", ".join(f"{name} {count}" for name, count in sorted(vt_mix.items())))
     failed = 0
-    for key, bound, unit, label in GOALS:
+    for key, bound, form, label in goals:
         verdict = "pass" if values[key] <= bound else "FAIL"
         failed += verdict == "FAIL"
-        print(f"{verdict}: {label} {values[key]:.3f} {unit}, at most {bound:.3f} {unit}")
+        print(f"{verdict}: {label} {form.format(values[key])}, at most {form.format(bound)}")
     print("CHECK FAIL" if failed else "CHECK PASS")
     return 1 if failed else 0
 

@@ -40,8 +40,10 @@ def main():
 
     total = sum(counts.values())
     share = counts["SLVT"] / total
-    print(f"{total} cells: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
-    print(f"SLVT share {share:.3f}, limit {SLVT_SHARE}")
+    names = sorted(set(counts) | {"LVT", "RVT", "SLVT"})
+    print(f"{total} cells: " + ", ".join(f"{name} {counts[name]}" for name in names))
+    print(f"SLVT share {share:.2%} ({counts['SLVT']} cells with the _SL suffix), "
+          f"ceiling {SLVT_SHARE:.0%} of the requirements")
     if share > SLVT_SHARE:
         print("CHECK FAIL")
         return 1

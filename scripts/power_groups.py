@@ -45,7 +45,7 @@ INSTANCE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w"
 DUTY_COLUMNS = ["group", "enable", "cycles", "enabled_cycles", "duty"]
 FIGURES = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
            "combinational_power_mw", "internal_power_mw", "switching_power_mw",
-           "leakage_power_mw", "cell_area_um2"]
+           "leakage_power_mw", "cell_area_um2", "period_clk_core_ns"]
 
 TOLERANCE = 0.001
 STA_TIMEOUT = 3600
@@ -1152,6 +1152,7 @@ def build(args, work_dir):
     inserted = {label: len(names) for label, names in counts["inserted"]}
     numbers = {
         "run": name,
+        "period_clk_core_ns": figures["period_clk_core_ns"],
         "total_mw": split["total"] * 1e3,
         "standard_cell_mw": split["standard"] * 1e3,
         "clock_network_mw": totals["clock network"] * 1e3,
