@@ -467,7 +467,8 @@ power-goals: power-groups
 # Bus plan
 # ============================================================================
 
-# The as-built table of the bus plan, from the routed DEF. The hand-off SPEF
+# The as-built table of the bus plan, from the routed DEF, with each bus's
+# worst slack at each grade from a timing run of its own. The hand-off SPEF
 # of the slow corner is read only when it is newer than the DEF, because an
 # older one belongs to another layout; otherwise the routed wires are
 # extracted again.
@@ -485,7 +486,8 @@ bus-plan:
 	python3 scripts/bus_plan.py --plan doc/bus_plan.rst --def $(BUS_DEF) \
 		--lef $(LEF_FILES) --liberty $(BUS_LIBS) \
 		$(shell test -f $(BUS_SPEF) -a $(BUS_SPEF) -nt $(BUS_DEF) && echo --spef $(BUS_SPEF)) \
-		--timing-command "$(BUS_TIMING)" --run-name "$(BUS_RUN)" --out $(BUS_DIR)/as_built.rst
+		--timing-command "$(BUS_TIMING)" --run-name "$(BUS_RUN)" $(foreach grade,$(GRADES),--grade $(grade)) \
+		--out $(BUS_DIR)/as_built.rst
 
 # ============================================================================
 # Timing classes

@@ -634,9 +634,13 @@ def long_connections(design, registers, threshold):
 # Timing
 # ============================================================================
 
-def bus_timing(command, traced, work_dir, environment):
+def grade_name(grade):
+    return f"{int(grade) // 1000} GHz" if int(grade) % 1000 == 0 else f"{grade} MHz"
+
+
+def bus_timing(command, traced, work_dir, environment, grade):
     paths_file = os.path.join(work_dir, "bus_paths.txt")
-    slack_file = os.path.join(work_dir, "bus_slack.txt")
+    slack_file = os.path.join(work_dir, f"bus_slack.{grade}.txt")
     with open(paths_file, "w") as out:
         for name, result in traced.items():
             starts = sorted(result["starts"] | result["stations"])
@@ -648,17 +652,19 @@ def bus_timing(command, traced, work_dir, environment):
     if os.path.exists(slack_file):
         os.remove(slack_file)
 
+    # The constraints take the core period and the edge budgets from GRADE.
     env = {key: value for key, value in os.environ.items() if not key.startswith("BUS_PLAN_")}
-    env.update(environment, BUS_PLAN_PATHS=paths_file, BUS_PLAN_SLACK=slack_file, STAGE_DIR=work_dir)
-    log = os.path.join(work_dir, "bus_timing.log")
+    env.update(environment, BUS_PLAN_PATHS=paths_file, BUS_PLAN_SLACK=slack_file, STAGE_DIR=work_dir,
+               GRADE=grade)
+    log = os.path.join(work_dir, f"bus_timing.{grade}.log")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "bus_plan.tcl")
     with open(log, "w") as handle:
         status = subprocess.run(command.split() + [script], env=env, stdout=handle,
                                 stderr=subprocess.STDOUT).returncode
     if status != 0:
-        raise InputError(f"timing run failed with status {status}, see {log}")
+        raise InputError(f"timing run at {grade_name(grade)} failed with status {status}, see {log}")
     if not os.path.isfile(slack_file):
-        raise InputError(f"timing run wrote no slack, see {log}")
+        raise InputError(f"timing run at {grade_name(grade)} wrote no slack, see {log}")
 
     slacks = {}
     for line in open(slack_file):
@@ -669,7 +675,7 @@ def bus_timing(command, traced, work_dir, environment):
             slacks["parasitics"] = " ".join(words[1:])
     for name in traced:
         if name not in slacks:
-            raise InputError(f"timing run gave no slack for bus '{name}'")
+            raise InputError(f"timing run at {grade_name(grade)} gave no slack for bus '{name}'")
     return slacks
 
 
@@ -689,9 +695,9 @@ def layer_text(layers, order):
     return " ".join(parts)
 
 
-def write_table(path, run_name, rows, source_note):
+def write_table(path, run_name, rows, source_note, grades):
     headers = ["Bus", "Driving pins", "Span (um)", "Planned (um)", "Wire per layer (um)",
-               "Repeaters", "Stations", "Slack SS (ps)"]
+               "Repeaters", "Stations"] + [f"Slack SS {grade_name(grade)} (ps)" for grade in grades]
     widths = [max(len(headers[i]), *(len(row[i]) for row in rows)) for i in range(len(headers))]
     border = " ".join("=" * width for width in widths)
 
@@ -724,11 +730,20 @@ def main():
     parser.add_argument("--top-layer", default="M7")
     parser.add_argument("--threshold", type=float, default=100.0)
     parser.add_argument("--run-name", default="")
+    parser.add_argument("--grade", action="append", required=True,
+                        help="speed grade in MHz whose constraints time the buses, once for each grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    for grade in args.grade:
+        if not grade.isdigit() or int(grade) == 0:
+            parser.error(f"grade {grade} is not a frequency in MHz")
 
     work_dir = os.path.dirname(os.path.abspath(args.out))
     os.makedirs(work_dir, exist_ok=True)
+
+    # An old table must not stand in for a run that cannot finish.
+    if os.path.exists(args.out):
+        os.remove(args.out)
     run_name = args.run_name
     if not run_name and os.path.isfile(args.def_file):
         written = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(args.def_file)))
@@ -807,25 +822,27 @@ def main():
             print(f"bus_plan: cannot run: SPEF {args.spef} not found")
             return 2
         environment["BUS_PLAN_SPEF"] = os.path.abspath(args.spef)
+    slacks = {}
     try:
-        slacks = bus_timing(args.timing_command, traced, work_dir, environment) if traced else {}
+        for grade in args.grade:
+            slacks[grade] = bus_timing(args.timing_command, traced, work_dir, environment, grade) if traced else {}
     except InputError as error:
         print(f"bus_plan: cannot run: {error}")
         return 2
 
-    for name, slack in slacks.items():
-        if name in traced and slack[0] == "unconstrained":
-            mismatches.append(f"bus '{name}' has no timed path")
-            print(f"bus_plan: mismatch: {mismatches[-1]}")
+    for grade in args.grade:
+        for name, slack in slacks[grade].items():
+            if name in traced and slack[0] == "unconstrained":
+                mismatches.append(f"bus '{name}' has no timed path at {grade_name(grade)}")
+                print(f"bus_plan: mismatch: {mismatches[-1]}")
 
     rows = []
     for bus in buses:
         name = bus["name"]
         if name not in traced:
-            rows.append([name, "0", "", bus["length"], "missing", "", "", ""])
+            rows.append([name, "0", "", bus["length"], "missing", "", ""] + [""] * len(args.grade))
             continue
         result = traced[name]
-        slack = slacks[name]
         rows.append([
             name,
             str(len(result["driving_pins"])),
@@ -834,8 +851,7 @@ def main():
             layer_text(result["layers"], layers),
             str(len(result["repeaters"])),
             str(len(result["stations"])) if result["stations"] else "none",
-            slack[0],
-        ])
+        ] + [slacks[grade][name][0] for grade in args.grade])
         bound = bus["longest"] * (1.0 + tolerance)
         if result["span"][0] > bound:
             mismatches.append(f"bus '{name}' spans {result['span'][0]:.0f} um, over its planned "
@@ -846,9 +862,12 @@ def main():
               f"span {result['span'][0]:.0f} um "
               f"({plain(result['span'][1] or '')} to {plain(result['span'][2] or '')}), "
               f"{len(result['repeaters'])} repeaters, {len(result['logic'])} logic cells, "
-              f"{len(result['stations'])} stations, slack {' '.join(slack)}")
+              f"{len(result['stations'])} stations")
+        for grade in args.grade:
+            print(f"  slack at {grade_name(grade)}: {' '.join(slacks[grade][name])}")
 
-    write_table(args.out, run_name, rows, slacks.get("parasitics", "no timing"))
+    notes = sorted({slacks[grade].get("parasitics", "no timing") for grade in args.grade})
+    write_table(args.out, run_name, rows, ", ".join(notes), args.grade)
     print(f"bus_plan: table written to {args.out}")
 
     if mismatches:
