@@ -790,21 +790,44 @@ mutant-proofs: mutant-ready $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/$(case)
 # ============================================================================
 
 # Every stage from the committed files, then the sign-off command at the
-# release bars, then the project's own checks. The figures of a release are
-# recorded first by a run of their own (make signoff-record), because the
-# sign-off command records only in a run that is neither a release nor CI;
-# its power split gives the power goals.
-.PHONY: signoff signoff-record own-checks lef-pins
+# release bars of each grade, then the project's own checks once on the
+# layout, with the power goals judged on each grade's own run. The figures
+# of a release are recorded first by runs of their own (make
+# signoff-record), because the sign-off command records only in a run that
+# is neither a release nor CI; their power split gives the power goals.
+#
+# A whole run takes about 50 minutes and up to 36 GB, so the configurations
+# run one after the other and never side by side.
+SIGNOFF_RUNS   := $(TOP) $(TOP)_1000
+SIGNOFF_CONFIG  = signoff/$(1).toml
+
+# The sign-off runs stand on a recipe line without $(MAKE), so that make -n
+# only prints them. Each run's exit status goes to the verdicts file, which
+# is judged after the project's own checks.
+.PHONY: signoff signoff-record own-checks power-goals-runs lef-pins
 signoff: all
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/tpe.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) \
-		> $(BUILD)/signoff/$(TOP).log 2>&1; status=$$?; \
-	tail -3 $(BUILD)/signoff/$(TOP).log; \
-	$(MAKE) own-checks POWER_RUN=$(BUILD)/signoff/$(TOP) || status=1; exit $$status
+	rm -f $(BUILD)/signoff/verdicts
+	@for run in $(SIGNOFF_RUNS); do \
+		echo "signoff: $$run"; \
+		signoff run $(call SIGNOFF_CONFIG,$$run) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$run \
+			> $(BUILD)/signoff/$$run.log 2>&1; \
+		echo "$$run $$?" >> $(BUILD)/signoff/verdicts; \
+		tail -3 $(BUILD)/signoff/$$run.log; \
+	done
+	$(MAKE) own-checks
+	@! grep -v ' 0$$' $(BUILD)/signoff/verdicts || { echo "signoff: not every configuration passed"; exit 1; }
 
 own-checks:
-	$(MAKE) checks hold-classes scan-shift xprop gate-reset enable-duty power-goals bus-plan \
+	$(MAKE) checks hold-classes scan-shift xprop gate-reset enable-duty power-goals-runs bus-plan \
 		integration-tables abstract-probe abstract-route lef-pins
+
+# Each grade's power split in a folder of its own. The goals take the grade
+# from the run's core period.
+power-goals-runs:
+	@status=0; for run in $(SIGNOFF_RUNS); do \
+		$(MAKE) power-goals POWER_RUN=$(BUILD)/signoff/$$run POWER_DIR=$(BUILD)/power_groups/$$run || status=1; \
+	done; exit $$status
 
 # The release keeps the pins of release 1.0.1, shape by shape.
 lef-pins: $(BUILD)/handoff/$(TOP).lef
@@ -812,5 +835,13 @@ lef-pins: $(BUILD)/handoff/$(TOP).lef
 
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 
+# One record run a grade, each writing the rows of its own name into
+# runs/signoff.csv.
 signoff-record: all
-	signoff run signoff/tpe.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_record
+	mkdir -p $(BUILD)/signoff
+	@status=0; for run in $(SIGNOFF_RUNS); do \
+		echo "signoff-record: $$run"; \
+		signoff run $(call SIGNOFF_CONFIG,$$run) --record --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) \
+			--out $(BUILD)/signoff/$${run}_record > $(BUILD)/signoff/$${run}_record.log 2>&1 || status=1; \
+		tail -3 $(BUILD)/signoff/$${run}_record.log; \
+	done; exit $$status
