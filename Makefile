@@ -208,9 +208,28 @@ picture-%: $(BUILD)/%/$(TOP).odb
 # Hand-off views
 # ============================================================================
 
+# Speed grades with their core periods in ps, as the constraints give them,
+# and the stems of their hand-off SDC files. The 1 GHz files keep the names
+# of the earlier releases.
+GRADES           := 1000 850
+CORE_PERIOD_1000 := 1000
+CORE_PERIOD_850  := 1176
+SDC_STEM_1000    := $(TOP)
+SDC_STEM_850     := $(TOP)_850
+
+# Core periods of the grades other than $(1), as alternatives of a pattern
+space         := $(subst ,, )
+other_periods  = $(subst $(space),|,$(strip $(foreach other,$(filter-out $(1),$(GRADES)),$(CORE_PERIOD_$(other)))))
+
 # The timing models are written from constraints without the input drivers,
 # which would otherwise count into every arc of the model.
 MODEL_SDC := $(BUILD)/handoff/$(TOP)_model.sdc
+
+# The models, the port timing and the SPEF serve both grades and are written
+# at the one that the flow closes. The arcs hold no value that depends on the
+# period, which make model-grades shows by writing the first corner again at
+# the other grade.
+MODEL_GRADE := 1000
 
 $(MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -220,8 +239,8 @@ $(MODEL_SDC): $(FUNC_SDC)
 # timing, and the first corner's session the raw abstract and the netlist.
 $(BUILD)/handoff/raw/$(TOP).%.lib: $(BUILD)/recover/$(TOP).odb $(MODEL_SDC) flow/handoff.tcl
 	@mkdir -p $(BUILD)/handoff
-	HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(BUILD)/handoff STAGE_DIR=$(BUILD)/handoff \
-		FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
+	GRADE=$(MODEL_GRADE) HANDOFF_CORNER=$* HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$(BUILD)/handoff \
+		STAGE_DIR=$(BUILD)/handoff FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
 		$(PNR) flow/handoff.tcl > $(BUILD)/handoff/handoff.$*.log 2>&1 \
 		|| { tail -20 $(BUILD)/handoff/handoff.$*.log; exit 1; }
 
@@ -232,24 +251,52 @@ $(BUILD)/handoff/$(TOP).%.lib: $(BUILD)/handoff/raw/$(TOP).%.lib $(MODEL_SDC) sc
 HANDOFF_RAW   := $(BUILD)/handoff/raw/$(TOP).$(firstword $(CORNERS)).lib
 HANDOFF_ALL   := $(foreach corner,$(CORNERS),$(BUILD)/handoff/$(TOP).$(corner).lib)
 MODES         := func shift
-HANDOFF_SDC   := $(foreach mode,$(MODES),$(BUILD)/handoff/$(TOP).$(mode).sdc)
+HANDOFF_SDC   := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(BUILD)/handoff/$(SDC_STEM_$(grade)).$(mode).sdc))
 TECH_LEF      := $(firstword $(LEF_FILES))
 
 # The abstract covers M1 to M7 whole, but for the pins' access.
 $(BUILD)/handoff/$(TOP).lef: $(HANDOFF_RAW) scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py --lef $(BUILD)/handoff/raw/$(TOP).lef --tech $(TECH_LEF) --out $@
 
-# One SDC for each mode that reads no other file, with the port budgets
-# resolved against the routed tree at the first corner.
-$(BUILD)/handoff/$(TOP).%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_RAW) flow/handoff_sdc.tcl
-	HANDOFF_CORNERS="$(CORNERS)" STAGE_DIR=$(@D) FINAL_DB=$(BUILD)/final/$(TOP).odb \
-		HANDOFF_SPEF=$(BUILD)/handoff/$(TOP).$(firstword $(CORNERS)).spef MODE_SDC=$< OUT_SDC=$@ \
-		$(PNR) flow/handoff_sdc.tcl > $(@D)/handoff_sdc.$*.log 2>&1 \
-		|| { tail -20 $(@D)/handoff_sdc.$*.log; exit 1; }
-	@! grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $@ || { echo "handoff: $@ reads another file"; exit 1; }
+# One SDC for each mode and grade that reads no other file, with the port
+# budgets resolved against the routed tree at the first corner. Each must
+# hold its own grade's core period, as the bound of the reset wires in both
+# modes, and no other grade's.
+define handoff_sdc_rule
+$$(BUILD)/handoff/$$(SDC_STEM_$(1)).%.sdc: constraints/$$(TOP)_%.sdc $$(HANDOFF_RAW) flow/handoff_sdc.tcl
+	GRADE=$(1) HANDOFF_CORNERS="$$(CORNERS)" STAGE_DIR=$$(@D) FINAL_DB=$$(BUILD)/final/$$(TOP).odb \
+		HANDOFF_SPEF=$$(BUILD)/handoff/$$(TOP).$$(firstword $$(CORNERS)).spef MODE_SDC=$$< OUT_SDC=$$@ \
+		$$(PNR) flow/handoff_sdc.tcl > $$(@D)/handoff_sdc.$(1).$$*.log 2>&1 \
+		|| { tail -20 $$(@D)/handoff_sdc.$(1).$$*.log; rm -f $$@; exit 1; }
+	@! grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $$@ || { echo "handoff: $$@ reads another file"; rm -f $$@; exit 1; }
+	@grep -qE ' $$(CORE_PERIOD_$(1))\.0000\]?$$$$' $$@ \
+		|| { echo "handoff: $$@ has no bound of $$(CORE_PERIOD_$(1)) ps"; rm -f $$@; exit 1; }
+	@! grep -nE ' ($$(call other_periods,$(1)))\.0000\]?$$$$' $$@ \
+		|| { echo "handoff: $$@ holds the period of another grade"; rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_sdc_rule,$(grade))))
 
 $(BUILD)/handoff/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	cp $< $@
+
+# The first corner's raw model written again at each other grade, which must
+# equal MODEL_GRADES_LIB, the hand-off model, byte for byte.
+MODEL_GRADES_DIR ?= $(BUILD)/model_grades
+MODEL_GRADES_LIB ?= $(HANDOFF_RAW)
+
+.PHONY: model-grades
+model-grades: $(MODEL_GRADES_LIB) $(MODEL_SDC)
+	@for grade in $(filter-out $(MODEL_GRADE),$(GRADES)); do \
+		dir=$(MODEL_GRADES_DIR)/$$grade; mkdir -p $$dir; \
+		GRADE=$$grade HANDOFF_CORNER=$(firstword $(CORNERS)) HANDOFF_CORNERS="$(CORNERS)" HANDOFF_DIR=$$dir \
+			STAGE_DIR=$$dir FINAL_DB=$(BUILD)/final/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
+			$(PNR) flow/handoff.tcl > $$dir/handoff.log 2>&1 || { tail -20 $$dir/handoff.log; exit 1; }; \
+		if cmp $(MODEL_GRADES_LIB) $$dir/raw/$(TOP).$(firstword $(CORNERS)).lib; then \
+			echo "model-grades: $(notdir $(MODEL_GRADES_LIB)) at grade $(MODEL_GRADE) equals the model at grade $$grade"; \
+		else \
+			echo "model-grades: FAIL, $(MODEL_GRADES_LIB) differs from the model at grade $$grade"; exit 1; \
+		fi; \
+	done
 
 lef: $(BUILD)/handoff/$(TOP).lef
 netlist: $(HANDOFF_RAW)
@@ -273,8 +320,10 @@ check_utilization: $(BUILD)/floorplan/$(TOP).odb
 check_vt: $(HANDOFF_RAW)
 	python3 scripts/check_vt.py --netlist $(BUILD)/handoff/$(TOP).v
 
+# The one layout serves both grades, so each clock report is held to the
+# bounds of each grade, of which 1 GHz is the tighter.
 check_clock: $(BUILD)/cts/$(TOP).odb
-	python3 scripts/check_clock.py $(BUILD)/cts/clock.rpt \
+	python3 scripts/check_clock.py $(foreach grade,$(GRADES),--core-period $(CORE_PERIOD_$(grade))) $(BUILD)/cts/clock.rpt \
 		$(if $(wildcard $(BUILD)/route/clock.rpt),$(BUILD)/route/clock.rpt) \
 		$(if $(wildcard $(BUILD)/eco/func/clock.rpt),$(BUILD)/eco/func/clock.rpt)
 
@@ -419,7 +468,8 @@ power-goals: power-groups
 # Bus plan
 # ============================================================================
 
-# The as-built table of the bus plan, from the routed DEF. The hand-off SPEF
+# The as-built table of the bus plan, from the routed DEF, with each bus's
+# worst slack at each grade from a timing run of its own. The hand-off SPEF
 # of the slow corner is read only when it is newer than the DEF, because an
 # older one belongs to another layout; otherwise the routed wires are
 # extracted again.
@@ -437,7 +487,8 @@ bus-plan:
 	python3 scripts/bus_plan.py --plan doc/bus_plan.rst --def $(BUS_DEF) \
 		--lef $(LEF_FILES) --liberty $(BUS_LIBS) \
 		$(shell test -f $(BUS_SPEF) -a $(BUS_SPEF) -nt $(BUS_DEF) && echo --spef $(BUS_SPEF)) \
-		--timing-command "$(BUS_TIMING)" --run-name "$(BUS_RUN)" --out $(BUS_DIR)/as_built.rst
+		--timing-command "$(BUS_TIMING)" --run-name "$(BUS_RUN)" $(foreach grade,$(GRADES),--grade $(grade)) \
+		--out $(BUS_DIR)/as_built.rst
 
 # ============================================================================
 # Timing classes
@@ -740,21 +791,44 @@ mutant-proofs: mutant-ready $(foreach case,$(MUTANT_CASES),$(MUTANT_DIR)/$(case)
 # ============================================================================
 
 # Every stage from the committed files, then the sign-off command at the
-# release bars, then the project's own checks. The figures of a release are
-# recorded first by a run of their own (make signoff-record), because the
-# sign-off command records only in a run that is neither a release nor CI;
-# its power split gives the power goals.
-.PHONY: signoff signoff-record own-checks lef-pins
+# release bars of each grade, then the project's own checks once on the
+# layout, with the power goals judged on each grade's own run. The figures
+# of a release are recorded first by runs of their own (make
+# signoff-record), because the sign-off command records only in a run that
+# is neither a release nor CI; their power split gives the power goals.
+#
+# A whole run takes about 50 minutes and up to 36 GB, so the configurations
+# run one after the other and never side by side.
+SIGNOFF_RUNS   := $(TOP) $(TOP)_1000
+SIGNOFF_CONFIG  = signoff/$(1).toml
+
+# The sign-off runs stand on a recipe line without $(MAKE), so that make -n
+# only prints them. Each run's exit status goes to the verdicts file, which
+# is judged after the project's own checks.
+.PHONY: signoff signoff-record own-checks power-goals-runs lef-pins
 signoff: all
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/tpe.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) \
-		> $(BUILD)/signoff/$(TOP).log 2>&1; status=$$?; \
-	tail -3 $(BUILD)/signoff/$(TOP).log; \
-	$(MAKE) own-checks POWER_RUN=$(BUILD)/signoff/$(TOP) || status=1; exit $$status
+	rm -f $(BUILD)/signoff/verdicts
+	@for run in $(SIGNOFF_RUNS); do \
+		echo "signoff: $$run"; \
+		signoff run $(call SIGNOFF_CONFIG,$$run) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$run \
+			> $(BUILD)/signoff/$$run.log 2>&1; \
+		echo "$$run $$?" >> $(BUILD)/signoff/verdicts; \
+		tail -3 $(BUILD)/signoff/$$run.log; \
+	done
+	$(MAKE) own-checks
+	@! grep -v ' 0$$' $(BUILD)/signoff/verdicts || { echo "signoff: not every configuration passed"; exit 1; }
 
 own-checks:
-	$(MAKE) checks hold-classes scan-shift xprop gate-reset enable-duty power-goals bus-plan \
+	$(MAKE) checks hold-classes scan-shift xprop gate-reset enable-duty power-goals-runs bus-plan \
 		integration-tables abstract-probe abstract-route lef-pins
+
+# Each grade's power split in a folder of its own. The goals take the grade
+# from the run's core period.
+power-goals-runs:
+	@status=0; for run in $(SIGNOFF_RUNS); do \
+		$(MAKE) power-goals POWER_RUN=$(BUILD)/signoff/$$run POWER_DIR=$(BUILD)/power_groups/$$run || status=1; \
+	done; exit $$status
 
 # The release keeps the pins of release 1.0.1, shape by shape.
 lef-pins: $(BUILD)/handoff/$(TOP).lef
@@ -762,5 +836,13 @@ lef-pins: $(BUILD)/handoff/$(TOP).lef
 
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 
+# One record run a grade, each writing the rows of its own name into
+# runs/signoff.csv.
 signoff-record: all
-	signoff run signoff/tpe.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_record
+	mkdir -p $(BUILD)/signoff
+	@status=0; for run in $(SIGNOFF_RUNS); do \
+		echo "signoff-record: $$run"; \
+		signoff run $(call SIGNOFF_CONFIG,$$run) --record --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) \
+			--out $(BUILD)/signoff/$${run}_record > $(BUILD)/signoff/$${run}_record.log 2>&1 || status=1; \
+		tail -3 $(BUILD)/signoff/$${run}_record.log; \
+	done; exit $$status
