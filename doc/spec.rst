@@ -735,7 +735,57 @@ and 16 ways were synthesized from the same RTL, and 16 ways, which come
 nearest the estimate, were kept. Four ways move about 900 cells, so the count
 cannot be steered further by W. The block is neither padded nor cut.
 
-15. Releases
+15. Speed grades
+================
+
+One layout serves two grades of the core clock. It is built with the
+constraints of the 1 GHz grade and signed off at both, from the same
+netlist, DEF and GDS. The constraints of both grades are the same files,
+and a grade variable sets the core period and the edge budgets. Only these
+figures differ between the grades.
+
+.. table:: Grades
+
+   ========================================= ============ ============
+   Figure                                    850 MHz      1 GHz
+   ========================================= ============ ============
+   ``clk_core`` period in ``func``           1.176 ns     1.000 ns
+   west edge, in and out (65%)               765 ps       650 ps
+   time left inside at the west edge         411 ps       350 ps
+   east edge, in and out (40%)               470 ps       400 ps
+   scan ports in ``func`` (half a period)    588 ps       500 ps
+   crossings and resets, ``set_max_delay``   1.176 ns     1.000 ns
+   ========================================= ============ ============
+
+The register clock (5.0 ns), the shift clock (10 ns), the south edge
+budget (2.0 ns of ``clk_reg``), the uncertainties, the derates and the
+corners are the same at both grades. The latency bounds are counted in
+cycles (sections 3 and 9), so they are met at both grades by the same RTL.
+At 1 GHz the register clock spans exactly five core cycles.
+
+A macro loop leaves about 725 ps at 1 GHz for the logic and wire between
+the macro's clock-to-output with its derate (240 ps) and the 35 ps of
+uncertainty. The release 1.2.1 layout, timed at 1 GHz before its leakage
+recovery, missed by up to 132 ps on 246 endpoints, all of it cell logic.
+The RTL revision of release 1.3 shortens the logic of those paths without a
+new cycle on any path whose cycle an outcome states: the latency-bound
+buses, the limit count, the epoch pulse, the resident counts and their
+deltas, the selector's walk and the landing of a register write. Register
+stages stand only on the demotion command bus and the credit return
+(section 10.2).
+
+SLVT cells stand only on the paths that the RTL revision could not shorten.
+The layout flow names them as classes by their start and end instances, and
+after each setup repair it swaps every cell of a failing path of those
+classes to its SLVT twin, the path's flip-flops included. No repair chooses
+SLVT on its own, and the share stays within 28% of the cells. The
+flip-flops of every other path stay on LVT.
+
+Hold repair and the leakage recovery work to the setup goal of the 1 GHz
+grade, 0 ps at SS, which leaves every path at least 176 ps more at
+850 MHz.
+
+16. Releases
 ============
 
 The releases and the commits that hold their build inputs are as follows.
