@@ -126,3 +126,10 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 33_release_121,2026-12-24,8d0cf84 (clean checkout),make signoff,44.4,0,4.6,0,0,7645.96,SIGNOFF PASS 29 checks; own checks pass; standard-cell power 9.886 mW
 32_bench_121_complete,2026-12-24,9d507c4,make -j3 mutant-proofs,,,,,,,core ready rule proved in 0.09 s; mutant 5 equivalent in 20 s; mutant 109 equivalent in 447 s; 10 min 37 s
 33_release_121,2026-12-24,93de85e (fresh clone),.ci/run,,,,,,,7 passed in 1183 s with an empty HOME
+34_measure_1000,2026-12-24,8f17a7b layout before recovery,sign-off slack at 1 GHz,-132.1,-8518.6,,,,,246 of 21395 endpoints miss; classes by make timing-classes
+36_layout_1000,2026-12-24,4155e13 (release 1.2.1 RTL),placement,-38.8,-1815.7,,,,,flow at 1 GHz on the unchanged RTL
+36_layout_1000,2026-12-24,4155e13 (release 1.2.1 RTL),route,-13.6,-14.3,-64.2,,0,,grant round trip the only miss
+36_layout_1000,2026-12-24,4155e13 (release 1.2.1 RTL),sign-off slack at 1 GHz,-2.4,-2.4,3.0,,,,1 endpoint: u_trk0 meta macro to u_dem.u_queue_gate
+36_layout_1000,2026-12-24,ef07546 grant moved,placement,41.7,0,,,,,grant region in the north band
+36_layout_1000,2026-12-24,ef07546 grant moved,route,44.1,0,-22.9,,0,,
+36_layout_1000,2026-12-24,ef07546 grant moved,eco,10.3,0,5.0,,0,,344 hold buffers
