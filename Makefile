@@ -591,21 +591,27 @@ scan-shift:
 		--bench tests/scan_shift_tb.sv --out $(SCAN_DIR) \
 		--simulator "$(call SIM_GATES,scan_shift_tb,$(SCAN_DIR)/files.f)"
 
-# One bench run on the RTL in four states. The bench fails on a control
-# output that is unknown once reset has acted.
-XPROP_TEST ?= workload
-XPROP_RTL  ?= $(RTL_FILES)
-XPROP_DIR  ?= $(BUILD)/xprop
+# One bench run on the RTL in four states, around which tests/xprop_watch.sv
+# stands as the top. The bench fails on a control output that is unknown once
+# reset has acted, and the watch on a credit count that is unknown at any
+# clk_core edge after the first core reset.
+XPROP_TEST    ?= workload
+XPROP_RTL_DIR ?= rtl
+XPROP_RTL     ?= $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(RTL_FILES))
+XPROP_DIR     ?= $(BUILD)/xprop
 
 xprop:
 	@mkdir -p $(XPROP_DIR)
 	printf '%s\n' $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
-		$(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES)) > $(XPROP_DIR)/files.f
-	$(call SIM_XPROP,tpe_tb,$(XPROP_DIR)/files.f) +test=$(XPROP_TEST) > $(XPROP_DIR)/run.log 2>&1 \
+		$(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES)) tests/xprop_watch.sv > $(XPROP_DIR)/files.f
+	$(call SIM_XPROP,xprop_watch,$(XPROP_DIR)/files.f) +test=$(XPROP_TEST) > $(XPROP_DIR)/run.log 2>&1 \
 		|| { tail -20 $(XPROP_DIR)/run.log; exit 1; }
 	@grep -E '^BENCH ERROR' $(XPROP_DIR)/run.log | head -5
 	@grep -q '^BENCH PASS' $(XPROP_DIR)/run.log && ! grep -qE '^BENCH (ERROR|FAIL)' $(XPROP_DIR)/run.log \
 		|| { echo "xprop: $(XPROP_TEST) failed in four states, see $(XPROP_DIR)/run.log"; exit 1; }
+	@grep -q '^xprop_watch: PASS' $(XPROP_DIR)/run.log \
+		|| { grep '^xprop_watch' $(XPROP_DIR)/run.log; echo "xprop: $(XPROP_TEST) left a watched register unknown"; exit 1; }
+	@grep "^xprop_watch: u_" $(XPROP_DIR)/run.log
 	@echo "xprop: $(XPROP_TEST) passed in four states"
 
 # ============================================================================
