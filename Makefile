@@ -389,13 +389,14 @@ ci-flow: ci-place ci-equiv check_utilization
 # The load enable duty of every register group and clock gate in one bench
 # run on the RTL, and the reset values of the gated groups after every core
 # and register reset of the reset runs, both in four states. Each probe is
-# a top of its own around the bench, which it leaves as it is.
+# a top of its own around the bench, which it leaves as it is, and takes the
+# RTL of the four-state run, so XPROP_RTL_DIR puts a copy in place of rtl/.
 DUTY_TEST   ?= workload
 DUTY_DIR    ?= $(BUILD)/enable_duty
 RESET_TESTS := resets reset_random+seed=1
 RESET_DIR   ?= $(BUILD)/gate_reset
 PROBE_FILES  = $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
-               $(MACRO_MODELS) $(RTL_FILES) $(filter %_tb.sv,$(BENCH_FILES))
+               $(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES))
 
 .PHONY: enable-duty gate-reset
 enable-duty:

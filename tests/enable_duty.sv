@@ -140,13 +140,13 @@ module enable_duty;
     assign delta_step[r]   = (tb.dut.u_res.fold_write && tb.dut.u_res.fold_region == 6'(r))
                            || tb.dut.u_res.step[r] != '0;
     assign target_write[r] = tb.dut.u_sel.target_wr_valid && tb.dut.u_sel.target_wr_index == 6'(r);
-    assign excess_write[r] = tb.dut.u_dem.u_queue_gate.enable
-                           && ((tb.dut.u_dem.excess_valid && tb.dut.u_dem.excess_region == 6'(r))
-                               || (tb.dut.u_dem.build_valid && tb.dut.u_dem.build_region == 6'(r)));
+    assign excess_write[r] = tb.dut.u_grant.u_excess_gate.enable
+                           && ((tb.dut.u_grant.excess_valid && tb.dut.u_grant.excess_region == 6'(r))
+                               || (tb.dut.u_grant.build_valid && tb.dut.u_grant.build_region == 6'(r)));
   end
 
   for (genvar i = 0; i < 7; i++) begin : gen_store_row
-    assign store_write[i] = tb.dut.u_dem.u_queue_gate.enable && tb.dut.u_dem.build_valid
+    assign store_write[i] = tb.dut.u_dem.u_store_gate.enable && tb.dut.u_dem.stage_valid
                           && tb.dut.u_dem.write_pointer == 3'(i);
   end
 
@@ -481,30 +481,49 @@ module enable_duty;
               tb.dut.u_sel.u_walk_gate.enable && tb.dut.u_sel.walk_state == WALK_COUNT)
 
   // ==========================================================================
-  // Demotion
+  // Demotion grants
   // ==========================================================================
 
-  `CORE_GROUP(dem_excess, "u_dem.excess[*]",
-              "queue_clk && (excess_valid && excess_region == * || build_valid && build_region == *)",
+  `CORE_GROUP(grant_excess, "u_grant.excess[*]",
+              "excess_clk && (excess_valid && excess_region == * || build_valid && build_region == *)",
               64, excess_write)
-  `CORE_GROUP(dem_demote_active,  "u_dem.demote_active",  "none", 1, 1'b1)
-  `CORE_GROUP(dem_demote_owed,    "u_dem.demote_owed",    "none", 1, 1'b1)
-  `CORE_GROUP(dem_demote_restart, "u_dem.demote_restart", "none", 1, 1'b1)
-  `CORE_GROUP(dem_limit_wr_valid, "u_dem.limit_wr_valid", "none", 1, 1'b1)
-  `CORE_GROUP(dem_limit_data,     "u_dem.limit_data",     "none", 1, 1'b1)
-  `CORE_GROUP(dem_epoch_pulse,    "u_dem.epoch_pulse",    "none", 1, 1'b1)
-  `CORE_GROUP(dem_demote_limit,   "u_dem.demote_limit",   "none (holds unless limit_wr_valid)", 1,
-              tb.dut.u_dem.limit_wr_valid)
-  `CORE_GROUP(dem_grant_count,    "u_dem.grant_count",
+  `CORE_GROUP(grant_credit,         "u_grant.credit",
+              "none (holds unless granted != credit_return)", 1,
+              tb.dut.u_grant.granted != tb.dut.u_grant.credit_return)
+  `CORE_GROUP(grant_demote_active,  "u_grant.demote_active",  "none", 1, 1'b1)
+  `CORE_GROUP(grant_demote_owed,    "u_grant.demote_owed",    "none", 1, 1'b1)
+  `CORE_GROUP(grant_demote_restart, "u_grant.demote_restart", "none", 1, 1'b1)
+  `CORE_GROUP(grant_limit_wr_valid, "u_grant.limit_wr_valid", "none", 1, 1'b1)
+  `CORE_GROUP(grant_limit_data,     "u_grant.limit_data",     "none", 1, 1'b1)
+  `CORE_GROUP(grant_epoch_pulse,    "u_grant.epoch_pulse",    "none", 1, 1'b1)
+  `CORE_GROUP(grant_demote_limit,   "u_grant.demote_limit",   "none (holds unless limit_wr_valid)", 1,
+              tb.dut.u_grant.limit_wr_valid)
+  `CORE_GROUP(grant_count,          "u_grant.grant_count",
               "none (holds unless epoch_pulse || build_valid)", 1,
-              tb.dut.u_dem.epoch_pulse || tb.dut.u_dem.build_valid)
-  `CORE_GROUP(dem_limit_reached,  "u_dem.limit_reached",  "none", 1, 1'b1)
-  `CORE_GROUP(dem_grant_enable,   "u_dem.grant_enable",   "none", 1, 1'b1)
-  `CORE_GROUP(dem_build_valid,    "u_dem.build_valid",    "queue_clk", 1,
-              tb.dut.u_dem.u_queue_gate.enable)
-  `CORE_GROUP(dem_build_entry,    "u_dem.build_entry",    "queue_clk && (dem0_req || dem1_req)", 1,
-              tb.dut.u_dem.u_queue_gate.enable && (tb.dut.u_dem.dem0_req || tb.dut.u_dem.dem1_req))
-  `CORE_GROUP(dem_store,          "u_dem.store[*]",       "queue_clk && build_valid && write_pointer == *",
+              tb.dut.u_grant.epoch_pulse || tb.dut.u_grant.build_valid)
+  `CORE_GROUP(grant_count_plus_one, "u_grant.count_plus_one",
+              "none (holds unless epoch_pulse || build_valid)", 1,
+              tb.dut.u_grant.epoch_pulse || tb.dut.u_grant.build_valid)
+  `CORE_GROUP(grant_count_plus_two, "u_grant.count_plus_two",
+              "none (holds unless epoch_pulse || build_valid)", 1,
+              tb.dut.u_grant.epoch_pulse || tb.dut.u_grant.build_valid)
+  `CORE_GROUP(grant_limit_reached,  "u_grant.limit_reached",  "none", 1, 1'b1)
+  `CORE_GROUP(grant_grant_enable,   "u_grant.grant_enable",   "none", 1, 1'b1)
+  `CORE_GROUP(grant_build_valid,    "u_grant.build_valid",    "excess_clk", 1,
+              tb.dut.u_grant.u_excess_gate.enable)
+  `CORE_GROUP(grant_build_entry,    "u_grant.build_entry",    "excess_clk && (dem0_req || dem1_req)", 1,
+              tb.dut.u_grant.u_excess_gate.enable
+              && (tb.dut.u_grant.dem0_req || tb.dut.u_grant.dem1_req))
+
+  // ==========================================================================
+  // Migration queue
+  // ==========================================================================
+
+  `CORE_GROUP(dem_stage_valid,    "u_dem.stage_valid",    "store_clk", 1,
+              tb.dut.u_dem.u_store_gate.enable)
+  `CORE_GROUP(dem_stage_entry,    "u_dem.stage_entry",    "store_clk && build_valid", 1,
+              tb.dut.u_dem.u_store_gate.enable && tb.dut.u_dem.build_valid)
+  `CORE_GROUP(dem_store,          "u_dem.store[*]",       "store_clk && stage_valid && write_pointer == *",
               7, store_write)
   `CORE_GROUP(dem_pin_entry,      "u_dem.pin_entry",      "pin_free && refill_valid", 1,
               tb.dut.u_dem.pin_free && tb.dut.u_dem.refill_valid)
@@ -514,6 +533,7 @@ module enable_duty;
   `CORE_GROUP(dem_store_count,    "u_dem.store_count",
               "none (holds unless store_push != store_pop)", 1,
               tb.dut.u_dem.store_push != tb.dut.u_dem.store_pop)
+  `CORE_GROUP(dem_credit_return,  "u_dem.credit_return",  "none", 1, 1'b1)
 
   // ==========================================================================
   // Register unit, register side
@@ -622,9 +642,11 @@ module enable_duty;
               tb.dut.u_sel.u_walk_gate.enable)
   `CORE_GROUP(gate_row,    "u_sel.gen_row[*].u_row_gate",
               "walk_state == WALK_READ && clear_arrived && receive_index == *", 16, row_gate)
-  `CORE_GROUP(gate_queue,  "u_dem.u_queue_gate",
+  `CORE_GROUP(gate_excess, "u_grant.u_excess_gate",
               "rst | excess_valid | dem0_req | dem1_req | build_valid", 1,
-              tb.dut.u_dem.u_queue_gate.enable)
+              tb.dut.u_grant.u_excess_gate.enable)
+  `CORE_GROUP(gate_store,  "u_dem.u_store_gate",       "rst | build_valid | stage_valid", 1,
+              tb.dut.u_dem.u_store_gate.enable)
   `CORE_GROUP(gate_core,   "u_regs.u_core_gate",       "rst_core | req_seen | (core_state != CORE_IDLE)", 1,
               tb.dut.u_regs.u_core_gate.enable)
 
@@ -646,8 +668,8 @@ module enable_duty;
               "rst | sweep_active | serve_access | serve_pop", 1, tb.dut.u_trk1.u_queue_gate.enable)
   `CORE_GROUP(gate_result,      "u_res.u_result_gate",
               "sel_read_done | reg_read_done | budget_read_done", 1, tb.dut.u_res.u_result_gate.enable)
-  `CORE_GROUP(gate_limit,       "u_dem.u_limit_gate",
-              "rst | limit_wr_valid | epoch_pulse | build_valid", 1, tb.dut.u_dem.u_limit_gate.enable)
+  `CORE_GROUP(gate_limit,       "u_grant.u_limit_gate",
+              "rst | limit_wr_valid | epoch_pulse | build_valid", 1, tb.dut.u_grant.u_limit_gate.enable)
   `CORE_GROUP(gate_epochs,      "u_regs.u_epochs_gate",    "rst_core | epoch_seen", 1,
               tb.dut.u_regs.u_epochs_gate.enable)
   `CORE_GROUP(gate_samples,     "u_regs.u_samples_gate",   "rst_core | sample_seen", 1,

@@ -136,7 +136,7 @@ module gate_reset;
 
   for (genvar r = 0; r < 64; r++) begin : gen_region
     assign target_now[8*r +: 8]  = tb.dut.u_sel.target[r];
-    assign excess_now[13*r +: 13] = tb.dut.u_dem.excess[r];
+    assign excess_now[13*r +: 13] = tb.dut.u_grant.excess[r];
   end
 
   for (genvar k = 0; k < 8; k++) begin : gen_queue
@@ -164,8 +164,8 @@ module gate_reset;
   `CORE_RESET(sel_count_rd_valid,  "u_sel.count_rd_valid",    1, tb.dut.u_sel.count_rd_valid, 0)
   `CORE_RESET(sel_budget_wr_valid, "u_sel.budget_wr_valid",   1, tb.dut.u_sel.budget_wr_valid, 0)
   `CORE_RESET(sel_excess_valid,    "u_sel.excess_valid",      1, tb.dut.u_sel.excess_valid, 0)
-  `CORE_RESET(dem_excess,          "u_dem.excess[*]",         832, excess_now, 0)
-  `CORE_RESET(dem_build_valid,     "u_dem.build_valid",       1, tb.dut.u_dem.build_valid, 0)
+  `CORE_RESET(grant_excess,        "u_grant.excess[*]",       832, excess_now, 0)
+  `CORE_RESET(grant_build_valid,   "u_grant.build_valid",     1, tb.dut.u_grant.build_valid, 0)
   `CORE_RESET(regs_core_state,     "u_regs.core_state",       2, tb.dut.u_regs.core_state, 0)
   `CORE_RESET(regs_ack_level,      "u_regs.ack_level",        1, tb.dut.u_regs.ack_level, 0)
   `CORE_RESET(regs_abandon,        "u_regs.abandon",          1, tb.dut.u_regs.abandon, 0)
@@ -194,14 +194,29 @@ module gate_reset;
   `CORE_RESET(trk1_head,       "u_trk1.head[*]",      88, trk1_head_now, 0)
   `CORE_RESET(trk1_count,      "u_trk1.count[*]",     96, trk1_count_now, COUNT_RESET)
   `CORE_RESET(trk1_tail,       "u_trk1.tail[*]",      248, trk1_tail_now, TAIL_RESET)
-  `CORE_RESET(dem_demote_limit, "u_dem.demote_limit", 16, tb.dut.u_dem.demote_limit, 0)
-  `CORE_RESET(dem_grant_count,  "u_dem.grant_count",  16, tb.dut.u_dem.grant_count, 0)
+  `CORE_RESET(grant_demote_limit, "u_grant.demote_limit", 16, tb.dut.u_grant.demote_limit, 0)
+  `CORE_RESET(grant_count,        "u_grant.grant_count",  16, tb.dut.u_grant.grant_count, 0)
   `CORE_RESET(regs_epochs,     "u_regs.epochs_count",    32, tb.dut.u_regs.epochs_count, 0)
   `CORE_RESET(regs_samples,    "u_regs.samples_count",   32, tb.dut.u_regs.samples_count, 0)
   `CORE_RESET(regs_skips,      "u_regs.skips_count",     32, tb.dut.u_regs.skips_count, 0)
   `CORE_RESET(regs_drops,      "u_regs.drops_count",     32, tb.dut.u_regs.drops_count, 0)
   `CORE_RESET(regs_demotions,  "u_regs.demotions_count", 32, tb.dut.u_regs.demotions_count, 0)
   `CORE_RESET(regs_lane_drop,  "u_regs.lane_drop_count", 32, tb.dut.u_regs.lane_drop_count, 0)
+
+  // ==========================================================================
+  // Groups behind the clock gates of release 1.3
+  // ==========================================================================
+
+  `CORE_RESET(grant_count_plus_one, "u_grant.count_plus_one", 16, tb.dut.u_grant.count_plus_one,
+              16'd1)
+  `CORE_RESET(grant_count_plus_two, "u_grant.count_plus_two", 16, tb.dut.u_grant.count_plus_two,
+              16'd2)
+  `CORE_RESET(dem_stage_valid,      "u_dem.stage_valid",      1, tb.dut.u_dem.stage_valid, 0)
+
+  // The credit count is on the free clock, and is checked here because a
+  // wrong start would let the queue take a ninth command or never fill.
+  `CORE_RESET(grant_credit, "u_grant.credit", tpe_pkg::CREDIT_W, tb.dut.u_grant.credit,
+              tpe_pkg::CREDIT_W'(tpe_pkg::MIG_DEPTH))
 
   // ==========================================================================
   // Report
