@@ -675,11 +675,20 @@ group with a synchronous reset has the domain's reset in its enable, so a
 reset of at least the stated length loads the group's reset value. Each
 enable comes from registers through at most four gates, because the gate's
 latch closes at the rising edge at the gate, ahead of the leaf buffers. The
-histogram counters' increment and forward loop, the resident deltas and the
-arbiter's sample queues, whose enables come from deep logic, stay on the
-free clock. The tree is built with the gates in it, and each gated
+histogram counters' increment and forward loop, the resident deltas, the
+arbiter's sample queues and the grant unit's credit count, whose enables
+come from deep logic, stay on the free clock, and so do the migration
+queue's pointers, count and pin register, which ``mig_ready`` steers
+(section 10.2). The tree is built with the gates in it, and each gated
 flip-flop's clock must arrive at SS within the skew of the ungated sinks of
 every flip-flop that feeds it.
+
+The grant unit's excess gate clocks the excess table, the build register
+and its command, and its limit gate the limit, the grant count and the
+count plus one and plus two. The queue's store gate clocks the stage
+register and the seven-entry store. Its enable takes the build register
+over the command bus from the north band, so that wire ends at the gate's
+enable pin as well as at the stage register.
 
 .. table:: Clock gates
 
@@ -690,8 +699,9 @@ every flip-flop that feeds it.
    ``u_sel.u_share_gate``                512 walk start
    ``u_sel.u_walk_gate``                 232 reset, walk start or walk active
    ``u_sel.gen_row[*].u_row_gate``   16 x 64 the row's clear word arriving
-   ``u_dem.u_queue_gate``              1,161 reset, excess, a bank's request, command build
-   ``u_dem.u_limit_gate``                 32 reset, limit write, epoch pulse, command build
+   ``u_grant.u_excess_gate``             874 reset, excess, a bank's request, command build
+   ``u_grant.u_limit_gate``               64 reset, limit write, epoch pulse, command build
+   ``u_dem.u_store_gate``                329 reset, command build or command stage
    ``u_regs.u_core_gate``                153 reset, request seen or core side busy
    ``u_regs.u_*_gate``, six counters  6 x 32 reset or the counter's event
    ``u_lane0/1.u_entry_gate``        2 x 456 a kept capture
