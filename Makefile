@@ -676,7 +676,7 @@ MUTANT_DIR    ?= $(BUILD)/mutants
 MUTANT_CASES  ?= mutant_005 mutant_109
 MUTANT_WALL   ?= 900
 MUTANT_UNITS  := tpe_sequencer tpe_lane_rx tpe_access_arb tpe_tracker_bank tpe_shadow_bank \
-                 tpe_hist_bank tpe_selector tpe_resident tpe_demote tpe_regs
+                 tpe_hist_bank tpe_selector tpe_resident tpe_grant tpe_demote tpe_regs
 MUTANT_MODEL  := tb/models/ICGx1_ASAP7_75t_R.sv
 MUTANT_LIBS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
