@@ -389,13 +389,14 @@ ci-flow: ci-place ci-equiv check_utilization
 # The load enable duty of every register group and clock gate in one bench
 # run on the RTL, and the reset values of the gated groups after every core
 # and register reset of the reset runs, both in four states. Each probe is
-# a top of its own around the bench, which it leaves as it is.
+# a top of its own around the bench, which it leaves as it is, and takes the
+# RTL of the four-state run, so XPROP_RTL_DIR puts a copy in place of rtl/.
 DUTY_TEST   ?= workload
 DUTY_DIR    ?= $(BUILD)/enable_duty
 RESET_TESTS := resets reset_random+seed=1
 RESET_DIR   ?= $(BUILD)/gate_reset
 PROBE_FILES  = $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
-               $(MACRO_MODELS) $(RTL_FILES) $(filter %_tb.sv,$(BENCH_FILES))
+               $(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES))
 
 .PHONY: enable-duty gate-reset
 enable-duty:
@@ -591,21 +592,27 @@ scan-shift:
 		--bench tests/scan_shift_tb.sv --out $(SCAN_DIR) \
 		--simulator "$(call SIM_GATES,scan_shift_tb,$(SCAN_DIR)/files.f)"
 
-# One bench run on the RTL in four states. The bench fails on a control
-# output that is unknown once reset has acted.
-XPROP_TEST ?= workload
-XPROP_RTL  ?= $(RTL_FILES)
-XPROP_DIR  ?= $(BUILD)/xprop
+# One bench run on the RTL in four states, around which tests/xprop_watch.sv
+# stands as the top. The bench fails on a control output that is unknown once
+# reset has acted, and the watch on a credit count that is unknown at any
+# clk_core edge after the first core reset.
+XPROP_TEST    ?= workload
+XPROP_RTL_DIR ?= rtl
+XPROP_RTL     ?= $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(RTL_FILES))
+XPROP_DIR     ?= $(BUILD)/xprop
 
 xprop:
 	@mkdir -p $(XPROP_DIR)
 	printf '%s\n' $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
-		$(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES)) > $(XPROP_DIR)/files.f
-	$(call SIM_XPROP,tpe_tb,$(XPROP_DIR)/files.f) +test=$(XPROP_TEST) > $(XPROP_DIR)/run.log 2>&1 \
+		$(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES)) tests/xprop_watch.sv > $(XPROP_DIR)/files.f
+	$(call SIM_XPROP,xprop_watch,$(XPROP_DIR)/files.f) +test=$(XPROP_TEST) > $(XPROP_DIR)/run.log 2>&1 \
 		|| { tail -20 $(XPROP_DIR)/run.log; exit 1; }
 	@grep -E '^BENCH ERROR' $(XPROP_DIR)/run.log | head -5
 	@grep -q '^BENCH PASS' $(XPROP_DIR)/run.log && ! grep -qE '^BENCH (ERROR|FAIL)' $(XPROP_DIR)/run.log \
 		|| { echo "xprop: $(XPROP_TEST) failed in four states, see $(XPROP_DIR)/run.log"; exit 1; }
+	@grep -q '^xprop_watch: PASS' $(XPROP_DIR)/run.log \
+		|| { grep '^xprop_watch' $(XPROP_DIR)/run.log; echo "xprop: $(XPROP_TEST) left a watched register unknown"; exit 1; }
+	@grep "^xprop_watch: u_" $(XPROP_DIR)/run.log
 	@echo "xprop: $(XPROP_TEST) passed in four states"
 
 # ============================================================================
@@ -669,7 +676,7 @@ MUTANT_DIR    ?= $(BUILD)/mutants
 MUTANT_CASES  ?= mutant_005 mutant_109
 MUTANT_WALL   ?= 900
 MUTANT_UNITS  := tpe_sequencer tpe_lane_rx tpe_access_arb tpe_tracker_bank tpe_shadow_bank \
-                 tpe_hist_bank tpe_selector tpe_resident tpe_demote tpe_regs
+                 tpe_hist_bank tpe_selector tpe_resident tpe_grant tpe_demote tpe_regs
 MUTANT_MODEL  := tb/models/ICGx1_ASAP7_75t_R.sv
 MUTANT_LIBS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
