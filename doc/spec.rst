@@ -639,14 +639,12 @@ to M7, and M8 and M9 carry power only. The lane capture and credit
 flip-flops and the migration output flip-flops are steered into bands along
 their edges during global placement.
 
-The demotion limit's registers (section 10.3), except the epoch pulse
-register, are held together with the command build register
-(``u_dem.build_valid``), whose data gate drives the grant, in a region of
-16 by 10 um at the west edge of the east strip's south part, centred at
-(252.5, 19.0) um from the die's lower-left corner. As in the release 1.1.1
-layout, they stand beside the grant's driver, so the limit adds one short
-select after the grant. The epoch pulse register is placed by the placer
-with the rest of the demotion unit.
+The grant unit (section 10.2), with the demotion limit and the credit
+count, is held in a region of the north band that spans both tracker
+channels and the two macros between them, from the tracker macros' top edge
+to the core's. The banks' demotion requests and grants then run only
+between the channels' north ends and the band, and the long wires of the
+demotion path are the command bus with its stage and the credit return.
 
 13. Clocking, power and test
 ============================
