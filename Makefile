@@ -560,11 +560,13 @@ xprop:
 # Seed sweep
 # ============================================================================
 
-# Every bench run that draws random values, over SEEDS, in four states as
-# the xprop target runs the bench and in two states as the sign-off builds
-# it. This sweep is not part of CI. It writes seeds.tsv and summary.txt to
-# SEED_DIR and fails on any run that fails, crashes, times out, prints no
-# BENCH PASS or does not start with its test name and seed.
+# Every bench run that draws random values, over SEEDS and at each core
+# period of PERIODS, in four states as the xprop target runs the bench and in
+# two states as the sign-off builds it. This sweep is not part of CI. It
+# writes seeds.tsv and summary.txt to SEED_DIR, one line a run with its
+# period, and fails on any run that fails, crashes, times out, prints no
+# BENCH PASS or does not start with its test name and seed, on a line missing
+# from seeds.tsv, and on a period that ran no run.
 #
 # Runs and what they draw at random:
 #   workload      pages, reuse, lanes and writes of conflict-free traffic
@@ -579,14 +581,25 @@ xprop:
 #   reset_random  settings, traffic, reset kind, point and length
 #   limit_epoch   region pages and refills, traffic around the clearings
 #   limit_writes  region pages and the wait before each limit write
+#
+# Core periods and the phase of clk_reg (5.0 ns) against clk_core:
+#   1.176         850 MHz grade, ratio 4.252
+#   1.000         1 GHz grade, ratio 5, the phase never moves
+#   0.998         ratio 5.01, one core cycle of phase every 100 clk_reg cycles
+#
+# The bench toggles clk_core every half period at its 1 ps precision, so
+# 0.999 ns runs as 1.000 ns and the script refuses it. A period must be an
+# even number of picoseconds.
 SEED_RUNS    := workload newpages pairs tails stress resets epoch_window epoch_demote \
                 reset_cycles reset_random limit_epoch limit_writes
 SEEDS        ?= 1..20
+PERIODS      ?= 1.176 1.000 0.998
 SEED_JOBS    ?= 4
 SEED_TIMEOUT ?= 600
 SEED_DIR     ?= $(BUILD)/bench_seeds
 SEED_FILES   := $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
                 $(MACRO_MODELS) $(RTL_FILES) $(filter %_tb.sv,$(BENCH_FILES))
+SEED_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
 
 .PHONY: bench-seeds
 $(SEED_DIR)/two_state/bench: $(SEED_FILES) tools/tools.mk
@@ -598,8 +611,8 @@ $(SEED_DIR)/two_state/bench: $(SEED_FILES) tools/tools.mk
 
 bench-seeds: $(SEED_DIR)/two_state/bench
 	printf '%s\n' $(SEED_FILES) > $(SEED_DIR)/files.f
-	python3 scripts/bench_seeds.py --runs "$(SEED_RUNS)" --seeds "$(SEEDS)" --jobs $(SEED_JOBS) \
-		--timeout $(SEED_TIMEOUT) --out $(SEED_DIR) \
+	python3 scripts/bench_seeds.py --runs "$(SEED_RUNS)" --seeds "$(SEEDS)" --periods "$(PERIODS)" \
+		--timescale "$(SEED_TIMESCALE)" --jobs $(SEED_JOBS) --timeout $(SEED_TIMEOUT) --out $(SEED_DIR) \
 		--simulator "four-state=$(call SIM_XPROP,tpe_tb,$(SEED_DIR)/files.f)" \
 		--simulator "verilator=$(SEED_DIR)/two_state/bench $(SIM_BINARY_ARGS)"
 
