@@ -77,10 +77,40 @@ Configuration writes leave it over the register access bus, which reaches
 every unit, and status and read values come back to it over the register
 status bus.
 
-The minimum reset length of 20 ns (interface specification, section 2)
-follows from the slowest synchronizer: a level crossing into ``clk_reg`` is
-seen after at most three ``clk_reg`` edges (15 ns), and one more edge is
-kept as margin.
+The minimum reset length of 20 ns (interface specification, section 2) is
+four ``clk_reg`` cycles, 17 ``clk_core`` cycles at 850 MHz and 20 at 1 GHz.
+The table gives, for each reset, what must be cleared while its pin is low
+and the longest time that takes at either grade. A synchronized reset
+asserts at once, but a register or clock gate that it reaches just before
+an edge may only act on the next one, so each clocked step is counted as
+two edges of its clock. A level crossing is seen after at most three edges
+of the receiving clock, the first of which may resolve to the old value.
+
+.. table:: Reset length at both grades
+
+   ============ ======================================================== ====================== ======== =========
+   Reset        Cleared while the pin is low                             Edges                  1 GHz    850 MHz
+   ============ ======================================================== ====================== ======== =========
+   either       reset synchronizer output, asynchronous assert           none                   0 ns     0 ns
+   core         registers with a synchronous reset, ``u_req_sync``       2 ``clk_core``         2.0 ns   2.4 ns
+   core         clock gates whose enable holds the reset                 2 ``clk_core``         2.0 ns   2.4 ns
+   core         core ready of the sequencer                              2 ``clk_core``         2.0 ns   2.4 ns
+   core         credit counter of ``tpe_grant`` loaded with 8            2 ``clk_core``         2.0 ns   2.4 ns
+   core         acknowledge level and core ready seen at ``clk_reg``     2 ``clk_core``, 3 reg  17.0 ns  17.4 ns
+   register     ``reg_ack`` and ``reg_rdata`` masked                     none                   0 ns     0 ns
+   register     request level, acknowledge pulse, both synchronizers     2 ``clk_reg``          10.0 ns  10.0 ns
+   register     withdrawn request seen at ``clk_core``                   2 reg, 3 ``clk_core``  13.0 ns  13.5 ns
+   ============ ======================================================== ====================== ======== =========
+
+The longest item is the acknowledge level and core ready, which the core
+clears behind the register unit's clock gate and the register side then
+synchronizes. It leaves 3.0 ns at 1 GHz and 2.6 ns at 850 MHz, less than
+one ``clk_reg`` cycle. Data registers without a reset, such as the lane
+capture flops, are masked by a valid or ready bit that clears in one edge.
+The core's acknowledge level falling after a register reset is seen only
+after the release, because ``u_ack_sync`` is held in reset. It is covered
+by the eight ``clk_reg`` cycles of interface section 2.2, not by the reset
+length.
 
 There are two sign-off modes. ``func`` is the mission mode with ``scan_en``
 at 0. ``shift`` holds ``scan_en`` at 1 and runs both clocks at 100 MHz.
