@@ -127,3 +127,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 32_bench_121_complete,2026-12-24,9d507c4,make -j3 mutant-proofs,,,,,,,core ready rule proved in 0.09 s; mutant 5 equivalent in 20 s; mutant 109 equivalent in 447 s; 10 min 37 s
 33_release_121,2026-12-24,93de85e (fresh clone),.ci/run,,,,,,,7 passed in 1183 s with an empty HOME
 35_seeds_1000,2026-12-25,41a2621,make bench-seeds at 1.000 and 0.998 ns,,,,,,,947 of 960 passed in 92 min; no RTL fault; limit_epoch 6 and limit_writes 2 aim misses at 1.000 ns; limit_writes 3 at 0.998 ns; reset_random seed 8 a register port judge gap at both
+35_seeds_1000,2026-12-25,c431a65 (fresh clone),.ci/run,,,,,,,9 passed in 1375 s with an empty HOME beside the seed sweep; early checks of both grades side by side in 481 s
