@@ -133,3 +133,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 36_layout_1000,2026-12-24,ef07546 grant moved,placement,41.7,0,,,,,grant region in the north band
 36_layout_1000,2026-12-24,ef07546 grant moved,route,44.1,0,-22.9,,0,,
 36_layout_1000,2026-12-24,ef07546 grant moved,eco,10.3,0,5.0,,0,,344 hold buffers
+35_seeds_1000,2026-12-25,41a2621,make bench-seeds at 1.000 and 0.998 ns,,,,,,,947 of 960 passed in 92 min; no RTL fault; limit_epoch 6 and limit_writes 2 aim misses at 1.000 ns; limit_writes 3 at 0.998 ns; reset_random seed 8 a register port judge gap at both
+35_seeds_1000,2026-12-25,c431a65 (fresh clone),.ci/run,,,,,,,9 passed in 1375 s with an empty HOME beside the seed sweep; early checks of both grades side by side in 481 s
