@@ -401,10 +401,14 @@ The table gives each finding with its failing case, the fix and its cover.
        phase between the clocks never moves in a run, and a register access
        in the first cycle after a core reset is seen with one latency only.
      - moderate
-     - The seed sweep runs at 1.176, 1.000 and 0.999 ns. The last has a
-       ratio of 5.005 and sweeps a whole core cycle of phase in 200
-       register cycles.
-     - ``make bench-seeds`` at the three periods.
+     - The seed sweep runs at 1.176 and 1.000 ns and at a period that
+       sweeps the phase. The testbench's clocks toggle in whole steps of
+       1 ps, so 0.999 ns runs as 1.000 ns, and 0.998 ns takes its place,
+       with a ratio of 5.01 and a whole core cycle of phase in 100 register
+       cycles.
+     - ``make bench-seeds`` at 1.176, 1.000 and 0.998 ns (runs 35 and 37),
+       and ``tests/cases/period_step_tb.sv``, which shows the period that
+       the clocks apply.
    * - DR-31
      - With ``mig_ready`` low the queue fills to its depth D and no credit
        is in flight, so a grant that counts free entries as D less the

@@ -27,14 +27,15 @@ The block has two asynchronous clocks and one active-low reset for each.
    ============== ========= ============================= ==========================
    Port           Direction Function                      Domain
    ============== ========= ============================= ==========================
-   ``clk_core``   in        core clock, 850 MHz           lanes, tracker, engine
+   ``clk_core``   in        core clock, 850 MHz or 1 GHz  lanes, tracker, engine
    ``clk_reg``    in        register clock, 200 MHz       register port
    ``rst_core_n`` in        asynchronous core reset, low  ``clk_core``
    ``rst_reg_n``  in        asynchronous register reset   ``clk_reg``
    ============== ========= ============================= ==========================
 
 Each reset must be held low for at least 20 ns, which is four ``clk_reg``
-cycles and 17 ``clk_core`` cycles, with both clocks running. That covers the
+cycles and 17 ``clk_core`` cycles at 850 MHz or 20 at 1 GHz, with both
+clocks running. That covers the
 two-stage synchronizer of the slower clock in either direction. The resets may
 be asserted and released in any order and at any time.
 
