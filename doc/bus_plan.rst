@@ -123,10 +123,7 @@ driving register's own unit.
    command stage       42   ``u_grant.build_*``                    ``u_dem.*``
    credit return       1    ``u_dem.credit_return*``               ``u_grant.*``
    limit write         18   ``u_regs.*``                           ``u_grant.*``
-   limit status        18   ``u_grant.demote_limit*``              ``u_regs.*``
-                            ``u_grant.limit_reached*``
-                            ``u_grant.demote_owed*``
-   demotion pulse      1    ``u_grant.build_valid*``               ``u_regs.*``
+   grant status        19   ``u_grant.*``                          ``u_regs.*``
    budget and count    56   ``u_sel.*`` ``u_res.*``                ``u_res.*`` ``u_sel.*``
    resident deltas     28   ``u_trk0.*`` ``u_trk1.*``              ``u_res.*``
    register access     81   ``u_regs.*``                           ``*``
@@ -178,8 +175,7 @@ core cycle.
    command stage       297 to 475  M6 band, M7 east strip   199 on M6, 212 on M7  none     c+1 to c+2
    credit return       297 to 475  M6 band, M7 east strip   199 on M6, 212 on M7  none     not bound
    limit write         160 to 311  M7 over the tracker      212 on M7             none     not bound
-   limit status        160 to 311  M7 over the tracker      212 on M7             none     not bound
-   demotion pulse      160 to 311  M7 over the tracker      212 on M7             none     not bound
+   grant status        160 to 311  M7 over the tracker      212 on M7             none     not bound
    budget and count    170         M5, M7 in the east strip none, under 158 on M5 none     not bound
    resident deltas     345 to 405  M6 east-west, M7 channel 199 on M6             none     not bound
    register access     370         M6 east-west, M7 channel 199 on M6             none     not bound
@@ -192,12 +188,20 @@ From release 1.3 the demotion buses end at the grant unit in the north band
 (Otsego-TPE specification, section 10.2). Only the command stage bus has a
 cycle of its own, from the build register to the stage register at the
 migration queue's input, which is c+1 to c+2 of the grant and queue cycle
-table in that section. The excess, limit write, limit status, demotion pulse
-and credit return buses and both grant legs take no register stage, because
+table in that section. The excess, limit write, grant status and credit
+return buses and both grant legs take no register stage, because
 the cycles of the limit, the count, the epoch pulse and the grant are
 outcomes that the interface specification states. The grant legs run down a
 tracker channel from the north band, at most 235 um, where the grant ran
 434 um in the release 1.2.1 layout.
+
+The grant status bus carries the limit, the reached flag, the owed flag
+and the demotion pulse (16, 1, 1 and 1 bits) to the register unit. Its
+driving side is every register of the grant unit, as the register status
+bus's is every register of the block. Named by the four registers alone,
+the trace ran on from the build register through the grant count, the
+limit flag and the grant enable, which feed the same status paths a cycle
+later, and took those registers for stations of the bus.
 
 The register access and register status buses reach every unit. Their
 farthest ends are the selector's registers at the north end of the east
@@ -254,44 +258,49 @@ bus. On the layout of commit a47fe2a it failed on the lane heads (352 um,
 over 252), histogram clear (244 um, over 168) and excess (220 um, over 120)
 buses.
 
-The table below is copied from run 17 on ``build/final/tpe.def``, the
-release layout, built from commit 26489ef, with parasitics from the
-hand-off SPEF at SS. Run 21, ``make signoff`` in a clean checkout of commit
-2308539 for release 1.0.1, wrote the same table on the same layout.
+The table below is copied from ``make bus-plan`` on the release 1.3
+layout, built from commit b2cc99b (run 37), with parasitics from its
+hand-off SPEF at SS. The slack of each bus is given at both grades, with
+the constraints of each.
 
 .. table:: Buses as built
 
-   =================== ============ ========= ============ ================================================= ========= ======== =============
-   Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                               Repeaters Stations Slack SS (ps)
-   =================== ============ ========= ============ ================================================= ========= ======== =============
-   lane heads          1044         199       210          M2 2232 M3 5974 M4 2127 M5 5653 M6 503 M7 1260    304       none     112.9
-   tracker access      50           158       225 to 285   M2 2052 M3 6949 M4 2496 M5 5841 M6 3195 M7 575    452       none     158.2
-   tracker room        2            153       225 to 285   M2 311 M3 771 M4 204 M5 300 M6 127 M7 83          98        none     363.9
-   sampled access      41           358       340 to 395   M2 927 M3 593 M4 3632 M5 1785 M6 3042 M7 2385     181       none     500.6
-   bucket update       24           189       180 to 230   M2 172 M3 604 M4 763 M5 1013 M6 895 M7 198        44        none     487.9
-   histogram done      16           402       450          M2 424 M3 509 M4 678 M5 833 M6 2001 M7 509        111       none     287.4
-   selector window     16           319       360          M2 746 M3 850 M4 1557 M5 395 M6 2078 M7 455       136       none     210.8
-   histogram clear     535          139       140          M2 1049 M3 4685 M4 2331 M5 5540 M6 1439 M7 1087   197       none     237.6
-   demotion command    160          377       355 to 430   M2 821 M3 2932 M4 4824 M5 7784 M6 12644 M7 2985   350       none     141.1
-   demotion grant      843          434       355 to 430   M2 3435 M3 8554 M4 5484 M5 8052 M6 13986 M7 6706  493       none     63.9
-   excess              20           79        100          M2 1860 M3 3657 M4 2880 M5 1109 M6 1074 M7 81     266       none     218.3
-   budget and count    56           84        170          M2 1607 M3 2649 M4 1450 M5 1907 M6 344 M7 504     177       none     158.6
-   resident deltas     28           267       345 to 405   M2 252 M3 611 M4 1058 M5 1093 M6 3710 M7 340      99        none     652.0
-   register access     75           379       370          M2 2606 M3 6784 M4 4110 M5 5792 M6 7761 M7 4106   683       none     123.8
-   register status     569          174       370          M2 2065 M3 3421 M4 7221 M5 2369 M6 5421 M7 529    135       none     390.8
-   sequencer broadcast 30           313       400          M2 7151 M3 20544 M4 9422 M5 18114 M6 8148 M7 7856 1559      none     187.1
-   core reset          1            306       520          M2 3844 M3 8631 M4 5618 M5 4178 M6 2735 M7 1417   575       none     213.7
-   =================== ============ ========= ============ ================================================= ========= ======== =============
+   =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
+   Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                                Repeaters Stations Slack SS 1 GHz (ps) Slack SS 850 MHz (ps)
+   =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
+   lane heads          1044         131       210          M2 2291 M3 5859 M4 2307 M5 4718 M6 645 M7 2425     372       none     35.0                211.0
+   tracker access      50           164       225 to 285   M2 1847 M3 6339 M4 2367 M5 4772 M6 3429 M7 632     520       none     35.7                211.7
+   tracker room        2            145       225 to 285   M2 339 M3 899 M4 349 M5 275 M6 178 M7 87           80        none     274.7               450.7
+   sampled access      41           359       340 to 395   M2 1077 M3 868 M4 2909 M5 2066 M6 3389 M7 1255     137       none     318.4               494.4
+   bucket update       24           190       180 to 230   M2 181 M3 668 M4 615 M5 1226 M6 983 M7 138         29        none     76.8                252.8
+   histogram done      16           400       450          M2 155 M3 551 M4 706 M5 552 M6 1454 M7 273         62        none     126.0               302.0
+   selector window     16           314       360          M2 448 M3 938 M4 1232 M5 408 M6 2818 M7 541        133       none     54.5                230.5
+   histogram clear     535          146       140          M2 1191 M3 5227 M4 2428 M5 5403 M6 2252 M7 1147    183       none     54.4                230.4
+   demotion request    160          249       20 to 235    M2 1062 M3 2760 M4 1643 M5 9734 M6 3363 M7 3037    189       none     39.2                215.2
+   demotion grant      846          210       20 to 235    M2 4061 M3 6575 M4 7320 M5 3135 M6 7359 M7 3678    336       none     23.9                199.9
+   excess              20           292       165 to 420   M2 2267 M3 2859 M4 2965 M5 796 M6 1941 M7 128      288       none     98.7                274.7
+   command stage       42           391       297 to 475   M2 683 M3 1215 M4 4396 M5 4171 M6 2988 M7 2709     218       none     279.4               455.4
+   credit return       1            378       297 to 475   M2 8 M3 13 M4 20 M5 180 M6 160 M7 17               7         none     327.4               503.4
+   limit write         34           325       160 to 311   M2 134 M3 1665 M4 452 M5 2237 M6 654 M7 664        82        none     164.1               340.1
+   grant status        19           317       160 to 311   M2 296 M3 1113 M4 704 M5 2109 M6 1051 M7 1117      82        none     185.2               361.2
+   budget and count    56           194       170          M2 1639 M3 2831 M4 1309 M5 3191 M6 762 M7 1919     157       none     40.6                216.6
+   resident deltas     28           266       345 to 405   M2 239 M3 366 M4 815 M5 1188 M6 3729 M7 301        85        none     484.4               660.4
+   register access     94           327       370          M2 1922 M3 6011 M4 3445 M5 6299 M6 8015 M7 4024    462       none     37.6                213.6
+   register status     586          317       370          M2 3622 M3 6666 M4 8896 M5 7050 M6 13810 M7 2809   757       none     170.7               346.7
+   sequencer broadcast 30           334       400          M2 7019 M3 20403 M4 9649 M5 17624 M6 8388 M7 10024 1175      none     38.4                214.4
+   core reset          1            282       520          M2 4100 M3 8011 M4 5045 M5 4948 M6 3774 M7 1588    593       none     35.1                211.1
+   =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
 
 Every planned bus was found within its span tolerance, no bus has a
 station, no signal net has wire above M7, and no connection between
-registers of two units longer than 100 um lies outside the plan. The two
-buses charged to E1 to E2 have 158.2 ps (tracker access) and 500.6 ps
-(sampled access) of setup slack at SS, and the bucket update bus charged to
-E3 to E4 has 487.9 ps, so none of them needs a station. The least slack of
-any bus is 63.9 ps, on the demotion grant, which runs 434 um from the
-south end of the east strip to the north end of tracker channel 0. The
-register access bus spans 379 um against its planned 370 um.
+registers of two units longer than 100 um lies outside the plan. The
+latency-bound buses keep 35.0 ps (lane heads), 35.7 ps (tracker access),
+318.4 ps (sampled access) and 76.8 ps (bucket update) at 1 GHz, so none of
+them needs a station. The least slack of any bus at 1 GHz is 23.9 ps, on
+the demotion grant, which now runs at most 210 um from the north band down
+a tracker channel, where it ran 434 um in release 1.2.1. Every bus keeps
+176 ps more at 850 MHz. The demotion request bus spans 249 um against its
+planned 235 um, within the tolerance.
 
 Between a third and two thirds of each bus's wire is on M2 to M4. Most of
 it is the receiving unit's input logic and the runs inside the bands, where
