@@ -854,7 +854,7 @@ power-goals-runs:
 lef-pins: $(BUILD)/handoff/$(TOP).lef
 	python3 scripts/compare_lef_pins.py tests/fixtures/tpe_101_pins.lef $(BUILD)/handoff/$(TOP).lef
 
-RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions,goals
 
 # One record run a grade, each writing the rows of its own name into
 # runs/signoff.csv.
