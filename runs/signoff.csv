@@ -12,6 +12,7 @@ tpe,max_delays_ns,1.176
 tpe,period_ns,1.176
 tpe,power_mw,148.17
 tpe,setup_slack_ns,0.15771
+tpe,standard_cell_power_mw,9.93492
 tpe,synth_cells,44017
 tpe,timed_endpoints,43286
 tpe,wire_length_um,548822
@@ -28,6 +29,7 @@ tpe_1000,max_delays_ns,1
 tpe_1000,period_ns,1
 tpe_1000,power_mw,163.29
 tpe_1000,setup_slack_ns,0.021558
+tpe_1000,standard_cell_power_mw,12.0152
 tpe_1000,synth_cells,44017
 tpe_1000,timed_endpoints,43286
 tpe_1000,wire_length_um,548822
