@@ -135,3 +135,10 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 36_layout_1000,2026-12-24,ef07546 grant moved,eco,10.3,0,5.0,,0,,344 hold buffers
 35_seeds_1000,2026-12-25,41a2621,make bench-seeds at 1.000 and 0.998 ns,,,,,,,947 of 960 passed in 92 min; no RTL fault; limit_epoch 6 and limit_writes 2 aim misses at 1.000 ns; limit_writes 3 at 0.998 ns; reset_random seed 8 a register port judge gap at both
 35_seeds_1000,2026-12-25,c431a65 (fresh clone),.ci/run,,,,,,,9 passed in 1375 s with an empty HOME beside the seed sweep; early checks of both grades side by side in 481 s
+37_release_13,2026-12-25,b2cc99b (clean checkout),make signoff-record,157.7,0,1.3,,,7741.47,850 MHz: 8 passed; figures recorded in d35fa49
+37_release_13,2026-12-25,b2cc99b (clean checkout),make signoff-record,21.6,0,1.3,,,7741.47,1 GHz: 8 passed; power 163.29 mW
+37_release_13,2026-12-25,b2cc99b (clean checkout),record runs with goals,,,,,,,standard-cell power recorded for both grades in 96d48b3: 9.935 and 12.015 mW
+37_release_13,2026-12-25,d35fa49 (clean checkout),make signoff 850 MHz,157.7,0,1.3,0,0,7741.47,SIGNOFF FAIL: record only; standard_cell_power_mw not in runs/signoff.csv
+37_release_13,2026-12-25,d35fa49 (clean checkout),make signoff 1 GHz,21.6,0,1.3,0,0,7741.47,SIGNOFF PASS 29 checks; record 19 of 19; goals 13 of 13
+37_release_13,2026-12-25,a5fca5f,make bench-seeds,,,,,,,1426 of 1440 at 1.176 1.000 0.998 ns; every miss also on the release 1.2.1 RTL
+37_release_13,2026-12-25,8a1d806 (clean checkout),own checks,,,,,,,all pass; bus plan least +23.9 ps at 1 GHz
