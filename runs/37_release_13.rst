@@ -51,7 +51,12 @@ The 1 GHz run read the added row and passed::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS tpe_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The 850 MHz run was repeated after the record runs with the goals check, with 4 checks at a time beside the 1 GHz run, in the same checkout.
+The 850 MHz run was repeated after the record runs with the goals check,
+with 4 checks at a time beside the 1 GHz run, in the same checkout::
+
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 3. The project's own checks
 ===========================

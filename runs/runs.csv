@@ -142,3 +142,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 37_release_13,2026-12-25,d35fa49 (clean checkout),make signoff 1 GHz,21.6,0,1.3,0,0,7741.47,SIGNOFF PASS 29 checks; record 19 of 19; goals 13 of 13
 37_release_13,2026-12-25,a5fca5f,make bench-seeds,,,,,,,1426 of 1440 at 1.176 1.000 0.998 ns; every miss also on the release 1.2.1 RTL
 37_release_13,2026-12-25,8a1d806 (clean checkout),own checks,,,,,,,all pass; bus plan least +23.9 ps at 1 GHz
+37_release_13,2026-12-25,8a1d806 (clean checkout),signoff --release 850 MHz repeated,157.7,0,1.3,0,0,7741.47,SIGNOFF PASS 29 checks; record 19 of 19; goals 13 of 13
