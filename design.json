@@ -21,6 +21,7 @@
     "rtl/tpe_selector.sv",
     "rtl/tpe_grant.sv",
     "rtl/tpe_demote.sv",
+    "rtl/tpe_metal_rev.sv",
     "rtl/tpe_regs.sv",
     "rtl/tpe.sv"
   ],

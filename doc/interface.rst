@@ -231,7 +231,7 @@ Reset values apply after a core reset. Fields not listed read as zero.
    ======== ================ ==== ========== ================================================================================
    Address  Name             Type Reset      Fields
    ======== ================ ==== ========== ================================================================================
-   0x0000   ``ID``           RO   0x7E500001 block identifier
+   0x0000   ``ID``           RO   0x7E500001 [31:4] block identifier 0x7E50000, [3:0] metal revision, 1 (from 1.4)
    0x0004   ``CTRL``         RW   0x0        [0] epoch enable, [1] demotion enable
    0x0008   ``SAMPLE``       RW   0x0        [2:0] sampling shift s
    0x000C   ``TICK``         RW   0x100A     [3:0] tick shift, [15:8] lifetime in ticks
@@ -252,6 +252,10 @@ Reset values apply after a core reset. Fields not listed read as zero.
    0x0100   ``TARGET[r]``    RW   0x0        [7:0] target hit share of region r, at 0x100 + 4r
    ======== ================ ==== ========== ================================================================================
 
+``ID[3:0]`` is the metal revision. Each of its bits is tied in the metal
+layers alone, so a revision that changes only metal changes this field. It
+reads 1 in release 1.4, and the whole register still reads 0x7E500001, as
+in every earlier release.
 ``STATUS[2]`` is set while demotion is enabled (``CTRL[1]``) and some region
 still owes demotions, also while the demotion limit holds them back.
 ``STATUS[3]`` and ``DEMOTE_LIMIT`` are present from release 1.1 (section 5.5)

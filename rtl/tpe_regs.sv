@@ -85,7 +85,8 @@ module tpe_regs (
   localparam logic [13:0] ADDR_LIMIT     = 14'h011;
   localparam logic [7:0]  PAGE_TARGET    = 8'h01;
 
-  localparam logic [31:0] BLOCK_ID = 32'h7E50_0001;
+  // ID[3:0] is the metal revision, driven by tie cells
+  localparam logic [27:0] BLOCK_ID = 28'h7E5_0000;
 
   // ==========================================================================
   // Register side
@@ -317,6 +318,15 @@ module tpe_regs (
     target_value <= target_rd_data;
   end
 
+  // metal revision
+  logic [3:0] metal_revision;
+
+  tpe_metal_rev #(
+    .REVISION (4'd1)
+  ) u_metal_rev (
+    .revision (metal_revision)
+  );
+
   // read multiplexer
   always_comb begin
     read_value = '0;
@@ -324,7 +334,7 @@ module tpe_regs (
       read_value[7:0] = target_value;
     end else begin
       case (core_addr)
-        ADDR_ID:        read_value = BLOCK_ID;
+        ADDR_ID:        read_value = {BLOCK_ID, metal_revision};
         ADDR_CTRL:      read_value[1:0] = {demote_enable, epoch_enable};
         ADDR_SAMPLE:    read_value[2:0] = sample_shift;
         ADDR_TICK:      read_value[15:0] = {lifetime, 4'h0, tick_shift};

@@ -25,7 +25,7 @@ foreach unit $env(CUT_UNITS) {
 }
 
 yosys read_slang --top tpe --single-unit --ignore-timing --ignore-assertions \
-    {*}$boxes $env(CELL_MODEL) {*}$sources
+    {*}$boxes {*}$env(CELL_MODEL) {*}$sources
 yosys hierarchy -top tpe
 yosys proc
 yosys chformal -remove
