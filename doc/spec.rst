@@ -838,9 +838,150 @@ The releases and the commits that hold their build inputs are as follows.
    1.1     a7ba183       demotion limit by functional ECO on the 1.0.1
                          database, not signed off
    1.1.1   5a1ea91       the same function, signed off
-   1.2     this revision demotion limit in the RTL, clock gates, hold repaired
+   1.2     68e4bf2       demotion limit in the RTL, clock gates, hold repaired
                          at its causes, leakage and size recovery
+   1.2.1   8f17a7b       the release 1.2 RTL and layout, testbench completed
+   1.3     b2cc99b       1 GHz grade on the same pins and outline, grant beside
+                         the requests
+   1.4     this revision spare cells and a metal revision field in the base
+                         layers (section 17)
    ======= ============= ====================================================
 
 Releases 1.0.1 and 1.1.1 are rebuilt from commit 5a1ea91, which signed both
 off.
+
+17. Spare cells and metal revision
+==================================
+
+Release 1.4 puts spare cells and a metal-programmable revision field into
+the base layers, so that a later change of function can be made in the
+metal layers alone. The function, pins, outline and grades are those of
+release 1.3.
+
+17.1 Revision field
+-------------------
+
+``ID[3:0]`` is the metal revision (Otsego-TPE interface specification,
+section 5.3). Each bit is driven by one of two cells that the wrapper
+``tpe_metal_rev`` places side by side, a tie-high and a tie-low, and the
+wrapper's parameter joins the bit's net to one of them. Release 1.4 has
+revision 1, so ``ID`` reads 0x7E500001. Both cells and the bit's net are
+kept through synthesis, and the open cell of each bit, which drives
+nothing, is put back under its netlist name by the spare stage, because
+global placement drops it. The eight cells stand next to the cells of the
+register unit's read multiplexer that read them, are fixed and dont_touch,
+and no later stage moves them.
+
+17.2 Group mix
+--------------
+
+Spare cells come in groups of one mix. The mix follows the release 1.3
+netlist's use of cells by function and drive, in which flip-flops are
+scan flip-flops and the repair steps buffer with BUFx2 to BUFx6f. The
+library has no two-input mux cell, and the netlist builds its muxes from
+AND-OR cells, so AO22x1 stands in for it, with a spare inverter for the
+select. The table gives the mix with the release 1.3 counts (both flavors)
+that chose it.
+
+.. table:: Spare group mix
+
+   =============== ========= ======= ==============================================
+   Function        Cell      Count   Release 1.3 use
+   =============== ========= ======= ==============================================
+   NAND2           NAND2x1   2       NAND2x1 390, NAND2x2 29
+   NOR2            NOR2x1    2       NOR2x1 892, NOR2x2 28
+   inverter        INVx1     2       INVx1 7,755
+   inverter        INVx2     1       INVx2 1,100
+   buffer          BUFx2     1       repair 692, hold 203
+   buffer          BUFx3     1       repair 913
+   buffer          BUFx4     1       repair 196, hold 141
+   buffer          BUFx6f    1       repair 243
+   AOI21           AOI21x1   1       AOI21x1 57
+   OAI21           OAI21x1   1       OAI21x1 291
+   XOR2            XOR2x2    1       XOR2x2 1,026, XOR2x1 69
+   two-input mux   AO22x1    1       AO22x1 70, AO22x2 29
+   flip-flop       SDFHx1    2       SDFHx1 9,331, SDFHx2 253
+   tie-low         TIELOx1   1       holds every input of the group
+   =============== ========= ======= ==============================================
+
+A group holds 18 cells in 2.20 um2, packed into rows no wider than
+3.24 um. Every spare is LVT, so that a change made with spares has the
+speed of the cells around it. All inputs of a group, the flip-flops' clock,
+scan enable and scan input included, are on its tie-low net, so no input
+floats and no output toggles, and every output is left open. The spare
+flip-flops are on no clock net, so they stay outside the clock tree and
+the scan chains, and the chains keep their length.
+
+17.3 Placement
+--------------
+
+The spare stage runs after global placement and before legalization. It
+finds the standard-cell area by query, as the core less every macro with
+its halo and every placement blockage, soft ones included, and places
+groups on legal rows, fixed. No group stands over a macro, a halo or a
+keep-out. The groups are placed in this order:
+
+1. Two groups each in the grant unit's region and in the register unit's
+   region, spread along the region's long side and placed by region, not
+   by grid point. The grant unit has a placement region of its own. The
+   register unit has none, so its region is the box of the middle half of
+   its cells in x and y after global placement.
+2. A square grid of groups at a pitch *p*. A square grid leaves no point
+   farther than *p* / sqrt(2) from a grid point, so *p* = 54 um gives
+   38.2 um against the rule that every logic cell lies within 40 um of a
+   group. A grid point over a macro or keep-out takes the nearest free
+   place within half a pitch, or is left out.
+3. A group at the farthest point of the standard-cell area, repeated until
+   every point of a 2.16 um mesh over it lies within 38 um of a group. A
+   cell within a mesh square is at most 1.53 um from its point, so every
+   logic cell is within 39.6 um of a group.
+4. Along every channel, strip and band, buffer-bearing groups taken in
+   order along its long side leave no gap of 150 um or more, ends
+   included, below the bus plan's shortest repeater pitch of 158 um
+   (Otsego-TPE bus plan, section 2), so that a bus added later finds a
+   repeater wherever the pitch asks. Every group carries four buffers.
+
+Channels and strips are the gaps between macro columns over the full core
+height, and bands are the gaps above and below runs of two or more
+columns. On the release 1.4 floorplan there are two strips, five channels
+and two bands.
+
+17.4 Figures
+------------
+
+The spare stage of the release 1.4 build gives the figures below. Leakage
+is the mean of the Liberty states at SS, an estimate, since the tied
+inputs hold one state.
+
+.. table:: Spare cells of release 1.4
+
+   ============================================ ==========================
+   Figure                                       Value
+   ============================================ ==========================
+   groups (region, grid, farthest point,        41 (4, 36 and 0, 1)
+   channel)
+   spare cells                                  738
+   share of the placed cells                    1.46% (738 of 50,666)
+   spare cell area                              90.26 um2
+   leakage at SS, LVT                           5.2 uW (0.127 uW a group)
+   farthest mesh point from a group             36.6 um
+   ============================================ ==========================
+
+The cell area goal of 8,069.94 um2 holds the spares with release 1.3's
+7,741.47 um2, and their leakage is 0.04% of the 1 GHz standard-cell power
+goal of 13.0 mW.
+
+17.5 Later stages
+-----------------
+
+Every stage after the spare stage leaves spares as they are: the clock
+tree, the repairs, hold repair, recovery and fill. Spare gates are
+dont_touch, and their tie nets get no buffers. Spare flip-flops cannot be
+dont_touch, because the tree builder stops on a dont_touch flip-flop, so
+they are fixed and every later stage's script leaves them alone by name.
+The sign-off's structure check needs no entry for spares with tied
+inputs, so none is written. The floorplan check compares every spare and
+revision cell, with its master, place and orientation, after each stage
+with the spare stage, and holds the region groups, the distance rule, the
+buffer gap along each channel and the 2% bound.
+
