@@ -31,7 +31,7 @@ LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: all synth synth-ways floorplan pdn place cts route eco recover gds handoff lef liberty netlist spef sdc \
+.PHONY: all synth synth-ways floorplan pdn global spares place cts route eco recover gds handoff lef liberty netlist spef sdc \
 	checks check_floorplan check_utilization check_vt check_clock check_gate_clock ci-flow FORCE
 all: gds handoff
 
@@ -41,7 +41,9 @@ all: gds handoff
 
 # A stage reruns only when the content of its inputs changes. Each stamp holds
 # the hash of the input files and settings, and is rewritten only when that
-# hash differs, so its date moves with the content alone.
+# hash differs, so its date moves with the content alone. A stage's stamp
+# also takes the stamp of the stage before it, because attributes such as
+# dont_touch live in the database and not in its DEF.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -96,23 +98,41 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 		|| { tail -20 $(@D)/floorplan.log; exit 1; }
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/floorplan/$(TOP).def $(FLOW_COMMON) flow/pdn.tcl,$(VT_LIST) $(GRADE))
+	$(call stamp,$(BUILD)/floorplan/$(TOP).def $(BUILD)/floorplan/inputs.sha $(FLOW_COMMON) flow/pdn.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/floorplan/$(TOP).odb \
 		$(PNR) flow/pdn.tcl > $(@D)/pdn.log 2>&1 \
 		|| { tail -20 $(@D)/pdn.log; exit 1; }
 
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/pdn/$(TOP).def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(VT_LIST) $(GRADE))
+$(BUILD)/global/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/pdn/$(TOP).def $(BUILD)/pdn/inputs.sha $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(VT_LIST) $(GRADE))
+
+$(BUILD)/global/$(TOP).odb: $(BUILD)/global/inputs.sha
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/pdn/$(TOP).odb \
+		$(PNR) flow/global_place.tcl > $(@D)/global.log 2>&1 \
+		|| { tail -20 $(@D)/global.log; exit 1; }
+
+# Spare cell groups go in after global placement, before legalization.
+$(BUILD)/spares/inputs.sha: $(BUILD)/global/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/global/$(TOP).def $(BUILD)/global/inputs.sha $(FLOW_COMMON) flow/spares.tcl flow/spare_cells.tcl,$(VT_LIST) $(GRADE))
+
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/global/$(TOP).odb \
+		$(PNR) flow/spares.tcl > $(@D)/spares.log 2>&1 \
+		|| { tail -20 $(@D)/spares.log; exit 1; }
+	@grep -E '^spare:' $(@D)/spares.log
+
+$(BUILD)/place/inputs.sha: $(BUILD)/spares/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/spares/$(TOP).def $(BUILD)/spares/inputs.sha $(FLOW_COMMON) flow/place.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
-	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/pdn/$(TOP).odb \
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/spares/$(TOP).odb \
 		$(PNR) flow/place.tcl > $(@D)/place.log 2>&1 \
 		|| { tail -20 $(@D)/place.log; exit 1; }
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl flow/scan_leaves.tcl flow/clock_report.tcl,$(VT_LIST) $(GRADE))
+	$(call stamp,$(BUILD)/place/$(TOP).def $(BUILD)/place/inputs.sha $(FLOW_COMMON) flow/cts.tcl flow/scan_leaves.tcl flow/clock_report.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/place/$(TOP).odb \
@@ -120,7 +140,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 		|| { tail -20 $(@D)/cts.log; exit 1; }
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/cts/$(TOP).def $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl,$(VT_LIST) $(GRADE))
+	$(call stamp,$(BUILD)/cts/$(TOP).def $(BUILD)/cts/inputs.sha $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl,$(VT_LIST) $(GRADE))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/cts/$(TOP).odb \
@@ -141,7 +161,7 @@ ECO_SPEF_DIR ?=
 HOLD_REPAIR_HOOK := tools/hold_repair.tcl
 
 $(BUILD)/eco/func/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/route/$(TOP).def $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE) $(ECO_SPEF_DIR))
+	$(call stamp,$(BUILD)/route/$(TOP).def $(BUILD)/route/inputs.sha $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE) $(ECO_SPEF_DIR))
 
 $(BUILD)/eco/func/$(TOP).odb: $(BUILD)/eco/func/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/route/$(TOP).odb ECO_SDC=$(FUNC_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
@@ -151,7 +171,7 @@ $(BUILD)/eco/func/$(TOP).odb: $(BUILD)/eco/func/inputs.sha
 	@grep -E '^eco' $(@D)/eco.log
 
 $(BUILD)/eco/shift/inputs.sha: $(BUILD)/eco/func/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/func/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE))
+	$(call stamp,$(BUILD)/eco/func/$(TOP).def $(BUILD)/eco/func/inputs.sha $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE))
 
 $(BUILD)/eco/shift/$(TOP).odb: $(BUILD)/eco/shift/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/func/$(TOP).odb ECO_SDC=$(SHIFT_SDC) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) \
@@ -162,7 +182,7 @@ $(BUILD)/eco/shift/$(TOP).odb: $(BUILD)/eco/shift/inputs.sha
 # Leakage and size recovery on the repaired layout: cells off the critical
 # paths to RVT and smaller drives, clock cells, gates and port flops kept.
 $(BUILD)/recover/inputs.sha: $(BUILD)/eco/shift/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/shift/$(TOP).def $(FLOW_COMMON) $(SHIFT_SDC) flow/recover.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE))
+	$(call stamp,$(BUILD)/eco/shift/$(TOP).def $(BUILD)/eco/shift/inputs.sha $(FLOW_COMMON) $(SHIFT_SDC) flow/recover.tcl flow/clock_report.tcl $(HOLD_REPAIR_HOOK),$(VT_LIST) $(GRADE))
 
 $(BUILD)/recover/$(TOP).odb: $(BUILD)/recover/inputs.sha
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/shift/$(TOP).odb SHIFT_SDC=$(SHIFT_SDC) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) \
@@ -174,6 +194,8 @@ $(BUILD)/recover/$(TOP).odb: $(BUILD)/recover/inputs.sha
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn:       $(BUILD)/pdn/$(TOP).odb
+global:    $(BUILD)/global/$(TOP).odb
+spares:    $(BUILD)/spares/$(TOP).odb
 place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
 route:     $(BUILD)/route/$(TOP).odb
@@ -395,7 +417,7 @@ DUTY_TEST   ?= workload
 DUTY_DIR    ?= $(BUILD)/enable_duty
 RESET_TESTS := resets reset_random+seed=1
 RESET_DIR   ?= $(BUILD)/gate_reset
-PROBE_FILES  = $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+PROBE_FILES  = $(filter-out %_tb.sv,$(BENCH_FILES)) $(CELL_MODELS) \
                $(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES))
 
 .PHONY: enable-duty gate-reset
@@ -574,13 +596,17 @@ abstract-route:
 # ============================================================================
 
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+
+# Kit cells that the RTL instantiates, for the project's own simulations
+CELL_MODELS  := tb/models/ICGx1_ASAP7_75t_R.sv tests/cases/TIEHIx1_ASAP7_75t_L.sv \
+                tests/cases/TIELOx1_ASAP7_75t_L.sv
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # Shift through the eight chains of the routed netlist. The chains are traced
 # from the netlist, and their lengths must match the placement log. Neither
 # input is rebuilt here, and a missing one fails the check.
 SCAN_NETLIST ?= $(BUILD)/handoff/$(TOP).v
-SCAN_REPORT  ?= $(BUILD)/place/place.log
+SCAN_REPORT  ?= $(BUILD)/global/global.log
 SCAN_DIR     ?= $(BUILD)/scan_shift
 
 .PHONY: scan-shift xprop
@@ -603,7 +629,7 @@ XPROP_DIR     ?= $(BUILD)/xprop
 
 xprop:
 	@mkdir -p $(XPROP_DIR)
-	printf '%s\n' $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+	printf '%s\n' $(filter-out %_tb.sv,$(BENCH_FILES)) $(CELL_MODELS) \
 		$(MACRO_MODELS) $(XPROP_RTL) $(filter %_tb.sv,$(BENCH_FILES)) tests/xprop_watch.sv > $(XPROP_DIR)/files.f
 	$(call SIM_XPROP,xprop_watch,$(XPROP_DIR)/files.f) +test=$(XPROP_TEST) > $(XPROP_DIR)/run.log 2>&1 \
 		|| { tail -20 $(XPROP_DIR)/run.log; exit 1; }
@@ -656,7 +682,7 @@ PERIODS      ?= 1.176 1.000 0.998
 SEED_JOBS    ?= 4
 SEED_TIMEOUT ?= 600
 SEED_DIR     ?= $(BUILD)/bench_seeds
-SEED_FILES   := $(filter-out %_tb.sv,$(BENCH_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+SEED_FILES   := $(filter-out %_tb.sv,$(BENCH_FILES)) $(CELL_MODELS) \
                 $(MACRO_MODELS) $(RTL_FILES) $(filter %_tb.sv,$(BENCH_FILES))
 SEED_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
 
@@ -690,7 +716,7 @@ MUTANT_CASES  ?= mutant_005 mutant_109
 MUTANT_WALL   ?= 900
 MUTANT_UNITS  := tpe_sequencer tpe_lane_rx tpe_access_arb tpe_tracker_bank tpe_shadow_bank \
                  tpe_hist_bank tpe_selector tpe_resident tpe_grant tpe_demote tpe_regs
-MUTANT_MODEL  := tb/models/ICGx1_ASAP7_75t_R.sv
+MUTANT_MODEL  := $(CELL_MODELS)
 MUTANT_LIBS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # units kept by each case

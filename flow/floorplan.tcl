@@ -14,6 +14,13 @@ set_cell_rules
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Synthesis must keep both tie cells of each revision bit.
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {[string match "*${spare_revision_unit}*" [string map {\\ ""} [$inst getName]]]} { incr revision_cells }
+}
+if {$revision_cells != 8} { error "floorplan: $revision_cells revision cells, not 8" }
+
 # ============================================================================
 # Outline
 # ============================================================================

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # place.tcl
-# Global placement, scan stitching, repair and legalization
+# Repair and legalization after the spare cells
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/settings.tcl
@@ -11,16 +11,6 @@ read_sdc $func_sdc
 set_cell_rules
 
 free_scan_enable
-
-# ============================================================================
-# First placement and scan chains
-# ============================================================================
-
-global_placement -timing_driven -density $place_density
-
-source [file dirname [info script]]/scan_stitch.tcl
-
-global_placement -incremental -timing_driven -density $place_density
 
 # The floorplan's regions steer global placement only. Legalization keeps
 # every other cell out of a region, and would push repair buffers far from

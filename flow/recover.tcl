@@ -201,7 +201,9 @@ foreach cell [get_cells *] {
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[dict exists $held $name]} continue
-    if {[$master isBlock]} {
+    if {[string match spare_g* $name] || [string match "*${spare_revision_unit}*" [string map {\\ ""} $name]]} {
+        dict set held $name spare
+    } elseif {[$master isBlock]} {
         dict set held $name macro
     } elseif {[string match ICG* $master_name]} {
         dict set held $name "clock gate"

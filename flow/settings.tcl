@@ -89,6 +89,50 @@ set slvt_paths       {}
 set slvt_margin      0
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# One group: kind, cell and count, all LVT, with one tie-low cell whose net
+# holds every input. AO22 stands in for the two-input mux, which the library
+# lacks, and the flip-flop is the scan flop of the registers.
+set spare_mix {
+    nand2 NAND2x1  2
+    nor2  NOR2x1   2
+    inv1  INVx1    2
+    inv2  INVx2    1
+    buf2  BUFx2    1
+    buf3  BUFx3    1
+    buf4  BUFx4    1
+    buf6  BUFx6f   1
+    aoi21 AOI21x1  1
+    oai21 OAI21x1  1
+    xor2  XOR2x2   1
+    ao22  AO22x1   1
+    dff   SDFHx1   2
+}
+set spare_vt          L
+set spare_tie         TIELOx1
+set spare_group_width 3.24
+
+# Grid pitch and reach in um: a square grid of pitch p leaves no point
+# farther than p / sqrt(2) from a grid point, 38.2 um at 54 um, under the
+# 40 um rule. Points left farther than the reach get groups of their own.
+set spare_pitch       54.0
+set spare_reach       38.0
+set spare_mesh        2.16
+set spare_search      27.0
+set spare_min_area    5.0
+
+# Buffer-bearing groups along each channel, strip and band stand closer
+# than the bus plan's shortest repeater pitch, 158 um on M5.
+set spare_channel_gap 150.0
+
+set spare_region_groups 2
+set spare_grant_region  grant_unit
+set spare_regs_unit     u_regs
+set spare_revision_unit u_regs.u_metal_rev
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
