@@ -32,7 +32,7 @@ LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 .PHONY: all synth synth-ways floorplan pdn place cts route eco recover gds handoff lef liberty netlist spef sdc \
-	checks check_floorplan check_utilization check_vt check_clock check_gate_clock ci-flow FORCE
+	checks check_floorplan check_spares check_utilization check_vt check_clock check_gate_clock ci-flow FORCE
 all: gds handoff
 
 # ============================================================================
@@ -309,10 +309,15 @@ handoff: $(HANDOFF_ALL) $(BUILD)/handoff/$(TOP).lef $(HANDOFF_SDC) $(BUILD)/hand
 # Checks
 # ============================================================================
 
-check_floorplan: $(BUILD)/place/$(TOP).odb
+check_floorplan: $(BUILD)/place/$(TOP).odb check_spares
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan $(BUILD)/floorplan/$(TOP).def --placed $(BUILD)/place/$(TOP).def \
 		$(if $(wildcard $(BUILD)/final/$(TOP).def),--routed $(BUILD)/final/$(TOP).def)
+
+# The spare stage's spares and revision ties in every later stage's DEF, read
+# as the stages left them, so that a stage not yet run fails the check.
+check_spares:
+	python3 scripts/check_spares.py --build $(BUILD) --plan doc/bus_plan.rst --lef $(LEF_FILES)
 
 check_utilization: $(BUILD)/floorplan/$(TOP).odb
 	python3 scripts/check_utilization.py --def $(BUILD)/floorplan/$(TOP).def --lef $(LEF_FILES)
