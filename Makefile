@@ -32,7 +32,8 @@ LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 .PHONY: all synth synth-ways floorplan pdn place cts route eco recover gds handoff lef liberty netlist spef sdc \
-	checks check_floorplan check_spares check_utilization check_vt check_clock check_gate_clock ci-flow FORCE
+	checks check_floorplan check_spares check_utilization check_vt check_clock check_gate_clock ci-flow \
+	test-check-spares FORCE
 all: gds handoff
 
 # ============================================================================
@@ -318,6 +319,38 @@ check_floorplan: $(BUILD)/place/$(TOP).odb check_spares
 # as the stages left them, so that a stage not yet run fails the check.
 check_spares:
 	python3 scripts/check_spares.py --build $(BUILD) --plan doc/bus_plan.rst --lef $(LEF_FILES)
+
+# Each case is the good case with a patch of its own, whose first line names
+# the items that must fail. A case may carry its own bus plan.
+SPARE_CASES    := tests/cases/spares
+SPARE_CASE_DIR := $(BUILD)/check_spares
+SPARE_PATCHES  := $(basename $(notdir $(wildcard $(SPARE_CASES)/*.patch)))
+
+test-check-spares:
+	@status=0; for case in good $(SPARE_PATCHES); do \
+		dir=$(SPARE_CASE_DIR)/$$case; rm -rf $$dir; mkdir -p $$dir; \
+		cp -r $(SPARE_CASES)/good/. $$dir/; \
+		expect=""; \
+		if [ $$case != good ]; then \
+			patch -s -E -p1 -d $$dir < $(SPARE_CASES)/$$case.patch || { echo "$$case: patch failed"; status=1; continue; }; \
+			expect=$$(sed -n '1s/^expect: //p' $(SPARE_CASES)/$$case.patch); \
+		fi; \
+		plan=doc/bus_plan.rst; [ -f $$dir/bus_plan.rst ] && plan=$$dir/bus_plan.rst; \
+		python3 scripts/check_spares.py --build $$dir --plan $$plan --lef $(LEF_FILES) > $$dir/check.log 2>&1; \
+		code=$$?; \
+		failed=$$(sed -n 's/^FAIL \([0-9]\) .*/\1/p' $$dir/check.log | sort -u | tr '\n' ' ' | sed 's/ $$//'); \
+		verdict=$$(tail -1 $$dir/check.log); \
+		if [ -z "$$expect" ]; then want="0 CHECK PASS"; else want="1 CHECK FAIL"; fi; \
+		if [ "$$failed" = "$$expect" ] && [ "$$code $$verdict" = "$$want" ]; then \
+			result="passes"; [ -n "$$failed" ] && result="fails items [$$failed]"; \
+			echo "test-check-spares: $$case $$result as it should"; \
+		else \
+			echo "test-check-spares: $$case fails items [$$failed] with exit $$code, expected [$$expect]"; \
+			tail -5 $$dir/check.log; status=1; \
+		fi; \
+		grep '^FAIL' $$dir/check.log | sed 's/^/    /'; \
+	done; \
+	[ $$status = 0 ] && echo "test-check-spares: PASS" || { echo "test-check-spares: FAIL"; exit 1; }
 
 check_utilization: $(BUILD)/floorplan/$(TOP).odb
 	python3 scripts/check_utilization.py --def $(BUILD)/floorplan/$(TOP).def --lef $(LEF_FILES)
