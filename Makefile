@@ -410,7 +410,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci-place ci-equiv
 
-$(CI_DIR)/$(TOP).def: $(BUILD)/pdn/$(TOP).odb flow/ci_place.tcl $(FLOW_COMMON)
+$(CI_DIR)/$(TOP).def: $(BUILD)/pdn/$(TOP).odb flow/ci_place.tcl flow/spare_cells.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/pdn/$(TOP).odb \
 		$(PNR) flow/ci_place.tcl > $(@D)/ci_place.log 2>&1 \
@@ -437,6 +437,8 @@ ci-equiv: $(CI_DIR)/equiv.pass
 ci-flow: ci-place ci-equiv check_utilization
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan $(BUILD)/floorplan/$(TOP).def --placed $(CI_DIR)/$(TOP).def --no-chains
+	python3 scripts/check_spares.py --build $(CI_DIR) --tables $(CI_DIR) --final $(CI_DIR)/$(TOP).def \
+		--stages --plan doc/bus_plan.rst --lef $(LEF_FILES)
 
 # ============================================================================
 # Later stages

@@ -123,6 +123,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 
 global_placement -timing_driven -density $place_density
 
+# Spare cells and revision cells, as the spare stage places them
+source [file dirname [info script]]/spare_cells.tcl
+
 # Buffers that placement adds join the supply nets by the grid's rules.
 global_connect
 set loose_after [loose_supply_pins $block]
@@ -161,10 +164,31 @@ if {[llength $unconstrained]} {
     lappend failures "[llength $unconstrained] unconstrained endpoints"
 }
 
+# Spare flip-flops have their clock pin on their group's tie net, on
+# purpose, so their clock pins are the only unclocked pins allowed. Every
+# other line of the report fails.
 with_output_to_variable clock_report { check_setup -verbose -no_clock -loops -generated_clocks }
-if {[string trim $clock_report] ne ""} {
+set spare_clock_pins 0
+set clock_faults {}
+foreach line [split $clock_report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s+spare_g\d+_dff_\d+/CLK$} $line]} {
+        incr spare_clock_pins
+    } elseif {![regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+        lappend clock_faults $line
+    }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g\d+_dff_\d+$} [$inst getName]]} { incr spare_flops }
+}
+if {[llength $clock_faults] || $spare_clock_pins != $spare_flops} {
     puts $clock_report
     lappend failures "check_setup finds unclocked registers, loops or stray generated clocks"
+}
+puts "ci_place: $spare_clock_pins spare flip-flop clock pins on their tie nets"
+if {[regexp {There (is|are) (\d+) unclocked} $clock_report -> - listed] && $listed != $spare_clock_pins} {
+    lappend failures "check_setup counts $listed unclocked pins, $spare_clock_pins of them spare"
 }
 
 # ============================================================================
@@ -174,6 +198,7 @@ if {[string trim $clock_report] ne ""} {
 report_worst_slack -max -digits 1
 file mkdir $stage_dir
 write_def $stage_dir/$top.def
+write_spare_tables $stage_dir
 
 foreach failure $failures { puts "ci_place: fail: $failure" }
 puts "ci_place: [llength $macros] macros, [llength $unmatched] unmatched patterns,\

@@ -567,3 +567,36 @@ set worst 0
 foreach distance $nearest { set worst [expr {max($worst, $distance)}] }
 puts [format "spare: %d groups, %d cells, %.2f um2, farthest mesh point %.2f um from a group" \
     [llength $groups] $spare_count [expr {$spare_area / ($dbu * $dbu)}] [um $worst]]
+
+# ============================================================================
+# Tables for the floorplan check
+# ============================================================================
+
+proc write_spare_tables {dir} {
+    global groups areas unit_regions
+    file mkdir $dir
+
+    set out [open $dir/groups.tsv w]
+    puts $out "group\tkind\tregion\tx_um\ty_um\tcells\tbuffers"
+    foreach group $groups {
+        lassign $group name kind region cx cy cells buffers
+        puts $out [format "%s\t%s\t%s\t%.3f\t%.3f\t%d\t%d" $name $kind $region [um $cx] [um $cy] $cells $buffers]
+    }
+    close $out
+
+    set out [open $dir/areas.tsv w]
+    puts $out "area\tkind\tx0_um\ty0_um\tx1_um\ty1_um"
+    foreach area $areas {
+        lassign $area name kind x0 y0 x1 y1
+        puts $out [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $name $kind [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
+    close $out
+
+    set out [open $dir/regions.tsv w]
+    puts $out "region\tx0_um\ty0_um\tx1_um\ty1_um"
+    foreach entry $unit_regions {
+        lassign $entry name x0 y0 x1 y1
+        puts $out [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" $name [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
+    close $out
+}

@@ -739,7 +739,12 @@ def main():
     parser.add_argument("--build", default="build", help="build folder with the stage folders")
     parser.add_argument("--plan", default="doc/bus_plan.rst", help="bus plan with the repeater pitch")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--tables", help="folder of the spare stage's DEF and tables, default BUILD/spares")
+    parser.add_argument("--final", help="DEF for the tie, reach and share items, default BUILD/final/tpe.def")
+    parser.add_argument("--stages", nargs="*", default=STAGES, help="later stages compared with the spare stage")
     args = parser.parse_args()
+    tables = args.tables or os.path.join(args.build, "spares")
+    final_def = args.final or os.path.join(args.build, "final", "tpe.def")
     report = Report()
 
     def path(*parts):
@@ -752,12 +757,12 @@ def main():
         return bool(TIE_NET.match(name)) or any(inst.startswith("spare_") for inst, _ in pins)
 
     masters, lef_error = load(read_lef, args.lef)
-    reference, reference_error = load(read_def, path("spares", "tpe.def"), spares_and_ties)
-    groups, groups_error = load(read_groups, path("spares", "groups.tsv"))
-    areas, areas_error = load(read_boxes, path("spares", "areas.tsv"), AREA_HEADER, AREA_KINDS)
-    regions, regions_error = load(read_boxes, path("spares", "regions.tsv"), REGION_HEADER)
+    reference, reference_error = load(read_def, os.path.join(tables, "tpe.def"), spares_and_ties)
+    groups, groups_error = load(read_groups, os.path.join(tables, "groups.tsv"))
+    areas, areas_error = load(read_boxes, os.path.join(tables, "areas.tsv"), AREA_HEADER, AREA_KINDS)
+    regions, regions_error = load(read_boxes, os.path.join(tables, "regions.tsv"), REGION_HEADER)
     pitch, pitch_error = load(read_pitch, args.plan)
-    final, final_error = load(read_def, path("final", "tpe.def"), None, spare_nets)
+    final, final_error = load(read_def, final_def, None, spare_nets)
 
     def needs(item, name, *inputs):
         errors = [error for error in inputs if error]
@@ -775,7 +780,7 @@ def main():
         guarded(report, 1, "spares", check_reference, reference)
 
     # Every later stage against the spare stage
-    for stage in STAGES:
+    for stage in args.stages:
         if stage == "final":
             design, error = final, final_error
         else:
