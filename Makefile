@@ -866,3 +866,50 @@ signoff-record: all
 			--out $(BUILD)/signoff/$${run}_record > $(BUILD)/signoff/$${run}_record.log 2>&1 || status=1; \
 		tail -3 $(BUILD)/signoff/$${run}_record.log; \
 	done; exit $$status
+
+# ============================================================================
+# Base-layer digest
+# ============================================================================
+
+# Every instance of the signed-off final DEF with its master, origin,
+# orientation and placement status. A metal-only release runs base-check on
+# its start before its ECO stage, so that the metal change is made on the
+# base layers that were signed off. BASE_DEF may name another build's DEF.
+BASE_DEF    ?= $(BUILD)/final/$(TOP).def
+BASE_DIGEST ?= signoff/base_layers.tsv.gz
+BASE_DIR    ?= $(BUILD)/base_digest
+
+.PHONY: base-digest base-check base-check-bad
+base-digest:
+	python3 scripts/base_digest.py write --def $(BASE_DEF) --digest $(BASE_DIGEST)
+
+base-check:
+	python3 scripts/base_digest.py check --def $(BASE_DEF) --digest $(BASE_DIGEST)
+
+# A copy of BASE_DEF with its first placed standard cell, other than fill,
+# decap and tap cells, moved right by one site of its row. The check must
+# fail on that cell alone, as moved.
+base-check-bad:
+	@mkdir -p $(BASE_DIR)
+	awk -v cell_file=$(BASE_DIR)/moved_cell.txt ' \
+		$$1 == "ROW" && !site { for (i = 1; i < NF; i++) if ($$i == "STEP") site = $$(i + 1) } \
+		$$1 == "COMPONENTS" { inside = 1 } \
+		$$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+		inside && !done && site && $$1 == "-" && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ { \
+			for (i = 4; i < NF - 4; i++) if ($$i == "PLACED" && $$(i + 1) == "(") { \
+				sub("PLACED \\( " $$(i + 2) " " $$(i + 3) " \\)", "PLACED ( " $$(i + 2) + site " " $$(i + 3) " )"); \
+				print $$2 > cell_file; done = 1; break \
+			} \
+		} \
+		{ print } \
+		END { if (!done) exit 1 }' $(BASE_DEF) > $(BASE_DIR)/moved.def \
+		|| { echo "base-check-bad: FAIL, no placed standard cell or row site in $(BASE_DEF)"; exit 1; }
+	@cell=$$(cat $(BASE_DIR)/moved_cell.txt); echo "base-check-bad: $$cell moved by one site"; \
+	python3 scripts/base_digest.py check --def $(BASE_DIR)/moved.def --digest $(BASE_DIGEST) > $(BASE_DIR)/moved.log; \
+	status=$$?; cat $(BASE_DIR)/moved.log; \
+	if [ $$status -eq 1 ] && grep -qF "moved: $$cell " $(BASE_DIR)/moved.log \
+		&& grep -q 'FAIL, 1 difference in 1 instance$$' $(BASE_DIR)/moved.log; then \
+		echo "base-check-bad: PASS, the check rejects the copy for $$cell moved"; \
+	else \
+		echo "base-check-bad: FAIL, the check did not reject the copy for $$cell moved alone"; exit 1; \
+	fi
