@@ -875,11 +875,13 @@ signoff-record: all
 # orientation and placement status. A metal-only release runs base-check on
 # its start before its ECO stage, so that the metal change is made on the
 # base layers that were signed off. BASE_DEF may name another build's DEF.
-BASE_DEF    ?= $(BUILD)/final/$(TOP).def
-BASE_DIGEST ?= signoff/base_layers.tsv.gz
-BASE_DIR    ?= $(BUILD)/base_digest
+BASE_DEF      ?= $(BUILD)/final/$(TOP).def
+BASE_DIGEST   ?= signoff/base_layers.tsv.gz
+BASE_DIR      ?= $(BUILD)/base_digest
+BASE_CASE     := tests/cases/base_tiny.def
+BASE_CASE_DIR := $(BUILD)/base_case
 
-.PHONY: base-digest base-check base-check-bad
+.PHONY: base-digest base-check base-check-bad test-base-digest
 base-digest:
 	python3 scripts/base_digest.py write --def $(BASE_DEF) --digest $(BASE_DIGEST)
 
@@ -913,3 +915,37 @@ base-check-bad:
 	else \
 		echo "base-check-bad: FAIL, the check did not reject the copy for $$cell moved alone"; exit 1; \
 	fi
+
+# The check in case $(1), of the DEF $(2) against the digest $(3), must exit
+# with status $(4) and print $(5).
+define base_rejects
+	@python3 scripts/base_digest.py check --def $(2) --digest $(3) > $(BASE_CASE_DIR)/$(1).log; \
+	status=$$?; cat $(BASE_CASE_DIR)/$(1).log; \
+	if [ $$status -eq $(4) ] && grep -qF '$(5)' $(BASE_CASE_DIR)/$(1).log; then \
+		echo "test-base-digest: $(1) rejected"; \
+	else \
+		echo "test-base-digest: FAIL, $(1) not rejected with $(5)"; exit 1; \
+	fi
+endef
+
+# The tiny case's digest, its check, and copies with one instance moved by
+# one site, one given another master and one removed, then an edited and a
+# missing digest.
+test-base-digest:
+	@rm -rf $(BASE_CASE_DIR)
+	@mkdir -p $(BASE_CASE_DIR)
+	python3 scripts/base_digest.py write --def $(BASE_CASE) --digest $(BASE_CASE_DIR)/tiny.tsv.gz
+	python3 scripts/base_digest.py check --def $(BASE_CASE) --digest $(BASE_CASE_DIR)/tiny.tsv.gz
+
+	sed 's/( 3348 2430 ) FS/( 3402 2430 ) FS/' $(BASE_CASE) > $(BASE_CASE_DIR)/moved.def
+	$(call base_rejects,moved,$(BASE_CASE_DIR)/moved.def,$(BASE_CASE_DIR)/tiny.tsv.gz,1,moved: _042_ NAND2xp5_ASAP7_75t_R ( 3348 2430 ) to ( 3402 2430 ))
+	sed 's/_042_ NAND2xp5_ASAP7_75t_R/_042_ NAND2xp67_ASAP7_75t_R/' $(BASE_CASE) > $(BASE_CASE_DIR)/remastered.def
+	$(call base_rejects,remastered,$(BASE_CASE_DIR)/remastered.def,$(BASE_CASE_DIR)/tiny.tsv.gz,1,master changed: _042_ NAND2xp5_ASAP7_75t_R to NAND2xp67_ASAP7_75t_R)
+	sed -e '/ FILLER_0_22 /d' -e 's/^COMPONENTS 7 ;/COMPONENTS 6 ;/' $(BASE_CASE) > $(BASE_CASE_DIR)/removed.def
+	$(call base_rejects,removed,$(BASE_CASE_DIR)/removed.def,$(BASE_CASE_DIR)/tiny.tsv.gz,1,missing: FILLER_0_22 FILLER_ASAP7_75t_L)
+
+	zcat $(BASE_CASE_DIR)/tiny.tsv.gz | sed 's/^_042_\tNAND2xp5_ASAP7_75t_R\t3348/_042_\tNAND2xp5_ASAP7_75t_R\t3402/' \
+		> $(BASE_CASE_DIR)/edited.tsv
+	$(call base_rejects,edited,$(BASE_CASE),$(BASE_CASE_DIR)/edited.tsv,2,checksum mismatch)
+	$(call base_rejects,absent,$(BASE_CASE),$(BASE_CASE_DIR)/absent.tsv.gz,2,No such file)
+	@echo "test-base-digest: PASS"
