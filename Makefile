@@ -932,3 +932,86 @@ signoff-record: all
 			--out $(BUILD)/signoff/$${run}_record > $(BUILD)/signoff/$${run}_record.log 2>&1 || status=1; \
 		tail -3 $(BUILD)/signoff/$${run}_record.log; \
 	done; exit $$status
+
+# ============================================================================
+# Base-layer digest
+# ============================================================================
+
+# Every instance of the signed-off final DEF with its master, origin,
+# orientation and placement status. A metal-only release runs base-check on
+# its start before its ECO stage, so that the metal change is made on the
+# base layers that were signed off. BASE_DEF may name another build's DEF.
+BASE_DEF      ?= $(BUILD)/final/$(TOP).def
+BASE_DIGEST   ?= signoff/base_layers.tsv.gz
+BASE_DIR      ?= $(BUILD)/base_digest
+BASE_CASE     := tests/cases/base_tiny.def
+BASE_CASE_DIR := $(BUILD)/base_case
+
+.PHONY: base-digest base-check base-check-bad test-base-digest
+base-digest:
+	python3 scripts/base_digest.py write --def $(BASE_DEF) --digest $(BASE_DIGEST)
+
+base-check:
+	python3 scripts/base_digest.py check --def $(BASE_DEF) --digest $(BASE_DIGEST)
+
+# A copy of BASE_DEF with its first placed standard cell, other than fill,
+# decap and tap cells, moved right by one site of its row. The check must
+# fail on that cell alone, as moved.
+base-check-bad:
+	@mkdir -p $(BASE_DIR)
+	awk -v cell_file=$(BASE_DIR)/moved_cell.txt ' \
+		$$1 == "ROW" && !site { for (i = 1; i < NF; i++) if ($$i == "STEP") site = $$(i + 1) } \
+		$$1 == "COMPONENTS" { inside = 1 } \
+		$$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+		inside && !done && site && $$1 == "-" && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ { \
+			for (i = 4; i < NF - 4; i++) if ($$i == "PLACED" && $$(i + 1) == "(") { \
+				sub("PLACED \\( " $$(i + 2) " " $$(i + 3) " \\)", "PLACED ( " $$(i + 2) + site " " $$(i + 3) " )"); \
+				print $$2 > cell_file; done = 1; break \
+			} \
+		} \
+		{ print } \
+		END { if (!done) exit 1 }' $(BASE_DEF) > $(BASE_DIR)/moved.def \
+		|| { echo "base-check-bad: FAIL, no placed standard cell or row site in $(BASE_DEF)"; exit 1; }
+	@cell=$$(cat $(BASE_DIR)/moved_cell.txt); echo "base-check-bad: $$cell moved by one site"; \
+	python3 scripts/base_digest.py check --def $(BASE_DIR)/moved.def --digest $(BASE_DIGEST) > $(BASE_DIR)/moved.log; \
+	status=$$?; cat $(BASE_DIR)/moved.log; \
+	if [ $$status -eq 1 ] && grep -qF "moved: $$cell " $(BASE_DIR)/moved.log \
+		&& grep -q 'FAIL, 1 difference in 1 instance$$' $(BASE_DIR)/moved.log; then \
+		echo "base-check-bad: PASS, the check rejects the copy for $$cell moved"; \
+	else \
+		echo "base-check-bad: FAIL, the check did not reject the copy for $$cell moved alone"; exit 1; \
+	fi
+
+# The check in case $(1), of the DEF $(2) against the digest $(3), must exit
+# with status $(4) and print $(5).
+define base_rejects
+	@python3 scripts/base_digest.py check --def $(2) --digest $(3) > $(BASE_CASE_DIR)/$(1).log; \
+	status=$$?; cat $(BASE_CASE_DIR)/$(1).log; \
+	if [ $$status -eq $(4) ] && grep -qF '$(5)' $(BASE_CASE_DIR)/$(1).log; then \
+		echo "test-base-digest: $(1) rejected"; \
+	else \
+		echo "test-base-digest: FAIL, $(1) not rejected with $(5)"; exit 1; \
+	fi
+endef
+
+# The tiny case's digest, its check, and copies with one instance moved by
+# one site, one given another master and one removed, then an edited and a
+# missing digest.
+test-base-digest:
+	@rm -rf $(BASE_CASE_DIR)
+	@mkdir -p $(BASE_CASE_DIR)
+	python3 scripts/base_digest.py write --def $(BASE_CASE) --digest $(BASE_CASE_DIR)/tiny.tsv.gz
+	python3 scripts/base_digest.py check --def $(BASE_CASE) --digest $(BASE_CASE_DIR)/tiny.tsv.gz
+
+	sed 's/( 3348 2430 ) FS/( 3402 2430 ) FS/' $(BASE_CASE) > $(BASE_CASE_DIR)/moved.def
+	$(call base_rejects,moved,$(BASE_CASE_DIR)/moved.def,$(BASE_CASE_DIR)/tiny.tsv.gz,1,moved: _042_ NAND2xp5_ASAP7_75t_R ( 3348 2430 ) to ( 3402 2430 ))
+	sed 's/_042_ NAND2xp5_ASAP7_75t_R/_042_ NAND2xp67_ASAP7_75t_R/' $(BASE_CASE) > $(BASE_CASE_DIR)/remastered.def
+	$(call base_rejects,remastered,$(BASE_CASE_DIR)/remastered.def,$(BASE_CASE_DIR)/tiny.tsv.gz,1,master changed: _042_ NAND2xp5_ASAP7_75t_R to NAND2xp67_ASAP7_75t_R)
+	sed -e '/ FILLER_0_22 /d' -e 's/^COMPONENTS 7 ;/COMPONENTS 6 ;/' $(BASE_CASE) > $(BASE_CASE_DIR)/removed.def
+	$(call base_rejects,removed,$(BASE_CASE_DIR)/removed.def,$(BASE_CASE_DIR)/tiny.tsv.gz,1,missing: FILLER_0_22 FILLER_ASAP7_75t_L)
+
+	zcat $(BASE_CASE_DIR)/tiny.tsv.gz | sed 's/^_042_\tNAND2xp5_ASAP7_75t_R\t3348/_042_\tNAND2xp5_ASAP7_75t_R\t3402/' \
+		> $(BASE_CASE_DIR)/edited.tsv
+	$(call base_rejects,edited,$(BASE_CASE),$(BASE_CASE_DIR)/edited.tsv,2,checksum mismatch)
+	$(call base_rejects,absent,$(BASE_CASE),$(BASE_CASE_DIR)/absent.tsv.gz,2,No such file)
+	@echo "test-base-digest: PASS"
