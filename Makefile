@@ -332,10 +332,12 @@ handoff: $(HANDOFF_ALL) $(BUILD)/handoff/$(TOP).lef $(HANDOFF_SDC) $(BUILD)/hand
 # Checks
 # ============================================================================
 
-check_floorplan: $(BUILD)/place/$(TOP).odb check_spares
+check_floorplan: $(BUILD)/place/$(TOP).odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan $(BUILD)/floorplan/$(TOP).def --placed $(BUILD)/place/$(TOP).def \
 		$(if $(wildcard $(BUILD)/final/$(TOP).def),--routed $(BUILD)/final/$(TOP).def)
+	python3 scripts/check_spares.py --build $(BUILD) --stages place --final $(BUILD)/place/$(TOP).def \
+		--plan doc/bus_plan.rst --lef $(LEF_FILES)
 
 # The spare stage's spares and revision ties in every later stage's DEF, read
 # as the stages left them, so that a stage not yet run fails the check.
@@ -396,7 +398,7 @@ check_gate_clock: $(BUILD)/recover/$(TOP).odb
 		|| { grep -E '^(gate_clock|Error)' $(BUILD)/gate_clock/gate_clock.log; exit 1; }
 	@grep -E '^gate_clock' $(BUILD)/gate_clock/gate_clock.log
 
-checks: check_utilization check_floorplan check_clock check_gate_clock check_vt
+checks: check_utilization check_floorplan check_spares check_clock check_gate_clock check_vt
 
 # ============================================================================
 # CI flow

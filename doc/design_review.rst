@@ -25,8 +25,12 @@ from the review of the plan of release 1.2, the demotion limit in the RTL
 with power and area recovered, and were resolved before its RTL revision
 and layout. DR-26 to DR-31 come from the review of the plan of release 1.3,
 the 1 GHz grade (Otsego-TPE specification, section 15), and were resolved
-in the plan before its RTL revision and floorplan. Bench runs are named by
-their ``+test`` argument. Layout runs are recorded in ``runs/``.
+in the plan before its RTL revision and floorplan. DR-32 to DR-37 come from
+the review of the plan of releases 1.4 and 1.4.1, spare cells and a metal
+revision field in the base layers and a later change in metal only
+(Otsego-TPE specification, section 17). Those that only release 1.4.1 can
+cover say so. Bench runs are named by their ``+test`` argument. Layout runs
+are recorded in ``runs/``.
 
 2. Findings
 ===========
@@ -421,3 +425,69 @@ The table gives each finding with its failing case, the fix and its cover.
      - The locked testbench's ``limit_epoch`` run, which holds ``mig_ready``
        low across a clearing cycle, at both periods, and ``make xprop``
        with the credit count known after the core reset.
+   * - DR-32
+     - Release 1.4.1's frozen start is release 1.4 rebuilt by make from a
+       clean checkout. If a tool or script changes after release 1.4, one
+       cell can land a site away in the rebuild, the frozen comparison
+       passes against that rebuild, and the metal fits base layers that were
+       never signed off.
+     - serious
+     - A digest of release 1.4's base layers (every instance's name, master,
+       origin and orientation, fill and taps included) is committed with its
+       generator when release 1.4 is signed off, the RTL of release 1.4 is
+       locked, and release 1.4.1's ECO stage stops unless the rebuilt start
+       matches the digest.
+     - ``make base-check`` on the release 1.4 build, and ``make
+       base-check-bad``, which shows the check failing on a copy with one
+       cell moved. The ECO stage's refusal is covered by release 1.4.1.
+   * - DR-33
+     - The frozen clock tree item compares the tree's cells, places and
+       sinks while M1 to M7 may change. The router moves neighbouring nets
+       and clock trunks whatever their wire type, so a rerouted branch to
+       the early-clocked SRAM clock pins changes latency on paths closed at
+       hold 0 while the frozen check still passes.
+     - serious
+     - Release 1.4.1's ECO is routed with every other net held as special
+       wiring, and a goal holds the rerouted nets to the ECO's own.
+     - Covered by release 1.4.1: its ECO record lists every rerouted net,
+       with no clock net among them, and the goal in both ECO
+       configurations.
+   * - DR-34
+     - ``tpe_metal_rev`` rewires ``ID[3:0]`` after RTL freeze without the
+       plan breaking the freeze.
+     - minor
+     - The plan breaks the freeze for the wrapper only.
+     - The release 1.4 RTL commit names this reason, and the locked
+       testbench reads ``ID`` as 0x7E500001 at 1.176 and 1.000 ns.
+   * - DR-35
+     - Every bus over 100 um is fixed before the floorplan freezes, but the
+       count bus of release 1.4.1 enters the plan only after release 1.4's
+       floorplan and spare grid are frozen, so its repeaters stand wherever
+       the grid left groups.
+     - minor
+     - Release 1.4 puts buffer-bearing groups along every channel, strip and
+       band closer than the bus plan's shortest repeater pitch of 158 um.
+       The count bus enters the bus plan before release 1.4.1's ECO script
+       is written, with each station named by its spare group and hold at
+       FF on its shortest span.
+     - The floorplan check's buffer gap along each channel, strip and band
+       on the release 1.4 layout. ``make bus-plan`` on the count bus is
+       covered by release 1.4.1.
+   * - DR-36
+     - With a 40 um distance rule the grid pitch can reach 56.6 um, and the
+       grant region is smaller than a pitch in one direction, so for most
+       grid offsets a second group at each grid point inside the region
+       adds no group there.
+     - minor
+     - The register unit's and the grant unit's regions each get two
+       groups placed by region, before the grid.
+     - The floorplan check counts the region groups inside each region.
+   * - DR-37
+     - The sign-off's structure check needs no entry for spares with tied
+       inputs. A spare entry under ``[[allow]]`` would be dead in release
+       1.4, and in release 1.4.1 it would exempt the very spares that the
+       ECO rewires.
+     - minor
+     - No entry is written.
+     - The release 1.4 sign-off at both grades with no ``[[allow]]`` entry
+       for spares.
