@@ -515,6 +515,40 @@ timing-classes:
 		--title "$(CLASSES_TITLE)" --out $(CLASSES_DIR)/classes.txt
 
 # ============================================================================
+# Recovery guard
+# ============================================================================
+
+# The recovery stage's setup guard derived again on a routed layout: the
+# setup slack of every endpoint at SS in both modes, as the layout tool reads
+# it in the stage's last check, against the same endpoint in a sign-off run
+# of that layout at GRADE. The recovery's input layout shows how far the
+# stage moved each endpoint. GUARD_BUILD may name another build folder,
+# which is only read, and GUARD_SPEF a sign-off SPEF that the layout tool
+# reads in place of its own extraction.
+GUARD_BUILD     ?= $(BUILD)
+GUARD_DB        ?= $(GUARD_BUILD)/final/$(TOP).odb
+GUARD_BEFORE_DB ?= $(GUARD_BUILD)/eco/shift/$(TOP).odb
+GUARD_RUN_1000  := $(TOP)_1000
+GUARD_RUN_850   := $(TOP)
+GUARD_RUN       ?= $(GUARD_BUILD)/signoff/$(GUARD_RUN_$(GRADE))
+GUARD_SPEF      ?=
+GUARD_MARGIN    ?= 0
+GUARD_DIR       ?= $(BUILD)/recovery_guard
+
+.PHONY: recovery-guard
+recovery-guard:
+	@mkdir -p $(GUARD_DIR)
+	STAGE_DIR=$(GUARD_DIR) GUARD_DB=$(GUARD_DB) GUARD_SPEF=$(GUARD_SPEF) GUARD_OUT=$(GUARD_DIR)/final.tsv \
+		SHIFT_SDC=$(SHIFT_SDC) $(PNR) scripts/recovery_guard.tcl > $(GUARD_DIR)/final.log 2>&1 \
+		|| { tail -20 $(GUARD_DIR)/final.log; exit 1; }
+	STAGE_DIR=$(GUARD_DIR) GUARD_DB=$(GUARD_BEFORE_DB) GUARD_SPEF= GUARD_OUT=$(GUARD_DIR)/before.tsv \
+		SHIFT_SDC=$(SHIFT_SDC) $(PNR) scripts/recovery_guard.tcl > $(GUARD_DIR)/before.log 2>&1 \
+		|| { tail -20 $(GUARD_DIR)/before.log; exit 1; }
+	python3 scripts/recovery_guard.py --layout $(GUARD_DIR)/final.tsv --before $(GUARD_DIR)/before.tsv \
+		--run $(GUARD_RUN) --def $(GUARD_DB:.odb=.def) --settings flow/settings.tcl \
+		--margin-ps $(GUARD_MARGIN) --out $(GUARD_DIR)/guard.rpt
+
+# ============================================================================
 # Integration tables
 # ============================================================================
 
