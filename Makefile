@@ -522,7 +522,10 @@ timing-classes:
 # setup slack of every endpoint at SS in both modes, as the layout tool reads
 # it in the stage's last check, against the same endpoint in a sign-off run
 # of that layout at GRADE. The recovery's input layout shows how far the
-# stage moved each endpoint. GUARD_BUILD may name another build folder,
+# stage moved each endpoint. The derived guard is the stage's setup goal
+# and the layout tool's largest optimism over every endpoint, rounded up,
+# with GUARD_MARGIN on top, and the target fails where the guard of the
+# flow settings is under it. GUARD_BUILD may name another build folder,
 # which is only read, and GUARD_SPEF a sign-off SPEF that the layout tool
 # reads in place of its own extraction.
 GUARD_BUILD     ?= $(BUILD)
