@@ -184,10 +184,13 @@ set hold_route_reserve 5
 # Cells whose worst path keeps this much setup at SS are swapped to RVT and
 # downsized, in batches timed again at FF and SS, and put back where a path
 # falls under the guard or a hold end under the margin. At 1 GHz the goal
-# is 0 ps, and the guard stays 35 ps above it as in release 1.2 (run 28),
-# where the layout tool read the grant path 17 ps above the sign-off.
+# is 0 ps. The guard is the layout tool's largest optimism against the
+# sign-off at SS over every setup endpoint of both modes, over the last two
+# routed layouts, rounded up, as make recovery-guard derives it: 11.7 ps on
+# the release 1.4 layout at a register-port scan input, and 20.2 ps on the
+# release 1.3 layout at an input port path to a scan flip-flop.
 set recover_setup_goal   0
-set recover_setup_guard  35
+set recover_setup_guard  21
 set recover_route_margin 20
 set recover_hold_goal    0
 set recover_hold_guard   $hold_margin
