@@ -264,7 +264,7 @@ def check_layers(settings, failures):
             failures.append(f"setting {key} = {settings[key]} leaves M1 to M{TOP_SIGNAL_LAYER}")
 
 
-PASS_THROUGH = {"BUF": "Y", "INV": "Y", "HB": "Y", "DLL": "Q"}
+PASS_THROUGH = {"BUF": "Y", "INV": "Y", "CKINV": "Y", "HB": "Y", "DLL": "Q"}
 
 
 def pass_through_pin(master):
@@ -295,12 +295,17 @@ def scan_loads(design, net_of_pin, net):
     return found, ports
 
 
+SPARE_FLOP = re.compile(r"^spare_g\d{3}_dff_\d+$")
+
+
 def check_chains(design, failures, spread=CHAIN_SPREAD):
     net_of_pin = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             net_of_pin[(inst, pin)] = net
-    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    # Spare flip-flops stay off the chains; the spare check holds their pins.
+    spares = {name for name in design["components"] if SPARE_FLOP.match(name)}
+    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")} - spares
     lengths = []
     visited = set()
     for k in range(CHAINS):
@@ -330,6 +335,8 @@ def check_chains(design, failures, spread=CHAIN_SPREAD):
         if not ended:
             failures.append(f"chain {k} does not reach scan_out[{k}]")
         lengths.append(length)
+    if visited & spares:
+        failures.append(f"{len(visited & spares)} spare flops are on a chain, such as {sorted(visited & spares)[0]}")
     missing = flops - visited
     if missing:
         failures.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")

@@ -306,7 +306,7 @@ def trace_chain(index, instances, drivers):
             net = pins["D"][0]
         elif re.match(r"(BUF|HB)", cell):
             net = pins["A"][0]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins["A"][0]
         else:
