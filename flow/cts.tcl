@@ -166,6 +166,11 @@ remove_early_hold_buffers
 # out. The output paths gain what the inputs give up. Both clock pins of a
 # register file move together. This follows the setup repair, because the
 # slack before it reads far below that of the routed layout.
+#
+# The buffer stays beside its leaf, so a move hangs the whole wire from the
+# new net's driver to the buffer on that net, and every register below the
+# net arrives later. A move is therefore taken back if it takes the spread
+# of register arrivals at SS past sram_skew_limit.
 proc macro_input_pins {inst_name} {
     get_pins -of_objects [get_cells $inst_name] -filter "direction == input"
 }
@@ -194,6 +199,46 @@ proc parent_clock_net {net} {
     return $parent
 }
 
+# Register clock pins below a net of the tree, by their timer names
+proc registers_below {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } else {
+                lappend pins "[string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+
+# Arrivals of the registers below a net, read again after a move
+proc refresh_arrivals {net} {
+    global arrivals_ss register_pins
+    foreach name [registers_below $net] {
+        if {![dict exists $arrivals_ss $name]} continue
+        dict set arrivals_ss $name [clock_arrival [dict get $register_pins $name] clk_core SS]
+    }
+}
+
+proc move_buffers {buffers net} {
+    foreach buffer $buffers {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+    }
+    estimate_parasitics -placement
+}
+
 set macro_buffers [dict create]
 foreach inst [$block getInsts] {
     if {![string match clkbuf_sram_* [$inst getName]]} continue
@@ -204,35 +249,77 @@ foreach inst [$block getInsts] {
     }
 }
 
-set sram_moves 0
+set macro_order {}
 dict for {macro buffers} $macro_buffers {
     set pins [macro_input_pins $macro]
-    set hold_before [worst_path_slack $macro $pins min FF]
-    set setup_before [worst_path_slack $macro $pins max SS]
-    set hold $hold_before
-    set setup $setup_before
-    set levels 0
-    while {$hold < $sram_hold_target && $levels < $sram_max_levels} {
+    lappend macro_order [list $macro [worst_path_slack $macro $pins min FF] [worst_path_slack $macro $pins max SS]]
+}
+set macro_order [lsort -real -index 1 $macro_order]
+
+set register_pins [dict create]
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    dict set register_pins [get_full_name $pin] $pin
+}
+set arrivals_ss [register_arrivals clk_core SS]
+set spread_before [arrival_spread $arrivals_ss]
+puts [format "cts: register spread at SS before the SRAM moves %.1f ps, limit %.1f ps" $spread_before $sram_skew_limit]
+
+# Each round moves every macro that still misses hold by one level, the
+# worst first, so that no macro spends the spread on a third level while
+# another has not had its first.
+set state [dict create]
+foreach entry $macro_order {
+    lassign $entry macro hold setup
+    dict set state $macro [dict create hold_before $hold setup_before $setup hold $hold setup $setup levels 0 stop ""]
+}
+set pending [lmap entry $macro_order { lindex $entry 0 }]
+while {[llength $pending]} {
+    set next {}
+    set round [lsort -real -index 1 [lmap macro $pending { list $macro [dict get $state $macro hold] }]]
+    foreach macro [lmap entry $round { lindex $entry 0 }] {
+        dict with state $macro {}
+        if {$hold >= $sram_hold_target || $levels >= $sram_max_levels} continue
+        set buffers [dict get $macro_buffers $macro]
+        set pins [macro_input_pins $macro]
         set net [[[lindex $buffers 0] findITerm A] getNet]
         set parent [parent_clock_net $net]
-        if {$parent eq ""} break
-        foreach buffer $buffers { [$buffer findITerm A] disconnect; [$buffer findITerm A] connect $parent }
-        estimate_parasitics -placement
+        if {$parent eq ""} {
+            dict set state $macro stop "top of the tree"
+            continue
+        }
+        set spread [arrival_spread $arrivals_ss]
+        set kept $arrivals_ss
+        move_buffers $buffers $parent
+        refresh_arrivals $parent
+        set trial_spread [arrival_spread $arrivals_ss]
         set trial_hold [worst_path_slack $macro $pins min FF]
         set trial_setup [worst_path_slack $macro $pins max SS]
-        if {$trial_setup < $sram_setup_guard} {
-            foreach buffer $buffers { [$buffer findITerm A] disconnect; [$buffer findITerm A] connect $net }
-            estimate_parasitics -placement
-            break
+        set stop ""
+        if {$trial_setup < $sram_setup_guard} { set stop [format "setup %+.1f ps" $trial_setup] }
+        if {$trial_spread > $sram_skew_limit && $trial_spread > $spread} { set stop [format "spread %.1f ps" $trial_spread] }
+        if {$stop ne ""} {
+            move_buffers $buffers $net
+            set arrivals_ss $kept
+            dict set state $macro stop $stop
+            continue
         }
-        set hold $trial_hold
-        set setup $trial_setup
-        incr levels
+        dict set state $macro hold $trial_hold
+        dict set state $macro setup $trial_setup
+        dict set state $macro levels [expr {$levels + 1}]
+        lappend next $macro
     }
-    if {$levels} { incr sram_moves }
-    puts [format "cts: sram clock %-40s %d levels up, input hold at FF %+.1f -> %+.1f ps, input setup at SS %+.1f -> %+.1f ps" \
-        $macro $levels $hold_before $hold $setup_before $setup]
+    set pending $next
 }
+
+set sram_moves 0
+foreach entry $macro_order {
+    set macro [lindex $entry 0]
+    dict with state $macro {}
+    if {$levels} { incr sram_moves }
+    puts [format "cts: sram clock %-40s %d levels up, input hold at FF %+.1f -> %+.1f ps, input setup at SS %+.1f -> %+.1f ps%s" \
+        $macro $levels $hold_before $hold $setup_before $setup [expr {$stop eq "" ? "" : ", next level refused at $stop"}]]
+}
+puts [format "cts: register spread at SS after the SRAM moves %.1f ps" [arrival_spread $arrivals_ss]]
 puts "cts: $sram_moves SRAMs clocked earlier"
 
 repair_timing -setup -setup_margin $setup_margin
@@ -262,4 +349,5 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $s
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_clock_skew -digits 1 > $stage_dir/skew.rpt
 write_clock_report $stage_dir/clock.rpt
+write_sink_report $stage_dir/sinks.rpt clk_core SS
 report_design_area

@@ -108,6 +108,12 @@ set sram_hold_target  10
 set sram_setup_guard  -50
 set sram_max_levels   3
 
+# No move may take the spread of register clock arrivals at SS past the
+# tree builder's bound. From 38 to 45 ps the routed layout took 308 to 312
+# hold buffers. At 35 ps the tracker 0 macros kept one level each, and it
+# took 487 (run 38).
+set sram_skew_limit   $clock_max_skew
+
 # ============================================================================
 # Routing
 # ============================================================================
