@@ -466,6 +466,48 @@ power-goals: power-groups
 	python3 scripts/check_power_goals.py $(POWER_DIR)/power.json
 
 # ============================================================================
+# Power with demotion activity
+# ============================================================================
+
+# A second power estimate at each grade, by the sign-off's own power check
+# on the activity of the demotion limit run, beside the release run on the
+# workload. Each estimate configuration includes one release configuration,
+# whose run of the same name DEMOTION_REFERENCE must hold, on the same DEF.
+# The enable probe gives both runs' gate duty at the grade's period.
+DEMOTION_CONFIGS   ?= signoff/$(TOP)_demotion.toml signoff/$(TOP)_1000_demotion.toml
+DEMOTION_DIR       ?= $(BUILD)/power_demotion
+DEMOTION_REFERENCE ?= $(BUILD)/signoff
+DEMOTION_JOBS      ?= 4
+
+# One probe run inside the loop below: $(1) names its table, $(2) gives its
+# plusargs.
+DEMOTION_PROBE = $(call SIM_XPROP,enable_duty,$(DEMOTION_DIR)/probe.f) $(2) +period_ns=$$period \
+                 +duty_out=$$duty/$(1).tsv > $$duty/$(1).log 2>&1 \
+                 && grep -q '^enable_duty: PASS' $$duty/$(1).log \
+                 || { echo "power-demotion: enable probe of $(2) failed"; tail -5 $$duty/$(1).log; \
+                      rm -f $$duty/$(1).tsv; status=1; }
+
+.PHONY: power-demotion
+power-demotion:
+	@mkdir -p $(DEMOTION_DIR)
+	printf '%s\n' $(PROBE_FILES) tests/enable_duty.sv > $(DEMOTION_DIR)/probe.f
+	@status=0; grades=; for config in $(DEMOTION_CONFIGS); do \
+		settings=$$(python3 scripts/power_demotion.py probe $$config) || { echo "$$settings"; status=1; continue; }; \
+		set -- $$settings; period=$$1; release=$$2; shift 2; plusargs="$$*"; \
+		name=$$(basename $$config .toml); run=$(DEMOTION_DIR)/$$name; duty=$$run.duty; \
+		echo "power-demotion: $$name, $$plusargs at $$period ns"; \
+		signoff run $$config --only power -j $(DEMOTION_JOBS) --out $$run > $$run.log 2>&1 || status=1; \
+		tail -2 $$run.log; \
+		mkdir -p $$duty; \
+		$(call DEMOTION_PROBE,workload,+test=workload); \
+		$(call DEMOTION_PROBE,demotion,$$plusargs); \
+		grades="$$grades --grade $$config $$run $$duty/demotion.tsv $(DEMOTION_REFERENCE)/$$release $$duty/workload.tsv"; \
+	done; \
+	python3 scripts/power_demotion.py table $$grades \
+		--out $(DEMOTION_DIR)/power.rst --figures $(DEMOTION_DIR)/power.json || status=1; \
+	exit $$status
+
+# ============================================================================
 # Bus plan
 # ============================================================================
 
