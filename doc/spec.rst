@@ -756,6 +756,59 @@ releases 1.0.1 and 1.1.1 (4.4 ps), rounded up to 5 ps, on top of the
 constraints' 8 ps uncertainty. A hold buffer may not take a path's setup
 slack at SS below the setup goal of +25 ps.
 
+13.1 Power with demotion activity
+---------------------------------
+
+The power goal is judged on the activity of the ``workload`` run, which
+makes no demotion, so the grant unit's excess and limit gates and the
+demotion queue's store gate open only under reset. A second estimate of
+standard-cell power takes its activity from the ``limit_epoch`` run, which
+demotes the pages of one region under a changing limit through many epochs.
+It is an estimate and has no goal.
+
+At each grade the sign-off's own power check runs alone on the routed
+layout, with a configuration that includes the grade's release
+configuration and sets only the power workload. Power is computed at SS in
+mode ``func``, over the whole run at the grade's period. Standard-cell power
+is the total less the macros' power, as the goal computes it. A gate's duty
+is the share of the cycles after reset in which its enable is high, counted
+by the enable probe on the RTL in the four-state simulator at the same
+period.
+
+The figures below are those of the release 1.3 build, run 38, beside the
+release runs on the workload. They will be taken again on the release 1.4
+build.
+
+.. table:: Standard-cell power with demotion activity, estimate (release 1.3 build, run 38)
+
+   ======= ============= ========= ========= ============== ====== ====== ======
+   Grade   Run           Total     Macros    Standard cells Excess Limit  Store
+                         (mW)      (mW)      (mW)           duty   duty   duty
+   ======= ============= ========= ========= ============== ====== ====== ======
+   850 MHz workload        148.170   138.235          9.935 0.0000 0.0000 0.0000
+   850 MHz limit_epoch     143.693   137.473          6.221 0.0311 0.0144 0.0158
+   1 GHz   workload        163.290   151.275         12.015 0.0000 0.0000 0.0000
+   1 GHz   limit_epoch     157.616   150.385          7.231 0.0316 0.0145 0.0160
+   ======= ============= ========= ========= ============== ====== ====== ======
+
+The demotion run draws less standard-cell power than the workload at both
+grades, 37% less at 850 MHz and 40% less at 1 GHz. Most of its cycles wait
+for the selector's walks and the clearing cycles, and each lane's
+``valid`` is high in 1.1% of the run against 40% in the workload. Its
+combinational power is therefore 0.72 mW against the workload's 3.27 mW at
+850 MHz. The grant and queue gates do switch in it, in 1.4% to 3.2% of its
+cycles, but the run is no peak demotion load and does not bound the power
+of one.
+
+The enable pins of the three gates in the sign-off's own activity are high
+for the same shares within 0.0011. The run repeats its clearing-cycle case
+until ten grants have landed in a clearing cycle, so its length depends on
+the traffic. At 850 MHz the probe's run repeats the case 29 times in
+430,154 cycles after reset, and the sign-off's run 25 times in 388,980
+cycles in all, which the sign-off's bench run on the RTL also gives. The
+cause of that difference between the two simulators was not traced. At
+1 GHz both runs repeat the case 28 times in about 441,400 cycles.
+
 14. Size
 ========
 
