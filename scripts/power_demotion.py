@@ -29,6 +29,8 @@ ENABLE_PIN = "u_cell.ENA"
 TOTAL_TEXT = re.compile(r"on the run (\S+), mode (\S+), corner (\S+)$")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 CLOCK_LINE = re.compile(r"^SIGNOFF clock clk_core (\S+) (\d+)$")
+PERIOD_TEXT = re.compile(r"runs clk_core at (\S+) ns")
+PERIOD_TOLERANCE_NS = 0.0005
 
 
 class InputError(Exception):
@@ -182,7 +184,7 @@ def figure_value(figures, name, where):
     return value
 
 
-def read_run(folder, workload):
+def read_run(folder, workload, period):
     path = os.path.join(folder, "report.json")
     try:
         with open(path) as handle:
@@ -207,6 +209,11 @@ def read_run(folder, workload):
     for name, item in items.items():
         if name.startswith("period/") and item.get("status") != "pass":
             raise InputError(f"{path}: {name} did not pass: {item.get('text')}")
+    found = PERIOD_TEXT.search(items.get("period/clk_core", {}).get("text", ""))
+    if not found:
+        raise InputError(f"{path}: the power check gives no clk_core period")
+    if abs(float(found.group(1)) - period) > PERIOD_TOLERANCE_NS:
+        raise InputError(f"{path}: the run's clk_core period is {found.group(1)} ns, not the grade's {period:g} ns")
 
     figures = report.get("figures", {})
     result = {
@@ -311,8 +318,8 @@ def grade_rows(args_grade):
     formula = goal_formula(config, estimate_config)
     reference_power = included_power(estimate_config)
 
-    estimate = read_run(estimate_folder, workload)
-    reference = read_run(reference_folder, REFERENCE_WORKLOAD)
+    estimate = read_run(estimate_folder, workload, period)
+    reference = read_run(reference_folder, REFERENCE_WORKLOAD, period)
     if estimate["layout"] != reference["layout"]:
         raise InputError(f"{estimate_folder} and {reference_folder} judged different routed DEFs")
     if (estimate["mode"], estimate["corner"]) != (reference["mode"], reference["corner"]):
