@@ -775,11 +775,11 @@ is the share of the cycles after reset in which its enable is high, counted
 by the enable probe on the RTL in the four-state simulator at the same
 period.
 
-The figures below are those of the release 1.3 build, run 38, beside the
+The figures below are those of the release 1.3 build, run 39, beside the
 release runs on the workload. They will be taken again on the release 1.4
 build.
 
-.. table:: Standard-cell power with demotion activity, estimate (release 1.3 build, run 38)
+.. table:: Standard-cell power with demotion activity, estimate (release 1.3 build, run 39)
 
    ======= ============= ========= ========= ============== ====== ====== ======
    Grade   Run           Total     Macros    Standard cells Excess Limit  Store

@@ -143,3 +143,12 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 37_release_13,2026-12-25,a5fca5f,make bench-seeds,,,,,,,1426 of 1440 at 1.176 1.000 0.998 ns; every miss also on the release 1.2.1 RTL
 37_release_13,2026-12-25,8a1d806 (clean checkout),own checks,,,,,,,all pass; bus plan least +23.9 ps at 1 GHz
 37_release_13,2026-12-25,8a1d806 (clean checkout),signoff --release 850 MHz repeated,157.7,0,1.3,0,0,7741.47,SIGNOFF PASS 29 checks; record 19 of 19; goals 13 of 13
+39_layout_14,2026-12-25,56e2be2 (development build),place,-23.2,-216.2,,,,36712,spare stage: 41 groups 738 spares; tracker 1 meta loop with ideal clocks
+39_layout_14,2026-12-25,56e2be2 (development build),cts,3.8,0,-39.5,,,,register spread at SS 66.6 ps by the tree builder's timer
+39_layout_14,2026-12-25,56e2be2 (development build),route,50.6,0,-37.8,0,0,,router 0 violations
+39_layout_14,2026-12-25,56e2be2 (development build),eco func,18.0,0,5.0,,,,327 hold buffers
+39_layout_14,2026-12-25,56e2be2 (development build),recover guard 35,18.1,0,5.0,,,,leakage at SS 427.5 to 371.3 uW
+39_layout_14,2026-12-25,56e2be2 (development build),signoff slack 1 GHz,22.5,0,2.5,,,,slack electrical structure constrained clocks pass; no allow entry for spares
+39_layout_14,2026-12-25,56e2be2 (development build),recovery-guard,,,,,,,largest optimism 11.7 ps (release 1.3 layout 20.2 ps); guard 21 ps
+39_layout_14,2026-12-25,2e71211 (development build),recover guard 21,18.3,0,5.0,,,,leakage at SS 427.5 to 366.3 uW
+39_layout_14,2026-12-25,17511c1 (development build),cts,5.5,0,-39.6,,,,register spread at SS 27.0 ps before the SRAM moves and 34.9 ps after
