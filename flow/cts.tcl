@@ -18,9 +18,10 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # ============================================================================
 
-# The tree builder would put every SRAM on a macro tree of its own, clocked
-# well before the flops. The SRAM clock pins are taken off their nets here
-# and hung on the register tree once it is built.
+# The SRAM clock pins are taken off their nets here and hung on the
+# register tree once it is built, each on a buffer of its own, which the
+# step that clocks SRAMs earlier moves up the tree. Left on the tree, they
+# would arrive with the flip-flops (run 38), but could not be moved.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
