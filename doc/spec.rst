@@ -696,6 +696,16 @@ SS stays above the guard. Its output paths gain what its inputs give up,
 and its own read-to-write paths move with its clock. Both clock pins of a
 histogram register file move together.
 
+A moved buffer stays beside its macro, so the move hangs the wire from the
+higher net's driver to the buffer on that net, and every register below
+that net is clocked later. All macros are therefore judged before any
+move, and they move one level a round, the worst hold first. A move that
+takes the spread of the register clock arrivals at SS past the tree
+builder's skew bound of 40 ps is taken back. In release 1.3, three moves of
+the bank 0 shadow tag macros put 97 to 114 um of wire on the branch of the
+shadow banks and the sequencer, and the spread rose from 17.3 ps after the
+tree builder to 66.0 ps at the sign-off (run 38).
+
 Clock gates stop the groups of flip-flops that the workload loads in a
 minority of its cycles. The table lists them. Every gate's test enable is
 ``scan_en``, so all flip-flops are clocked during shift. Every gate of a
