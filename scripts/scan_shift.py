@@ -398,9 +398,15 @@ def main():
     # every scan flop on exactly one chain, as the layout reported
     problems = []
     on_chain = [flop for flops, _, _ in chains for flop in flops]
-    scan_flops = [name for name, (cell, _) in instances.items() if cell.startswith("SDFH")]
+    # Spare flip-flops stand off the chains, with their scan pins tied.
+    spares = {name for name, (cell, _) in instances.items()
+              if cell.startswith("SDFH") and re.match(r"spare_g\d{3}_dff_\d+$", name)}
+    scan_flops = [name for name, (cell, _) in instances.items() if cell.startswith("SDFH") and name not in spares]
     if len(set(on_chain)) != len(on_chain):
         problems.append("a flop sits on two chains")
+    if spares & set(on_chain):
+        problems.append(f"{len(spares & set(on_chain))} spare flops are on a chain")
+    print(f"{len(spares)} spare flops off the chains")
     if set(on_chain) != set(scan_flops):
         problems.append(f"{len(set(scan_flops) - set(on_chain))} scan flops are on no chain")
     traced = [len(flops) for flops, _, _ in chains]
