@@ -258,49 +258,50 @@ bus. On the layout of commit a47fe2a it failed on the lane heads (352 um,
 over 252), histogram clear (244 um, over 168) and excess (220 um, over 120)
 buses.
 
-The table below is copied from ``make bus-plan`` on the release 1.3
-layout, built from commit b2cc99b (run 37), with parasitics from its
+The table below is copied from ``make bus-plan`` on the release 1.4
+layout, built from commit efd954f (run 40), with parasitics from its
 hand-off SPEF at SS. The slack of each bus is given at both grades, with
-the constraints of each.
+the constraints of each. The spare cells and the revision cells are on no
+bus.
 
 .. table:: Buses as built
 
    =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
    Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                                Repeaters Stations Slack SS 1 GHz (ps) Slack SS 850 MHz (ps)
    =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
-   lane heads          1044         131       210          M2 2291 M3 5859 M4 2307 M5 4718 M6 645 M7 2425     372       none     35.0                211.0
-   tracker access      50           164       225 to 285   M2 1847 M3 6339 M4 2367 M5 4772 M6 3429 M7 632     520       none     35.7                211.7
-   tracker room        2            145       225 to 285   M2 339 M3 899 M4 349 M5 275 M6 178 M7 87           80        none     274.7               450.7
-   sampled access      41           359       340 to 395   M2 1077 M3 868 M4 2909 M5 2066 M6 3389 M7 1255     137       none     318.4               494.4
-   bucket update       24           190       180 to 230   M2 181 M3 668 M4 615 M5 1226 M6 983 M7 138         29        none     76.8                252.8
-   histogram done      16           400       450          M2 155 M3 551 M4 706 M5 552 M6 1454 M7 273         62        none     126.0               302.0
-   selector window     16           314       360          M2 448 M3 938 M4 1232 M5 408 M6 2818 M7 541        133       none     54.5                230.5
-   histogram clear     535          146       140          M2 1191 M3 5227 M4 2428 M5 5403 M6 2252 M7 1147    183       none     54.4                230.4
-   demotion request    160          249       20 to 235    M2 1062 M3 2760 M4 1643 M5 9734 M6 3363 M7 3037    189       none     39.2                215.2
-   demotion grant      846          210       20 to 235    M2 4061 M3 6575 M4 7320 M5 3135 M6 7359 M7 3678    336       none     23.9                199.9
-   excess              20           292       165 to 420   M2 2267 M3 2859 M4 2965 M5 796 M6 1941 M7 128      288       none     98.7                274.7
-   command stage       42           391       297 to 475   M2 683 M3 1215 M4 4396 M5 4171 M6 2988 M7 2709     218       none     279.4               455.4
-   credit return       1            378       297 to 475   M2 8 M3 13 M4 20 M5 180 M6 160 M7 17               7         none     327.4               503.4
-   limit write         34           325       160 to 311   M2 134 M3 1665 M4 452 M5 2237 M6 654 M7 664        82        none     164.1               340.1
-   grant status        19           317       160 to 311   M2 296 M3 1113 M4 704 M5 2109 M6 1051 M7 1117      82        none     185.2               361.2
-   budget and count    56           194       170          M2 1639 M3 2831 M4 1309 M5 3191 M6 762 M7 1919     157       none     40.6                216.6
-   resident deltas     28           266       345 to 405   M2 239 M3 366 M4 815 M5 1188 M6 3729 M7 301        85        none     484.4               660.4
-   register access     94           327       370          M2 1922 M3 6011 M4 3445 M5 6299 M6 8015 M7 4024    462       none     37.6                213.6
-   register status     586          317       370          M2 3622 M3 6666 M4 8896 M5 7050 M6 13810 M7 2809   757       none     170.7               346.7
-   sequencer broadcast 30           334       400          M2 7019 M3 20403 M4 9649 M5 17624 M6 8388 M7 10024 1175      none     38.4                214.4
-   core reset          1            282       520          M2 4100 M3 8011 M4 5045 M5 4948 M6 3774 M7 1588    593       none     35.1                211.1
+   lane heads          1044         136       210          M2 2233 M3 5180 M4 2157 M5 4728 M6 665 M7 2140     368       none     21.0                197.0
+   tracker access      50           167       225 to 285   M2 1957 M3 6336 M4 1814 M5 3964 M6 3764 M7 428     481       none     21.8                197.8
+   tracker room        2            154       225 to 285   M2 351 M3 870 M4 329 M5 302 M6 196 M7 165          89        none     290.1               466.1
+   sampled access      41           360       340 to 395   M2 484 M3 797 M4 2947 M5 1845 M6 4154 M7 1876      143       none     257.7               433.7
+   bucket update       24           191       180 to 230   M2 105 M3 658 M4 651 M5 1175 M6 954 M7 270         27        none     132.9               308.9
+   histogram done      16           403       450          M2 106 M3 427 M4 777 M5 585 M6 1429 M7 461         75        none     111.0               287.0
+   selector window     16           313       360          M2 592 M3 940 M4 1243 M5 541 M6 2628 M7 391        118       none     70.0                246.0
+   histogram clear     535          142       140          M2 1123 M3 4970 M4 2415 M5 4710 M6 1654 M7 1384    141       none     79.9                255.9
+   demotion request    160          253       20 to 235    M2 1002 M3 2239 M4 2020 M5 9234 M6 4021 M7 3105    194       none     21.4                197.4
+   demotion grant      846          230       20 to 235    M2 4310 M3 7012 M4 7841 M5 2978 M6 5585 M7 2922    377       none     22.3                198.3
+   excess              20           277       165 to 420   M2 2316 M3 2499 M4 2776 M5 885 M6 2115 M7 155      306       none     31.6                207.6
+   command stage       42           411       297 to 475   M2 1002 M3 1206 M4 4042 M5 3829 M6 3071 M7 3178    235       none     275.6               451.6
+   credit return       1            425       297 to 475   M2 12 M3 22 M4 118 M5 121 M6 144 M7 89             6         none     212.4               388.4
+   limit write         34           310       160 to 311   M2 147 M3 993 M4 598 M5 2346 M6 819 M7 1087        79        none     264.5               440.5
+   grant status        19           363       160 to 311   M2 408 M3 1103 M4 851 M5 2388 M6 1098 M7 693       78        none     179.4               355.4
+   budget and count    56           162       170          M2 1474 M3 3156 M4 1236 M5 2719 M6 836 M7 1787     145       none     21.7                197.7
+   resident deltas     28           265       345 to 405   M2 281 M3 447 M4 770 M5 929 M6 3886 M7 354         87        none     484.2               660.2
+   register access     94           310       370          M2 1909 M3 5132 M4 3317 M5 5404 M6 7440 M7 3086    433       none     21.5                197.5
+   register status     586          363       370          M2 3315 M3 6174 M4 8586 M5 7759 M6 13478 M7 2727   773       none     125.2               301.2
+   sequencer broadcast 30           354       400          M2 7114 M3 21166 M4 10018 M5 16969 M6 8170 M7 8115 1230      none     24.5                200.5
+   core reset          1            273       520          M2 3932 M3 7617 M4 4424 M5 4367 M6 3288 M7 2604    667       none     25.9                201.9
    =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
 
 Every planned bus was found within its span tolerance, no bus has a
 station, no signal net has wire above M7, and no connection between
 registers of two units longer than 100 um lies outside the plan. The
-latency-bound buses keep 35.0 ps (lane heads), 35.7 ps (tracker access),
-318.4 ps (sampled access) and 76.8 ps (bucket update) at 1 GHz, so none of
-them needs a station. The least slack of any bus at 1 GHz is 23.9 ps, on
-the demotion grant, which now runs at most 210 um from the north band down
-a tracker channel, where it ran 434 um in release 1.2.1. Every bus keeps
-176 ps more at 850 MHz. The demotion request bus spans 249 um against its
-planned 235 um, within the tolerance.
+latency-bound buses keep 21.0 ps (lane heads), 21.8 ps (tracker access),
+257.7 ps (sampled access) and 132.9 ps (bucket update) at 1 GHz, so none of
+them needs a station. The least slack of any bus at 1 GHz is 21.0 ps, on
+the lane heads, and the demotion grant keeps 22.3 ps over at most 230 um
+from the north band down a tracker channel, where it ran 434 um in release
+1.2.1. Every bus keeps 176 ps more at 850 MHz. The demotion request bus
+spans 253 um against its planned 235 um, within the tolerance.
 
 Between a third and two thirds of each bus's wire is on M2 to M4. Most of
 it is the receiving unit's input logic and the runs inside the bands, where

@@ -785,9 +785,22 @@ is the share of the cycles after reset in which its enable is high, counted
 by the enable probe on the RTL in the four-state simulator at the same
 period.
 
-The figures below are those of the release 1.3 build, run 39, beside the
-release runs on the workload. They will be taken again on the release 1.4
-build.
+The figures of the release 1.4 build, run 40, beside its release runs on
+the workload, are as follows.
+
+.. table:: Standard-cell power with demotion activity, estimate (release 1.4 build, run 40)
+
+   ======= ============= ========= ========= ============== ====== ====== ======
+   Grade   Run           Total     Macros    Standard cells Excess Limit  Store
+                         (mW)      (mW)      (mW)           duty   duty   duty
+   ======= ============= ========= ========= ============== ====== ====== ======
+   850 MHz workload        148.282   138.212         10.070 0.0000 0.0000 0.0000
+   850 MHz limit_epoch     143.862   137.469          6.393 0.0311 0.0144 0.0158
+   1 GHz   workload        163.437   151.248         12.189 0.0000 0.0000 0.0000
+   1 GHz   limit_epoch     157.816   150.381          7.435 0.0316 0.0145 0.0160
+   ======= ============= ========= ========= ============== ====== ====== ======
+
+The same estimate on the release 1.3 build, run 39, gave the figures below.
 
 .. table:: Standard-cell power with demotion activity, estimate (release 1.3 build, run 39)
 
