@@ -988,7 +988,7 @@ signoff: all
 
 own-checks:
 	$(MAKE) checks hold-classes scan-shift xprop gate-reset enable-duty power-goals-runs bus-plan \
-		integration-tables abstract-probe abstract-route lef-pins
+		integration-tables abstract-probe abstract-route lef-pins base-check
 
 # Each grade's power split in a folder of its own. The goals take the grade
 # from the run's core period.
