@@ -738,10 +738,25 @@ def split_power(rows, group_of, clock_pins, figures, limits):
 # Register groups
 # ============================================================================
 
+SPARE_FLOP = re.compile(r"^(spare_g\d{3})_dff_\d+$")
+
+
 def register_groups(design, rows, flops, gates, clock_pins, activity, duty_rows, duty_path):
-    # clock of each flip-flop
+    # Spare flip-flops have their clock pin on their group's tie cell, so
+    # they make one group of their own with no clock.
     frequency = {}
     source_of = {}
+    spares = []
+    for name in flops:
+        match = SPARE_FLOP.match(name)
+        if not match:
+            continue
+        gate, root = clock_source(design, name, gates)
+        if gate or root != f"logic {match.group(1)}_tie_1":
+            raise InputError(f"the clock of spare {name} comes from {root}, not from its group's tie cell")
+        source_of[name] = ("", root)
+        spares.append(name)
+    flops = [name for name in flops if name not in source_of]
     for name in flops:
         gate, root = clock_source(design, name, gates)
         source_of[name] = (gate, root)
@@ -810,6 +825,12 @@ def register_groups(design, rows, flops, gates, clock_pins, activity, duty_rows,
                              f"register and no clock gate")
         for gate in named:
             gate_probe.setdefault(gate, entry["duty"])
+    if spares:
+        pins = sum(clock_pins[name] for name in spares)
+        result.append({"name": "spare flip-flops", "flops": len(spares), "pins": pins,
+                       "other": sum(sum(rows[name]["power"]) for name in spares) - pins,
+                       "gate": "none", "gated": 0, "duty": "0.0000", "source": "clock tied low",
+                       "toggle": 0.0, "clock": "tie"})
     result.sort(key=lambda row: (-row["pins"], row["name"]))
     return result, source_of, gate_duty, frequency, gate_probe
 
