@@ -152,3 +152,11 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 39_layout_14,2026-12-25,56e2be2 (development build),recovery-guard,,,,,,,largest optimism 11.7 ps (release 1.3 layout 20.2 ps); guard 21 ps
 39_layout_14,2026-12-25,2e71211 (development build),recover guard 21,18.3,0,5.0,,,,leakage at SS 427.5 to 366.3 uW
 39_layout_14,2026-12-25,17511c1 (development build),cts,5.5,0,-39.6,,,,register spread at SS 27.0 ps before the SRAM moves and 34.9 ps after
+40_release_14,2026-12-25,efd954f (clean checkout),make all,16.3,0,5.1,0,0,7899.28,41 groups 738 spares; register spread at SS 34.9 ps after the tree; 344 hold buffers; leakage 420.6 to 366.2 uW
+40_release_14,2026-12-25,efd954f (clean checkout),record runs,161.5,0,3.5,0,0,7899.28,850 MHz and 1 GHz (+16.0 ps) record 9 checks each; figures in 048a6e3
+40_release_14,2026-12-25,048a6e3 (clean checkout),signoff --release 850 MHz,161.5,0,3.5,0,0,7899.28,SIGNOFF PASS 29 checks; record 19 of 19; goals 13 of 13
+40_release_14,2026-12-25,048a6e3 (clean checkout),signoff --release 1 GHz,16.0,0,3.5,0,0,7899.28,SIGNOFF PASS 29 checks; record 19 of 19; goals 13 of 13; clock skew 43.0 ps
+40_release_14,2026-12-25,770d7b4 (development build),make bench-seeds,,,,,,,1426 of 1440 at 1.176 1.000 0.998 ns; the misses of run 37
+40_release_14,2026-12-25,2aaf534 (clean checkout),own checks,,,,,,,all pass; spares reach 37.7 um share 1.44%; bus plan least +21.0 ps at 1 GHz; base-check passes
+40_release_14,2026-12-25,2aaf534 (clean checkout),power-demotion,,,,,,,limit_epoch standard-cell power 6.393 mW at 850 MHz and 7.435 mW at 1 GHz (estimate)
+40_release_14,2026-12-25,2aaf534 (clean checkout),recovery-guard,,,,,,,largest optimism 16.1 ps under the 21 ps guard
