@@ -63,12 +63,13 @@ release 1.3, and the selector is unchanged.
 3. The project's own checks
 ===========================
 
-The own checks ran in three calls, because two checks met the spare
+The own checks ran in four calls, because two checks met the spare
 flip-flops for the first time and stopped on them. The shift simulation
 counted the 82 spare flip-flops as scan flip-flops on no chain, and the
 power split of ``make power-goals`` found their clock on a tie cell. Both
-now hold the spare flip-flops apart (commit 583ab8a and the commit that
-follows this run), and the second and third calls passed. Every check
+now hold the spare flip-flops apart (commits 583ab8a and 4659cfe), the
+other calls passed, and ``make base-check`` ran last, once the digest was
+committed. Every check
 passed: utilization (0.512 of the core at the floorplan), the floorplan
 check (eight chains of 1,212 flip-flops), the spare check of every stage,
 the clock check at both grades, the gated clock check, the Vt check (51,308
@@ -151,5 +152,9 @@ The table gives the figures of release 1.4 at both grades against release
 * The record and release runs went side by side with 4 checks each, not
   one after the other with 8 as ``make signoff`` runs them. ``make
   signoff`` as one command did not run on this checkout.
+* The two changed checks were seen to pass on the release build only. No
+  bad case shows the shift simulation failing on a spare flip-flop on a
+  chain, or the power split on a spare clocked from elsewhere, though the
+  floorplan and spare checks, which hold the same rules, have such cases.
 * The power estimate with demotion activity took its workload reference
   from the record runs, which judged the same DEF.
