@@ -160,3 +160,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 40_release_14,2026-12-25,2aaf534 (clean checkout),own checks,,,,,,,all pass; spares reach 37.7 um share 1.44%; bus plan least +21.0 ps at 1 GHz; base-check passes
 40_release_14,2026-12-25,2aaf534 (clean checkout),power-demotion,,,,,,,limit_epoch standard-cell power 6.393 mW at 850 MHz and 7.435 mW at 1 GHz (estimate)
 40_release_14,2026-12-25,2aaf534 (clean checkout),recovery-guard,,,,,,,largest optimism 16.1 ps under the 21 ps guard
+40_release_14,2026-12-25,4ff31c2 (fresh clone),.ci/run,,,,,,,11 of 11 in 829 s with an empty HOME
