@@ -835,7 +835,9 @@ cause of that difference between the two simulators was not traced. At
 14. Size
 ========
 
-The requirements estimate the block at about 50,000 cells with scan. At 16
+The requirements estimate the block at about 50,000 cells with scan. The
+sign-off plans 50,000 cells at both grades, and its size check passes a
+synthesized netlist of at most 1.5 times that, 75,000 cells. At 16
 shadow-tag ways it synthesizes to 43,379 standard cells and 24 macros, 13%
 under the estimate, and the placed block holds 54,591 cells with the scan
 flops, the clock tree and the repair buffers (run 17). The RTL of release
