@@ -45,9 +45,11 @@ be asserted and released in any order and at any time.
 While ``rst_core_n`` is low, and until the initialization sweep that follows
 it has ended, the core is not ready:
 
-* ``ha0_credit`` and ``ha1_credit`` stay low, and an access presented on a
-  lane is dropped. It is never credited and never reaches the tracker.
-* ``mig_valid`` is low. Commands queued before the reset are lost.
+* ``ha0_credit`` and ``ha1_credit`` are low from the second ``clk_core``
+  edge after ``rst_core_n`` falls, and an access presented on a lane is
+  dropped. It is never credited and never reaches the tracker.
+* ``mig_valid`` is low from the second ``clk_core`` edge after
+  ``rst_core_n`` falls. Commands queued before the reset are lost.
 * The register port holds ``reg_ack`` low, except for an acknowledge that
   the core sent before the reset and that is still in the crossing. It can
   reach the pin up to four ``clk_reg`` cycles after ``rst_core_n`` falls. A
@@ -57,8 +59,8 @@ it has ended, the core is not ready:
 After ``rst_core_n`` rises, the synchronizer releases the core two
 ``clk_core`` edges later, and the sweep then writes every tracker row, every
 shadow-tag set and every histogram and resident-count row, in 2,048 cycles.
-The cycle after the sweep the core is ready: each lane returns its eight
-initial credits, one per cycle, and the register port resumes. All
+The cycle after the sweep the core is ready, and each lane pulses
+``haN_credit`` in the eight cycles after it. The register port resumes. All
 configuration registers and target shares return to their reset values.
 The home agent must clear its own credit counters with the same reset
 (its credit counters start at zero), so no access is credited twice.
@@ -99,8 +101,10 @@ is E0, from which every latency below is counted.
 
 Each lane owns eight credits. The home agent starts with none. When the core
 becomes ready, each lane pulses ``haN_credit`` for eight consecutive cycles.
-Afterwards one pulse returns one credit, on the cycle after the access that
-it frees leaves the lane queue. The home agent may present an access only
+Afterwards one pulse returns one credit. ``haN_credit`` is high in the
+cycle that begins at the edge at which the access leaves the lane for the
+arbiter (E1 when it waits for nothing), or right after the initial pulses
+while they still run. The home agent may present an access only
 while it holds a credit, and spends the credit by presenting it. An access
 presented without a credit while the lane queue is full is dropped and
 counted in ``LANE_DROP``. No access is ever credited twice.
@@ -159,9 +163,9 @@ allow, without these bounds.
 
 A command is transferred at each rising edge of ``clk_core`` where
 ``mig_valid`` and ``mig_ready`` are both high. While ``mig_valid`` is high and
-``mig_ready`` is low, ``mig_cmd`` holds. ``mig_ready`` may be low for any
-time, and demotion then pauses. Commands leave in the order in which they
-were built.
+``mig_ready`` is low, ``mig_valid`` and ``mig_cmd`` hold until a core reset.
+``mig_ready`` may be low for any time, and demotion then pauses. Commands
+leave in the order in which they were built.
 
 .. table:: Command format
 
@@ -198,7 +202,10 @@ All register ports are on ``clk_reg``.
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds them until ``reg_ack`` pulses. It then lowers
-``reg_req`` for at least one cycle before the next request. ``reg_rdata``
+``reg_req`` for at least one cycle before the next request. The register
+side takes a request at the first ``clk_reg`` edge that samples ``reg_req``
+high once the crossing has returned to idle, which it has by the fourth
+``clk_reg`` edge after the previous ``reg_ack`` rose. ``reg_rdata``
 carries the read data in the ``reg_ack`` cycle of a read and is zero
 otherwise, also in the ``reg_ack`` cycle of a write. A write
 to a read-only or unused address is acknowledged and has no effect, and a
@@ -209,8 +216,9 @@ When the core is idle, a request is served in core cycles counted from the
 ``clk_reg`` edge at which the register side takes it. A read of any
 register other than ``BUDGET``, ``RESIDENT`` and ``TARGET`` returns the
 value that the core holds in the cycle that ends at the fifth rising edge of
-``clk_core`` after that edge. A ``DEMOTE_LIMIT`` write lands in that same
-cycle (section 5.5).
+``clk_core`` after that edge. A write to any register other than ``TARGET``
+lands in that same cycle, from which a configuration register holds the new
+value. ``DEMOTE_LIMIT`` then acts as section 5.5 gives.
 
 5.2 Requests while the core is not ready
 ----------------------------------------
@@ -259,11 +267,17 @@ in every earlier release.
 ``STATUS[2]`` is set while demotion is enabled (``CTRL[1]``) and some region
 still owes demotions, also while the demotion limit holds them back.
 ``STATUS[3]`` and ``DEMOTE_LIMIT`` are present from release 1.1 (section 5.5)
-and read as zero in release 1.0.1. The counters wrap at 2^32. ``EPOCH`` values below 8,192 are taken as 8,192.
+and read as zero in release 1.0.1. The counters wrap at 2^32. ``EPOCH``
+reads back as written, and a value below 8,192 acts as 8,192.
 The lifetime must lie between 1 and 127 ticks, because expiry is judged
 modulo 256 ticks.
 ``BUDGET`` reads the budget macro and ``RESIDENT`` the resident count with
 its pending delta, for the region in ``REGION`` at the time of the read.
+``SAMPLES`` counts a sample from the cycle after the edge of its histogram
+counter write. A ``BUDGET`` or ``RESIDENT`` read returns the value of the
+cycle after the read sample cycle, or of the cycle after that when the
+epoch walk uses the same macro in it, and ``RESIDENT`` counts a tracker
+write from the second cycle after its edge.
 
 5.4 Target writes during the epoch walk
 ---------------------------------------
@@ -312,6 +326,11 @@ larger of ``EPOCH`` and 8,192.
 * While ``CTRL[0]`` stays set and ``EPOCH`` is not written, ``STATUS[1]``
   stays 0 for exactly *E* cycles from the clearing cycle, and the next walk
   begins in the cycle after them.
+* The *E* cycles are counted from the clearing cycle, or from the landing
+  cycle of a ``CTRL`` write that sets ``CTRL[0]`` outside a walk, and a walk
+  begins in the cycle after the count reaches *E*. An ``EPOCH`` write
+  changes *E* from its landing cycle. Clearing ``CTRL[0]`` stops the count,
+  and a walk under way completes.
 
 The number of grants in one epoch therefore never exceeds the limit in force
 at each of its grants, also for grants in consecutive cycles from both banks,

@@ -155,8 +155,9 @@ no room for another one.
 Each lane captures ``valid``, address, region and write in flip-flops at the
 pins, with no logic in front of them. The captured access enters an
 eight-entry queue, which the arbiter reads from its head, or from the
-capture register directly when the queue is empty. A credit pulse is
-registered at the pins on the cycle after an access leaves the queue.
+capture register directly when the queue is empty. The credit pulse is
+registered at the pins in the cycle that the Otsego-TPE interface
+specification, section 3.1, gives.
 
 The arbiter grants one access per cycle. It takes the lane whose head was
 captured earlier, and lane 0 when both were captured in the same cycle. It
@@ -416,8 +417,6 @@ below.
    the resident count read for the excess    the count before or after a gain within 16       step 5 does not fix when the count is read
                                              cycles of the budget write, so ``STATUS[2]``     against the budget write
                                              is not compared while only that unit is owed
-   a ``RESIDENT`` read while the count moves any count that the region held from four         the read's sample cycle inside its transfer
-                                             cycles before the request to the acknowledge     is not given
    ========================================= ================================================ ===============================================
 
 10. Resident counts and demotion
@@ -463,8 +462,8 @@ enters the return register of the credits through one gate.
    Cycle Step
    ===== ==========================================================================
    c     request from a bank's pop, grant in ``u_grant``, one credit taken
-   c + 1 build register, one unit of excess taken, ``DEMOTIONS`` event
-   c + 2 stage register at the queue's input
+   c + 1 build register, one unit of excess taken
+   c + 2 stage register at the queue's input, ``DEMOTIONS`` counts the grant
    c + 3 pin register and ``mig_valid``, or the store behind a full pin register
    ===== ==========================================================================
 
@@ -764,7 +763,8 @@ margin. The margin is the layout tool's largest optimism against the
 sign-off at FF over the endpoints under 30 ps of the two routed layouts of
 releases 1.0.1 and 1.1.1 (4.4 ps), rounded up to 5 ps, on top of the
 constraints' 8 ps uncertainty. A hold buffer may not take a path's setup
-slack at SS below the setup goal of +25 ps.
+slack at SS below the setup goal of the grade that the flow closes, 0 ps at
+1 GHz (section 15).
 
 13.1 Power with demotion activity
 ---------------------------------
