@@ -200,6 +200,8 @@ module tpe_tb;
   // migration sink
   int     mig_mode;
   int     mig_ready_percent;
+  int     mig_burst_left;
+  bit     mig_burst_low;
   bit     mig_previous_valid;
   bit     mig_previous_ready;
   bit [63:0] mig_previous_cmd;
@@ -538,6 +540,16 @@ module tpe_tb;
     case (mig_mode)
       0:       ready = 1'b1;
       1:       ready = 1'b0;
+
+      // stalls of up to 400 cycles between short bursts of ready
+      3:       begin
+        if (mig_burst_left == 0) begin
+          mig_burst_low  = !mig_burst_low;
+          mig_burst_left = mig_burst_low ? $urandom_range(400, 1) : $urandom_range(100, 1);
+        end
+        mig_burst_left--;
+        ready = !mig_burst_low;
+      end
       default: ready = ($urandom_range(99) < mig_ready_percent);
     endcase
     mig_ready = ready;
@@ -1067,6 +1079,9 @@ module tpe_tb;
       "resets":       test_resets();
       "epoch_window": test_epoch_window();
       "epoch_demote": test_epoch_demote();
+      "demote_stall": test_demote_stall();
+      "demote_pause": test_demote_pause();
+      "demote_walk_count": test_demote_walk_count();
       "reset_cycles": test_reset_cycles();
       "reset_random": test_reset_random();
       "limit_epoch",
@@ -1940,9 +1955,11 @@ module tpe_tb;
         fail("walk 4 left regions without an excess of two or more");
     end
 
-    // Region 61 alone over budget while the migration engine stalls. Pops
-    // that find no room take nothing from its excess, so it is still owed
-    // once the scan has passed every row.
+    // Region 61 alone over budget while the migration engine stalls. Eight
+    // commands fill the migration queue and the scans pause, so the rest of
+    // its excess stays owed until the engine takes commands again. Walks
+    // stop meanwhile, so that the stall outlasts a whole scan and no walk
+    // replaces the excess.
     for (int index = 0; index < 16; index++) begin
       push_single(previous_tracker, free_page(previous_tracker, 1, 0), 6'd61, 1'b0, 1'b1);
       push_idle(1);
@@ -1951,15 +1968,29 @@ module tpe_tb;
     wait_slots();
     mig_mode = 1;
     wait_walks(5);
+    reg_write_checked(ADDR_CTRL, 2);
     wait_core(6000);
-    note($sformatf("walk 5: region 61 excess %0d, %0d still owed after the scan",
+    note($sformatf("walk 5: region 61 excess %0d, %0d still owed to the stalled migration engine",
                    sb.excess_epoch[61], sb.excess[61]));
     if (sb.excess[61] == 0 || sb.excess_owed() != sb.excess[61])
       fail("walk 5 did not leave region 61 alone with excess owed");
     reg_expect_value(ADDR_STATUS, 32'h5, "STATUS with demotions owed to a stalled migration engine");
 
-    // the sixth walk finds no samples and replaces that excess with zero
+    // demotion goes on without a new walk once the engine takes commands
     mig_mode = 0;
+    for (int cycles = 0; cycles < 6000 && sb.excess_sure() > 0; cycles++)
+      @(negedge clk_core);
+    if (sb.walks_seen != 5 || sb.excess_owed() != 0)
+      fail($sformatf("walk 5: region 61 still owes %0d demotions after the migration engine took commands again",
+                     sb.excess[61]));
+    if (sb.demotions_epoch[61] != sb.excess_epoch[61])
+      fail($sformatf("walk 5, region 61: %0d demotions for an excess of %0d",
+                     sb.demotions_epoch[61], sb.excess_epoch[61]));
+    wait_quiet();
+    check_status();
+
+    // the sixth walk finds no samples and replaces the zero excess
+    reg_write_checked(ADDR_CTRL, 3);
     wait_walks(6, 20000);
 
     // Region 62 at a sampling shift of 3. A hit at position 0 falls in
@@ -1990,6 +2021,260 @@ module tpe_tb;
       fail($sformatf("walk 7, region 62: %0d demotions for an excess of %0d",
                      sb.demotions_epoch[62], sb.excess_epoch[62]));
     reg_write_checked(ADDR_CTRL, 0);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Demotion after pauses and at the walk's count read
+  // --------------------------------------------------------------------------
+
+  bit row_claimed[2][TRACKER_ROWS];
+
+  // a page on a row that holds no tracked page and no page of the batch
+  function automatic bit [33:0] unclaimed_page(int bank, int sampled, int shift);
+    int start;
+    start = $urandom_range(TRACKER_ROWS - 1);
+    for (int step = 0; step < TRACKER_ROWS; step++) begin
+      int row;
+      row = (start + step) % TRACKER_ROWS;
+      if (row_claimed[bank][row] || sb.tracker.rows[bank][row].valid)
+        continue;
+      row_claimed[bank][row] = 1'b1;
+      return make_page(bank, row, -1, sampled, shift);
+    end
+    fail($sformatf("no free row left in tracker bank %0d", bank));
+    return '0;
+  endfunction
+
+  // new pages of regions 0 to regions - 1 in turn, gap cycles apart or two
+  // to three cycles apart with a gap of 0
+  task automatic region_pages(int count, int regions, int shift, int gap);
+    foreach (row_claimed[bank, row])
+      row_claimed[bank][row] = 1'b0;
+    for (int index = 0; index < count; index++) begin
+      push_single(index % 2, unclaimed_page(index % 2, 1, shift), 6'(index % regions), 1'b0,
+                  1'b0);
+      push_idle((gap > 0) ? gap - 1 : $urandom_range(2, 1));
+    end
+    wait_slots();
+    wait_quiet();
+  endtask
+
+  // each of the first regions owes at least least demotions after the walk
+  function automatic void expect_excess(string what, int regions, int least);
+    for (int region = 0; region < regions; region++)
+      if (sb.excess_epoch[region] < least)
+        fail($sformatf("%s: region %0d has an excess of %0d, not %0d or more", what, region,
+                       sb.excess_epoch[region], least));
+  endfunction
+
+  // Each region ends at its budget of four rows without a new walk, and
+  // STATUS[2] clears.
+  task automatic expect_budgets(string what, int regions, int limit);
+    int walks;
+    walks = sb.walks_seen;
+    for (int cycles = 0; cycles < limit && sb.excess_sure() > 0; cycles++)
+      @(negedge clk_core);
+    if (sb.walks_seen != walks)
+      fail($sformatf("%s: a walk ran while the excess was demoted", what));
+    if (sb.excess_owed() > 0)
+      fail($sformatf("%s: %0d demotions still owed %0d cycles later, last grant in cycle %0d",
+                     what, sb.excess_owed(), limit, sb.limit.last_grant));
+    wait_quiet();
+    for (int region = 0; region < regions; region++) begin
+      bit [31:0] data;
+      reg_write_checked(ADDR_REGION, region);
+      reg_read(ADDR_RESIDENT, data);
+      if (data != 4)
+        fail($sformatf("%s: RESIDENT of region %0d reads %0d, expected its budget of 4", what,
+                       region, data));
+      reg_expect_value(ADDR_BUDGET, 4, $sformatf("%s: BUDGET of region %0d", what, region));
+    end
+    reg_expect_value(ADDR_STATUS, 32'h1, $sformatf("%s: STATUS", what));
+  endtask
+
+  // Sixteen regions over a budget of four rows while the migration engine
+  // stalls from before the walk: held low, then in stalls of up to 400
+  // cycles, then low in 30% of cycles. A scan must pause while the queue is
+  // full, or it passes every row and the excess stays owed.
+  task automatic stall_round(string what, int mode);
+    int built;
+    region_pages(700, 16, 0, 0);
+    built             = sb.commands_built;
+    mig_mode          = mode;
+    mig_ready_percent = 70;
+    reg_write_checked(ADDR_EPOCH, 8192);
+    reg_write_checked(ADDR_CTRL, 3);
+    wait_walks(sb.walks_seen + 1);
+    reg_write_checked(ADDR_CTRL, 2);
+    note($sformatf("%s: excess of regions 0 to 3 after the walk: %0d %0d %0d %0d, %0d commands waiting",
+                   what, sb.excess_epoch[0], sb.excess_epoch[1], sb.excess_epoch[2],
+                   sb.excess_epoch[3], sb.command_fifo.size()));
+    expect_excess(what, 16, 30);
+    if (mode == 1) begin
+      wait_core(6000);
+      if (sb.commands_built - built != 8)
+        fail($sformatf("%s: %0d commands built while the migration engine stalled, expected 8",
+                       what, sb.commands_built - built));
+      reg_expect_value(ADDR_STATUS, 32'h5, $sformatf("%s: STATUS while the engine stalls", what));
+      mig_mode = 0;
+    end
+    expect_budgets(what, 16, 20000);
+    mig_mode = 0;
+  endtask
+
+  task automatic test_demote_stall();
+    reg_write_checked(ADDR_SAMPLE, 0);
+    reg_write_checked(ADDR_RATIO, 7);
+    stall_round("engine stalled", 1);
+    stall_round("engine in stalls of up to 400 cycles", 3);
+    stall_round("engine ready in 70% of cycles", 2);
+    check_counters();
+  endtask
+
+  // STATUS polled until the limit is reached
+  task automatic status_reached(string what, int limit = 20000);
+    bit [31:0] data;
+    data = 0;
+    for (int reads = 0; reads < limit / 20 && !data[3]; reads++)
+      reg_read(ADDR_STATUS, data);
+    if (!data[3])
+      fail($sformatf("%s: STATUS[3] never read 1", what));
+  endtask
+
+  task automatic wait_commands(string what, int count, int limit = 20000);
+    int target;
+    target = sb.commands_built + count;
+    for (int cycles = 0; cycles < limit && sb.commands_built < target; cycles++)
+      @(negedge clk_core);
+    if (sb.commands_built < target)
+      fail($sformatf("%s: %0d of %0d demotion commands built in %0d cycles", what,
+                     count - (target - sb.commands_built), count, limit));
+  endtask
+
+  // Four regions with some 300 owed demotions each, whose scans pause and
+  // go on three times, under the limit and then with demotion disabled.
+  // Every owed demotion must be made after the last pause.
+  task automatic test_demote_pause();
+    reg_write_checked(ADDR_SAMPLE, 0);
+    reg_write_checked(ADDR_RATIO, 7);
+
+    // paused by the limit
+    region_pages(1200, 4, 0, 2);
+    reg_write_checked(ADDR_LIMIT, 20);
+    reg_write_checked(ADDR_EPOCH, 8192);
+    reg_write_checked(ADDR_CTRL, 3);
+    wait_walks(1);
+    reg_write_checked(ADDR_EPOCH, 250000);
+    expect_excess("limit pauses", 4, 200);
+    for (int round = 0; round < 3; round++) begin
+      status_reached($sformatf("limit pause %0d", round));
+      wait_core(3000);
+      reg_write_checked(ADDR_LIMIT, 0);
+      wait_core(200);
+      reg_write_checked(ADDR_LIMIT, sb.limit.count + 20);
+    end
+    status_reached("last limit pause");
+    wait_core(3000);
+    reg_write_checked(ADDR_LIMIT, 0);
+    expect_budgets("after the limit pauses", 4, 12000);
+    reg_write_checked(ADDR_CTRL, 2);
+
+    // paused with demotion disabled
+    region_pages(1200, 4, 0, 2);
+    reg_write_checked(ADDR_EPOCH, 8192);
+    reg_write_checked(ADDR_CTRL, 3);
+    wait_walks(2);
+    reg_write_checked(ADDR_CTRL, 2);
+    expect_excess("disable pauses", 4, 200);
+    for (int round = 0; round < 3; round++) begin
+      wait_commands($sformatf("before disable pause %0d", round), 20);
+      reg_write_checked(ADDR_CTRL, 0);
+      wait_core(3000);
+      reg_write_checked(ADDR_CTRL, 2);
+    end
+    expect_budgets("after the disable pauses", 4, 12000);
+    check_counters();
+  endtask
+
+  // Region 0 far over budget, its demotions held back until 120 cycles
+  // before the second walk by region 5 accesses that take every pair of
+  // both tracker banks, so that they run at about one grant a cycle while
+  // the walk reads its count. A grant counted in the new excess must not
+  // also be owed again, or region 0 ends below its budget.
+  localparam int HOLD_PAGES = 32;
+
+  task automatic walk_count_round(int round);
+    bit [33:0] hold[2][HOLD_PAGES];
+    bit [33:0] own[$];
+    int        count;
+    longint    stop;
+    bit [31:0] resident;
+    bit [31:0] budget;
+    string     what;
+    what = $sformatf("round %0d", round);
+
+    if (round > 0) begin
+      pulse_core_reset(1'b0);
+      wait_ready();
+    end
+    reg_write_checked(ADDR_SAMPLE, 1);
+    reg_write_checked(ADDR_RATIO, 7);
+    reg_write_checked(ADDR_EPOCH, 8192);
+    region_pages(3500, 1, 1, 0);
+    for (int bank = 0; bank < 2; bank++)
+      for (int index = 0; index < HOLD_PAGES; index++)
+        hold[bank][index] = unclaimed_page(bank, 0, 1);
+    for (int bank = 0; bank < 2; bank++)
+      for (int row = 0; row < TRACKER_ROWS && own.size() < 8; row += 97)
+        if (sb.tracker.rows[bank][row].valid)
+          own.push_back(sb.tracker.rows[bank][row].page);
+    reg_write_checked(ADDR_CTRL, 3);
+
+    // the hold starts before the first walk and ends before the second
+    while (now_cycle < next_walk_estimate - 400)
+      @(negedge clk_core);
+    count = 0;
+    stop  = -1;
+    while (stop < 0 || now_cycle < stop) begin
+      if (stop < 0 && sb.walks_seen == 1) begin
+        expect_excess(what, 1, 1000);
+        stop = next_walk_estimate - 120;
+      end
+      if (slots.size() < 4) begin
+        push_single(count % 2, hold[count % 2][(count / 2) % HOLD_PAGES], 6'd5, 1'b0, 1'b0);
+        if (count % 1024 == 512 && own.size() > 0)
+          push_single(count % 2, own.pop_front(), 6'd0, 1'b0, 1'b0);
+        count++;
+      end
+      @(negedge clk_core);
+    end
+    wait_slots();
+    wait_walks(2);
+    reg_write_checked(ADDR_CTRL, 2);
+    note($sformatf("%s: %0d region 5 accesses, region 0 excess %0d at walk 2 with budget %0d",
+                   what, count, sb.excess_epoch[0], sb.budget_rows[0]));
+    for (int cycles = 0; cycles < 20000 && sb.excess_sure() > 0; cycles++)
+      @(negedge clk_core);
+    wait_quiet();
+    wait_core(200);
+    reg_write_checked(ADDR_REGION, 0);
+    reg_read(ADDR_RESIDENT, resident);
+    reg_read(ADDR_BUDGET, budget);
+    if (budget != 4)
+      fail($sformatf("%s: BUDGET of region 0 reads %0d, expected 4", what, budget));
+    if (resident != budget)
+      fail($sformatf("%s: RESIDENT of region 0 reads %0d after its demotions, expected its budget of %0d",
+                     what, resident, budget));
+    note($sformatf("%s: region 0 ends with RESIDENT %0d and BUDGET %0d", what, resident, budget));
+  endtask
+
+  task automatic test_demote_walk_count();
+    int rounds;
+    rounds = 3;
+    void'($value$plusargs("rounds=%d", rounds));
+    for (int round = 0; round < rounds; round++)
+      walk_count_round(round);
     check_counters();
   endtask
 
@@ -2738,8 +3023,8 @@ module tpe_tb;
     return 2 * longest + 32;
   endfunction
 
-  // A write that takes the limit off must restart the stopped scans where
-  // they stood, so the next grant comes within one gap of the region's pages.
+  // A write that takes the limit off restarts the paused scans at queue 0,
+  // so the next grant comes within one gap of the region's pages.
   task automatic limit_resume(int value, string what);
     int     bound;
     int     first;
@@ -2860,9 +3145,11 @@ module tpe_tb;
     // Grants while the walk replaces the excess of the region with zero: an
     // epoch with samples leaves an excess that a low limit holds back, and
     // the limit is taken off at the start of a walk that follows an epoch
-    // without samples.
+    // without samples. The walk holds the region's pops from its count read
+    // until its new excess is written, so none is granted in the cycle of
+    // the zero excess.
     attempts = 0;
-    while (sb.zero_excess_grants == 0 && attempts < 6) begin
+    while (attempts < 2) begin
       attempts++;
       limit_write(2);
       limit_refill();
@@ -2882,8 +3169,9 @@ module tpe_tb;
     end
     note($sformatf("%0d grants in the cycle of a zero excess, in %0d attempts",
                    sb.zero_excess_grants, attempts));
-    if (sb.zero_excess_grants == 0)
-      fail("no grant in the cycle of a zero excess");
+    if (sb.zero_excess_grants != 0)
+      fail($sformatf("%0d grants of region %0d in the cycle of its zero excess, while the walk holds it",
+                     sb.zero_excess_grants, limit_region));
 
     // Grants through the clearing cycle. The limit is raised just before the
     // walk ends, so that the scans run across the clearing cycle and the new
@@ -3394,7 +3682,9 @@ module tpe_tb;
     void'($urandom(stream_seed(0)));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
-    watchdog_us = (test_name inside {"reset_cycles", "reset_random", "limit_epoch"}) ? 600.0 : 200.0;
+    watchdog_us = (test_name == "limit_epoch") ? 800.0 :
+                  (test_name inside {"reset_cycles", "reset_random", "demote_walk_count"}) ? 600.0 :
+                  200.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       begin

@@ -312,14 +312,17 @@ package tpe_tb_pkg;
     // pops left there before it. A queue's pass is bounded by its count when
     // the pass began, taken at the move onto it or before the append of the
     // pop that moved it, and after a restart at the restart or at the first
-    // pop. may_end tells that the scan may have ended instead.
+    // pop. may_end tells that the scan may have ended instead, and may_skip
+    // that it may step over an empty queue, which leaves the pair to the
+    // walker.
     function void scan_options(ref int sources[$], ref int lows[$], ref int highs[$],
-                               output bit may_end);
+                               output bit may_end, output bit may_skip);
       bit moved_on;
       sources.delete();
       lows.delete();
       highs.delete();
-      may_end = 1'b0;
+      may_end  = 1'b0;
+      may_skip = 1'b0;
       if (scan_queue >= 8) begin
         may_end = 1'b1;
         return;
@@ -347,8 +350,10 @@ package tpe_tb_pkg;
         return;
       for (int queue = scan_queue + 1; queue < 8; queue++) begin
         int low;
-        if (!filled[queue])
+        if (!filled[queue]) begin
+          may_skip = 1'b1;
           continue;
+        end
         low = (last_append == queue) ? count[queue] - 1 : count[queue];
         if (count[queue] > 0) begin
           sources.push_back(queue);
@@ -602,11 +607,12 @@ package tpe_tb_pkg;
         int         scan_lows[$];
         int         scan_highs[$];
         bit         may_end;
+        bit         may_skip;
         bit         walker_allowed;
         state  = states[index];
         walker = state.walker_queue();
-        state.scan_options(scan_sources, scan_lows, scan_highs, may_end);
-        walker_allowed = !scan_sure || may_end;
+        state.scan_options(scan_sources, scan_lows, scan_highs, may_end, may_skip);
+        walker_allowed = !scan_sure || may_end || may_skip;
         for (int source = 0; source < 8; source++) begin
           int           row;
           bit           single;
@@ -717,7 +723,7 @@ package tpe_tb_pkg;
                 refusal_allowed = 1'b1;
               if (scan == 0) begin
                 after.walk_last = source;
-                if (scan_sure)
+                if (scan_sure && !may_skip)
                   after.scan_queue = 8;
               end else
                 scan_step(after, source, scan_lows[source_options[scan - 1]],
@@ -1018,19 +1024,37 @@ package tpe_tb_pkg;
 
     // A restart from a new excess reaches the scans within a few cycles of
     // the budget write, so each open state keeps both outcomes until then.
+    // The scan enable may rise a cycle after the new excess and restart the
+    // scans once more. The end of a pause restarts them too, in a cycle
+    // that the bench cannot tell, so while a pause may be ending every state
+    // may restart at each pop.
     function void restarts();
       queue_state restarted[$];
-      foreach (states[index])
-        if (states[index].scan_serial != sb.scan_serial) begin
-          if (now_cycle - 1 > sb.scan_restart_cycle + SCAN_RESTART_SPAN)
-            states[index].scan_restart(sb.scan_serial);
-          else begin
-            queue_state twin;
-            twin = states[index].copy();
-            twin.scan_restart(sb.scan_serial);
-            restarted.push_back(twin);
-          end
+      bit         near;
+      bit         pausing;
+      int         serial;
+      near    = now_cycle - 1 <= sb.scan_restart_cycle + SCAN_RESTART_SPAN;
+      pausing = sb.pause_ending(now_cycle - 1);
+      serial  = (pausing && sb.pause_serial != 0) ? sb.pause_serial : sb.scan_serial;
+      foreach (states[index]) begin
+        queue_state state;
+        bit         current;
+        state   = states[index];
+        current = state.scan_serial == sb.scan_serial ||
+                  (sb.pause_serial != 0 && state.scan_serial == sb.pause_serial);
+        if (!current && !near) begin
+          state.scan_restart(sb.scan_serial);
+          current = 1'b1;
         end
+        if (state.scan_open && state.scan_queue == 0 && state.scan_serial == serial)
+          continue;
+        if (!current || (near && !state.scan_open) || pausing) begin
+          queue_state twin;
+          twin = state.copy();
+          twin.scan_restart(serial);
+          restarted.push_back(twin);
+        end
+      end
       foreach (restarted[index])
         states.push_back(restarted[index]);
     endfunction
@@ -1866,6 +1890,13 @@ package tpe_tb_pkg;
     int         scan_pops[2];
     int         scan_serial;
     longint     scan_restart_cycle;
+    int         serial_source;
+
+    // scan pauses, and the serial that the restart after a sure one takes
+    longint     pause_cycle;
+    longint     pause_sure_cycle;
+    longint     pause_sure_start;
+    int         pause_serial;
     int         scan_pops_judged;
     int         grant_pairs_limited;
     int         grant_pairs_region;
@@ -1981,6 +2012,11 @@ package tpe_tb_pkg;
       scan_pops         = '{0, 0};
       scan_serial       = 0;
       scan_restart_cycle = NEVER;
+      serial_source     = 0;
+      pause_cycle       = NEVER;
+      pause_sure_cycle  = NEVER;
+      pause_sure_start  = NEVER;
+      pause_serial      = 0;
       last_grant_region = -1;
       foreach (budget_rows[region]) begin
         budget_seen[region]        = NEVER;
@@ -2242,6 +2278,7 @@ package tpe_tb_pkg;
         count_cycle(count_write.row, count_write.data[27:0]);
       excess_window();
       limit_cycle();
+      pause_watch();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -2748,9 +2785,12 @@ package tpe_tb_pkg;
         zero_excess_region = region;
       end
 
+      // a pause that may have ended already no longer makes a sure restart
       if (excess[region] != 0) begin
-        scan_serial++;
+        scan_serial        = ++serial_source;
         scan_restart_cycle = now_cycle;
+        if (pause_sure_cycle < now_cycle - 1)
+          pause_serial = 0;
       end
 
       // a new excess well above zero surely restarts both scans
@@ -2908,6 +2948,51 @@ package tpe_tb_pkg;
              reached_in(now_cycle) == 0;
     endfunction
 
+    // The scans pause while demotion is disabled, the limit is reached or
+    // eight commands wait, and restart when the pause ends. Once a sure
+    // pause has given way to a cycle in which nothing can hold them, the
+    // restart is sure. With nothing owed they stay idle until a new excess.
+    function void pause_watch();
+      bit possible;
+      bit sure;
+      if (phase != PHASE_READY)
+        return;
+      if (excess_owed() == 0) begin
+        pause_serial = 0;
+        return;
+      end
+      possible = !enable_firm(now_cycle, 1'b1) || commands_built - commands_sent > 4 ||
+                 (!limit_off() && reached_in(now_cycle) != 0);
+      sure     = enable_firm(now_cycle, 1'b0) || reached_in(now_cycle) == 1 ||
+                 commands_built - commands_sent >= 8;
+      if (possible) begin
+        pause_cycle = now_cycle;
+        if (sure) begin
+          if (pause_sure_cycle != now_cycle - 1)
+            pause_sure_start = now_cycle;
+          pause_sure_cycle = now_cycle;
+          if (pause_serial == 0)
+            pause_serial = ++serial_source;
+        end
+      end else if (pause_serial != 0) begin
+        scan_serial        = pause_serial;
+        scan_restart_cycle = now_cycle;
+        pause_serial       = 0;
+      end
+    endfunction
+
+    // no limit in force or on its way
+    function bit limit_off();
+      return limit.limit == 0 && limit.writes.size() == 0;
+    endfunction
+
+    // no pause can end deep inside a sure one
+    function bit pause_ending(longint cycle);
+      if (pause_sure_cycle >= cycle && pause_sure_start + SCAN_RESTART_SPAN <= cycle)
+        return 1'b0;
+      return cycle <= pause_cycle + SCAN_RESTART_SPAN;
+    endfunction
+
     function void note_refusal_judged();
       refusals_judged++;
     endfunction
@@ -2969,6 +3054,10 @@ package tpe_tb_pkg;
       entry  = tracker.rows[bank][row];
       region = demoted ? grant_region : entry.region;
       if (!(demoted || entry.valid) || !excess_firm(region))
+        return;
+
+      // the walk holds a region's pops from its count read to its excess
+      if (walk_active && budget_seen[region] < walk_start_seen)
         return;
       if (!enable_firm(read_cycle, 1'b1) || reached_read != 0 || reached_in(now_cycle) != 0)
         return;
