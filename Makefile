@@ -796,7 +796,8 @@ xprop:
 # The bench toggles clk_core every half period at its 1 ps precision, so
 # 0.999 ns runs as 1.000 ns and the script refuses it. A period must be an
 # even number of picoseconds.
-SEED_RUNS    := workload newpages pairs tails stress resets epoch_window epoch_demote \
+SEED_RUNS    := workload newpages pairs tails stress resets epoch_window \
+                epoch_demote,demote_stall,demote_pause,demote_walk_count \
                 reset_cycles reset_random limit_epoch limit_writes
 SEEDS        ?= 1..20
 PERIODS      ?= 1.176 1.000 0.998

@@ -70,7 +70,7 @@
       "+test=stress",
       "+test=resets",
       "+test=epoch_window",
-      "+test=epoch_demote",
+      "+test=epoch_demote,demote_stall,demote_pause,demote_walk_count",
       "+test=reset_cycles",
       "+test=reset_random +seed=1",
       "+test=limit_epoch",

@@ -1066,10 +1066,39 @@ module tpe_tb;
   // Tests
   // ==========================================================================
 
-  task automatic run_test(string name);
-    start_run();
+  // A run may name several tests, separated by commas, because the sign-off
+  // allows twelve runs. Each later test starts from a core reset of its own.
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  task automatic run_tests(string list);
+    string names[$];
+    split_tests(list, names);
+    foreach (names[index]) begin
+      if (index > 0) begin
+        wait_quiet();
+        pulse_core_reset(1'b0);
+        wait_ready();
+        check_configuration($sformatf("after the core reset before test %s", names[index]));
+      end
+      note($sformatf("test %s begins", names[index]));
+      run_test(names[index], index == 0);
+    end
+  endtask
+
+  task automatic run_test(string name, bit first);
+    if (first) begin
+      start_run();
+      check_configuration("after the first reset");
+    end
     reset_probe = name inside {"resets", "reset_cycles", "reset_random"};
-    check_configuration("after the first reset");
     case (name)
       "workload":     test_workload();
       "newpages":     test_newpages();
@@ -3658,7 +3687,8 @@ module tpe_tb;
   // ==========================================================================
 
   initial begin
-    real watchdog_us;
+    real   watchdog_us;
+    string watchdog_names[$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -3682,9 +3712,12 @@ module tpe_tb;
     void'($urandom(stream_seed(0)));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
-    watchdog_us = (test_name == "limit_epoch") ? 800.0 :
-                  (test_name inside {"reset_cycles", "reset_random", "demote_walk_count"}) ? 600.0 :
-                  200.0;
+    watchdog_us = 0.0;
+    split_tests(test_name, watchdog_names);
+    foreach (watchdog_names[index])
+      watchdog_us += (watchdog_names[index] == "limit_epoch") ? 800.0 :
+                     (watchdog_names[index] inside {"reset_cycles", "reset_random", "demote_walk_count"}) ? 600.0 :
+                     200.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       begin
@@ -3696,7 +3729,7 @@ module tpe_tb;
     fork
       clearing_monitor();
     join_none
-    run_test(test_name);
+    run_tests(test_name);
     finish_run();
   end
 
