@@ -407,6 +407,8 @@ module tpe
   logic        excess_valid;
   logic [5:0]  excess_region;
   logic [12:0] excess_value;
+  logic        walk_hold;
+  logic [5:0]  walk_hold_region;
   logic        walk_active;
   logic        epoch_pulse;
   logic        demote_pulse;
@@ -448,6 +450,8 @@ module tpe
     .excess_valid     (excess_valid),
     .excess_region    (excess_region),
     .excess_value     (excess_value),
+    .walk_hold        (walk_hold),
+    .walk_hold_region (walk_hold_region),
     .walk_active      (walk_active),
     .epoch_pulse      (epoch_pulse)
   );
@@ -493,6 +497,8 @@ module tpe
     .excess_valid     (excess_valid),
     .excess_region    (excess_region),
     .excess_value     (excess_value),
+    .walk_hold        (walk_hold),
+    .walk_hold_region (walk_hold_region),
     .dem0_req         (dem0_req),
     .dem0_region      (dem0_region),
     .dem0_page        (dem0_page),

@@ -22,6 +22,8 @@ module tpe_grant
   input  logic                    excess_valid,
   input  logic [5:0]              excess_region,
   input  logic [12:0]             excess_value,
+  input  logic                    walk_hold,
+  input  logic [5:0]              walk_hold_region,
 
   // demotion pops of tracker bank 0
   input  logic                    dem0_req,
@@ -68,6 +70,7 @@ module tpe_grant
   logic [CREDIT_W-1:0] credit_down;
   logic [CREDIT_W-1:0] credit_kept;
   logic [CREDIT_W-1:0] credit_taken;
+  logic                credit_left;
   logic                granted;
 
   // Every command from its grant to its exit at the pins holds one credit,
@@ -77,6 +80,9 @@ module tpe_grant
   assign credit_down  = credit - 1'b1;
   assign credit_kept  = credit_return ? credit_up : credit;
   assign credit_taken = credit_return ? credit : credit_down;
+
+  // the scans pause while no credit is left after this cycle
+  assign credit_left = granted ? (credit_taken != '0) : (credit_kept != '0);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -90,6 +96,7 @@ module tpe_grant
   // ==========================================================================
 
   logic [EXCESS_W-1:0] excess [REGIONS];
+  logic [REGIONS-1:0]  owed;
   logic [REGIONS-1:0]  available;
   logic [REGION_W-1:0] build_region;
   logic [EXCESS_W-1:0] build_excess;
@@ -97,6 +104,7 @@ module tpe_grant
   logic                grant_ok;
   logic                grant_enable;
   logic                reached_next;
+  logic                active_next;
 
   assign grant_ok = grant_enable & (credit != '0);
 
@@ -106,9 +114,12 @@ module tpe_grant
   assign build_excess = excess[build_region];
   assign excess_less  = (build_excess == '0) ? '0 : build_excess - 1'b1;
 
+  // A grant made while the walk reads the region's count would be counted
+  // in the new excess as well, so the region waits until that is written.
   for (genvar r = 0; r < REGIONS; r++) begin : gen_excess
-    assign available[r] = (excess[r] != '0)
+    assign owed[r]      = (excess[r] != '0)
                         & ~(build_valid & (build_region == 6'(r)) & (excess[r] == 13'd1));
+    assign available[r] = owed[r] & ~(walk_hold & (walk_hold_region == 6'(r)));
   end
 
   assign dem0_grant = dem0_req & grant_ok & available[dem0_region];
@@ -127,17 +138,20 @@ module tpe_grant
     end
   end
 
-  // The scans stop in place while the limit is reached, and STATUS keeps
-  // showing the owed demotions from its own flop.
+  // The walker moves rows while the scans pause, so every scan starts again
+  // from queue 0 when they go on. STATUS keeps showing the owed demotions
+  // from its own flop.
+  assign active_next = demote_enable & (|available) & ~reached_next & credit_left;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       demote_active  <= 1'b0;
       demote_owed    <= 1'b0;
       demote_restart <= 1'b0;
     end else begin
-      demote_active  <= demote_enable & (|available) & ~reached_next;
-      demote_owed    <= demote_enable & (|available);
-      demote_restart <= excess_valid & (excess_value != '0);
+      demote_active  <= active_next;
+      demote_owed    <= demote_enable & (|owed);
+      demote_restart <= (excess_valid & (excess_value != '0)) | (active_next & ~demote_active);
     end
   end
 

@@ -43,6 +43,8 @@ module tpe_selector
   output logic         excess_valid,
   output logic [5:0]   excess_region,
   output logic [12:0]  excess_value,
+  output logic         walk_hold,
+  output logic [5:0]   walk_hold_region,
   output logic         walk_active,
   output logic         epoch_pulse
 );
@@ -184,11 +186,13 @@ module tpe_selector
       count_rd_valid  <= 1'b0;
       budget_wr_valid <= 1'b0;
       excess_valid    <= 1'b0;
+      walk_hold       <= 1'b0;
     end else begin
       clr_valid       <= '0;
       count_rd_valid  <= 1'b0;
       budget_wr_valid <= 1'b0;
       excess_valid    <= 1'b0;
+      walk_hold       <= walk_state inside {WALK_PRODUCT, WALK_SEARCH, WALK_BUDGET, WALK_COUNT};
       case (walk_state)
         WALK_IDLE: begin
           if (walk_start) begin
@@ -247,6 +251,7 @@ module tpe_selector
 
   // region and read counters
   always_ff @(posedge walk_clk) begin
+    walk_hold_region <= region;
     if (walk_state == WALK_IDLE)
       region <= 6'd0;
     else if (walk_state == WALK_COUNT && count_rd_ack)
