@@ -164,8 +164,10 @@ allow, without these bounds.
 A command is transferred at each rising edge of ``clk_core`` where
 ``mig_valid`` and ``mig_ready`` are both high. While ``mig_valid`` is high and
 ``mig_ready`` is low, ``mig_valid`` and ``mig_cmd`` hold until a core reset.
-``mig_ready`` may be low for any time, and demotion then pauses. Commands
-leave in the order in which they were built.
+``mig_ready`` may be low for any time. Demotion then pauses once eight
+commands wait in the block, and goes on when the migration engine takes
+commands again, until every region with eligible pages is at its budget
+(section 5.5). Commands leave in the order in which they were built.
 
 .. table:: Command format
 
@@ -337,14 +339,19 @@ at each of its grants, also for grants in consecutive cycles from both banks,
 a grant in the clearing cycle and a write in the cycle of a grant. A limit
 written below the count allows no further grant until the count clears.
 
-While the limit is reached, the tracker banks' demotion scans stop where they
-are, and the excess stays owed and carries over to the next epoch as any owed
-excess does. A bank's pop that is already under way when the limit is
-reached is refused and passes as a walker pop, at most one in each bank. The
-scans continue from where they stopped in the cycle after the limit is no
-longer reached, because the count cleared, the limit was raised above the
-count or 0 was written. A new excess during the walk restarts them at queue
-0, as in release 1.0.1.
+While the limit is reached, the tracker banks' demotion scans pause, and the
+excess stays owed and carries over to the next epoch as any owed excess
+does. A bank's pop that is already under way when the limit is reached is
+refused and passes as a walker pop, at most one in each bank. In the cycle
+after the limit is no longer reached, because the count cleared, the limit
+was raised above the count or 0 was written, the scans start again at queue
+0. The scans pause and start again in the same way while ``CTRL[1]`` is
+clear and while eight commands wait in the block (section 4), so every
+owed demotion of a region that still has eligible pages is made once the
+pause ends. A new excess during the walk restarts them at queue 0, as in
+release 1.0.1. While the epoch walk reads a region's count and writes its
+new excess, that region's pops are refused and pass as walker pops, so no
+region is demoted below its budget (Otsego-TPE specification, section 9).
 
 ``STATUS[3]`` reads 1 while the limit is reached. ``STATUS[2]`` keeps its
 meaning and stays 1 while the limit holds owed demotions back. ``DEMOTIONS``
@@ -393,6 +400,7 @@ resource is given in the table below.
    a grant in the clearing cycle of the count (from 1.1)  judged against the ending epoch's count and counted in the new epoch (section 5.5)
    a ``DEMOTE_LIMIT`` write in the cycle of a grant       the grant is judged with the old limit and counts, and the next cycle with the new limit
    a ``DEMOTE_LIMIT`` write below the count               no further grant in that epoch, and ``STATUS[3]`` reads 1 until the count clears
-   a ``DEMOTE_LIMIT`` write above the count, or of 0      grants and the stopped scans resume in the next cycle, within the same epoch
+   a ``DEMOTE_LIMIT`` write above the count, or of 0      grants resume in the next cycle, within the same epoch, and the scans start again at queue 0
+   a demotion pop of a region whose excess the walk makes refused and passed as a walker pop; the region's demotions go on once its new excess is written (section 5.5)
    a core reset in mid-epoch with a limit set             limit, count and ``STATUS[3]`` clear, and there is no limit until one is written
    ====================================================== ====================================================================================================

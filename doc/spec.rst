@@ -292,13 +292,18 @@ single-entry queue stays as it was.
 6.5 Demotion pops
 -----------------
 
-While the demotion unit holds any excess and the demotion limit is not
-reached (section 10.3), each bank scans its queues in free pairs, from queue
-0 upward. It pops at most the number of rows that the queue held when its
-scan began, then moves on, and ends after queue 7. A new excess from the
-selector starts the scan again at queue 0. A popped row is demoted when it
-is valid, its region holds excess, its level after the expiry rule is at
-most the queue number, and the migration queue has room. A demoted row has
+While the demotion unit holds excess that it may grant, the demotion limit
+is not reached and a queue credit is left (section 10.3), each bank scans
+its queues in free pairs, from queue 0 upward. It pops at most the number
+of rows that the queue held when its scan began, then moves on, and ends
+after queue 7. An empty or finished queue is passed in one cycle, and a
+pair read in that cycle goes to the walker. A new excess from the selector starts the scan again at
+queue 0, and so does every end of a pause. While the scans pause, the
+walker pops every row and appends the level-0 rows behind those that the
+scan has passed, so a scan that went on where it stopped would miss them.
+A popped row is demoted when it is valid, its region holds excess that may
+be granted, its level after the expiry rule is at most the queue number,
+and the migration queue has room. A demoted row has
 its tag word cleared, its frequency, level and expiry set to zero, and is
 appended to queue 0. Its region loses one resident page and one unit of
 excess, and the command goes to the migration queue. A popped row that is
@@ -394,6 +399,12 @@ while flag k is up are skipped (section 5). Then for each region r:
 6. The excess goes to the demotion unit and replaces what the region still
    owed, including with zero.
 
+The region's demotions are not granted from the second cycle of step 2 up
+to and including the cycle in which its new excess is written. A grant takes its unit
+of excess one edge later and its loss reaches the count two edges after
+that, so a grant within two cycles of the count read would be counted in
+the new excess after its unit was taken from the old one, and the page
+would be owed again. A walk holds each region back for 14 to 45 cycles.
 A walk takes under 8,192 cycles. ``EPOCHS`` counts completed walks. The
 capacity is measured in pages of the tracked sample and compared with the
 count of tracked pages, so the ratio shift converts fast-tier pages into
@@ -439,7 +450,8 @@ The grant unit (``u_grant``) stands in the north band between the two
 tracker channels, beside the banks' demotion requests, and holds the excess
 of each region. A bank's demotion pop asks for a region on its write edge,
 and the unit grants when the grant enable is set (section 10.3), the
-region's excess is not zero and the unit holds a queue credit. The grant
+region's excess is not zero, the walk does not hold the region (section 9)
+and the unit holds a queue credit. The grant
 sets the command build register (``u_grant.build_valid``), which takes one
 from the excess on the next edge. Banks write on edges of different parity,
 so grants never meet. ``DEMOTIONS`` counts commands built.
@@ -544,12 +556,17 @@ acts on the rest of the block through two flip-flops only:
 * the grant enable (``u_grant.grant_enable``), which holds ``CTRL[1]`` and
   not "reached next", and enables every grant, and
 * the banks' scan enable (``u_grant.demote_active``), which holds
-  ``CTRL[1]``, some region available to a grant and not "reached next", so
-  the demotion scans stop where they are while the limit is reached.
+  ``CTRL[1]``, some region available to a grant, not "reached next" and a
+  credit left after the current grant, so the demotion scans pause while
+  the limit is reached, while ``CTRL[1]`` is clear and while the migration
+  queue holds every credit.
 
-``STATUS[2]`` is read from a separate flip-flop that holds the scan
-enable's term without the limit, so it stays 1 while the limit holds owed
-demotions back. The table lists the limit's 85 flip-flops.
+The restart to the banks (``u_grant.demote_restart``) is set by a nonzero
+excess from the selector and in the cycle in which the scan enable rises,
+so every scan starts again at queue 0 when a pause ends (section 6.5).
+``STATUS[2]`` is read from a separate flip-flop that holds ``CTRL[1]`` and
+some region owing excess, without the limit, the credit or the walk's hold,
+so it stays 1 while any of them holds owed demotions back. The table lists the limit's 85 flip-flops.
 
 .. table:: Demotion limit registers
 
