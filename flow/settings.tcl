@@ -145,9 +145,12 @@ set clock_max_skew    40
 # the guard. Both are read after the tree's setup repair, on placement
 # parasitics, which read the flip-flop paths into the tracker meta and
 # resident count macros 50 to 89 ps below the routed layout of the same
-# netlist. The guard is therefore the setup goal less 75 ps, inside that
-# range; at the setup goal less 50 ps the layout took 642 hold buffers and
-# kept +30.1 ps of setup, at less 75 ps 469 and +40.8 ps.
+# netlist. The guard of -50 ps was set at 850 MHz as that grade's setup goal
+# of +25 ps less 75 ps, inside that range; there a guard of the goal less
+# 50 ps took 642 hold buffers and kept +30.1 ps of setup, and the goal less
+# 75 ps took 469 and kept +40.8 ps. The flow now closes the 1 GHz grade, and
+# the same -50 ps is that grade's goal of 0 ps less 50 ps, still inside the
+# range, which keeps the moves of the 1 GHz layouts as they were.
 set sram_hold_target  10
 set sram_setup_guard  -50
 set sram_max_levels   3
