@@ -105,6 +105,8 @@ module tpe_grant
   logic                grant_enable;
   logic                reached_next;
   logic                active_next;
+  logic                hold_valid;
+  logic [REGION_W-1:0] hold_region;
 
   assign grant_ok = grant_enable & (credit != '0);
 
@@ -116,10 +118,20 @@ module tpe_grant
 
   // A grant made while the walk reads the region's count would be counted
   // in the new excess as well, so the region waits until that is written.
+  // The hold is registered here, so that no path runs from the selector's
+  // flip-flops through the grant logic to the tracker banks.
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_valid <= 1'b0;
+    else
+      hold_valid <= walk_hold;
+    hold_region <= walk_hold_region;
+  end
+
   for (genvar r = 0; r < REGIONS; r++) begin : gen_excess
     assign owed[r]      = (excess[r] != '0)
                         & ~(build_valid & (build_region == 6'(r)) & (excess[r] == 13'd1));
-    assign available[r] = owed[r] & ~(walk_hold & (walk_hold_region == 6'(r)));
+    assign available[r] = owed[r] & ~(hold_valid & (hold_region == 6'(r)));
   end
 
   assign dem0_grant = dem0_req & grant_ok & available[dem0_region];
