@@ -399,12 +399,15 @@ while flag k is up are skipped (section 5). Then for each region r:
 6. The excess goes to the demotion unit and replaces what the region still
    owed, including with zero.
 
-The region's demotions are not granted from the second cycle of step 2 up
-to and including the cycle in which its new excess is written. A grant takes its unit
+The region's demotions are not granted from the third cycle of step 2 up
+to and including the cycle after the one in which its new excess is
+written. A grant takes its unit
 of excess one edge later and its loss reaches the count two edges after
 that, so a grant within two cycles of the count read would be counted in
 the new excess after its unit was taken from the old one, and the page
 would be owed again. A walk holds each region back for 14 to 45 cycles.
+The selector registers the hold and the grant unit registers it again, so
+that no path runs from the selector through the grant logic to the banks.
 A walk takes under 8,192 cycles. ``EPOCHS`` counts completed walks. The
 capacity is measured in pages of the tracked sample and compared with the
 count of tracked pages, so the ratio shift converts fast-tier pages into
@@ -861,7 +864,8 @@ flops, the clock tree and the repair buffers (run 17). The RTL of release
 1.2, with the demotion limit and the clock gates, synthesizes to 43,653
 cells, and its placed block holds 49,467, fewer than release 1.1.1's
 54,926 because hold is repaired once and only where a path misses
-(run 29).
+(run 29). The RTL of release 1.5 synthesizes to 44,253 cells, as the
+sign-off's size check counts them (run 42).
 
 The shadow-tag way count W is the sizing parameter (``SHD_WAYS``). Both 12
 and 16 ways were synthesized from the same RTL, and 16 ways, which come
@@ -938,8 +942,11 @@ The releases and the commits that hold their build inputs are as follows.
    1.2.1   8f17a7b       the release 1.2 RTL and layout, testbench completed
    1.3     b2cc99b       1 GHz grade on the same pins and outline, grant beside
                          the requests
-   1.4     this revision spare cells and a metal revision field in the base
+   1.4     efd954f       spare cells and a metal revision field in the base
                          layers (section 17)
+   1.5     this revision demotion goes on after every pause, and the walk
+                         holds a region's grants while it makes its excess;
+                         a new layout with the spare stage of release 1.4
    ======= ============= ====================================================
 
 Releases 1.0.1 and 1.1.1 are rebuilt from commit 5a1ea91, which signed both
@@ -951,7 +958,10 @@ off.
 Release 1.4 puts spare cells and a metal-programmable revision field into
 the base layers, so that a later change of function can be made in the
 metal layers alone. The function, pins, outline and grades are those of
-release 1.3.
+release 1.3. Release 1.5 changes the demotion path in the RTL (sections 6.5,
+9 and 10.3) and is laid out anew, so its base layers are new. The spare
+stage places its groups by the same rules, and its revision field starts
+again at 1.
 
 17.1 Revision field
 -------------------
@@ -959,9 +969,9 @@ release 1.3.
 ``ID[3:0]`` is the metal revision (Otsego-TPE interface specification,
 section 5.3). Each bit is driven by one of two cells that the wrapper
 ``tpe_metal_rev`` places side by side, a tie-high and a tie-low, and the
-wrapper's parameter joins the bit's net to one of them. Release 1.4 has
-revision 1, so ``ID`` reads 0x7E500001. Both cells and the bit's net are
-kept through synthesis, and the open cell of each bit, which drives
+wrapper's parameter joins the bit's net to one of them. Releases 1.4 and
+1.5 have revision 1, so ``ID`` reads 0x7E500001. Both cells and the bit's
+net are kept through synthesis, and the open cell of each bit, which drives
 nothing, is put back under its netlist name by the spare stage, because
 global placement drops it. The eight cells stand next to the cells of the
 register unit's read multiplexer that read them, are fixed and dont_touch,
@@ -1044,11 +1054,12 @@ and two bands.
 17.4 Figures
 ------------
 
-The spare stage of the release 1.4 build gives the figures below. Leakage
+The spare stage of the release 1.5 build gives the figures below, which
+differ from release 1.4's only in the count of placed cells. Leakage
 is the mean of the Liberty states at SS, an estimate, since the tied
 inputs hold one state.
 
-.. table:: Spare cells of release 1.4
+.. table:: Spare cells of release 1.5
 
    ============================================ ==========================
    Figure                                       Value
@@ -1056,7 +1067,7 @@ inputs hold one state.
    groups (region, grid, farthest point,        41 (4, 36 and 0, 1)
    channel)
    spare cells                                  738
-   share of the placed cells                    1.46% (738 of 50,666)
+   share of the placed cells                    1.47% (738 of 50,220)
    spare cell area                              90.26 um2
    leakage at SS, LVT                           5.2 uW (0.127 uW a group)
    farthest mesh point from a group             36.6 um
