@@ -122,8 +122,15 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 }
 
 set other_x 0.0
-foreach member $other_flops { set other_x [expr {$other_x + [lindex $member 1]}] }
-if {[llength $other_flops]} { set other_x [expr {$other_x / [llength $other_flops]}] }
+set other_y 0.0
+foreach member $other_flops {
+    set other_x [expr {$other_x + [lindex $member 1]}]
+    set other_y [expr {$other_y + [lindex $member 2]}]
+}
+if {[llength $other_flops]} {
+    set other_x [expr {$other_x / [llength $other_flops]}]
+    set other_y [expr {$other_y / [llength $other_flops]}]
+}
 
 set start 0
 set mixed_chain -1
@@ -189,7 +196,18 @@ proc port_net {name} {
 
 set lengths {}
 for {set k 0} {$k < $scan_chains} {incr k} {
-    set names [lmap member [snake [lindex $groups $k] $scan_band] { lindex $member 0 }]
+    set members [snake [lindex $groups $k] $scan_band]
+
+    # The mixed chain runs its snake towards the register-clock flops, so the
+    # hop into the lockup latch stays short whichever band the snake ends in.
+    if {$k == $mixed_chain} {
+        set head_y [lindex $members 0 2]
+        set end_y  [lindex $members end 2]
+        if {abs($head_y - $other_y) < abs($end_y - $other_y)} {
+            set members [lreverse $members]
+        }
+    }
+    set names [lmap member $members { lindex $member 0 }]
     set tail {}
     if {$k == $mixed_chain} {
         set tail [lmap member [snake $other_flops $scan_band] { lindex $member 0 }]
