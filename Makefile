@@ -865,7 +865,7 @@ $(MUTANT_DIR)/%/proof.log: tests/cases/%.patch $(RTL_FILES) $(MUTANT_SCRIPTS) FO
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
 	patch -s -d $(@D) -p1 < $<
-	export RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MUTANT_LIBS)" CELL_MODEL=$(MUTANT_MODEL) \
+	export RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MUTANT_LIBS)" CELL_MODEL="$(MUTANT_MODEL)" \
 		CUT_UNITS="$(filter-out $(MUTANT_KEEP_$*),$(MUTANT_UNITS))"; \
 	RTL_DIR=rtl NAME=gold OUT=$(@D)/gold.il yosys -q -l $(@D)/gold.log -c scripts/mutant_cut.tcl > /dev/null && \
 	RTL_DIR=$(@D)/rtl NAME=gate OUT=$(@D)/gate.il yosys -q -l $(@D)/gate.log -c scripts/mutant_cut.tcl > /dev/null
@@ -923,7 +923,7 @@ MUTANT_READY_PROVE  = read_aiger $(1); strash; print_stats; pdr -T $(MUTANT_READ
 $(MUTANT_READY_DIR)/proof.log: $(RTL_FILES) $(MUTANT_SCRIPTS) scripts/mutant_ready.sv scripts/mutant_ready.tcl FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	export RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MUTANT_LIBS)" CELL_MODEL=$(MUTANT_MODEL) \
+	export RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MUTANT_LIBS)" CELL_MODEL="$(MUTANT_MODEL)" \
 		CUT_UNITS="$(filter-out tpe_sequencer,$(MUTANT_UNITS))"; \
 	RTL_DIR=$(MUTANT_READY_RTL) NAME=ready OUT=$(@D)/ready.il yosys -q -l $(@D)/cut.log -c scripts/mutant_cut.tcl > /dev/null
 	DESIGN=$(@D)/ready.il INPUT_RULES=scripts/mutant_inputs.sv READY_EDGES=$(MUTANT_READY_EDGES) \
