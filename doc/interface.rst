@@ -263,9 +263,10 @@ Reset values apply after a core reset. Fields not listed read as zero.
    ======== ================ ==== ========== ================================================================================
 
 ``ID[3:0]`` is the metal revision. Each of its bits is tied in the metal
-layers alone, so a revision that changes only metal changes this field. It
-reads 1 in release 1.4, and the whole register still reads 0x7E500001, as
-in every earlier release.
+layers alone, so a revision that changes only metal changes this field.
+Each new set of base layers starts at revision 1, so it reads 1 in releases
+1.4 and 1.5, and the whole register still reads 0x7E500001, as in every
+earlier release.
 ``STATUS[2]`` is set while demotion is enabled (``CTRL[1]``) and some region
 still owes demotions, also while the demotion limit holds them back.
 ``STATUS[3]`` and ``DEMOTE_LIMIT`` are present from release 1.1 (section 5.5)

@@ -864,7 +864,7 @@ flops, the clock tree and the repair buffers (run 17). The RTL of release
 1.2, with the demotion limit and the clock gates, synthesizes to 43,653
 cells, and its placed block holds 49,467, fewer than release 1.1.1's
 54,926 because hold is repaired once and only where a path misses
-(run 29). The RTL of release 1.5 synthesizes to 44,253 cells, as the
+(run 29). The RTL of release 1.5 synthesizes to 45,390 cells, as the
 sign-off's size check counts them (run 42).
 
 The shadow-tag way count W is the sizing parameter (``SHD_WAYS``). Both 12
@@ -1067,7 +1067,7 @@ inputs hold one state.
    groups (region, grid, farthest point,        41 (4, 36 and 0, 1)
    channel)
    spare cells                                  738
-   share of the placed cells                    1.47% (738 of 50,220)
+   share of the placed cells                    1.44% (738 of 51,085)
    spare cell area                              90.26 um2
    leakage at SS, LVT                           5.2 uW (0.127 uW a group)
    farthest mesh point from a group             36.6 um

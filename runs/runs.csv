@@ -161,3 +161,9 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 40_release_14,2026-12-25,2aaf534 (clean checkout),power-demotion,,,,,,,limit_epoch standard-cell power 6.393 mW at 850 MHz and 7.435 mW at 1 GHz (estimate)
 40_release_14,2026-12-25,2aaf534 (clean checkout),recovery-guard,,,,,,,largest optimism 16.1 ps under the 21 ps guard
 40_release_14,2026-12-25,4ff31c2 (fresh clone),.ci/run,,,,,,,11 of 11 in 829 s with an empty HOME
+41_demotion_mend,2026-12-25,d8b3cc9,bench,,,,,,,epoch_demote+demote_stall+demote_pause+demote_walk_count run fails on release 1.4 RTL and passes on the mended RTL at 1.176 and 1.000 ns
+42_release_15,2026-12-25,a76e2be (clean checkout),signoff,14.8,,1.4,,,7924.84,SIGNOFF PASS at both grades; bus plan FAIL: u_sel to u_trk0/u_trk1 through the grant logic; set aside
+42_release_15,2026-12-25,ad3a0eb (clean checkout),bus-plan,,,,,,,bus plan FAIL: scan hop of 153 um into scan_lockup_3; set aside
+42_release_15,2026-12-25,dd19ab3 (clean checkout),record,16.5,0,3.5,,,7943.52,record runs at both grades; 249 hold buffers; 850 MHz setup +180.3 ps
+42_release_15,2026-12-25,cecf826 (clean checkout),signoff,16.5,0,3.5,,0,7943.52,SIGNOFF PASS at both grades; skew 40.3 ps; own checks pass; bus plan PASS
+42_release_15,2026-12-25,ad3a0eb (development build),bench-seeds,,,,,,,1426 of 1440 runs; no miss at 1.176 ns
