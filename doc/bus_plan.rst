@@ -119,7 +119,7 @@ driving register's own unit.
    histogram clear     535  ``u_sel.*`` ``gen_hist[*].u_hist.*``   ``gen_hist[*].u_hist.*`` ``u_sel.*``
    demotion request    84   ``u_trk0.*`` ``u_trk1.*``              ``u_grant.*``
    demotion grant      4    ``u_grant.*``                          ``u_trk0.*`` ``u_trk1.*``
-   excess              20   ``u_sel.*``                            ``u_grant.*``
+   excess              27   ``u_sel.*``                            ``u_grant.*``
    command stage       42   ``u_grant.build_*``                    ``u_dem.*``
    credit return       1    ``u_dem.credit_return*``               ``u_grant.*``
    limit write         18   ``u_regs.*``                           ``u_grant.*``
@@ -258,50 +258,52 @@ bus. On the layout of commit a47fe2a it failed on the lane heads (352 um,
 over 252), histogram clear (244 um, over 168) and excess (220 um, over 120)
 buses.
 
-The table below is copied from ``make bus-plan`` on the release 1.4
-layout, built from commit efd954f (run 40), with parasitics from its
+The table below is copied from ``make bus-plan`` on the release 1.5
+layout, built from commit dd19ab3 (run 42), with parasitics from its
 hand-off SPEF at SS. The slack of each bus is given at both grades, with
 the constraints of each. The spare cells and the revision cells are on no
 bus.
 
 .. table:: Buses as built
 
-   =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
-   Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                                Repeaters Stations Slack SS 1 GHz (ps) Slack SS 850 MHz (ps)
-   =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
-   lane heads          1044         136       210          M2 2233 M3 5180 M4 2157 M5 4728 M6 665 M7 2140     368       none     21.0                197.0
-   tracker access      50           167       225 to 285   M2 1957 M3 6336 M4 1814 M5 3964 M6 3764 M7 428     481       none     21.8                197.8
-   tracker room        2            154       225 to 285   M2 351 M3 870 M4 329 M5 302 M6 196 M7 165          89        none     290.1               466.1
-   sampled access      41           360       340 to 395   M2 484 M3 797 M4 2947 M5 1845 M6 4154 M7 1876      143       none     257.7               433.7
-   bucket update       24           191       180 to 230   M2 105 M3 658 M4 651 M5 1175 M6 954 M7 270         27        none     132.9               308.9
-   histogram done      16           403       450          M2 106 M3 427 M4 777 M5 585 M6 1429 M7 461         75        none     111.0               287.0
-   selector window     16           313       360          M2 592 M3 940 M4 1243 M5 541 M6 2628 M7 391        118       none     70.0                246.0
-   histogram clear     535          142       140          M2 1123 M3 4970 M4 2415 M5 4710 M6 1654 M7 1384    141       none     79.9                255.9
-   demotion request    160          253       20 to 235    M2 1002 M3 2239 M4 2020 M5 9234 M6 4021 M7 3105    194       none     21.4                197.4
-   demotion grant      846          230       20 to 235    M2 4310 M3 7012 M4 7841 M5 2978 M6 5585 M7 2922    377       none     22.3                198.3
-   excess              20           277       165 to 420   M2 2316 M3 2499 M4 2776 M5 885 M6 2115 M7 155      306       none     31.6                207.6
-   command stage       42           411       297 to 475   M2 1002 M3 1206 M4 4042 M5 3829 M6 3071 M7 3178    235       none     275.6               451.6
-   credit return       1            425       297 to 475   M2 12 M3 22 M4 118 M5 121 M6 144 M7 89             6         none     212.4               388.4
-   limit write         34           310       160 to 311   M2 147 M3 993 M4 598 M5 2346 M6 819 M7 1087        79        none     264.5               440.5
-   grant status        19           363       160 to 311   M2 408 M3 1103 M4 851 M5 2388 M6 1098 M7 693       78        none     179.4               355.4
-   budget and count    56           162       170          M2 1474 M3 3156 M4 1236 M5 2719 M6 836 M7 1787     145       none     21.7                197.7
-   resident deltas     28           265       345 to 405   M2 281 M3 447 M4 770 M5 929 M6 3886 M7 354         87        none     484.2               660.2
-   register access     94           310       370          M2 1909 M3 5132 M4 3317 M5 5404 M6 7440 M7 3086    433       none     21.5                197.5
-   register status     586          363       370          M2 3315 M3 6174 M4 8586 M5 7759 M6 13478 M7 2727   773       none     125.2               301.2
-   sequencer broadcast 30           354       400          M2 7114 M3 21166 M4 10018 M5 16969 M6 8170 M7 8115 1230      none     24.5                200.5
-   core reset          1            273       520          M2 3932 M3 7617 M4 4424 M5 4367 M6 3288 M7 2604    667       none     25.9                201.9
-   =================== ============ ========= ============ ================================================== ========= ======== =================== =====================
+   =================== ============ ========= ============ ================================================= ========= ======== =================== =====================
+   Bus                 Driving pins Span (um) Planned (um) Wire per layer (um)                               Repeaters Stations Slack SS 1 GHz (ps) Slack SS 850 MHz (ps)
+   =================== ============ ========= ============ ================================================= ========= ======== =================== =====================
+   lane heads          1044         225       210          M2 2507 M3 5481 M4 2257 M5 4823 M6 618 M7 2239    323       none     21.3                197.3
+   tracker access      50           171       225 to 285   M2 2027 M3 6655 M4 1940 M5 4613 M6 3573 M7 370    420       none     21.9                197.9
+   tracker room        2            144       225 to 285   M2 309 M3 722 M4 413 M5 262 M6 234 M7 187         75        none     272.3               448.3
+   sampled access      41           369       340 to 395   M2 908 M3 882 M4 2907 M5 2223 M6 4065 M7 1764     151       none     242.4               418.4
+   bucket update       24           230       180 to 230   M2 160 M3 696 M4 845 M5 972 M6 920 M7 277         39        none     203.0               379.0
+   histogram done      16           403       450          M2 240 M3 462 M4 1113 M5 761 M6 1242 M7 311       77        none     154.4               330.4
+   selector window     16           308       360          M2 507 M3 744 M4 1360 M5 530 M6 2689 M7 443       117       none     47.3                223.3
+   histogram clear     535          138       140          M2 1133 M3 5130 M4 2270 M5 5552 M6 1654 M7 1194   140       none     107.0               283.0
+   demotion request    160          252       20 to 235    M2 771 M3 2514 M4 1753 M5 9936 M6 3633 M7 2239    216       none     29.4                205.4
+   demotion grant      853          191       20 to 235    M2 5172 M3 7106 M4 9755 M5 3108 M6 6873 M7 2273   355       none     21.2                197.2
+   excess              27           288       165 to 420   M2 2355 M3 2866 M4 3803 M5 656 M6 2298 M7 268     385       none     65.7                241.7
+   command stage       42           393       297 to 475   M2 634 M3 1510 M4 3979 M5 3600 M6 3643 M7 3291    241       none     249.3               425.3
+   credit return       1            393       297 to 475   M2 32 M3 23 M4 44 M5 54 M6 117 M7 161             6         none     220.2               396.2
+   limit write         34           267       160 to 311   M2 135 M3 706 M4 324 M5 2788 M6 720 M7 882        79        none     180.2               356.2
+   grant status        19           247       160 to 311   M2 110 M3 592 M4 306 M5 1896 M6 410 M7 1859       68        none     307.4               483.4
+   budget and count    56           190       170          M2 1573 M3 2641 M4 1382 M5 2658 M6 843 M7 1953    160       none     24.8                200.8
+   resident deltas     28           262       345 to 405   M2 174 M3 350 M4 733 M5 681 M6 3997 M7 395        82        none     456.2               632.2
+   register access     95           287       370          M2 1865 M3 4595 M4 4279 M5 6570 M6 10737 M7 3671  531       none     21.4                197.4
+   register status     586          305       370          M2 2068 M3 3681 M4 7463 M5 4036 M6 9272 M7 2979   239       none     183.4               359.4
+   sequencer broadcast 30           346       400          M2 7160 M3 20274 M4 8928 M5 17103 M6 7454 M7 7572 994       none     22.3                198.3
+   core reset          1            343       520          M2 4199 M3 7824 M4 4765 M5 3861 M6 2603 M7 1206   640       none     26.6                202.6
+   =================== ============ ========= ============ ================================================= ========= ======== =================== =====================
 
 Every planned bus was found within its span tolerance, no bus has a
 station, no signal net has wire above M7, and no connection between
 registers of two units longer than 100 um lies outside the plan. The
-latency-bound buses keep 21.0 ps (lane heads), 21.8 ps (tracker access),
-257.7 ps (sampled access) and 132.9 ps (bucket update) at 1 GHz, so none of
-them needs a station. The least slack of any bus at 1 GHz is 21.0 ps, on
-the lane heads, and the demotion grant keeps 22.3 ps over at most 230 um
-from the north band down a tracker channel, where it ran 434 um in release
-1.2.1. Every bus keeps 176 ps more at 850 MHz. The demotion request bus
-spans 253 um against its planned 235 um, within the tolerance.
+latency-bound buses keep 21.3 ps (lane heads), 21.9 ps (tracker access),
+242.4 ps (sampled access) and 203.0 ps (bucket update) at 1 GHz, so none of
+them needs a station. The least slack of any bus at 1 GHz is 21.2 ps, on
+the demotion grant, which runs at most 191 um from the north band down a
+tracker channel, where it ran 434 um in release 1.2.1. Every bus keeps
+176 ps more at 850 MHz. The demotion request bus spans 252 um against its
+planned 235 um, within the tolerance. From release 1.5 the excess bus also
+carries the walk's hold of a region and its number, seven bits that end in
+registers of the grant unit.
 
 Between a third and two thirds of each bus's wire is on M2 to M4. Most of
 it is the receiving unit's input logic and the runs inside the bands, where
