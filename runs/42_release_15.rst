@@ -102,6 +102,24 @@ rejects a copy with one cell moved::
    pass: standard-cell power at 1 GHz 12.040 mW, at most 13.000 mW
    base-check-bad: PASS, the check rejects the copy for _047925_ moved
 
+``make power-demotion`` ran the sign-off's power check with the
+``limit_epoch`` activity at both grades, against the release runs'
+workload figures: 6.225 mW at 850 MHz and 7.231 mW at 1 GHz of
+standard-cell power, an estimate, with the grant and queue gates open in
+1.5 to 2.3% of the cycles.
+
+``make recovery-guard`` failed on the release layout against the 1 GHz
+release run::
+
+   largest optimism     +35.52 ps, func u_dem.store[3][7]$_DFFE_PP_/SI (tool 148.37 ps, sign-off 112.84 ps)
+   derived guard        36 ps = goal 0 + optimism rounded up 36 + margin 0
+   recovery_guard: FAIL, the guard of 21 ps in the flow settings is under the derived 36 ps
+
+The one endpoint lies at 112.8 ps of sign-off slack. Within 50 ps of the
+worst endpoint the optimism is at most 7.4 ps, and the next largest is
+11.9 ps, so recovery under the 21 ps guard left setup at +16.5 ps at the
+sign-off. The guard was not raised and the layout was not rebuilt.
+
 4. Figures
 ==========
 
@@ -151,6 +169,9 @@ count and the skew move with the placement from one build to the next.
   1,426 of 1,440 runs passed, with no miss at 1.176 ns and 14 misses in the
   classes of earlier releases at other seeds (``signoff/pending``). The miss
   of ``reset_random`` seed 16 at 0.998 ns was not traced.
+* ``make recovery-guard`` fails: one scan input far from the worst path
+  reads 35.5 ps optimistic, and the derived guard of 36 ps is over the
+  flow's 21 ps. The cause of that endpoint's optimism was not traced.
 * ``make mutant-proofs`` proved mutants 5 and 109 equivalent and the core
   ready rule on the release 1.5 RTL, after its recipe was mended (commit
   1ca57b2).

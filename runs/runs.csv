@@ -167,3 +167,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 42_release_15,2026-12-25,dd19ab3 (clean checkout),record,16.5,0,3.5,,,7943.52,record runs at both grades; 249 hold buffers; 850 MHz setup +180.3 ps
 42_release_15,2026-12-25,cecf826 (clean checkout),signoff,16.5,0,3.5,,0,7943.52,SIGNOFF PASS at both grades; skew 40.3 ps; own checks pass; bus plan PASS
 42_release_15,2026-12-25,ad3a0eb (development build),bench-seeds,,,,,,,1426 of 1440 runs; no miss at 1.176 ns
+42_release_15,2026-12-25,cecf826 (clean checkout),power-demotion,,,,,,,limit_epoch standard-cell power 6.225 mW at 850 MHz and 7.231 mW at 1 GHz (estimate)
+42_release_15,2026-12-25,cecf826 (clean checkout),recovery-guard,,,,,,,FAIL: largest optimism 35.5 ps at u_dem.store[3][7]/SI (112.8 ps slack); guard 21 ps under derived 36 ps
