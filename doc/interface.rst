@@ -276,11 +276,12 @@ The lifetime must lie between 1 and 127 ticks, because expiry is judged
 modulo 256 ticks.
 ``BUDGET`` reads the budget macro and ``RESIDENT`` the resident count with
 its pending delta, for the region in ``REGION`` at the time of the read.
-``SAMPLES`` counts a sample from the cycle after the edge of its histogram
-counter write. A ``BUDGET`` or ``RESIDENT`` read returns the value of the
-cycle after the read sample cycle, or of the cycle after that when the
-epoch walk uses the same macro in it, and ``RESIDENT`` counts a tracker
-write from the second cycle after its edge.
+``SAMPLES`` counts a sample from the cycle that begins one ``clk_core``
+edge after the edge of its histogram counter write. A ``BUDGET`` or
+``RESIDENT`` read returns the value of the cycle after the read sample
+cycle, or of the cycle after that when the epoch walk uses the same macro
+in it, and ``RESIDENT`` counts a tracker write from the cycle that begins
+two ``clk_core`` edges after the edge of the write.
 
 5.4 Target writes during the epoch walk
 ---------------------------------------
