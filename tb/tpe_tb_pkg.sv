@@ -3035,6 +3035,18 @@ package tpe_tb_pkg;
       return excess[region] >= 2 && now_cycle - excess_cycle[region] >= 40;
     endfunction
 
+    // The region that the walk is making: the lowest whose budget the walk
+    // has not yet written. Its hold begins after the budget write of the
+    // region before it, and the cycles after its own budget write are left
+    // out by excess_firm, so this covers the hold of the Otsego-TPE
+    // specification, section 9, and no other region.
+    function int walk_region();
+      for (int region = 0; region < REGIONS; region++)
+        if (budget_seen[region] < walk_start_seen)
+          return region;
+      return REGIONS;
+    endfunction
+
     // A pop that the bank read in the cycle before. It belongs to the scan
     // pass when the scan may have been active then, and it must be a grant
     // when the scan surely was and the unit surely grants now.
@@ -3056,8 +3068,8 @@ package tpe_tb_pkg;
       if (!(demoted || entry.valid) || !excess_firm(region))
         return;
 
-      // the walk holds a region's pops from its count read to its excess
-      if (walk_active && budget_seen[region] < walk_start_seen)
+      // the walk holds only the region that it is making
+      if (walk_active && region == walk_region())
         return;
       if (!enable_firm(read_cycle, 1'b1) || reached_read != 0 || reached_in(now_cycle) != 0)
         return;
