@@ -3035,11 +3035,11 @@ package tpe_tb_pkg;
       return excess[region] >= 2 && now_cycle - excess_cycle[region] >= 40;
     endfunction
 
-    // The region that the walk is making: the lowest whose budget the walk
-    // has not yet written. Its hold begins after the budget write of the
-    // region before it, and the cycles after its own budget write are left
-    // out by excess_firm, so this covers the hold of the Otsego-TPE
-    // specification, section 9, and no other region.
+    // The region that the walk is making, taken one at a time in order: the
+    // lowest whose budget the walk has not yet written. Its hold (Otsego-TPE
+    // specification, section 9) lies between the clear of its last histogram
+    // row and the end of the 40 cycles after its budget write, which
+    // excess_firm leaves out.
     function int walk_region();
       for (int region = 0; region < REGIONS; region++)
         if (budget_seen[region] < walk_start_seen)
@@ -3068,8 +3068,8 @@ package tpe_tb_pkg;
       if (!(demoted || entry.valid) || !excess_firm(region))
         return;
 
-      // the walk holds only the region that it is making
-      if (walk_active && region == walk_region())
+      // the walk holds only the region that it is making, once its rows are read
+      if (walk_active && region == walk_region() && selector.region_complete(region))
         return;
       if (!enable_firm(read_cycle, 1'b1) || reached_read != 0 || reached_in(now_cycle) != 0)
         return;
