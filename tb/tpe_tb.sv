@@ -3174,9 +3174,9 @@ module tpe_tb;
     // Grants while the walk replaces the excess of the region with zero: an
     // epoch with samples leaves an excess that a low limit holds back, and
     // the limit is taken off at the start of a walk that follows an epoch
-    // without samples. The walk holds the region's pops from its count read
-    // until its new excess is written, so none is granted in the cycle of
-    // the zero excess.
+    // without samples. The walk holds the region's pops from its product
+    // step until the cycle after its new excess is written, so none is
+    // granted in the cycle of the zero excess.
     attempts = 0;
     while (attempts < 2) begin
       attempts++;
