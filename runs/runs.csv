@@ -170,3 +170,5 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 42_release_15,2026-12-25,cecf826 (clean checkout),power-demotion,,,,,,,limit_epoch standard-cell power 6.225 mW at 850 MHz and 7.231 mW at 1 GHz (estimate)
 42_release_15,2026-12-25,cecf826 (clean checkout),recovery-guard,,,,,,,FAIL: largest optimism 35.5 ps at u_dem.store[3][7]/SI (112.8 ps slack); guard 21 ps under derived 36 ps
 42_release_15,2026-12-25,1ca57b2 (fresh clone),.ci/run,,,,,,,11 of 11 in 651 s with an empty HOME
+43_refusal_judge,2026-12-26,385b512,signoff function,,,,,,,design bench coverage and mutants pass at both grades; 99.691% lines; 98.024% branches; mutants 29 of 30 and 20 of 20
+43_refusal_judge,2026-12-26,385b512,bench-seeds,,,,,,,1426 of 1440 runs; the same misses as run 42; no miss at 1.176 ns
