@@ -107,6 +107,9 @@ run 42 gave with the release 1.5 bench, and none is in the refusal check::
    bench_seeds: 0.998 ns: 473 passed, 7 failed
    bench_seeds: 1426 passed, 14 failed
 
+``.ci/run`` passed 11 of 11 steps in 687 s in a fresh clone of commit
+37f1652 with an empty HOME.
+
 3. Not run or not checked
 =========================
 

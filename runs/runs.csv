@@ -172,3 +172,4 @@ run,date,commit_or_state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,n
 42_release_15,2026-12-25,1ca57b2 (fresh clone),.ci/run,,,,,,,11 of 11 in 651 s with an empty HOME
 43_refusal_judge,2026-12-26,385b512,signoff function,,,,,,,design bench coverage and mutants pass at both grades; 99.691% lines; 98.024% branches; mutants 29 of 30 and 20 of 20
 43_refusal_judge,2026-12-26,385b512,bench-seeds,,,,,,,1426 of 1440 runs; the same misses as run 42; no miss at 1.176 ns
+43_refusal_judge,2026-12-26,37f1652 (fresh clone),.ci/run,,,,,,,11 of 11 in 687 s with an empty HOME
